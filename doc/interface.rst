@@ -1,0 +1,299 @@
+rtt_engine interface specification
+==================================
+
+This document gives what is seen at the ports and registers of ``rtt_engine``, fully enough to
+verify the block from. The function behind it, the number formats and the field layouts of
+descriptors and results are in the specification (``doc/plan.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - --
+     - south
+     - core clock, 120 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``clk_reg``
+     - in
+     - 1
+     - --
+     - east
+     - register clock, 40 MHz
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - east
+     - register reset, active low
+   * - ``smp_valid``, ``smp_ready``, ``smp_data``
+     - in, out, in
+     - 1, 1, 16
+     - ``clk_core``
+     - west
+     - sample stream from the modem
+   * - ``ref_valid``, ``ref_ready``, ``ref_data``
+     - in, out, in
+     - 1, 1, 32
+     - ``clk_core``
+     - west
+     - reference stream from the modem, two coefficients a beat
+   * - ``desc_valid``, ``desc_ready``, ``desc_data``
+     - in, out, in
+     - 1, 1, 32
+     - ``clk_core``
+     - east
+     - step descriptors from the controller
+   * - ``res_valid``, ``res_ready``, ``res_data``
+     - out, in, out
+     - 1, 1, 64
+     - ``clk_core``
+     - east
+     - results to the controller
+   * - ``reg_req``, ``reg_ack``, ``reg_write``
+     - in, out, in
+     - 1, 1, 1
+     - ``clk_reg``
+     - east
+     - register port handshake
+   * - ``reg_addr``, ``reg_wdata``, ``reg_rdata``
+     - in, in, out
+     - 16, 32, 32
+     - ``clk_reg``
+     - east
+     - register port address and data
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+     - in, in, in, in, out
+     - 1 each
+     - ``tck``
+     - south
+     - IEEE 1149.1 test access port
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - static
+     - south
+     - test mode and scan shift enable, 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - shift clock
+     - south
+     - scan chains (``scan_out`` is 0 in the RTL; chains are inserted in layout)
+
+Port timing is budgeted from the mean clock arrival at the block's registers: 3.3 ns on the
+sample and reference streams, 3.8 ns on the descriptor stream, 4.2 ns on the result stream and
+11 ns on the register port, in each direction.
+
+Streams
+-------
+
+Every stream is valid/ready. A beat transfers on a rising edge of its clock at which both valid
+and ready are high. Valid must not depend on ready, and once valid is high the data and valid
+must be held until the beat transfers. Ready may rise and fall in any cycle.
+
+``desc_ready`` is high when the engine is out of reset, has loaded its configuration since the
+last reset of either domain, is enabled (``CTRL.ENABLE``), is not starting or running the memory
+BIST, and has room in its two-entry descriptor buffer.
+
+``smp_ready`` and ``ref_ready`` are high only while stage 1 is taking the beats of a step, that is
+after the step's descriptor has been accepted and a capture bank is free. The samples of a step
+and its reference beats are independent streams, and each may run ahead of the other.
+``ref_ready`` is high in at most every second cycle. If the modem holds ``ref_valid`` high, one
+reference beat is taken every second cycle and no coefficient is lost.
+
+``res_valid`` is high while the result queue holds a result. Results leave in descriptor order,
+one for every accepted descriptor. While ``res_ready`` is low the queue fills, and once it holds
+four results the pipeline stops, then ``desc_ready``, ``smp_ready`` and ``ref_ready`` fall as the
+buffers behind them fill.
+
+Register port
+-------------
+
+A transfer begins when the host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and (for a
+write) ``reg_wdata``, and holds them until the transfer ends. The block raises ``reg_ack`` for
+exactly one ``clk_reg`` cycle, and the transfer ends on the rising edge at which ``reg_req`` and
+``reg_ack`` are both high. For a read, ``reg_rdata`` is valid in that cycle and 0 otherwise. The
+host may keep ``reg_req`` high for the next transfer. Most registers acknowledge in the cycle after
+``reg_req`` is seen. A write to ``CAL_CMD`` acknowledges when the calibration access has completed.
+Addresses are byte addresses of 32-bit registers; ``reg_addr[1:0]`` is ignored. Unmapped
+addresses read 0 and ignore writes.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x52545401
+     - block identifier
+   * - 0x04
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``ENABLE``
+   * - 0x08
+     - ``SEARCH``
+     - RW
+     - 0x0000C030
+     - bits 7:0 ``THR_SCALE``, bits 15:8 ``NF_START``
+   * - 0x0C
+     - ``STATUS``
+     - RO
+     - see below
+     - status of the core, below
+   * - 0x10
+     - ``CAL_ADDR``
+     - RW
+     - 0
+     - bits 8:0 calibration word address
+   * - 0x14
+     - ``CAL_WDATA_LO``
+     - RW
+     - 0
+     - bits 31:0 of the word to write
+   * - 0x18
+     - ``CAL_WDATA_HI``
+     - RW
+     - 0
+     - bits 63:32 of the word to write
+   * - 0x1C
+     - ``CAL_RDATA_LO``
+     - RO
+     - 0
+     - bits 31:0 of the last word read
+   * - 0x20
+     - ``CAL_RDATA_HI``
+     - RO
+     - 0
+     - bits 63:32 of the last word read
+   * - 0x24
+     - ``CAL_CMD``
+     - WO
+     - --
+     - bit 0 write the word, bit 1 read the word (bit 0 wins if both are set)
+
+``STATUS`` fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``CFG_LOADED``
+     - the core holds a complete copy of ``CTRL`` and ``SEARCH``
+   * - 1
+     - ``BUSY``
+     - a step is in flight or waiting in the descriptor buffer
+   * - 2
+     - ``BIST_ACTIVE``
+     - a memory BIST start is pending or running
+   * - 3
+     - ``BIST_CLEARED``
+     - the BIST has cleared the memories; the calibration table must be written again
+   * - 4
+     - ``CORE_RESET``
+     - the core is in reset; the other core fields then read 0
+   * - 5
+     - ``CAL_ERROR``
+     - the last calibration command was refused
+   * - 15:8
+     - ``STEP_COUNT``
+     - results produced since the core reset, modulo 256
+
+Bits 3:0 and 15:8 are a copy taken by the configuration loop and can be up to about 0.5 us old.
+After ``rst_reg_n``, ``STATUS`` reads 0 until the first copy arrives.
+
+Requests that meet
+------------------
+
+Calibration access during steps
+   The calibration table is a single-port memory shared by the FIR and the register port. A
+   calibration command waits while the FIR is running a step and is performed in the first cycle
+   in which the FIR is idle, so it completes within one step time (under 30 us at full load). A
+   step reads its channel's taps while its FIR runs, so a write to the words of a channel whose
+   step is in stage 3 takes effect for that step only if it is performed before the FIR starts.
+   Software must not write the taps of a channel with a step in flight if it needs a defined
+   result. Writes to other words never affect a step.
+
+Accumulated memory at a procedure boundary
+   The last step of a procedure keeps the accumulated memory until its search of the sum has
+   ended, however long ``res_ready`` is held low. The first step of the next procedure runs its
+   deconvolution meanwhile and then waits, so its result is unaffected by the wait. Results depend
+   only on the descriptors and their beats, never on the timing of the streams or of
+   ``res_ready``.
+
+Memory BIST start with traffic
+   A start from the TAP is taken at once as pending. From then ``desc_ready`` is low and
+   calibration commands complete with ``CAL_ERROR``, while every accepted descriptor (in flight
+   or buffered) completes normally, its beats included. When no step is left, the BIST runs. Its
+   end clears ``BIST_ACTIVE``, and ``desc_ready`` rises again. Results in the queue can be taken
+   throughout.
+
+Register access while the core is in reset
+   Every register can be read and written while ``rst_core_n`` is low. ``STATUS.CORE_RESET`` is
+   then 1, and a calibration command completes at once with ``CAL_ERROR``. A calibration command
+   that meets the start of a core reset completes with ``CAL_ERROR``, and its write may or may not
+   have been performed. Configuration written during a core reset is loaded after it.
+
+Two resets
+   Either reset may be asserted and released in any order and at any time. After both are
+   released the core loads the configuration, and only then raises ``desc_ready``. A register reset
+   alone with steps in flight lets those steps finish with the configuration they took at their
+   descriptor, and sets the core's configuration to the reset values (``ENABLE`` = 0) at the next
+   loop.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0b0001.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - ``IDCODE``
+     - 0b0001
+     - 32 bits, 0x1B0C7001, selected after ``trst_n``
+   * - ``MBIST_START``
+     - 0b1000
+     - 1 bit, Update-DR writes the BIST request bit; a change from 0 to 1 requests a run
+   * - ``MBIST_STATUS``
+     - 0b1001
+     - 173 bits, captured status, bit 0 first out
+   * - ``BYPASS``
+     - 0b1111 and every other code
+     - 1 bit
+
+``MBIST_STATUS`` bits: 0 ``DONE``, 1 ``BUSY`` (pending or running), 2 ``FAIL`` (any macro), 12:3
+fail bit of each macro, 172:13 the 16-bit signature of macro *m* at bits 13 + 16\ *m* upward. Bits
+172:2 read 0 until ``DONE`` is seen. Macros in order: capture A, capture B, reference A,
+reference B, profile A, profile B, magnitude A, magnitude B, accumulated, calibration.
+``tdo`` changes on the falling edge of ``tck``.

@@ -1,0 +1,411 @@
+rtt_engine specification
+========================
+
+The engine measures the round-trip time of arrival of one Bluetooth LE channel-sounding step.
+For each step it correlates the captured I/Q samples with the step's sounding-sequence waveform,
+removes the radio's per-channel response, interpolates the profile four times and locates the
+first path. It is one flat block, ``rtt_engine``, in IHP SG13G2 at 120 MHz (``clk_core``). It sits
+between the modem, which delivers samples and the reference waveform, and the channel-sounding
+controller, which sends one descriptor for every step and takes one result back. Ports and
+registers are given in the interface specification (``doc/interface.rst``). This document gives
+the function, the number formats and the implementation plan.
+
+Step pipeline
+-------------
+
+A step passes through four stages. Each stage hands its data to the next through a ping-pong pair
+of memories, so four steps can be in flight, one in each stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work per step
+     - Memories
+   * - 1
+     - capture control
+     - writes taps + 63 samples and taps reference coefficients
+     - writes capture A/B and reference A/B
+   * - 2
+     - matched-filter correlator
+     - 64 lags of taps complex MACs on ``LANES`` lanes
+     - reads capture and reference, writes profile A/B
+   * - 3
+     - FIR (deconvolution and interpolation)
+     - 12-tap complex FIR over 64 lags in place, then 4x polyphase to 256 points
+     - reads and writes profile, reads calibration
+   * - 3
+     - magnitude and noise floor
+     - power of the 256 points, noise floor, peak, non-coherent sum
+     - writes magnitude A/B, read-modify-write of accumulated
+   * - 4
+     - leading-edge search
+     - threshold, backward walk from the peak, sub-sample crossing
+     - reads magnitude or accumulated
+   * - --
+     - register port and result queue
+     - configuration, status, calibration access, result FIFO
+     - writes and reads calibration
+
+A stage starts a step when the step ahead of it has left, the memory bank that it writes is free
+and, for stage 4, the result queue has room for the result. A bank becomes free when the stage
+that reads it has finished the step. Banks alternate between steps, so step *n* uses bank
+*n* mod 2 of each pair, counted over legal steps.
+
+Descriptors and the streams
+---------------------------
+
+A descriptor (``desc_data``) describes one step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 6:0
+     - ``CHANNEL``
+     - calibration channel, legal from 0 to 78
+   * - 9:8
+     - ``LENGTH``
+     - sounding sequence: 0 = 32 bits, 1 = 64 bits, 2 = 96 bits, 3 is illegal
+   * - 12
+     - ``FIRST``
+     - the step opens a procedure
+   * - 13
+     - ``LAST``
+     - the step closes a procedure, and its result is the search of the accumulated sum
+   * - 31:24
+     - ``TAG``
+     - returned in the result
+   * - others
+     - --
+     - ignored
+
+A sequence of 32, 64 or 96 bits gives *N* = 128, 256 or 384 taps (four samples a bit). A step with
+a legal ``LENGTH`` takes *N* + 63 sample beats and *N* / 2 reference beats, in that step's order
+after the descriptor. A descriptor is legal when ``CHANNEL`` is at most 78 and ``LENGTH`` is not 3.
+
+An illegal descriptor produces an error result in order with the others and touches no memory.
+If its ``LENGTH`` is legal, the modem still sends the step's beats, and the engine accepts and
+discards them, so the streams stay aligned with the descriptors. If its ``LENGTH`` is 3, the modem
+sends no beats and the engine expects none.
+
+A sample beat (``smp_data``) holds one complex sample, I in bits 15:8 and Q in bits 7:0, both
+signed 8-bit. A reference beat (``ref_data``) holds two coefficients in the same format, the even
+coefficient *r*\ [2\ *b*] in bits 15:0 and the odd one *r*\ [2\ *b* + 1] in bits 31:16. Samples
+are numbered *x*\ [0] to *x*\ [*N* + 62] in arrival order.
+
+Because a reference bank is a single-port memory with one coefficient a word, a reference beat
+needs two writes, and ``ref_ready`` is asserted in at most every second cycle.
+
+Correlation
+-----------
+
+The correlator computes, for each lag *L* from 0 to 63,
+
+.. math::
+
+   c[L] = \sum_{t=0}^{N-1} x[t+L]\,\overline{r[t]}
+
+that is ``cI = sum(xI*rI + xQ*rQ)`` and ``cQ = sum(xQ*rI - xI*rQ)``. The sums are exact in 26-bit
+two's complement. Lane *l* of pass *p* holds lag *p* x ``LANES`` + *l*. In a pass, one capture read
+and one reference read a cycle feed all lanes: the sample enters a ``LANES``-deep shift chain and
+the coefficient is broadcast. A pass takes *N* + ``LANES`` - 1 cycles and ceil(64 / ``LANES``) passes
+make a step. Lanes whose lag is above 63 are held off by their clock gates.
+
+At the end of a pass the lane sums are copied to holding registers and written to the profile bank
+while the next pass runs. A profile word holds lag *L* with ``cI`` in bits 63:32 and ``cQ`` in bits
+31:0, each sign-extended to 32 bits. A profile bank passes to stage 3 only after the last pass's
+final word has been written.
+
+Normalization
+-------------
+
+Each step's profile is scaled to 16-bit I and Q by one shift *s* for the whole step, so that the
+FIR works on 16-bit operands. With mag(*v*) = *v* for *v* >= 0 and -*v* - 1 otherwise, let *M* be the
+bitwise OR of mag(``cI``) and mag(``cQ``) over the 64 lags, and *n* the number of bits of *M* (0 for
+*M* = 0). Then *s* = max(0, *n* - 15), and the normalized sample is ``p = c >>> s`` (arithmetic
+shift, rounding toward minus infinity), which lies in the signed 16-bit range. The correlator
+accumulates *M* as its words are written, and *s* (0 to 10) travels with the step into its result.
+
+Deconvolution
+-------------
+
+Channel *c* has twelve complex taps *h*\ [0] to *h*\ [11] in calibration words 6\ *c* to 6\ *c* + 5.
+Tap *k* lies in word 6\ *c* + *k* / 2, in bits 31:0 for even *k* and 63:32 for odd *k*, with I in the
+upper and Q in the lower 16 bits of that half. Taps are signed with 14 fraction bits (16384 is 1.0).
+
+.. math::
+
+   y[L] = \mathrm{sat16}\Big(\big(\textstyle\sum_{k=0}^{\min(11,L)} h[k]\,p[L-k] + 2^{13}\big) \gg 14\Big)
+
+with the complex product ``(hI*pI - hQ*pQ, hI*pQ + hQ*pI)``, the rounding and the arithmetic shift
+applied to I and Q separately, and sat16 clamping to -32768 and 32767. The accumulator is exact
+(38 bits suffice). The FIR runs from lag 63 down to lag 0 and writes *y*\ [*L*] over the profile word
+of lag *L*, which no later output reads. The written word holds *y* sign-extended in the same layout
+as the correlator's.
+
+Interpolation
+-------------
+
+The interpolation filter has three phases of eight real coefficients *g*\ [*ph*][*k*], *ph* = 1 to 3,
+*k* = 0 to 7, signed with 14 fraction bits. Coefficient *j* = 8 (*ph* - 1) + *k* lies in calibration
+word 480 + *j* / 4, in bits 16 (*j* mod 4) + 15 down to 16 (*j* mod 4). Words 474 to 479 and 486 to
+511 are unused. With *y* taken as zero outside lags 0 to 63,
+
+.. math::
+
+   z[4n] = y[n], \qquad
+   z[4n+ph] = \mathrm{sat16}\Big(\big(\textstyle\sum_{k=0}^{7} g[ph][k]\,y[n+k-3] + 2^{13}\big) \gg 14\Big)
+
+for I and Q separately, giving 256 points *z*\ [0] to *z*\ [255]. The FIR emits them to the
+magnitude unit in increasing index.
+
+Magnitude, noise floor and peak
+-------------------------------
+
+The power of a point is ``m[i] = zI*zI + zQ*zQ``, unsigned 32-bit, written to word *i* of the
+step's magnitude bank. The noise floor is the mean of 64 consecutive points,
+
+.. math::
+
+   \mathit{nf} = \Big(\textstyle\sum_{i=F}^{F+63} m[i]\Big) \gg 6
+
+where *F* is the register field ``NF_START`` (values above 192 are taken as 192). The peak is the
+largest *m*\ [*i*], and its index *P* is the lowest index that holds it.
+
+Non-coherent sum
+----------------
+
+The accumulated memory holds the sum *a*\ [*i*] of the procedure's powers, saturating at
+2^32 - 1. The engine keeps one bit of state, the sum being open. A legal step overwrites the sum
+(*a*\ [*i*] = *m*\ [*i*]) if its ``FIRST`` is set or the sum is closed, and adds to it otherwise
+(*a*\ [*i*] = min(2^32 - 1, *a*\ [*i*] + *m*\ [*i*])). After any legal step the sum is open, and a
+legal step with ``LAST`` closes it. An illegal descriptor with ``FIRST`` or ``LAST`` set closes the
+sum, so the first legal step after it starts a new sum. A core reset closes the sum. The noise floor
+and peak of the sum are computed as its words are written, in the same way as for *m*.
+
+The accumulated memory is one two-port macro shared by stages 3 and 4, so it has one owner. A step
+with ``LAST`` takes it in stage 3 and keeps it until its stage 4 has finished searching the sum. The
+next step may meanwhile run its deconvolution, but it starts its interpolation, and so writes no
+accumulated word, only after that search has ended. Port A only writes and port B only reads, and
+port A never writes the address that port B reads in the same cycle.
+
+Leading-edge search
+-------------------
+
+Stage 4 searches the step's magnitude bank, or the accumulated sum for a legal step with ``LAST``,
+using that profile's own noise floor *nf*, peak index *P* and values. Only the upper 24 bits
+``v[i] = m[i][31:8]`` (or of *a*\ [*i*]) take part.
+
+1. The threshold is ``T = min(2^24 - 1, (nf[31:8] * K) >> 4)``, where *K* is the register field
+   ``THR_SCALE`` (16 is one times the noise floor).
+2. If ``v[P] < T``, no point reaches the threshold: the result has ``NOPATH`` set and ``EDGE`` is
+   16 *P*.
+3. Otherwise the walk reads *j* = *P* - 1, *P* - 2, ... down to 0, one lag every two cycles, and stops
+   at the first *j* with ``v[j] < T``. With *a* = ``v[j]`` and *b* = ``v[j+1]`` the crossing is
+   ``frac = min(15, floor(16 (T - a) / (b - a)))`` and ``EDGE = 16 j + frac``.
+4. If no such *j* exists (every point from *P* down to 0 reaches *T*), the result has ``START`` set
+   and ``EDGE`` is 0.
+
+``EDGE`` counts in sixteenths of an interpolated point, that is 1/64 of a sample period.
+
+In the walk the registered memory read, the 24-bit compare with *T* and the choice of the next
+address reach the memory pins in one cycle, which is why the walk takes two cycles a lag (one for
+the read and one for the compare).
+
+Results
+-------
+
+Each descriptor gives one 64-bit result (``res_data``), in descriptor order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:56
+     - ``TAG``
+     - the descriptor's tag
+   * - 55
+     - ``ERR``
+     - the descriptor was illegal; every other field but ``TAG`` is 0
+   * - 54
+     - ``ACC``
+     - the result is the search of the accumulated sum
+   * - 53
+     - ``NOPATH``
+     - the peak is below the threshold
+   * - 52
+     - ``START``
+     - the walk reached point 0 above the threshold
+   * - 51:48
+     - ``SHIFT``
+     - the step's normalization shift *s*
+   * - 47:36
+     - ``EDGE``
+     - first-path position in sixteenths of an interpolated point
+   * - 35:28
+     - ``PEAK_INDEX``
+     - *P*
+   * - 27:14
+     - ``PEAK``
+     - bits 31:18 of the peak value
+   * - 13:0
+     - ``NOISE``
+     - bits 31:18 of the noise floor
+
+The result queue holds four results. When it is full, stage 4 does not start, and the stages ahead
+of it stop in turn as their banks stay full.
+
+Throughput
+----------
+
+At ``LANES`` = 8 a 96-bit step takes 8 passes of 391 cycles, 3,128 cycles, and with the step
+overhead the step interval is at most 3,200 cycles. The FIR takes 64 x 13 cycles for deconvolution
+(twelve reads and one write of the profile per lag) and 64 x 24 cycles for interpolation, about
+2,400 cycles with its pipeline, so it stays below the correlator for every ``LANES`` up to 10.
+Full load is back-to-back 96-bit steps with the streams delivering as fast as their ready allows and
+``res_ready`` high. Partial load is 32-bit steps started at the full-load step interval. Idle is the
+engine enabled with no descriptor pending.
+
+.. list-table:: Step bounds by ``LANES``
+   :header-rows: 1
+
+   * - ``LANES``
+     - Passes
+     - Correlator cycles (96-bit)
+     - Step bound
+   * - 7
+     - 10
+     - 3,900
+     - 3,972
+   * - 8
+     - 8
+     - 3,128
+     - 3,200
+   * - 10
+     - 7
+     - 2,751
+     - 2,823
+
+Six lanes give 4,279 cycles, above the accepted 4,200, nine are slower than eight, and above ten
+the FIR sets the interval, so ``LANES`` is one of 7, 8 and 10.
+
+Configuration and crossings
+---------------------------
+
+The three clocks ``clk_core`` (8.333 ns), ``clk_reg`` (25 ns) and ``tck`` (50 ns) are asynchronous
+to each other. Crossings go only between ``clk_core`` and one of the others, and each returns to
+idle when either side is reset.
+
+Configuration
+   The core runs a four-phase handshake in a loop. It raises a request, the register side copies
+   ``CTRL`` and ``SEARCH`` into a holding register and acknowledges, the core copies the holding
+   register into a staging register and drops its request, and the register side drops its
+   acknowledge. The staging register becomes the core's shadow copy only if the register domain
+   stayed out of reset from the request until four ``clk_core`` cycles after the acknowledge fell.
+   A write to ``CTRL`` or ``SEARCH`` therefore reaches the core within one loop, about 0.3 us.
+   After either reset ends the core holds ``desc_ready`` low until a complete copy has arrived.
+
+Status
+   The core places its status on the same handshake, held stable while its request is high, and
+   the register side copies it with the acknowledge. ``STATUS`` reads the latest copy.
+
+Calibration access
+   A write to ``CAL_CMD`` starts a four-phase handshake from the register side with the command,
+   address and data held stable. The core performs the access in a cycle in which the FIR does not
+   use the table, holds the read data and acknowledges. The ``reg_ack`` of the ``CAL_CMD`` write is
+   given when the handshake has completed.
+
+Memory BIST
+   The TAP's request bit crosses into the core through a synchronizer whose stages, and the
+   previous-value flop of the edge detector, reset to 1. A start is a rising edge, so it needs a
+   real low from the TAP followed by a high, and a core reset with the request held at 1 does not
+   start the BIST again. The BIST status is held stable once the run is done and is read by the TAP
+   behind a synchronized done bit.
+
+Resets
+------
+
+Each clock has an active-low reset.
+
+``rst_core_n``
+   The reset is sampled by a two-stage synchronizer. Every memory enable drops at the second
+   ``clk_core`` edge after the reset is asserted, and the core logic is reset one edge later, so
+   that no flop feeding an SRAM pin changes during an access. The stream ready
+   outputs, ``desc_ready`` and ``res_valid`` fall at once, asynchronously. Release passes through a
+   synchronizer. A core reset clears every step in flight, the result queue and the sum state,
+   aborts a BIST run and keeps the calibration table. After release the core loads the
+   configuration and then raises ``desc_ready``. The minimum length is 160 ns with ``clk_core`` and
+   ``clk_reg`` running, enough for the core's three reset stages and for the register side to see
+   the core in reset and return its handshakes to idle.
+
+``rst_reg_n``
+   Resets the register file to its reset values, asynchronously, and releases through a
+   synchronizer. The core sees the register domain in reset within three ``clk_core`` cycles, holds
+   ``desc_ready`` low and discards any configuration copy that the reset interrupted. Steps in
+   flight complete with the configuration they started with. The minimum length is six ``clk_reg``
+   cycles (150 ns).
+
+``trst_n``
+   Resets the TAP controller directly, without a release synchronizer, so the TAP moves on every
+   rising ``tck`` edge once ``trst_n`` is high. ``tms`` must be held at 1 while ``trst_n`` rises. The
+   minimum length is 100 ns.
+
+No port accepts a transfer while the logic behind it is in reset. The register port stays
+available while the core is in reset, and a calibration command then completes with ``CAL_ERROR``.
+
+Test
+----
+
+Every flop outside the TAP is a scan flop on one of eight chains, seven on ``clk_core`` and one on
+``clk_reg``. The TAP's own state is left out, because it selects the test mode. ``test_mode`` bypasses
+the reset synchronizers and holds ``BIST_EN``, ``MEN`` and ``BIST_MEN`` of every macro low.
+``scan_en`` opens every clock gate and holds every memory enable low.
+
+The memory BIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) at
+``clk_core`` on all ten macros through their BIST ports, port A and then port B of the two-port
+macro. Each macro's read data, folded to 16 bits by exclusive-OR of its 16-bit slices, is compacted
+into a 16-bit MISR next to the macro, and each read is also compared with the expected background
+to give a fail bit. A start is accepted only from a drained engine: on a start the engine lowers
+every ready, refuses calibration access and finishes the steps in flight, and then the BIST runs.
+``MEN`` and ``BIST_MEN`` are low for one cycle on each side of every ``BIST_EN`` change. The BIST
+leaves every memory cleared to zero, which ``STATUS.BIST_CLEARED`` reports until the next
+calibration write.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - SDC name
+     - Clocks
+     - Held
+   * - functional
+     - func
+     - 8.333, 25, 50 ns
+     - test_mode = 0, scan_en = 0
+   * - scan shift
+     - shift
+     - all three at 50 ns
+     - test_mode = 1, scan_en = 1
+   * - scan capture
+     - capture
+     - 8.333, 25, 50 ns
+     - test_mode = 1, scan_en = 0
+   * - memory BIST
+     - mbist
+     - 8.333, 25, 50 ns
+     - test_mode = 0, scan_en = 0, BIST running
+
+Clock gating
+------------
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind the wrapper ``rtt_clock_gate``, in three levels: the
+engine root gate, one gate for each unit, and one for each correlator lane and each register bank.
+The root gate runs while the engine is enabled, busy, in reset or running the BIST. A unit's gate
+runs while the unit has a step or is being started. Read-data registers next to each macro load
+behind a bank gate that opens in the cycle after a read.

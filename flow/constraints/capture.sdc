@@ -1,0 +1,11 @@
+# clocks
+create_clock -name clk_core -period 8.333 [get_ports clk_core]
+create_clock -name clk_reg -period 25.0 [get_ports clk_reg]
+create_clock -name tck -period 50.0 [get_ports tck]
+
+# scan capture: reset synchronizers bypassed, memories held off
+set_case_analysis 1 [get_ports test_mode]
+# scan capture: functional data into the scan flops
+set_case_analysis 0 [get_ports scan_en]
+
+source flow/constraints/interfaces.sdc

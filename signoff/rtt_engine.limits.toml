@@ -1,0 +1,81 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 62000
+
+[limits]
+ir_drop_pct = 1.6
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_delay_ns = 8.333
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func", "capture", "mbist"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "clk_reg"
+modes = ["func", "capture", "mbist"]
+period_ns = 25.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "tck"
+modes = ["func", "capture", "mbist"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "ref_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "desc_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "res_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[goal]]
+figure = "bench_step_cycles"
+max = 3200

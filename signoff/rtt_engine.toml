@@ -1,0 +1,48 @@
+include = "signoff/rtt_engine.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/rtt_engine/synth.v"
+odb = "build/rtt_engine/final.odb"
+gds = "build/rtt_engine/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/constraints/mbist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in layout; the ports are declared in the RTL with outputs tied low"
+
+[power]
+workload = "test=workload"
