@@ -18,6 +18,7 @@
     "rtl/rtt_capture.sv",
     "rtl/rtt_corr_lane.sv",
     "rtl/rtt_correlator.sv",
+    "rtl/rtt_complex_mac.sv",
     "rtl/rtt_fir.sv",
     "rtl/rtt_magnitude.sv",
     "rtl/rtt_search.sv",
@@ -28,20 +29,48 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "clk_reg", "period_ns": 25.0, "target_ns": 25.0},
-    {"port": "tck", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_reg_n", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rtt_engine_tb",
-    "files": ["tb/rtt_engine_tb.sv"],
+    "files": [
+      "tb/rtt_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -71,8 +100,16 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/config.tcl",
-    "sdc": ["flow/constraints/func.sdc"]
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_step_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_step_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

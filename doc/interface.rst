@@ -194,7 +194,8 @@ Registers
      - ``CAL_CMD``
      - WO
      - --
-     - bit 0 write the word, bit 1 read the word (bit 0 wins if both are set)
+     - bit 0 write the word, bit 1 read the word (bit 0 wins if both are set; with neither set the
+       write is acknowledged at once and does nothing)
 
 ``STATUS`` fields:
 
@@ -215,7 +216,8 @@ Registers
      - a memory BIST start is pending or running
    * - 3
      - ``BIST_CLEARED``
-     - the BIST has cleared the memories; the calibration table must be written again
+     - the BIST has cleared the memories; the calibration table must be written again (cleared by
+       the next calibration write and by a core reset)
    * - 4
      - ``CORE_RESET``
      - the core is in reset; the other core fields then read 0
@@ -257,7 +259,9 @@ Memory BIST start with traffic
 
 Register access while the core is in reset
    Every register can be read and written while ``rst_core_n`` is low. ``STATUS.CORE_RESET`` is
-   then 1, and a calibration command completes at once with ``CAL_ERROR``. A calibration command
+   then 1, and a calibration command completes at once with ``CAL_ERROR``. The register side sees
+   the core again about two ``clk_core`` and three ``clk_reg`` cycles after ``rst_core_n`` rises, so a
+   calibration command in that window also completes with ``CAL_ERROR``. A calibration command
    that meets the start of a core reset completes with ``CAL_ERROR``, and its write may or may not
    have been performed. Configuration written during a core reset is loaded after it.
 

@@ -128,7 +128,7 @@ FIR works on 16-bit operands. With mag(*v*) = *v* for *v* >= 0 and -*v* - 1 othe
 bitwise OR of mag(``cI``) and mag(``cQ``) over the 64 lags, and *n* the number of bits of *M* (0 for
 *M* = 0). Then *s* = max(0, *n* - 15), and the normalized sample is ``p = c >>> s`` (arithmetic
 shift, rounding toward minus infinity), which lies in the signed 16-bit range. The correlator
-accumulates *M* as its words are written, and *s* (0 to 10) travels with the step into its result.
+accumulates *M* as its words are written, and *s* (0 to 9, since the largest sum is 384 x 32768 < 2^24) travels with the step into its result.
 
 Deconvolution
 -------------
@@ -375,7 +375,7 @@ to give a fail bit. A start is accepted only from a drained engine: on a start t
 every ready, refuses calibration access and finishes the steps in flight, and then the BIST runs.
 ``MEN`` and ``BIST_MEN`` are low for one cycle on each side of every ``BIST_EN`` change. The BIST
 leaves every memory cleared to zero, which ``STATUS.BIST_CLEARED`` reports until the next
-calibration write.
+calibration write or core reset.
 
 .. list-table:: Modes
    :header-rows: 1

@@ -407,6 +407,7 @@ def print_step(record, out):
     out.write(f"fraction {found['fraction']}\n")
     out.write(f"nopath {found['nopath']} start {found['start']} edge {found['edge']}\n")
     fields_out = unpack_result(record["result"])
+    fields_out["tag"] = f"{fields_out['tag']:02x}"
     out.write(f"result {record['result']:016x} "
               + " ".join(f"{key} {value}" for key, value in fields_out.items()) + "\n")
 

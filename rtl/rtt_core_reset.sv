@@ -9,7 +9,6 @@ module rtt_core_reset (
   output logic rst_n
 );
 
-  logic port_reset_n;
   logic reset_sampled_n;
   logic core_reset_n;
 
@@ -18,11 +17,11 @@ module rtt_core_reset (
     .clk       (clk),
     .rst_in_n  (rst_in_n),
     .test_mode (test_mode),
-    .rst_out_n (port_reset_n)
+    .rst_out_n (port_rst_n)
   );
 
-  // The core reset is sampled rather than applied asynchronously, so that the flops feeding
-  // SRAM pins never change in the middle of an access. The enables drop one edge ahead of it.
+  // the core reset is sampled, not applied asynchronously, so that no flop feeding an SRAM pin
+  // changes in mid access, and the memory enables drop one edge ahead of it
   rtt_sync u_reset_sync (
     .clk   (clk),
     .rst_n (1'b1),
@@ -35,7 +34,6 @@ module rtt_core_reset (
   end
 
   // test mode bypass
-  assign port_rst_n = port_reset_n;
   assign rst_n = test_mode ? rst_in_n : core_reset_n;
   assign mem_en = test_mode ? 1'b0 : reset_sampled_n;
 

@@ -1,0 +1,223 @@
+source flow/config.tcl
+source flow/scan.tcl
+set_thread_count $threads
+
+# views and netlist
+read_lef $tech_lef
+read_lef $stdcell_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
+read_liberty $stdcell_slow_lib
+foreach lib $sram_slow_libs {
+  read_liberty $lib
+}
+read_verilog $build_dir/synth.v
+link_design $design
+read_sdc $sdc_file
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# scan flops
+# Scan replacement comes first, so that the outline is sized for the cells that are placed.
+replace_scan_flops
+
+# outline
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Core area is (cells + macros) / utilization, with a die of aspect_ratio to 1 around fixed margins
+# that keep the core on the site and row grid.
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set a $aspect_ratio
+set b [expr {-(2.0 * $a * $core_margin_y + 2.0 * $core_margin_x)}]
+set c [expr {4.0 * $core_margin_x * $core_margin_y - $core_target}]
+set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set core_height [expr {ceil(($die_height - 2.0 * $core_margin_y) / $row_height) * $row_height}]
+set core_width [expr {ceil(($a * $die_height - 2.0 * $core_margin_x) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2.0 * $core_margin_x}]
+set die_height [expr {$core_height + 2.0 * $core_margin_y}]
+
+set x0 $core_margin_x
+set y0 $core_margin_y
+set x1 [expr {$x0 + $core_width}]
+set y1 [expr {$y0 + $core_height}]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area [list $x0 $y0 $x1 $y1]
+
+# tracks
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# macro sizes
+proc macro_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+# west column
+# Rotated by 90 degrees the pins face east. Two macros stand above and two below a gap for the modem pins.
+lassign [macro_size [lindex $macro_column 0]] column_length column_width
+set column_gap [expr {$core_height - 4.0 * $column_length}]
+set column_y [list \
+  [expr {$y1 - $column_length}] \
+  [expr {$y1 - 2.0 * $column_length}] \
+  [expr {$y0 + $column_length}] \
+  $y0]
+foreach name $macro_column y $column_y {
+  place_macro -macro_name $name -location [list $x0 [snap_down $y 0.005]] -orientation R90 -exact
+}
+set column_east [expr {$x0 + $column_width}]
+set column_gap_low [expr {$y0 + 2.0 * $column_length}]
+set column_gap_high [expr {$y1 - 2.0 * $column_length}]
+
+# south row
+# MAG A and MAG B abut, since their pins are all on the north face.
+set row_x [snap_up [expr {$column_east + $channel}] $site_width]
+foreach name $macro_magnitude {
+  lassign [macro_size $name] width height
+  place_macro -macro_name $name -location [list $row_x $y0] -orientation MX -exact
+  set row_x [expr {$row_x + $width}]
+  set magnitude_height $height
+}
+set magnitude_east $row_x
+lassign [macro_size $macro_accumulated] accumulated_width accumulated_height
+set accumulated_x [snap_down [expr {$x1 - $accumulated_width}] $site_width]
+place_macro -macro_name $macro_accumulated -location [list $accumulated_x $y0] -orientation MX -exact
+set south_gap [expr {$accumulated_x - $magnitude_east}]
+
+# north-east corner
+lassign [macro_size $macro_calibration] calibration_width calibration_height
+set calibration_x [snap_down [expr {$x1 - $calibration_width}] $site_width]
+set calibration_y [snap_down [expr {$y1 - $calibration_height}] 0.005]
+place_macro -macro_name $macro_calibration -location [list $calibration_x $calibration_y] -orientation R0 -exact
+
+# unit areas
+proc units_area {patterns} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set unit [lindex [split [$inst getName] .] 0]
+    foreach pattern $patterns {
+      if {[string match $pattern $unit]} {
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        break
+      }
+    }
+  }
+  return $area
+}
+
+set north_area [units_area $units_north]
+set south_area [units_area $units_south]
+set shared_area [expr {$cell_area - $north_area - $south_area}]
+set north_area [expr {$north_area + 0.5 * $shared_area}]
+set south_area [expr {$south_area + 0.5 * $shared_area}]
+
+# profile strip
+# The strip is placed at the height where the densities above and below it come closest, within
+# the channels in front of the south row's and the calibration macro's pins.
+lassign [macro_size [lindex $macro_profile 0]] profile_width profile_height
+set profile_b_x [snap_down [expr {$x1 - $profile_width}] $site_width]
+set profile_a_x [snap_up [expr {$column_east + $channel}] $site_width]
+set middle_channel [expr {$profile_b_x - $profile_a_x - $profile_width}]
+
+proc free_area {xl yl xh yh} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area [expr {($xh - $xl) * ($yh - $yl)}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set wx [expr {min($xh, double([$box xMax]) / $dbu) - max($xl, double([$box xMin]) / $dbu)}]
+    set wy [expr {min($yh, double([$box yMax]) / $dbu) - max($yl, double([$box yMin]) / $dbu)}]
+    if {$wx > 0 && $wy > 0} {
+      set area [expr {$area - $wx * $wy}]
+    }
+  }
+  return $area
+}
+
+set strip_low [expr {$y0 + [snap_up [expr {$accumulated_height + $channel}] $row_height]}]
+set strip_high [expr {$calibration_y - $channel - $profile_height}]
+set best_y $strip_low
+set best_mismatch 1e9
+for {set y $strip_low} {$y <= $strip_high} {set y [expr {$y + $row_height}]} {
+  set north_density [expr {$north_area / [free_area $x0 [expr {$y + $profile_height}] $x1 $y1]}]
+  set south_density [expr {$south_area / [free_area $x0 $y0 $x1 $y]}]
+  set mismatch [expr {abs($north_density - $south_density)}]
+  if {$mismatch < $best_mismatch} {
+    set best_mismatch $mismatch
+    set best_y $y
+  }
+}
+set profile_y $best_y
+place_macro -macro_name [lindex $macro_profile 0] -location [list $profile_a_x $profile_y] -orientation MX -exact
+place_macro -macro_name [lindex $macro_profile 1] -location [list $profile_b_x $profile_y] -orientation MX -exact
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# rows around macros
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins
+# The modem enters through the gap in the west column, test pins through the channel east of the
+# column, clk_core through the south row's gap as near the middle channel as it allows.
+set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:[expr {$column_gap_low + 10}]-[expr {$column_gap_high - 10}]
+set_io_pin_constraint -pin_names [get_ports $pins_south_test] -region bottom:[expr {$column_east + 4}]-[expr {$column_east + $channel - 4}]
+set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:[expr {$y0 + $accumulated_height + 10}]-[expr {$calibration_y - 10}]
+
+set middle_x [expr {$profile_a_x + $profile_width + 0.5 * $middle_channel}]
+set clock_x [expr {min(max($middle_x, $magnitude_east + 4.0), $accumulated_x - 8.0)}]
+set clock_x [expr {floor($clock_x / 0.48) * 0.48}]
+place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $clock_x 0] -pin_size {0.2 1.0}
+place_pin -pin_name rst_core_n -layer $pin_layer_vertical -location [list [expr {$clock_x + 2.4}] 0] -pin_size {0.2 1.0}
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+# record
+set record [open $build_dir/floorplan.txt w]
+puts $record [format "die %.2f x %.2f um, core %.2f x %.2f um, aspect %.3f" $die_width $die_height $core_width $core_height [expr {$die_width / $die_height}]]
+puts $record [format "cell area %.0f um2, macro area %.0f um2, utilization %.1f%%" $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $record [format "north %.0f um2, south %.0f um2 of cells" $north_area $south_area]
+puts $record [format "column gap %.1f um, south row gap %.1f um, middle channel %.1f um" $column_gap $south_gap $middle_channel]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $record [format "%-32s %-34s %-4s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
+      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  }
+}
+close $record
+
+write_db $build_dir/floorplan.odb

@@ -1,0 +1,106 @@
+module rtt_complex_mac #(
+  parameter int FRACTION = 14
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               operand_load,
+  input  logic               sum_restart,
+  input  logic signed [15:0] sample_i,
+  input  logic signed [15:0] sample_q,
+  input  logic signed [15:0] coefficient_i,
+  input  logic signed [15:0] coefficient_q,
+  output logic signed [37-FRACTION:0] scaled_i,
+  output logic signed [37-FRACTION:0] scaled_q
+);
+
+  localparam logic signed [37:0] ROUNDING = 38'sd1 <<< (FRACTION - 1);
+
+  logic signed [15:0] operand_sample_i;
+  logic signed [15:0] operand_sample_q;
+  logic signed [15:0] operand_coefficient_i;
+  logic signed [15:0] operand_coefficient_q;
+  logic               product_load;
+  logic               product_restart;
+  logic signed [31:0] product_ii;
+  logic signed [31:0] product_qq;
+  logic signed [31:0] product_iq;
+  logic signed [31:0] product_qi;
+  logic signed [37:0] sum_i;
+  logic signed [37:0] sum_q;
+  logic               sum_load;
+  logic               sum_clear;
+  logic signed [37:0] base_i;
+  logic signed [37:0] base_q;
+  logic signed [37:0] addend_i;
+  logic signed [37:0] addend_q;
+
+  // operand registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_sample_i <= '0;
+      operand_sample_q <= '0;
+      operand_coefficient_i <= '0;
+      operand_coefficient_q <= '0;
+    end else if (operand_load) begin
+      operand_sample_i <= sample_i;
+      operand_sample_q <= sample_q;
+      operand_coefficient_i <= coefficient_i;
+      operand_coefficient_q <= coefficient_q;
+    end
+  end
+
+  // product registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_load <= 1'b0;
+      product_restart <= 1'b0;
+    end else begin
+      product_load <= operand_load;
+      product_restart <= sum_restart;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_ii <= '0;
+      product_qq <= '0;
+      product_iq <= '0;
+      product_qi <= '0;
+    end else if (product_load) begin
+      product_ii <= operand_coefficient_i * operand_sample_i;
+      product_qq <= operand_coefficient_q * operand_sample_q;
+      product_iq <= operand_coefficient_i * operand_sample_q;
+      product_qi <= operand_coefficient_q * operand_sample_i;
+    end
+  end
+
+  // accumulate
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_load <= 1'b0;
+      sum_clear <= 1'b0;
+    end else begin
+      sum_load <= product_load;
+      sum_clear <= product_restart;
+    end
+  end
+
+  assign base_i = sum_clear ? ROUNDING : sum_i;
+  assign base_q = sum_clear ? ROUNDING : sum_q;
+  assign addend_i = sum_load ? 38'(product_ii) - 38'(product_qq) : '0;
+  assign addend_q = sum_load ? 38'(product_iq) + 38'(product_qi) : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_i <= '0;
+      sum_q <= '0;
+    end else if (sum_load || sum_clear) begin
+      sum_i <= base_i + addend_i;
+      sum_q <= base_q + addend_q;
+    end
+  end
+
+  assign scaled_i = sum_i[37:FRACTION];
+  assign scaled_q = sum_q[37:FRACTION];
+
+endmodule

@@ -1,0 +1,201 @@
+module rtt_magnitude (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic        bank,
+  input  logic        acc_add,
+  input  logic [7:0]  nf_start,
+  output logic        done,
+  output logic        busy,
+  input  logic        z_valid,
+  input  logic [7:0]  z_index,
+  input  logic [15:0] z_i,
+  input  logic [15:0] z_q,
+  output logic        mag_wen,
+  output logic [7:0]  mag_waddr,
+  output logic [31:0] mag_wdata,
+  output logic        mag_wbank,
+  output logic        acc_wen,
+  output logic [7:0]  acc_waddr,
+  output logic [31:0] acc_wdata,
+  output logic        acc_ren,
+  output logic [7:0]  acc_raddr,
+  input  logic [31:0] acc_rdata,
+  output logic [31:0] nf,
+  output logic [31:0] peak,
+  output logic [7:0]  peak_index,
+  output logic [31:0] acc_nf,
+  output logic [31:0] acc_peak,
+  output logic [7:0]  acc_peak_index
+);
+
+  logic        running;
+  logic        add_mode;
+  logic        read_mode;
+  logic [7:0]  window_start;
+
+  logic               point_valid;
+  logic [7:0]         point_index;
+  logic signed [15:0] point_i;
+  logic signed [15:0] point_q;
+  logic               square_valid;
+  logic [7:0]         square_index;
+  logic signed [31:0] square_i;
+  logic signed [31:0] square_q;
+  logic               power_in_window;
+  logic [32:0]        raw_sum;
+  logic [31:0]        saturated_sum;
+  logic               sum_in_window;
+  logic [37:0]        power_total;
+  logic [37:0]        sum_total;
+
+  assign busy = running || done;
+  assign read_mode = start ? acc_add : add_mode;
+
+  // step control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      done <= 1'b0;
+      add_mode <= 1'b0;
+      mag_wbank <= 1'b0;
+      window_start <= '0;
+    end else begin
+      done <= acc_wen && (acc_waddr == 8'd255);
+      if (start) begin
+        running <= 1'b1;
+        add_mode <= acc_add;
+        mag_wbank <= bank;
+        window_start <= (nf_start > 8'd192) ? 8'd192 : nf_start;
+      end else if (done) begin
+        running <= 1'b0;
+      end
+    end
+  end
+
+  // input register and accumulated read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      point_valid <= 1'b0;
+      point_index <= '0;
+      point_i <= '0;
+      point_q <= '0;
+      acc_ren <= 1'b0;
+      acc_raddr <= '0;
+    end else begin
+      point_valid <= z_valid;
+      acc_ren <= z_valid && read_mode;
+      if (z_valid) begin
+        point_index <= z_index;
+        point_i <= z_i;
+        point_q <= z_q;
+      end
+      if (z_valid && read_mode) begin
+        acc_raddr <= z_index;
+      end
+      assert (!(z_valid && !running && !start))
+        else $error("point outside a step");
+    end
+  end
+
+  // squares
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_valid <= 1'b0;
+      square_index <= '0;
+      square_i <= '0;
+      square_q <= '0;
+    end else begin
+      square_valid <= point_valid;
+      if (point_valid) begin
+        square_index <= point_index;
+        square_i <= point_i * point_i;
+        square_q <= point_q * point_q;
+      end
+    end
+  end
+
+  // power, written to the magnitude bank
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mag_wen <= 1'b0;
+      mag_waddr <= '0;
+      mag_wdata <= '0;
+    end else begin
+      mag_wen <= square_valid;
+      if (square_valid) begin
+        mag_waddr <= square_index;
+        mag_wdata <= $unsigned(square_i) + $unsigned(square_q);
+      end
+    end
+  end
+
+  // saturating sum, written to the accumulated memory
+  assign raw_sum = {1'b0, acc_rdata} + {1'b0, mag_wdata};
+  assign saturated_sum = raw_sum[32] ? 32'hffff_ffff : raw_sum[31:0];
+  assign power_in_window = ({1'b0, mag_waddr} - {1'b0, window_start}) < 9'd64;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_wen <= 1'b0;
+      acc_waddr <= '0;
+      acc_wdata <= '0;
+      sum_in_window <= 1'b0;
+    end else begin
+      acc_wen <= mag_wen;
+      if (mag_wen) begin
+        acc_waddr <= mag_waddr;
+        acc_wdata <= add_mode ? saturated_sum : mag_wdata;
+        sum_in_window <= power_in_window;
+      end
+      assert (!(acc_wen && acc_ren && (acc_waddr == acc_raddr)))
+        else $error("accumulated write and read at one address");
+    end
+  end
+
+  // noise floor and peak of the step
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_total <= '0;
+      peak <= '0;
+      peak_index <= '0;
+    end else if (start) begin
+      power_total <= '0;
+      peak <= '0;
+      peak_index <= '0;
+    end else if (mag_wen) begin
+      if (power_in_window) begin
+        power_total <= power_total + 38'(mag_wdata);
+      end
+      if (mag_wdata > peak) begin
+        peak <= mag_wdata;
+        peak_index <= mag_waddr;
+      end
+    end
+  end
+
+  // noise floor and peak of the sum
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_total <= '0;
+      acc_peak <= '0;
+      acc_peak_index <= '0;
+    end else if (start) begin
+      sum_total <= '0;
+      acc_peak <= '0;
+      acc_peak_index <= '0;
+    end else if (acc_wen) begin
+      if (sum_in_window) begin
+        sum_total <= sum_total + 38'(acc_wdata);
+      end
+      if (acc_wdata > acc_peak) begin
+        acc_peak <= acc_wdata;
+        acc_peak_index <= acc_waddr;
+      end
+    end
+  end
+
+  assign nf = power_total[37:6];
+  assign acc_nf = sum_total[37:6];
+
+endmodule

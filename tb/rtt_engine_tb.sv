@@ -1,0 +1,1588 @@
+`timescale 1ns/1ps
+
+module rtt_engine_tb;
+
+  // register map
+  localparam logic [15:0] ID_ADDRESS = 16'h0000;
+  localparam logic [15:0] CTRL_ADDRESS = 16'h0004;
+  localparam logic [15:0] SEARCH_ADDRESS = 16'h0008;
+  localparam logic [15:0] STATUS_ADDRESS = 16'h000C;
+  localparam logic [15:0] CAL_ADDR_ADDRESS = 16'h0010;
+  localparam logic [15:0] CAL_WDATA_LO_ADDRESS = 16'h0014;
+  localparam logic [15:0] CAL_WDATA_HI_ADDRESS = 16'h0018;
+  localparam logic [15:0] CAL_RDATA_LO_ADDRESS = 16'h001C;
+  localparam logic [15:0] CAL_RDATA_HI_ADDRESS = 16'h0020;
+  localparam logic [15:0] CAL_CMD_ADDRESS = 16'h0024;
+
+  localparam logic [31:0] BLOCK_ID = 32'h52545401;
+  localparam logic [31:0] SEARCH_RESET = 32'h0000C030;
+  localparam logic [31:0] IDCODE = 32'h1B0C7001;
+
+  // tap instructions
+  localparam logic [3:0] IDCODE_INSTRUCTION = 4'b0001;
+  localparam logic [3:0] MBIST_START_INSTRUCTION = 4'b1000;
+  localparam logic [3:0] MBIST_STATUS_INSTRUCTION = 4'b1001;
+  localparam logic [3:0] BYPASS_INSTRUCTION = 4'b1111;
+  localparam logic [3:0] IR_CAPTURE = 4'b0001;
+  localparam int MBIST_STATUS_BITS = 173;
+
+  // timing
+  localparam real REG_PERIOD = 25.0;
+  localparam real TCK_PERIOD = 50.0;
+  localparam real REG_DRIVE = 2.0;
+  localparam real CORE_RESET_MIN = 160.0;
+  localparam real REG_RESET_MIN = 150.0;
+  localparam real TAP_RESET_MIN = 100.0;
+  localparam real CONFIG_LOOP_LIMIT = 2000.0;
+  localparam int FULL_LOAD_INTERVAL = 3200;
+  localparam int BIST_MIN_CYCLES = 5120;
+  localparam int CAL_COMMAND_LIMIT = 1200;
+
+  // case storage
+  localparam int STEP_LIMIT = 256;
+  localparam int SAMPLE_LIMIT = 65536;
+  localparam int REFERENCE_LIMIT = 32768;
+  localparam int FILE_LIMIT = 16384;
+  localparam int CAL_WORDS = 512;
+  localparam int INTERP_BASE = 480;
+  localparam int INTERP_WORDS = 6;
+
+  // clocks
+  real core_period = 8.333;
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic tck = 1'b0;
+  bit tck_running = 1'b1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.333;
+    #1.3;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #4.9;
+    forever #(REG_PERIOD / 2.0) clk_reg = ~clk_reg;
+  end
+
+  initial begin
+    #11.7;
+    forever begin
+      #(TCK_PERIOD / 2.0);
+      tck = tck_running ? ~tck : 1'b0;
+    end
+  end
+
+  // ports
+  logic rst_core_n = 1'b1;
+  logic rst_reg_n = 1'b1;
+  logic trst_n = 1'b1;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic tdo;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'h00;
+  logic [7:0] scan_out;
+  logic smp_valid = 1'b0;
+  logic smp_ready;
+  logic [15:0] smp_data = 16'h0000;
+  logic ref_valid = 1'b0;
+  logic ref_ready;
+  logic [31:0] ref_data = 32'h0;
+  logic desc_valid = 1'b0;
+  logic desc_ready;
+  logic [31:0] desc_data = 32'h0;
+  logic res_valid;
+  logic res_ready = 1'b0;
+  logic [63:0] res_data;
+  logic reg_req = 1'b0;
+  logic reg_ack;
+  logic reg_write = 1'b0;
+  logic [15:0] reg_addr = 16'h0;
+  logic [31:0] reg_wdata = 32'h0;
+  logic [31:0] reg_rdata;
+
+  rtt_engine dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .clk_reg    (clk_reg),
+    .rst_reg_n  (rst_reg_n),
+    .tck        (tck),
+    .trst_n     (trst_n),
+    .tms        (tms),
+    .tdi        (tdi),
+    .tdo        (tdo),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .smp_valid  (smp_valid),
+    .smp_ready  (smp_ready),
+    .smp_data   (smp_data),
+    .ref_valid  (ref_valid),
+    .ref_ready  (ref_ready),
+    .ref_data   (ref_data),
+    .desc_valid (desc_valid),
+    .desc_ready (desc_ready),
+    .desc_data  (desc_data),
+    .res_valid  (res_valid),
+    .res_ready  (res_ready),
+    .res_data   (res_data),
+    .reg_req    (reg_req),
+    .reg_ack    (reg_ack),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_rdata  (reg_rdata)
+  );
+
+  // run state
+  string test_name = "workload";
+  int error_count = 0;
+  int checked_results = 0;
+  longint core_cycle = 0;
+  bit checks_armed = 1'b0;
+  real run_start_ns = 0.0;
+
+  function automatic void fail(input string message);
+    error_count++;
+    $display("error: %s: %s (%0.1f ns, core cycle %0d)", test_name, message, $realtime, core_cycle);
+    if (error_count >= 20) begin
+      $display("BENCH FAIL: %0d errors in %s", error_count, test_name);
+      $finish;
+    end
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return $urandom_range(0, 99) < percent;
+  endfunction
+
+  function automatic string describe(input logic [63:0] result);
+    return $sformatf("%016h (tag %02h err %0d acc %0d nopath %0d start %0d shift %0d edge %0d peak_index %0d peak %0d noise %0d)",
+                     result, result[63:56], result[55], result[54], result[53], result[52], result[51:48],
+                     result[47:36], result[35:28], result[27:14], result[13:0]);
+  endfunction
+
+  // case files
+  logic [64:0] file_words [FILE_LIMIT];
+  logic [31:0] step_descriptor [STEP_LIMIT];
+  logic [63:0] step_expected [STEP_LIMIT];
+  int step_sample_base [STEP_LIMIT];
+  int step_sample_count [STEP_LIMIT];
+  int step_reference_base [STEP_LIMIT];
+  int step_reference_count [STEP_LIMIT];
+  string step_label [STEP_LIMIT];
+  int step_total = 0;
+  logic [15:0] sample_beat [SAMPLE_LIMIT];
+  logic [31:0] reference_beat [REFERENCE_LIMIT];
+  int sample_total = 0;
+  int reference_total = 0;
+  int sequence_base [string];
+  int sequence_steps [string];
+  logic [31:0] sequence_ctrl [string];
+  logic [31:0] sequence_search [string];
+  logic [63:0] calibration [CAL_WORDS];
+  bit calibration_written [CAL_WORDS];
+
+  function automatic int read_case_file(input string path);
+    int count = 0;
+    for (int i = 0; i < FILE_LIMIT; i++) file_words[i] = {1'b1, 64'h0};
+    $readmemh(path, file_words);
+    while (count < FILE_LIMIT && !file_words[count][64]) count++;
+    if (count == 0) fail($sformatf("case file %s is missing or empty", path));
+    return count;
+  endfunction
+
+  function automatic bit step_legal(input int step);
+    return step_descriptor[step][6:0] <= 7'd78 && step_descriptor[step][9:8] != 2'd3;
+  endfunction
+
+  function automatic int step_channel(input int step);
+    return int'(step_descriptor[step][6:0]);
+  endfunction
+
+  function automatic void load_calibration_file();
+    int count = read_case_file("tests/cases/cal.hex");
+    if (count != CAL_WORDS) fail($sformatf("cal.hex holds %0d words, not %0d", count, CAL_WORDS));
+    for (int i = 0; i < CAL_WORDS; i++) begin
+      calibration[i] = file_words[i][63:0];
+      calibration_written[i] = 1'b0;
+    end
+  endfunction
+
+  function automatic void load_sequence(input string name);
+    string prefix = {"tests/cases/", name};
+    int descriptors;
+    int results;
+    int samples;
+    int references;
+    int configs;
+    int base = step_total;
+    int sample_start = sample_total;
+    int reference_start = reference_total;
+    int sample_next;
+    int reference_next;
+    if (sequence_base.exists(name)) return;
+
+    descriptors = read_case_file({prefix, ".desc.hex"});
+    if (base + descriptors > STEP_LIMIT) begin
+      fail("too many steps for the bench's tables");
+      return;
+    end
+    for (int i = 0; i < descriptors; i++) begin
+      step_descriptor[base + i] = file_words[i][31:0];
+      step_label[base + i] = $sformatf("%s step %0d", name, i);
+    end
+
+    results = read_case_file({prefix, ".res.hex"});
+    if (results != descriptors) fail($sformatf("%s has %0d descriptors and %0d results", name, descriptors, results));
+    for (int i = 0; i < descriptors; i++) step_expected[base + i] = file_words[i][63:0];
+
+    samples = read_case_file({prefix, ".smp.hex"});
+    for (int i = 0; i < samples && sample_start + i < SAMPLE_LIMIT; i++) sample_beat[sample_start + i] = file_words[i][15:0];
+    references = read_case_file({prefix, ".ref.hex"});
+    for (int i = 0; i < references && reference_start + i < REFERENCE_LIMIT; i++) reference_beat[reference_start + i] = file_words[i][31:0];
+
+    configs = read_case_file({prefix, ".cfg.hex"});
+    if (configs != 2) fail($sformatf("%s.cfg.hex holds %0d lines, not 2", name, configs));
+    sequence_ctrl[name] = file_words[0][31:0];
+    sequence_search[name] = file_words[1][31:0];
+
+    // beats of each step
+    sample_next = sample_start;
+    reference_next = reference_start;
+    for (int i = 0; i < descriptors; i++) begin
+      int code = int'(step_descriptor[base + i][9:8]);
+      int taps = 128 * (code + 1);
+      step_sample_base[base + i] = sample_next;
+      step_reference_base[base + i] = reference_next;
+      step_sample_count[base + i] = code == 3 ? 0 : taps + 63;
+      step_reference_count[base + i] = code == 3 ? 0 : taps / 2;
+      sample_next += step_sample_count[base + i];
+      reference_next += step_reference_count[base + i];
+    end
+    if (sample_next - sample_start != samples || reference_next - reference_start != references)
+      fail($sformatf("%s holds %0d sample and %0d reference beats, its descriptors need %0d and %0d",
+                     name, samples, references, sample_next - sample_start, reference_next - reference_start));
+    if (sample_next > SAMPLE_LIMIT || reference_next > REFERENCE_LIMIT) fail("too many beats for the bench's tables");
+
+    sample_total = sample_next;
+    reference_total = reference_next;
+    step_total = base + descriptors;
+    sequence_base[name] = base;
+    sequence_steps[name] = descriptors;
+  endfunction
+
+  function automatic int step_of(input string name, input int index);
+    if (!sequence_base.exists(name) || index >= sequence_steps[name]) begin
+      fail($sformatf("no step %0d in sequence %s", index, name));
+      return 0;
+    end
+    return sequence_base[name] + index;
+  endfunction
+
+  // core side traffic
+  typedef struct packed {
+    int step;
+    longint not_before;
+  } offer_t;
+
+  offer_t descriptor_queue [$];
+  int sample_queue [$];
+  int reference_queue [$];
+  int expected_queue [$];
+  longint accept_queue [$];
+  longint result_cycles [$];
+  int sample_position = 0;
+  int reference_position = 0;
+  int offered_step = -1;
+  int sample_outstanding = 0;
+  int reference_outstanding = 0;
+  int accepted_total = 0;
+  int results_total = 0;
+  int dropped_results = 0;
+  longint last_result_cycle = 0;
+  longint last_latency = 0;
+  longint first_accept_cycle = -1;
+  int reset_epoch = 0;
+
+  // stream knobs
+  int descriptor_gap = 0;
+  int sample_gap = 0;
+  int reference_gap = 0;
+  int result_ready_percent = 100;
+  bit result_hold = 1'b0;
+  bit descriptor_pause = 1'b0;
+  bit reference_strict = 1'b0;
+  bit idle_noise = 1'b1;
+
+  // sampled at the falling edge, committed at the next rising edge
+  bit sampled_descriptor_fire = 1'b0;
+  bit sampled_sample_fire = 1'b0;
+  bit sampled_reference_fire = 1'b0;
+  bit sampled_result_fire = 1'b0;
+  logic [63:0] sampled_result = 64'h0;
+  int sampled_epoch = 0;
+  bit descriptor_fired = 1'b0;
+  bit sample_fired = 1'b0;
+  bit reference_fired = 1'b0;
+
+  // monitor state
+  bit result_held = 1'b0;
+  logic [63:0] held_result = 64'h0;
+  bit last_reference_ready = 1'b0;
+  longint last_reference_cycle = 0;
+  int last_reference_step = -1;
+  int monitor_epoch = 0;
+  bit expect_descriptor_ready = 1'b0;
+  bit enable_state = 1'b0;
+  real enable_low_since = 0.0;
+  longint reg_reset_cycle = -1;
+  bit bist_hold = 1'b0;
+  longint bist_hold_from = 0;
+
+  function automatic void flush_core();
+    descriptor_queue.delete();
+    sample_queue.delete();
+    reference_queue.delete();
+    dropped_results += expected_queue.size();
+    expected_queue.delete();
+    accept_queue.delete();
+    sample_position = 0;
+    reference_position = 0;
+    offered_step = -1;
+    sample_outstanding = 0;
+    reference_outstanding = 0;
+    first_accept_cycle = -1;
+    desc_valid = 1'b0;
+    smp_valid = 1'b0;
+    ref_valid = 1'b0;
+    result_held = 1'b0;
+    last_reference_ready = 1'b0;
+    last_reference_step = -1;
+  endfunction
+
+  function automatic void issue_at(input int step, input longint not_before);
+    offer_t entry;
+    entry.step = step;
+    entry.not_before = not_before;
+    descriptor_queue.push_back(entry);
+  endfunction
+
+  function automatic void issue(input int step);
+    issue_at(step, 0);
+  endfunction
+
+  function automatic void issue_range(input string name, input int first, input int last);
+    for (int i = first; i <= last; i++) issue(step_of(name, i));
+  endfunction
+
+  function automatic void check_result(input logic [63:0] got);
+    int step;
+    longint accepted;
+    if (expected_queue.size() == 0) begin
+      fail($sformatf("result %s with no descriptor outstanding", describe(got)));
+      return;
+    end
+    step = expected_queue.pop_front();
+    accepted = accept_queue.pop_front();
+    results_total++;
+    last_result_cycle = core_cycle;
+    last_latency = core_cycle - accepted;
+    result_cycles.push_back(core_cycle);
+    if (got != step_expected[step])
+      fail($sformatf("%s: expected %s, got %s", step_label[step], describe(step_expected[step]), describe(got)));
+    else
+      checked_results++;
+  endfunction
+
+  always @(negedge clk_core) begin
+    sampled_epoch = reset_epoch;
+    sampled_descriptor_fire = desc_valid && desc_ready;
+    sampled_sample_fire = smp_valid && smp_ready;
+    sampled_reference_fire = ref_valid && ref_ready;
+    sampled_result_fire = res_valid && res_ready;
+    sampled_result = res_data;
+
+    if (checks_armed) begin
+      if (monitor_epoch != reset_epoch) begin
+        result_held = 1'b0;
+        last_reference_ready = 1'b0;
+        monitor_epoch = reset_epoch;
+      end
+      if (!rst_core_n) begin
+        if (desc_ready || smp_ready || ref_ready || res_valid)
+          fail($sformatf("core port active while rst_core_n is low (desc_ready %0d smp_ready %0d ref_ready %0d res_valid %0d)",
+                         desc_ready, smp_ready, ref_ready, res_valid));
+      end else begin
+        if (smp_ready && sample_outstanding == 0) fail("smp_ready high outside a step");
+        if (ref_ready && reference_outstanding == 0) fail("ref_ready high outside a step");
+        if (ref_ready && last_reference_ready) fail("ref_ready high in two consecutive cycles");
+        if (result_held && !res_valid) fail("res_valid fell before its result was taken");
+        if (result_held && res_valid && res_data != held_result)
+          fail($sformatf("res_data changed from %016h to %016h while res_ready was low", held_result, res_data));
+        if (res_valid && expected_queue.size() == 0) fail($sformatf("res_valid with no descriptor outstanding (%016h)", res_data));
+        if (desc_ready && !enable_state && $realtime - enable_low_since > CONFIG_LOOP_LIMIT)
+          fail("desc_ready high with CTRL.ENABLE at 0");
+        if (desc_ready && !rst_reg_n && reg_reset_cycle >= 0 && core_cycle - reg_reset_cycle >= 3)
+          fail("desc_ready high three cycles into a register reset");
+        if (desc_ready && bist_hold && core_cycle >= bist_hold_from) begin
+          if (expected_queue.size() != 0 || core_cycle - last_result_cycle < BIST_MIN_CYCLES)
+            fail($sformatf("desc_ready rose %0d cycles after the last result of the drain, before the BIST could have run",
+                           core_cycle - last_result_cycle));
+          bist_hold = 1'b0;
+        end
+        if (expect_descriptor_ready && !desc_ready) fail("desc_ready low while enabled and idle");
+        result_held = res_valid && !res_ready;
+        held_result = res_data;
+        last_reference_ready = ref_ready;
+      end
+    end
+  end
+
+  // reset falls at once
+  always @(negedge rst_core_n) begin
+    #0.01;
+    if (checks_armed && (desc_ready || smp_ready || ref_ready || res_valid))
+      fail("a core port output did not fall at once when rst_core_n was asserted");
+  end
+
+  initial begin
+    forever begin
+      @(posedge clk_core);
+      core_cycle++;
+      commit_core();
+      #(core_period * 0.15);
+      drive_core();
+    end
+  end
+
+  function automatic void commit_core();
+    descriptor_fired = 1'b0;
+    sample_fired = 1'b0;
+    reference_fired = 1'b0;
+    if (sampled_epoch != reset_epoch || !rst_core_n) return;
+
+    // results
+    if (sampled_result_fire) check_result(sampled_result);
+
+    // beats, ahead of a descriptor taken at the same edge
+    if (sampled_sample_fire) begin
+      if (sample_outstanding == 0) fail("a sample beat was taken with no step expecting it");
+      else sample_outstanding--;
+      sample_position++;
+      if (sample_position == step_sample_count[sample_queue[0]]) begin
+        void'(sample_queue.pop_front());
+        sample_position = 0;
+      end
+      sample_fired = 1'b1;
+    end
+    if (sampled_reference_fire) begin
+      if (reference_outstanding == 0) fail("a reference beat was taken with no step expecting it");
+      else reference_outstanding--;
+      if (reference_strict && last_reference_step == reference_queue[0] && core_cycle - last_reference_cycle != 2)
+        fail($sformatf("reference beats %0d cycles apart with ref_valid held high", core_cycle - last_reference_cycle));
+      last_reference_cycle = core_cycle;
+      last_reference_step = reference_queue[0];
+      reference_position++;
+      if (reference_position == step_reference_count[reference_queue[0]]) begin
+        void'(reference_queue.pop_front());
+        reference_position = 0;
+        last_reference_step = -1;
+      end
+      reference_fired = 1'b1;
+    end
+
+    // descriptor
+    if (sampled_descriptor_fire) begin
+      expected_queue.push_back(offered_step);
+      accept_queue.push_back(core_cycle);
+      sample_outstanding += step_sample_count[offered_step];
+      reference_outstanding += step_reference_count[offered_step];
+      accepted_total++;
+      if (first_accept_cycle < 0) first_accept_cycle = core_cycle;
+      descriptor_fired = 1'b1;
+    end
+  endfunction
+
+  function automatic void drive_core();
+    // descriptor
+    if (desc_valid && descriptor_fired) begin
+      desc_valid = 1'b0;
+      offered_step = -1;
+    end
+    if (!desc_valid && !descriptor_pause && descriptor_queue.size() > 0 && core_cycle >= descriptor_queue[0].not_before
+        && !chance(descriptor_gap)) begin
+      offer_t entry = descriptor_queue.pop_front();
+      offered_step = entry.step;
+      desc_valid = 1'b1;
+      desc_data = step_descriptor[entry.step];
+      if (step_sample_count[entry.step] > 0) sample_queue.push_back(entry.step);
+      if (step_reference_count[entry.step] > 0) reference_queue.push_back(entry.step);
+    end
+    if (!desc_valid && idle_noise) desc_data = $urandom;
+
+    // samples
+    if (smp_valid && sample_fired) smp_valid = 1'b0;
+    if (!smp_valid && sample_queue.size() > 0 && !chance(sample_gap)) begin
+      smp_valid = 1'b1;
+      smp_data = sample_beat[step_sample_base[sample_queue[0]] + sample_position];
+    end
+    if (!smp_valid && idle_noise) smp_data = 16'($urandom);
+
+    // reference
+    if (ref_valid && reference_fired) ref_valid = 1'b0;
+    if (!ref_valid && reference_queue.size() > 0 && !chance(reference_gap)) begin
+      ref_valid = 1'b1;
+      ref_data = reference_beat[step_reference_base[reference_queue[0]] + reference_position];
+    end
+    if (!ref_valid && idle_noise) ref_data = $urandom;
+
+    // results
+    res_ready = !result_hold && chance(result_ready_percent);
+  endfunction
+
+  task automatic wait_cycles(input longint count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_drained(input longint patience = 40000);
+    longint progress_cycle = core_cycle;
+    int progress_count = results_total + accepted_total;
+    while (descriptor_queue.size() > 0 || desc_valid || expected_queue.size() > 0) begin
+      @(posedge clk_core);
+      if (results_total + accepted_total != progress_count) begin
+        progress_count = results_total + accepted_total;
+        progress_cycle = core_cycle;
+      end
+      if (core_cycle - progress_cycle > patience) begin
+        fail($sformatf("no progress for %0d cycles (%0d descriptors waiting, %0d results outstanding, %0d sample and %0d reference beats outstanding)",
+                       patience, descriptor_queue.size() + int'(desc_valid), expected_queue.size(), sample_outstanding,
+                       reference_outstanding));
+        flush_core();
+        return;
+      end
+    end
+    if (sample_queue.size() > 0 || reference_queue.size() > 0)
+      fail($sformatf("every result arrived with beats still untaken (%0d sample, %0d reference)", sample_outstanding,
+                     reference_outstanding));
+  endtask
+
+  task automatic wait_descriptor_ready(input real limit_ns, input string what);
+    real start = $realtime;
+    while (!desc_ready) begin
+      @(negedge clk_core);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("desc_ready did not rise within %0.0f ns %s", limit_ns, what));
+        return;
+      end
+    end
+  endtask
+
+  // resets
+  task automatic assert_core_reset();
+    rst_core_n = 1'b0;
+    reset_epoch++;
+    flush_core();
+  endtask
+
+  task automatic assert_reg_reset();
+    rst_reg_n = 1'b0;
+    reg_abort = 1'b1;
+    enable_state = 1'b0;
+    enable_low_since = $realtime;
+    reg_reset_cycle = core_cycle;
+  endtask
+
+  task automatic release_reg_reset();
+    rst_reg_n = 1'b1;
+    reg_abort = 1'b0;
+  endtask
+
+  task automatic power_up(input real core_low, input real reg_low, input real tap_low, input bit tap_aligned = 1'b1);
+    #0.5;
+    tms = 1'b1;
+    tap_abort = 1'b1;
+    trst_n = 1'b0;
+    assert_reg_reset();
+    assert_core_reset();
+    checks_armed = 1'b1;
+    reg_checks_armed = 1'b1;
+    tap_checks_armed = 1'b1;
+    fork
+      begin
+        #(tap_low);
+        if (tap_aligned) begin
+          @(posedge tck);
+          #(TCK_PERIOD * 0.1);
+        end
+        trst_n = 1'b1;
+        tap_abort = 1'b0;
+      end
+      begin
+        #(reg_low);
+        release_reg_reset();
+      end
+      begin
+        #(core_low);
+        rst_core_n = 1'b1;
+      end
+    join
+  endtask
+
+  // register port host
+  bit reg_checks_armed = 1'b0;
+  bit reg_abort = 1'b0;
+  bit reg_holding = 1'b0;
+  bit reg_busy = 1'b0;
+  bit last_reg_ack = 1'b0;
+  real cal_command_worst = 0.0;
+  int cal_command_count = 0;
+  logic [63:0] last_calibration_read = 64'h0;
+
+  always @(negedge clk_reg) begin
+    if (reg_checks_armed) begin
+      if (!rst_reg_n && reg_ack) fail("reg_ack while rst_reg_n is low");
+      if (reg_ack && !reg_req) fail("reg_ack with no transfer");
+      if (reg_ack && last_reg_ack) fail("reg_ack high in two consecutive cycles");
+      if (reg_rdata != 32'h0 && !(reg_req && reg_ack && !reg_write))
+        fail($sformatf("reg_rdata is %08h outside a read transfer", reg_rdata));
+    end
+    last_reg_ack = reg_ack;
+  end
+
+  task automatic reg_transfer(input bit write, input logic [15:0] address, input logic [31:0] data, output logic [31:0] read_data,
+                              output bit completed, input bit keep = 1'b0, input int limit = CAL_COMMAND_LIMIT);
+    int waited = 0;
+    real started;
+    if (reg_busy) fail("bench error: two register transfers at once");
+    reg_busy = 1'b1;
+    if (!reg_holding) begin
+      @(posedge clk_reg);
+      #(REG_DRIVE);
+    end
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = write ? data : idle_noise ? $urandom : 32'h0;
+    started = $realtime;
+    if (write && address == CAL_CMD_ADDRESS) cal_command_count++;
+    completed = 1'b0;
+    forever begin
+      @(negedge clk_reg);
+      if (reg_abort) break;
+      if (reg_ack) begin
+        completed = 1'b1;
+        break;
+      end
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no reg_ack within %0d cycles for a %s of %04h", limit, write ? "write" : "read", address));
+        break;
+      end
+    end
+    read_data = reg_rdata;
+    @(posedge clk_reg);
+    #(REG_DRIVE);
+    if (completed && write && address[15:2] == CTRL_ADDRESS[15:2]) begin
+      if (enable_state && !data[0]) enable_low_since = $realtime;
+      enable_state = data[0];
+    end
+    if (completed && write && address == CAL_CMD_ADDRESS && $realtime - started > cal_command_worst)
+      cal_command_worst = $realtime - started;
+    if (!keep || !completed) begin
+      reg_req = 1'b0;
+      reg_write = 1'b0;
+      if (idle_noise) begin
+        reg_addr = 16'($urandom);
+        reg_wdata = $urandom;
+      end
+      reg_holding = 1'b0;
+    end else begin
+      reg_holding = 1'b1;
+    end
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data, input bit keep = 1'b0);
+    logic [31:0] unused;
+    bit completed;
+    reg_transfer(1'b1, address, data, unused, completed, keep);
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data, input bit keep = 1'b0);
+    bit completed;
+    reg_transfer(1'b0, address, 32'h0, data, completed, keep);
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask = 32'hFFFFFFFF,
+                                 input string what = "");
+    logic [31:0] value;
+    read_register(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("register %04h %s reads %08h, expected %08h under mask %08h", address, what, value, expected, mask));
+  endtask
+
+  task automatic calibration_write(input int word, input logic [63:0] value);
+    write_register(CAL_ADDR_ADDRESS, 32'(word), 1'b1);
+    write_register(CAL_WDATA_LO_ADDRESS, value[31:0], 1'b1);
+    write_register(CAL_WDATA_HI_ADDRESS, value[63:32], 1'b1);
+    write_register(CAL_CMD_ADDRESS, 32'h1);
+  endtask
+
+  task automatic calibration_read(input int word, output logic [63:0] value);
+    write_register(CAL_ADDR_ADDRESS, 32'(word), 1'b1);
+    write_register(CAL_CMD_ADDRESS, 32'h2, 1'b1);
+    read_register(CAL_RDATA_LO_ADDRESS, value[31:0], 1'b1);
+    read_register(CAL_RDATA_HI_ADDRESS, value[63:32]);
+    last_calibration_read = value;
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    read_register(STATUS_ADDRESS, status);
+  endtask
+
+  task automatic write_calibration_words(input int first, input int last);
+    for (int word = first; word <= last; word++) begin
+      calibration_write(word, calibration[word]);
+      calibration_written[word] = 1'b1;
+    end
+  endtask
+
+  task automatic load_calibration_for(input string name);
+    int base = sequence_base[name];
+    for (int i = 0; i < sequence_steps[name]; i++)
+      if (step_legal(base + i) && !calibration_written[6 * step_channel(base + i)])
+        write_calibration_words(6 * step_channel(base + i), 6 * step_channel(base + i) + 5);
+    if (!calibration_written[INTERP_BASE]) write_calibration_words(INTERP_BASE, INTERP_BASE + INTERP_WORDS - 1);
+  endtask
+
+  task automatic load_calibration_all();
+    write_calibration_words(0, CAL_WORDS - 1);
+  endtask
+
+  task automatic verify_calibration(input int first, input int last);
+    logic [63:0] value;
+    for (int word = first; word <= last; word++) begin
+      calibration_read(word, value);
+      if (value != calibration[word]) fail($sformatf("calibration word %0d reads %016h, expected %016h", word, value, calibration[word]));
+    end
+  endtask
+
+  task automatic configure(input string name);
+    write_register(SEARCH_ADDRESS, sequence_search[name]);
+    write_register(CTRL_ADDRESS, sequence_ctrl[name]);
+  endtask
+
+  // A new SEARCH must not reach a descriptor that is taken while the old copy is still in the core,
+  // so the engine is disabled first and desc_ready is seen low before the new value goes in.
+  task automatic reconfigure(input string name);
+    descriptor_pause = 1'b1;
+    write_register(CTRL_ADDRESS, 32'h0);
+    while (desc_ready) @(negedge clk_core);
+    configure(name);
+    descriptor_pause = 1'b0;
+  endtask
+
+  // test access port host
+  bit tap_checks_armed = 1'b0;
+  bit tap_abort = 1'b0;
+  logic tdo_after_fall = 1'b0;
+  int tap_epoch = 0;
+  int tdo_epoch = 0;
+
+  always @(negedge trst_n) tap_epoch++;
+
+  always @(negedge tck) begin
+    #(TCK_PERIOD * 0.1);
+    tdo_after_fall = tdo;
+    tdo_epoch = tap_epoch;
+  end
+
+  always @(posedge tck) begin
+    #(TCK_PERIOD * 0.1);
+    if (tap_checks_armed && trst_n && tdo_epoch == tap_epoch && tdo != tdo_after_fall) fail("tdo changed at a rising edge of tck");
+  end
+
+  task automatic tap_cycle(input bit mode, input bit data_in, output bit data_out);
+    data_out = 1'b0;
+    if (tap_abort) return;
+    @(negedge tck);
+    if (tap_abort) return;
+    tms = mode;
+    tdi = data_in;
+    @(posedge tck);
+    data_out = tdo;
+  endtask
+
+  task automatic tap_idle();
+    bit unused;
+    tap_cycle(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_shift_ir(input logic [3:0] instruction, output logic [3:0] captured);
+    bit out;
+    tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+    for (int i = 0; i < 4; i++) begin
+      tap_cycle(i == 3, instruction[i], out);
+      captured[i] = out;
+    end
+    tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] instruction);
+    logic [3:0] captured;
+    tap_shift_ir(instruction, captured);
+    if (captured != IR_CAPTURE) fail($sformatf("the instruction register captured %04b, not %04b", captured, IR_CAPTURE));
+  endtask
+
+  task automatic tap_shift_dr(input int length, input logic [255:0] data_in, output logic [255:0] data_out);
+    bit out;
+    data_out = '0;
+    tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+    for (int i = 0; i < length; i++) begin
+      tap_cycle(i == length - 1, data_in[i], out);
+      data_out[i] = out;
+    end
+    tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+  endtask
+
+  task automatic tap_check_idcode(input string when);
+    logic [255:0] value;
+    tap_shift_dr(32, 256'h0, value);
+    if (value[31:0] != IDCODE) fail($sformatf("IDCODE reads %08h %s, expected %08h", value[31:0], when, IDCODE));
+  endtask
+
+  task automatic tap_read_bist(output logic [255:0] status);
+    tap_instruction(MBIST_STATUS_INSTRUCTION);
+    tap_shift_dr(MBIST_STATUS_BITS, 256'h0, status);
+  endtask
+
+  task automatic tap_request_bist(input bit value);
+    logic [255:0] unused;
+    tap_instruction(MBIST_START_INSTRUCTION);
+    tap_shift_dr(1, {255'h0, value}, unused);
+  endtask
+
+  // watchdog
+  task automatic start_watchdog(input real limit_ns);
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: %s still running after %0.0f us", test_name, limit_ns / 1000.0));
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    join_none
+  endtask
+
+  task automatic finish_run();
+    wait_cycles(1000);
+    if (expected_queue.size() != 0 || descriptor_queue.size() != 0)
+      fail($sformatf("%0d results outstanding and %0d descriptors unsent at the end", expected_queue.size(), descriptor_queue.size()));
+    $display("%s: %0d results checked, %0d dropped by resets, %0d core cycles, %0.1f us simulated", test_name, checked_results,
+             dropped_results, core_cycle, ($realtime - run_start_ns) / 1000.0);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in %s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  // full load
+  task automatic run_workload();
+    int count;
+    longint span;
+    start_watchdog(1500000.0);
+    idle_noise = 1'b0;
+    load_sequence("full96");
+    power_up(300.0, 300.0, 300.0);
+    load_calibration_for("full96");
+    configure("full96");
+    issue_range("full96", 0, sequence_steps["full96"] - 1);
+    wait_drained();
+
+    // the first result carries the pipeline fill
+    count = result_cycles.size();
+    if (count < 3) begin
+      fail("too few results for a step interval");
+      return;
+    end
+    span = result_cycles[count - 1] - result_cycles[1];
+    $display("results at core cycles %p", result_cycles);
+    $display("FIGURE step_cycles %0d", (span + (count - 2) / 2) / (count - 2));
+  endtask
+
+  // partial load
+  task automatic run_partial();
+    longint start;
+    start_watchdog(1500000.0);
+    idle_noise = 1'b0;
+    load_sequence("partial32");
+    power_up(300.0, 300.0, 300.0);
+    load_calibration_for("partial32");
+    configure("partial32");
+    wait_descriptor_ready(5000.0, "after configuration");
+    start = core_cycle + 16;
+    for (int i = 0; i < sequence_steps["partial32"]; i++)
+      issue_at(step_of("partial32", i), start + longint'(i) * FULL_LOAD_INTERVAL);
+    wait_drained();
+  endtask
+
+  // idle
+  task automatic run_idle();
+    real idle_from;
+    start_watchdog(1000000.0);
+    idle_noise = 1'b0;
+    load_sequence("short");
+    power_up(300.0, 300.0, 300.0);
+    load_calibration_for("short");
+    configure("short");
+    wait_descriptor_ready(5000.0, "after configuration");
+    wait_cycles(64);
+    idle_from = $realtime;
+    expect_descriptor_ready = 1'b1;
+    wait_cycles(10000);
+    expect_descriptor_ready = 1'b0;
+    $display("idle from %0.1f ns to %0.1f ns", idle_from, $realtime);
+    issue(step_of("short", 0));
+    wait_drained();
+  endtask
+
+  // procedure boundary
+  task automatic run_boundary();
+    int holds [4] = '{0, 300, 800, 3200};
+    int variant [$];
+    longint boundary = 0;
+    longint start;
+    int prior;
+    start_watchdog(3000000.0);
+    load_sequence("partial32");
+    load_sequence("short");
+    if (sequence_search["partial32"] != sequence_search["short"]) fail("bench error: partial32 and short differ in SEARCH");
+    power_up(300.0, 300.0, 300.0);
+    load_calibration_for("partial32");
+    load_calibration_for("short");
+    configure("partial32");
+    wait_descriptor_ready(5000.0, "after configuration");
+
+    // one lone step fills the queue ahead of procedure P, so P's last search waits while Q's first step deconvolves
+    variant.push_back(step_of("partial32", 4));
+    for (int i = 0; i < 4; i++) variant.push_back(step_of("partial32", i));
+    variant.push_back(step_of("short", 0));
+    variant.push_back(step_of("short", 1));
+
+    foreach (holds[h]) begin
+      wait_cycles(200);
+      start = core_cycle;
+      prior = results_total;
+      result_hold = holds[h] > 0;
+      foreach (variant[i]) issue(variant[i]);
+      if (holds[h] == 0) begin
+        while (results_total < prior + 5) @(posedge clk_core);
+        boundary = last_result_cycle - start;
+        $display("boundary at %0d cycles into the variant", boundary);
+      end else begin
+        while (core_cycle < start + boundary + holds[h]) @(posedge clk_core);
+        if (results_total != prior) fail($sformatf("a result left while res_ready was held low"));
+        result_hold = 1'b0;
+      end
+      wait_drained();
+    end
+  endtask
+
+  // core reset alone
+  task automatic core_reset_with_restart(input int restart [$]);
+    #(real'($urandom_range(0, 8332)) / 1000.0);
+    assert_core_reset();
+    foreach (restart[i]) issue(restart[i]);
+    #(CORE_RESET_MIN);
+    rst_core_n = 1'b1;
+    fork
+      begin
+        logic [31:0] value;
+        read_register(ID_ADDRESS, value);
+        if (value != BLOCK_ID) fail($sformatf("ID reads %08h right after a core reset", value));
+      end
+      tap_check_idcode("right after a core reset");
+    join_none
+  endtask
+
+  task automatic run_reset_core();
+    int restart [$];
+    longint offset;
+    start_watchdog(4000000.0);
+    load_sequence("partial32");
+    power_up(300.0, 300.0, 300.0);
+    tap_idle();
+    load_calibration_all();
+    configure("partial32");
+    wait_descriptor_ready(5000.0, "after configuration");
+
+    // latency of a lone step
+    issue(step_of("partial32", 4));
+    wait_drained();
+    $display("lone step latency %0d cycles", last_latency);
+
+    // resets while the fir reads the table
+    for (int i = 4; i < 8; i++) restart.push_back(step_of("partial32", i));
+    foreach (restart[i]) issue(restart[i]);
+    for (int round = 0; round < 4; round++) begin
+      while (first_accept_cycle < 0) @(posedge clk_core);
+      offset = last_latency - 800 - $urandom_range(0, 1500);
+      while (core_cycle < first_accept_cycle + offset) @(posedge clk_core);
+      core_reset_with_restart(restart);
+      wait_cycles(400);
+    end
+    wait_drained();
+
+    // every channel, and the table itself
+    issue_range("partial32", 0, 3);
+    wait_drained();
+    verify_calibration(0, CAL_WORDS - 1);
+  endtask
+
+  // register reset alone, and both release orders
+  task automatic run_reset_reg();
+    int accepted_before;
+    start_watchdog(3000000.0);
+    load_sequence("partial32");
+    load_sequence("short");
+    power_up(300.0, 300.0, 300.0);
+    load_calibration_for("partial32");
+    load_calibration_for("short");
+    configure("partial32");
+    issue_range("partial32", 0, 7);
+    issue_range("short", 0, 1);
+
+    // pulse in mid traffic
+    while (results_total < 1) @(posedge clk_core);
+    #(real'($urandom_range(0, 24999)) / 1000.0);
+    assert_reg_reset();
+    #(REG_RESET_MIN);
+    release_reg_reset();
+    accepted_before = accepted_total;
+    expect_register(ID_ADDRESS, BLOCK_ID, 32'hFFFFFFFF, "in the first cycle after a register reset");
+    expect_register(CTRL_ADDRESS, 32'h0, 32'hFFFFFFFF, "after a register reset");
+    expect_register(SEARCH_ADDRESS, SEARCH_RESET, 32'hFFFFFFFF, "after a register reset");
+    expect_register(CAL_ADDR_ADDRESS, 32'h0, 32'hFFFFFFFF, "after a register reset");
+    expect_register(CAL_WDATA_LO_ADDRESS, 32'h0, 32'hFFFFFFFF, "after a register reset");
+    expect_register(CAL_WDATA_HI_ADDRESS, 32'h0, 32'hFFFFFFFF, "after a register reset");
+    while (expected_queue.size() > 0) @(posedge clk_core);
+    wait_cycles(400);
+    if (accepted_total != accepted_before) fail("a descriptor was taken after a register reset left ENABLE at 0");
+    if (descriptor_queue.size() + int'(desc_valid) == 0) fail("bench error: no descriptor left to test the register reset with");
+    configure("partial32");
+    wait_drained();
+
+    // core released first, register domain later
+    #(real'($urandom_range(0, 8332)) / 1000.0);
+    assert_core_reset();
+    assert_reg_reset();
+    #(CORE_RESET_MIN);
+    rst_core_n = 1'b1;
+    issue_range("short", 0, 1);
+    #(2500.0);
+    release_reg_reset();
+    write_register(SEARCH_ADDRESS, sequence_search["short"]);
+    write_register(CTRL_ADDRESS, sequence_ctrl["short"]);
+    wait_descriptor_ready(5000.0, "after the register domain was released last");
+    wait_drained();
+
+    // register domain released first, configured while the core is in reset
+    #(real'($urandom_range(0, 8332)) / 1000.0);
+    assert_core_reset();
+    assert_reg_reset();
+    #(REG_RESET_MIN);
+    release_reg_reset();
+    configure("short");
+    issue_range("short", 0, 1);
+    #(1000.0);
+    rst_core_n = 1'b1;
+    wait_descriptor_ready(5000.0, "after the core was released last");
+    wait_drained();
+  endtask
+
+  // every reset together
+  task automatic run_reset_all();
+    logic [63:0] prior;
+    logic [63:0] attempted;
+    logic [63:0] value;
+    logic [31:0] status;
+    int word;
+    int span;
+    real command_end;
+    real reset_time;
+    start_watchdog(3000000.0);
+    load_sequence("short");
+    load_sequence("partial32");
+
+    // from the power-up state, at the minimum lengths
+    power_up(CORE_RESET_MIN, REG_RESET_MIN, TAP_RESET_MIN, 1'b0);
+    tap_idle();
+    tap_check_idcode("after trst_n at its minimum length");
+    load_calibration_for("short");
+    load_calibration_for("partial32");
+    configure("short");
+    issue_range("short", 0, 1);
+    wait_drained();
+
+    // from a random state in mid traffic
+    descriptor_gap = 30;
+    sample_gap = 20;
+    reference_gap = 20;
+    result_ready_percent = 70;
+    issue_range("partial32", 0, 3);
+    fork
+      begin
+        while (!reg_abort) begin
+          case ($urandom_range(0, 3))
+            0: write_register(CAL_ADDR_ADDRESS, $urandom);
+            1: write_register(CAL_WDATA_LO_ADDRESS, $urandom);
+            2: write_register(CAL_WDATA_HI_ADDRESS, $urandom);
+            default: read_status(status);
+          endcase
+        end
+      end
+      begin
+        logic [255:0] unused;
+        while (!tap_abort) tap_read_bist(unused);
+      end
+      begin
+        wait_cycles(longint'($urandom_range(1500, 5000)));
+        #(real'($urandom_range(0, 8332)) / 1000.0);
+        tms = 1'b1;
+        tap_abort = 1'b1;
+        trst_n = 1'b0;
+        assert_reg_reset();
+        assert_core_reset();
+        fork
+          begin
+            #(TAP_RESET_MIN);
+            trst_n = 1'b1;
+          end
+          begin
+            #(REG_RESET_MIN);
+            rst_reg_n = 1'b1;
+          end
+          begin
+            #(CORE_RESET_MIN);
+            rst_core_n = 1'b1;
+          end
+        join
+      end
+    join
+    tap_abort = 1'b0;
+    reg_abort = 1'b0;
+    descriptor_gap = 0;
+    sample_gap = 0;
+    reference_gap = 0;
+    result_ready_percent = 100;
+    tms = 1'b1;
+    tap_idle();
+    tap_check_idcode("after every reset at its minimum length");
+    configure("short");
+    issue_range("short", 0, 1);
+    issue_range("partial32", 0, 3);
+    wait_drained();
+
+    // rst_core_n in each cycle of a calibration write
+    word = 6 * 60;
+    write_calibration_words(word - 6, word + 11);
+    cal_command_worst = 0.0;
+    calibration_write(word, ~calibration[word]);
+    span = int'(cal_command_worst / core_period) + 6;
+    calibration_write(word, calibration[word]);
+    $display("calibration write takes %0.1f ns, sweeping %0d cycles", cal_command_worst, span);
+    for (int offset = 0; offset <= span; offset++) begin
+      int count_before;
+      calibration_read(word, prior);
+      attempted = ~prior;
+      write_register(CAL_ADDR_ADDRESS, 32'(word), 1'b1);
+      write_register(CAL_WDATA_LO_ADDRESS, attempted[31:0], 1'b1);
+      write_register(CAL_WDATA_HI_ADDRESS, attempted[63:32], 1'b1);
+      count_before = cal_command_count;
+      fork
+        begin
+          write_register(CAL_CMD_ADDRESS, 32'h1);
+          command_end = $realtime;
+        end
+        begin
+          wait (cal_command_count != count_before);
+          wait_cycles(offset);
+          #(real'($urandom_range(0, 8332)) / 1000.0);
+          reset_time = $realtime;
+          assert_core_reset();
+          #(CORE_RESET_MIN);
+          rst_core_n = 1'b1;
+        end
+      join
+      wait_descriptor_ready(5000.0, $sformatf("after a core reset %0d cycles into a calibration write", offset));
+      read_status(status);
+      calibration_read(word, value);
+      if (value != prior && value != attempted)
+        fail($sformatf("calibration word %0d reads %016h after a reset %0d cycles into its write (old %016h, new %016h)", word,
+                       value, offset, prior, attempted));
+      if (!status[5] && value != attempted)
+        fail($sformatf("a calibration write completed without CAL_ERROR but was not performed (reset %0d cycles in)", offset));
+      if (command_end < reset_time && status[5])
+        fail($sformatf("a calibration write that completed before the reset reports CAL_ERROR (reset %0d cycles in)", offset));
+    end
+    calibration_write(word, calibration[word]);
+    verify_calibration(word - 6, word + 11);
+    issue_range("short", 0, 1);
+    wait_drained();
+  endtask
+
+  // registers
+  task automatic run_regs();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [63:0] word_value;
+    logic [63:0] first_value;
+    logic [15:0] unmapped [6] = '{16'h0028, 16'h002C, 16'h0040, 16'h0100, 16'h8000, 16'hFFFC};
+    bit busy_seen;
+    bit completed;
+    start_watchdog(3000000.0);
+    load_sequence("partial32");
+    load_sequence("short");
+    power_up(300.0, 300.0, 300.0);
+
+    // reset values
+    expect_register(ID_ADDRESS, BLOCK_ID);
+    expect_register(CTRL_ADDRESS, 32'h0);
+    expect_register(SEARCH_ADDRESS, SEARCH_RESET);
+    expect_register(CAL_ADDR_ADDRESS, 32'h0);
+    expect_register(CAL_WDATA_LO_ADDRESS, 32'h0);
+    expect_register(CAL_WDATA_HI_ADDRESS, 32'h0);
+    expect_register(CAL_RDATA_LO_ADDRESS, 32'h0);
+    expect_register(CAL_RDATA_HI_ADDRESS, 32'h0);
+    #(CONFIG_LOOP_LIMIT);
+    expect_register(STATUS_ADDRESS, 32'h00000001, 32'h0000FF3F, "after power-up");
+
+    // read and write
+    write_register(SEARCH_ADDRESS, 32'h0000A55A);
+    expect_register(SEARCH_ADDRESS, 32'h0000A55A, 32'h0000FFFF);
+    write_register(SEARCH_ADDRESS, 32'hFFFFFFFF);
+    expect_register(SEARCH_ADDRESS, 32'h0000FFFF, 32'h0000FFFF);
+    write_register(CAL_ADDR_ADDRESS, 32'h000001A5);
+    expect_register(CAL_ADDR_ADDRESS, 32'h000001A5, 32'h000001FF);
+    write_register(CAL_ADDR_ADDRESS, 32'hFFFFFFFF);
+    expect_register(CAL_ADDR_ADDRESS, 32'h000001FF, 32'h000001FF);
+    write_register(CAL_WDATA_LO_ADDRESS, 32'hDEADBEEF);
+    write_register(CAL_WDATA_HI_ADDRESS, 32'h01234567);
+    expect_register(CAL_WDATA_LO_ADDRESS, 32'hDEADBEEF);
+    expect_register(CAL_WDATA_HI_ADDRESS, 32'h01234567);
+    write_register(CTRL_ADDRESS, 32'hFFFFFFFE);
+    expect_register(CTRL_ADDRESS, 32'h0, 32'h1, "with ENABLE written 0");
+
+    // read-only registers keep their values
+    write_register(ID_ADDRESS, 32'h0);
+    expect_register(ID_ADDRESS, BLOCK_ID);
+    write_register(CAL_RDATA_LO_ADDRESS, 32'hFFFFFFFF);
+    write_register(CAL_RDATA_HI_ADDRESS, 32'hFFFFFFFF);
+    expect_register(CAL_RDATA_LO_ADDRESS, 32'h0);
+    expect_register(CAL_RDATA_HI_ADDRESS, 32'h0);
+    write_register(STATUS_ADDRESS, 32'hFFFFFFFF);
+    expect_register(STATUS_ADDRESS, 32'h00000001, 32'h0000FF3F, "after a write to it");
+
+    // low address bits are ignored
+    write_register(SEARCH_ADDRESS | 16'h3, 32'h00001234);
+    expect_register(SEARCH_ADDRESS, 32'h00001234, 32'h0000FFFF, "written at offset 3");
+    expect_register(SEARCH_ADDRESS | 16'h1, 32'h00001234, 32'h0000FFFF, "read at offset 1");
+    expect_register(ID_ADDRESS | 16'h2, BLOCK_ID);
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      write_register(unmapped[i], 32'hFFFFFFFF);
+      expect_register(unmapped[i], 32'h0);
+    end
+    expect_register(SEARCH_ADDRESS, 32'h00001234, 32'h0000FFFF, "after writes to unmapped addresses");
+    expect_register(CAL_ADDR_ADDRESS, 32'h000001FF, 32'h000001FF, "after writes to unmapped addresses");
+    expect_register(CTRL_ADDRESS, 32'h0, 32'h1, "after writes to unmapped addresses");
+
+    // transfers back to back with reg_req held high
+    write_register(CAL_WDATA_LO_ADDRESS, 32'h13579BDF, 1'b1);
+    read_register(ID_ADDRESS, value, 1'b1);
+    if (value != BLOCK_ID) fail($sformatf("ID reads %08h in a back-to-back transfer", value));
+    read_register(CAL_WDATA_LO_ADDRESS, value, 1'b1);
+    if (value != 32'h13579BDF) fail($sformatf("CAL_WDATA_LO reads %08h in a back-to-back transfer", value));
+    write_register(CAL_WDATA_HI_ADDRESS, 32'h2468ACE0, 1'b1);
+    read_register(CAL_WDATA_HI_ADDRESS, value, 1'b1);
+    if (value != 32'h2468ACE0) fail($sformatf("CAL_WDATA_HI reads %08h in a back-to-back transfer", value));
+    read_register(SEARCH_ADDRESS, value);
+    if (value[15:0] != 16'h1234) fail($sformatf("SEARCH reads %08h in a back-to-back transfer", value));
+
+    // calibration access, and the write bit wins
+    calibration_write(500, 64'h0123456789ABCDEF);
+    calibration_write(501, 64'hFEDCBA9876543210);
+    calibration_read(500, first_value);
+    if (first_value != 64'h0123456789ABCDEF) fail($sformatf("calibration word 500 reads %016h", first_value));
+    write_register(CAL_ADDR_ADDRESS, 32'd501, 1'b1);
+    write_register(CAL_WDATA_LO_ADDRESS, 32'h55AA55AA, 1'b1);
+    write_register(CAL_WDATA_HI_ADDRESS, 32'hAA55AA55, 1'b1);
+    write_register(CAL_CMD_ADDRESS, 32'h3);
+    expect_register(CAL_RDATA_LO_ADDRESS, first_value[31:0], 32'hFFFFFFFF, "after a command with both bits");
+    expect_register(CAL_RDATA_HI_ADDRESS, first_value[63:32], 32'hFFFFFFFF, "after a command with both bits");
+    calibration_read(501, word_value);
+    if (word_value != 64'hAA55AA5555AA55AA) fail($sformatf("calibration word 501 reads %016h after a command with both bits", word_value));
+    read_status(status);
+    if (status[5]) fail($sformatf("STATUS %08h has CAL_ERROR after accepted commands", status));
+
+    // table access during traffic, on channels that no step uses
+    load_calibration_for("partial32");
+    load_calibration_for("short");
+    configure("partial32");
+    issue_range("partial32", 0, 7);
+    cal_command_worst = 0.0;
+    while (results_total < 1) @(posedge clk_core);
+    word_value = {$urandom, $urandom};
+    calibration_write(6 * 50, word_value);
+    calibration[6 * 50] = word_value;
+    calibration_write(475, {32'd475, 32'hC0FFEE00});
+    calibration[475] = {32'd475, 32'hC0FFEE00};
+    verify_calibration(6 * 50, 6 * 50);
+    verify_calibration(6 * 9, 6 * 9);
+    verify_calibration(INTERP_BASE + 2, INTERP_BASE + 2);
+    if (expected_queue.size() == 0) fail("bench error: the traffic ended before the calibration commands");
+    if (cal_command_worst > 30000.0) fail($sformatf("a calibration command took %0.1f us during traffic", cal_command_worst / 1000.0));
+    busy_seen = 1'b0;
+    while (expected_queue.size() > 0 && !busy_seen) begin
+      read_status(status);
+      busy_seen = status[1];
+    end
+    if (!busy_seen) fail("STATUS.BUSY never read 1 during traffic");
+    wait_drained();
+    verify_calibration(475, 475);
+    #(CONFIG_LOOP_LIMIT);
+    expect_register(STATUS_ADDRESS, 32'h00000801, 32'h0000FF3F, "after eight results");
+
+    // the core in reset
+    write_register(SEARCH_ADDRESS, SEARCH_RESET);
+    #(CONFIG_LOOP_LIMIT);
+    assert_core_reset();
+    #(CONFIG_LOOP_LIMIT);
+    expect_register(STATUS_ADDRESS, 32'h00000010, 32'h0000FF1F, "while rst_core_n is low");
+    write_register(CAL_WDATA_LO_ADDRESS, 32'hFFFFFFFF, 1'b1);
+    write_register(CAL_WDATA_HI_ADDRESS, 32'hFFFFFFFF, 1'b1);
+    write_register(CAL_ADDR_ADDRESS, 32'(6 * 21), 1'b1);
+    reg_transfer(1'b1, CAL_CMD_ADDRESS, 32'h1, value, completed, 1'b0, 12);
+    if (!completed) fail("a calibration write did not complete at once while the core was in reset");
+    read_status(status);
+    if (!status[5]) fail($sformatf("STATUS %08h has no CAL_ERROR after a write while the core was in reset", status));
+    reg_transfer(1'b1, CAL_CMD_ADDRESS, 32'h2, value, completed, 1'b0, 12);
+    if (!completed) fail("a calibration read did not complete at once while the core was in reset");
+    expect_register(CAL_RDATA_LO_ADDRESS, last_calibration_read[31:0], 32'hFFFFFFFF, "after a refused read");
+    expect_register(CAL_RDATA_HI_ADDRESS, last_calibration_read[63:32], 32'hFFFFFFFF, "after a refused read");
+    expect_register(STATUS_ADDRESS, 32'h00000030, 32'h0000FF3F, "after a refused read");
+    write_register(SEARCH_ADDRESS, sequence_search["short"]);
+    expect_register(SEARCH_ADDRESS, sequence_search["short"], 32'hFFFFFFFF, "written while the core is in reset");
+    write_register(CTRL_ADDRESS, sequence_ctrl["short"]);
+    expect_register(CTRL_ADDRESS, sequence_ctrl["short"], 32'h1, "written while the core is in reset");
+    issue_range("short", 0, 1);
+    rst_core_n = 1'b1;
+    wait_drained();
+    #(CONFIG_LOOP_LIMIT);
+    expect_register(STATUS_ADDRESS, 32'h00000221, 32'h0000FF3F, "after two results since the core reset");
+    verify_calibration(6 * 21, 6 * 21);
+    read_status(status);
+    if (status[5]) fail($sformatf("STATUS %08h keeps CAL_ERROR after an accepted command", status));
+  endtask
+
+  // illegal descriptors
+  task automatic run_illegal();
+    start_watchdog(3000000.0);
+    load_sequence("illegal");
+    power_up(300.0, 300.0, 300.0);
+    load_calibration_for("illegal");
+    configure("illegal");
+    issue_range("illegal", 0, sequence_steps["illegal"] - 1);
+    wait_drained();
+    #(CONFIG_LOOP_LIMIT);
+    expect_register(STATUS_ADDRESS, {16'h0, 8'(sequence_steps["illegal"]), 8'h01}, 32'h0000FF3F, "after the illegal sequence");
+  endtask
+
+  // memory bist through the tap
+  task automatic run_mbist();
+    logic [255:0] value;
+    logic [255:0] again;
+    logic [31:0] status;
+    logic [63:0] word_value;
+    bit completed;
+    start_watchdog(4000000.0);
+    load_sequence("partial32");
+    load_sequence("short");
+
+    // idcode straight after trst_n, with tms 0,1,0,0
+    power_up(300.0, 300.0, 400.0);
+    tap_idle();
+    tap_check_idcode("with tms 0,1,0,0 after trst_n");
+
+    // bypass and the instruction register
+    tap_instruction(BYPASS_INSTRUCTION);
+    tap_shift_dr(16, 256'hA5C3, value);
+    if (value[15:0] != 16'h4B86) fail($sformatf("BYPASS shifts out %04h for A5C3", value[15:0]));
+    tap_instruction(4'b0110);
+    tap_shift_dr(8, 256'h81, value);
+    if (value[7:0] != 8'h02) fail($sformatf("an unused instruction shifts out %02h for 81, not as BYPASS", value[7:0]));
+    tap_instruction(IDCODE_INSTRUCTION);
+    tap_check_idcode("after an IDCODE instruction");
+    tap_read_bist(value);
+    if (value[MBIST_STATUS_BITS-1:0] != '0) fail($sformatf("MBIST_STATUS reads %h before any run", value[MBIST_STATUS_BITS-1:0]));
+
+    // start in mid step
+    load_calibration_for("partial32");
+    load_calibration_for("short");
+    configure("partial32");
+    tap_request_bist(1'b0);
+    issue_range("partial32", 0, 3);
+    while (sample_queue.size() == 0 || sample_queue[0] != step_of("partial32", 1) || sample_position < 60) @(posedge clk_core);
+    tap_shift_dr(1, 256'h1, value);
+    bist_hold_from = core_cycle + 12;
+    bist_hold = 1'b1;
+    if (accepted_total < 4) fail("bench error: the start met fewer steps in flight than planned");
+    #(1000.0);
+    read_status(status);
+    if (!status[2]) fail($sformatf("STATUS %08h has BIST_ACTIVE clear with a start pending", status));
+    reg_transfer(1'b1, CAL_CMD_ADDRESS, 32'h2, status, completed);
+    read_status(status);
+    if (!status[5]) fail($sformatf("STATUS %08h has no CAL_ERROR after a command with a start pending", status));
+    tap_read_bist(value);
+    if (value[1:0] != 2'b10 || value[MBIST_STATUS_BITS-1:2] != '0)
+      fail($sformatf("MBIST_STATUS reads %h with a start pending", value[MBIST_STATUS_BITS-1:0]));
+
+    // in-flight steps finish, then the run
+    wait_drained();
+    do begin
+      #(2000.0);
+      read_status(status);
+    end while (status[2] && $realtime < 3000000.0);
+    if (bist_hold) wait_descriptor_ready(5000.0, "after the BIST");
+    tap_read_bist(value);
+    tap_read_bist(again);
+    $display("MBIST_STATUS %h", value[MBIST_STATUS_BITS-1:0]);
+    if (value[2:0] != 3'b001) fail($sformatf("MBIST_STATUS reads DONE %0d BUSY %0d FAIL %0d after the run", value[0], value[1], value[2]));
+    if (value[12:3] != 10'h0) fail($sformatf("MBIST_STATUS fail bits %03h", value[12:3]));
+    if (value != again) fail("MBIST_STATUS changed between two reads after the run");
+    for (int m = 1; m < 4; m++)
+      if (value[13 + 16 * m +: 16] != value[13 +: 16]) fail($sformatf("signature of 512x16 macro %0d differs from macro 0", m));
+    if (value[13 + 16 * 5 +: 16] != value[13 + 16 * 4 +: 16]) fail("the two profile macros differ in signature");
+    if (value[13 + 16 * 7 +: 16] != value[13 + 16 * 6 +: 16]) fail("the two magnitude macros differ in signature");
+    read_status(status);
+    if (status[3:2] != 2'b10) fail($sformatf("STATUS %08h after the run, expected BIST_CLEARED and no BIST_ACTIVE", status));
+    calibration_read(6 * 9, word_value);
+    if (word_value != 64'h0) fail($sformatf("calibration word %0d reads %016h after the BIST", 6 * 9, word_value));
+    calibration_read(INTERP_BASE, word_value);
+    if (word_value != 64'h0) fail($sformatf("calibration word %0d reads %016h after the BIST", INTERP_BASE, word_value));
+
+    // table written again
+    for (int i = 0; i < CAL_WORDS; i++) calibration_written[i] = 1'b0;
+    load_calibration_for("partial32");
+    load_calibration_for("short");
+    #(CONFIG_LOOP_LIMIT);
+    read_status(status);
+    if (status[3]) fail($sformatf("STATUS %08h keeps BIST_CLEARED after calibration writes", status));
+    issue_range("short", 0, 1);
+    issue_range("partial32", 4, 7);
+    wait_drained();
+
+    // core reset with tck stopped and the request still 1
+    tck_running = 1'b0;
+    #(200.0);
+    #(real'($urandom_range(0, 8332)) / 1000.0);
+    assert_core_reset();
+    #(300.0);
+    rst_core_n = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      #(2000.0);
+      read_status(status);
+      if (status[2]) fail($sformatf("STATUS %08h shows a BIST start after a core reset with the request held", status));
+    end
+    issue_range("short", 0, 1);
+    wait_drained();
+    tck_running = 1'b1;
+  endtask
+
+  // streams
+  task automatic run_stream();
+    start_watchdog(3000000.0);
+    load_sequence("short");
+    load_sequence("mixed");
+    if (sequence_search["mixed"] != sequence_search["short"]) fail("bench error: mixed and short differ in SEARCH");
+    power_up(300.0, 300.0, 300.0);
+    load_calibration_for("short");
+    load_calibration_for("mixed");
+    configure("mixed");
+
+    // ref_valid held high
+    reference_strict = 1'b1;
+    issue_range("short", 0, 1);
+    wait_drained();
+    reference_strict = 1'b0;
+
+    // gaps and back-pressure
+    descriptor_gap = 60;
+    sample_gap = 35;
+    reference_gap = 50;
+    result_ready_percent = 40;
+    issue_range("mixed", 0, sequence_steps["mixed"] - 1);
+    fork
+      begin
+        while (expected_queue.size() > 0 || descriptor_queue.size() > 0 || desc_valid) begin
+          wait_cycles(longint'($urandom_range(200, 2000)));
+          result_hold = 1'b1;
+          wait_cycles(longint'($urandom_range(1, 600)));
+          result_hold = 1'b0;
+        end
+      end
+    join_none
+    wait_drained(60000);
+  endtask
+
+  // edge cases of the search
+  task automatic run_edge();
+    start_watchdog(4000000.0);
+    load_sequence("edge");
+    power_up(300.0, 300.0, 300.0);
+    load_calibration_for("edge");
+    configure("edge");
+    issue_range("edge", 0, sequence_steps["edge"] - 1);
+    wait_drained();
+  endtask
+
+  initial begin
+    int unsigned seed = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    for (int i = 0; i < test_name.len(); i++) seed = seed * 31 + int'(test_name[i]);
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    load_calibration_file();
+    run_start_ns = $realtime;
+    case (test_name)
+      "workload": run_workload();
+      "partial": run_partial();
+      "idle": run_idle();
+      "boundary": run_boundary();
+      "reset_core": run_reset_core();
+      "reset_reg": run_reset_reg();
+      "reset_all": run_reset_all();
+      "regs": run_regs();
+      "illegal": run_illegal();
+      "mbist": run_mbist();
+      "stream": run_stream();
+      "edge": run_edge();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
