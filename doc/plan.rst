@@ -115,8 +115,10 @@ and one reference read a cycle feed all lanes: the sample enters a ``LANES``-dee
 the coefficient is broadcast. A pass takes *N* + ``LANES`` - 1 cycles and ceil(64 / ``LANES``) passes
 make a step. Lanes whose lag is above 63 are held off by their clock gates.
 
-At the end of a pass the lane sums are copied to holding registers and written to the profile bank
-while the next pass runs. A profile word holds lag *L* with ``cI`` in bits 63:32 and ``cQ`` in bits
+The coefficient is held at zero outside a pass, so each accumulator keeps its final sum for the
+``LANES`` cycles in which the next pass fills the sample chain. The sums are written to the profile
+bank straight from the accumulators in that window, one lag a cycle, which saves the holding
+registers of the plan (52 flops a lane). A profile word holds lag *L* with ``cI`` in bits 63:32 and ``cQ`` in bits
 31:0, each sign-extended to 32 bits. A profile bank passes to stage 3 only after the last pass's
 final word has been written.
 

@@ -97,9 +97,9 @@ set supply_taps {0.1 0.3 0.5 0.7 0.9}
 set ground_offset 20.0
 set tap_depth 10.0
 set rail_width 0.44
-set strap_width_m5 3.0
-set strap_pitch_m5 75.6
-set strap_width_tm1 4.0
+set strap_width_m5 1.2
+set strap_pitch_m5 37.8
+set strap_width_tm1 3.0
 set macro_strap_width 4.0
 set macro_strap_spacing 2.0
 

@@ -43,9 +43,10 @@ set a $aspect_ratio
 set b [expr {-(2.0 * $a * $core_margin_y + 2.0 * $core_margin_x)}]
 set c [expr {4.0 * $core_margin_x * $core_margin_y - $core_target}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_height [expr {ceil(($die_height - 2.0 * $core_margin_y) / $row_height) * $row_height}]
+
 set core_width [expr {ceil(($a * $die_height - 2.0 * $core_margin_x) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2.0 * $core_margin_x}]
+set core_height [expr {ceil($core_target / $core_width / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2.0 * $core_margin_y}]
 
 set x0 $core_margin_x
@@ -187,8 +188,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# middle channel
+# The gap between the profile macros holds no cells. It carries the FIR's output bus and the
+# clock north to south, and its rails could not reach a TopMetal1 strap of each net.
+set middle_low [expr {$profile_a_x + $profile_width}]
+odb::dbBlockage_create $block [expr {round($middle_low * $dbu)}] [expr {round($profile_y * $dbu)}] \
+  [expr {round($profile_b_x * $dbu)}] [expr {round(($profile_y + $profile_height) * $dbu)}]
+
 # rows around macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= round($middle_low * $dbu) && [$box xMax] <= round($profile_b_x * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
 
 # pins
 # The modem enters through the gap in the west column, test pins through the channel east of the

@@ -93,8 +93,8 @@ module rtt_capture (
   end
 
   // reference beats
-  // A beat is written as two words in consecutive cycles, even coefficient first, so
-  // ref_ready is never high in two cycles in a row.
+  // a beat is written as two words in consecutive cycles, even coefficient first, so
+  // ref_ready is never high in two cycles in a row
   assign beat_accept = ref_valid & ref_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -133,7 +133,7 @@ module rtt_capture (
   end
 
   // step state
-  // done follows the cycle of the last write, so the banks are complete when it is seen.
+  // done follows the cycle of the last write, so the banks are complete when it is seen
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;

@@ -85,6 +85,8 @@ module rtt_complex_mac #(
     end
   end
 
+  // each sum starts at half an output step, which makes the dropped fraction bits round to nearest
+  // a restart loads even when its own tap is skipped, to clear the previous sum
   assign base_i = sum_clear ? ROUNDING : sum_i;
   assign base_q = sum_clear ? ROUNDING : sum_q;
   assign addend_i = sum_load ? 38'(product_ii) - 38'(product_qq) : '0;

@@ -7,9 +7,7 @@ module rtt_corr_lane (
   input  logic        [15:0] sample,
   input  logic        [15:0] coefficient,
   output logic signed [25:0] sum_i,
-  output logic signed [25:0] sum_q,
-  output logic signed [25:0] next_i,
-  output logic signed [25:0] next_q
+  output logic signed [25:0] sum_q
 );
 
   logic lane_clock;
@@ -49,17 +47,22 @@ module rtt_corr_lane (
   end
 
   // accumulate
-  // The edge that loads a pass's first product also reaches the accumulator, one cycle
-  // before its first sum. That sum is discarded by first on the next edge, so the
-  // accumulator needs no hold enable of its own.
-  assign next_i = (first ? 26'sd0 : sum_i) + 26'(product_i);
-  assign next_q = (first ? 26'sd0 : sum_q) + 26'(product_q);
+  // the first edge of every pass adds a zero product, because the coefficient is zero outside
+  // a pass, so the previous sums can still be read until the edge that loads the first product
+  logic first_q;
+  logic signed [25:0] next_i;
+  logic signed [25:0] next_q;
+
+  assign next_i = (first_q ? 26'sd0 : sum_i) + 26'(product_i);
+  assign next_q = (first_q ? 26'sd0 : sum_q) + 26'(product_q);
 
   always_ff @(posedge lane_clock or negedge rst_n) begin
     if (!rst_n) begin
+      first_q <= 1'b0;
       sum_i <= '0;
       sum_q <= '0;
     end else begin
+      first_q <= first;
       sum_i <= next_i;
       sum_q <= next_q;
     end

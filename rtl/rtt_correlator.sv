@@ -75,9 +75,8 @@ module rtt_correlator #(
   end
 
   // read sequence
-  // Every pass reads taps + LANES - 1 samples from its base lag and, after LANES - 1 cycles of
-  // chain fill, one coefficient a cycle. Samples above the last captured one feed only lanes
-  // whose lag is above 63, so they are not read.
+  // samples above the last captured one would feed only lanes whose lag is above 63, so
+  // they are not read
   assign pass_end = reading & (tap_count == pass_final);
   assign final_pass = pass_base == 6'(LAST_BASE);
 
@@ -120,10 +119,10 @@ module rtt_correlator #(
   end
 
   // pipeline control
-  // Stage 2 of these flags is the cycle in which the read data arrives, stage 3 the cycle in
-  // which the lanes multiply and stage 4 the cycle in which they accumulate.
+  // stage 2 of these flags is the cycle in which the read data arrives, stage 3 the cycle in
+  // which the lanes multiply and stage 4 the cycle in which they accumulate
   logic [3:1] mac_valid;
-  logic [4:1] mac_first;
+  logic [3:1] mac_first;
   logic [4:1] mac_end;
   logic [3:1] mac_final;
   logic [LANES-1:0] lane_enable;
@@ -142,7 +141,7 @@ module rtt_correlator #(
       lane_enable <= '0;
     end else begin
       mac_valid <= {mac_valid[2:1], refmem_ren};
-      mac_first <= {mac_first[3:1], refmem_ren & (refmem_raddr == 9'd0)};
+      mac_first <= {mac_first[2:1], refmem_ren & (refmem_raddr == 9'd0)};
       mac_end <= {mac_end[3:1], pass_end};
       mac_final <= {mac_final[2:1], final_pass};
       lane_enable <= ({LANES{mac_valid[2]}} & live_2) | ({LANES{mac_valid[3]}} & live_3);
@@ -164,15 +163,13 @@ module rtt_correlator #(
       for (int l = 1; l < LANES; l++) begin
         chain[l] <= chain[l-1];
       end
-      coefficient <= refmem_rdata;
+      coefficient <= mac_valid[2] ? refmem_rdata : 16'd0;
     end
   end
 
   // lanes
   logic signed [25:0] sum_i [LANES];
   logic signed [25:0] sum_q [LANES];
-  logic signed [25:0] next_i [LANES];
-  logic signed [25:0] next_q [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     rtt_corr_lane u_lane (
@@ -180,32 +177,29 @@ module rtt_correlator #(
       .rst_n       (rst_n),
       .scan_en     (scan_en),
       .enable      (lane_enable[l]),
-      .first       (mac_first[4]),
+      .first       (mac_first[3]),
       .sample      (chain[LANES-1-l]),
       .coefficient (coefficient),
       .sum_i       (sum_i[l]),
-      .sum_q       (sum_q[l]),
-      .next_i      (next_i[l]),
-      .next_q      (next_q[l])
+      .sum_q       (sum_q[l])
     );
   end
 
   // profile writes
-  // Lane 0 is taken from its adder in the cycle of its last sum and the others from their
-  // accumulators in the cycles after, so every sum is written before the next pass's first
-  // lane edge and the lanes need no holding registers.
+  // the sums are read from the accumulators, lane 0 first, in the cycles between the last
+  // edge of a pass and the next pass's first product, so the lanes need no holding registers
   logic drain_active;
   logic [LANE_BITS-1:0] drain_lane;
   logic [5:0] write_lag;
-  logic write_load;
-  logic signed [25:0] drain_i;
-  logic signed [25:0] drain_q;
   logic signed [25:0] word_i;
   logic signed [25:0] word_q;
+  logic signed [25:0] drain_i;
+  logic signed [25:0] drain_q;
+  logic drain_last;
 
   always_comb begin
-    drain_i = '0;
-    drain_q = '0;
+    drain_i = sum_i[0];
+    drain_q = sum_q[0];
     for (int l = 1; l < LANES; l++) begin
       if (drain_lane == LANE_BITS'(l)) begin
         drain_i = sum_i[l];
@@ -214,7 +208,7 @@ module rtt_correlator #(
     end
   end
 
-  assign write_load = mac_end[4] | drain_active;
+  assign drain_last = (drain_lane == LANE_BITS'(LANES - 1)) | (write_lag == 6'd63);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -226,21 +220,20 @@ module rtt_correlator #(
       word_i <= '0;
       word_q <= '0;
     end else begin
-      prof_wen <= write_load;
+      prof_wen <= drain_active;
       if (start) begin
         write_lag <= '0;
-      end else if (write_load) begin
+      end else if (drain_active) begin
         write_lag <= write_lag + 6'd1;
       end
       if (mac_end[4]) begin
-        drain_active <= (LANES > 1) && (write_lag != 6'd63);
-        drain_lane <= LANE_BITS'(1);
-        prof_waddr <= write_lag;
-        word_i <= next_i[0];
-        word_q <= next_q[0];
+        drain_active <= 1'b1;
+        drain_lane <= '0;
       end else if (drain_active) begin
-        drain_active <= (drain_lane != LANE_BITS'(LANES - 1)) && (write_lag != 6'd63);
+        drain_active <= !drain_last;
         drain_lane <= drain_lane + LANE_BITS'(1);
+      end
+      if (drain_active) begin
         prof_waddr <= write_lag;
         word_i <= drain_i;
         word_q <= drain_q;

@@ -32,7 +32,8 @@ module rtt_fir (
   } state_t;
 
   localparam logic [3:0] WRITE_SLOT = 4'd12;
-  localparam logic [8:0] INTERP_BASE = 9'd480;
+  localparam logic [4:0] LAST_INTERP_SLOT = 5'd23;
+  localparam logic [5:0] INTERP_BASE = 6'b111100;
 
   state_t            state;
   logic [8:0]        channel_base;
@@ -40,27 +41,40 @@ module rtt_fir (
   logic signed [6:0] lag;
   logic [5:0]        point;
   logic [4:0]        slot;
-  logic              interpolating;
+  logic              final_point;
 
-  logic        issue_read;
-  logic        issue_write;
-  logic [5:0]  issue_addr;
-  logic        issue_cal_read;
-  logic [8:0]  issue_cal_addr;
-  logic        issue_first;
-  logic        issue_last;
-  logic        issue_center;
-  logic [1:0]  issue_select;
-  logic [3:0]  deconv_tap;
-  logic [2:0]  interp_tap;
-  logic [6:0]  interp_reach;
+  logic       lag_valid;
+  logic [3:0] tap;
+  logic [2:0] tap_pair;
+  logic       tap_odd;
+  logic [2:0] interp_tap;
+  logic [2:0] interp_word;
+  logic [6:0] interp_position;
+  logic       deconv_issue;
+  logic       deconv_read;
+  logic       deconv_write;
+  logic [5:0] deconv_addr;
+  logic       interp_issue;
+  logic       interp_read;
+  logic       interp_cal_read;
 
-  logic [2:0]       mac_stage;
-  logic [2:0]       first_stage;
-  logic [5:0]       last_stage;
-  logic [2:0]       center_stage;
-  logic [2:0][1:0]  select_stage;
+  logic       issue_read;
+  logic       issue_write;
+  logic [5:0] issue_addr;
+  logic       issue_cal_read;
+  logic [8:0] issue_cal_addr;
+  logic       issue_first;
+  logic       issue_last;
+  logic       issue_center;
+  logic [1:0] issue_select;
 
+  logic [2:0]      mac_stage;
+  logic [2:0]      first_stage;
+  logic [5:0]      last_stage;
+  logic [2:0]      center_stage;
+  logic [2:0][1:0] select_stage;
+
+  logic               interp_mode;
   logic [3:0]         shift_amount;
   logic signed [15:0] sample_i;
   logic signed [15:0] sample_q;
@@ -70,13 +84,13 @@ module rtt_fir (
   logic signed [15:0] coefficient_q;
   logic signed [23:0] scaled_i;
   logic signed [23:0] scaled_q;
+  logic               overflow_i;
+  logic               overflow_q;
   logic signed [15:0] saturated_i;
   logic signed [15:0] saturated_q;
   logic signed [15:0] result_i;
   logic signed [15:0] result_q;
-  logic               final_point;
 
-  assign interpolating = (state == INTERPOLATE) || (state == DRAIN);
   assign busy = (state != IDLE) || done;
   assign final_point = z_valid && (z_index == 8'd255);
 
@@ -105,9 +119,9 @@ module rtt_fir (
           end
         end
         DECONVOLVE: begin
-          if (slot[3:0] != WRITE_SLOT) begin
+          if (tap != WRITE_SLOT) begin
             slot <= slot + 5'd1;
-          end else if (lag != -7'sd1) begin
+          end else if (lag_valid) begin
             slot <= '0;
             lag <= lag - 7'sd1;
           end else begin
@@ -125,7 +139,7 @@ module rtt_fir (
           end
         end
         INTERPOLATE: begin
-          if (slot != 5'd23) begin
+          if (slot != LAST_INTERP_SLOT) begin
             slot <= slot + 5'd1;
           end else begin
             slot <= '0;
@@ -148,50 +162,36 @@ module rtt_fir (
     end
   end
 
-  // slot decode
-  assign deconv_tap = slot[3:0];
-  assign interp_tap = slot[2:0];
-  assign interp_reach = {1'b0, point} + {4'b0, interp_tap};
+  // deconvolution slots
+  // slot 12 writes back the lag of the previous period, because a result leaves the pipeline
+  // only after the next lag has started its reads
+  // one extra period at lag -1 writes back lag 0
+  assign lag_valid = !lag[6];
+  assign tap = slot[3:0];
+  assign tap_pair = slot[3:1];
+  assign tap_odd = slot[0];
+  assign deconv_issue = (state == DECONVOLVE);
+  assign deconv_read = lag_valid && (tap != WRITE_SLOT) && ({3'b000, tap} <= lag);
+  assign deconv_write = (tap == WRITE_SLOT) && (lag != 7'sd63);
+  assign deconv_addr = deconv_write ? lag[5:0] + 6'd1 : lag[5:0] - {2'b00, tap};
 
-  always_comb begin
-    issue_read = 1'b0;
-    issue_write = 1'b0;
-    issue_addr = '0;
-    issue_cal_read = 1'b0;
-    issue_cal_addr = '0;
-    issue_first = 1'b0;
-    issue_last = 1'b0;
-    issue_center = 1'b0;
-    issue_select = '0;
-    case (state)
-      DECONVOLVE: begin
-        if (deconv_tap == WRITE_SLOT) begin
-          issue_write = (lag != 7'sd63);
-          issue_addr = lag[5:0] + 6'd1;
-        end else begin
-          issue_read = !lag[6] && ({3'b0, deconv_tap} <= lag);
-          issue_addr = lag[5:0] - {2'b00, deconv_tap};
-          issue_first = !lag[6] && (deconv_tap == 4'd0);
-          issue_last = !lag[6] && (deconv_tap == 4'd11);
-        end
-        issue_cal_read = issue_read && !deconv_tap[0];
-        issue_cal_addr = channel_base + 9'(deconv_tap[3:1]);
-        issue_select = {1'b0, deconv_tap[0]};
-      end
-      INTERPOLATE: begin
-        issue_read = (interp_reach >= 7'd3) && (interp_reach <= 7'd66);
-        issue_addr = 6'(interp_reach - 7'd3);
-        issue_cal_read = (interp_tap == 3'd0) || ((interp_tap == 3'd4) && (point != 6'd63));
-        issue_cal_addr = INTERP_BASE + 9'(slot[4:2]);
-        issue_first = (interp_tap == 3'd0);
-        issue_last = (interp_tap == 3'd7);
-        issue_center = (slot == 5'd3);
-        issue_select = interp_tap[1:0];
-      end
-      default: begin
-      end
-    endcase
-  end
+  // interpolation slots
+  assign interp_tap = slot[2:0];
+  assign interp_word = slot[4:2];
+  assign interp_position = {1'b0, point} + {4'b0000, interp_tap};
+  assign interp_issue = (state == INTERPOLATE);
+  assign interp_read = (interp_position >= 7'd3) && (interp_position <= 7'd66);
+  assign interp_cal_read = (interp_tap == 3'd0) || ((interp_tap == 3'd4) && (point != 6'd63));
+
+  assign issue_read = (deconv_issue && deconv_read) || (interp_issue && interp_read);
+  assign issue_write = deconv_issue && deconv_write;
+  assign issue_addr = deconv_issue ? deconv_addr : 6'(interp_position - 7'd3);
+  assign issue_cal_read = deconv_issue ? (deconv_read && !tap_odd) : (interp_issue && interp_cal_read);
+  assign issue_cal_addr = deconv_issue ? channel_base + 9'(tap_pair) : {INTERP_BASE, interp_word};
+  assign issue_first = deconv_issue ? (lag_valid && (tap == 4'd0)) : (interp_issue && (interp_tap == 3'd0));
+  assign issue_last = deconv_issue ? (lag_valid && (tap == 4'd11)) : (interp_issue && (interp_tap == 3'd7));
+  assign issue_center = interp_issue && (slot == 5'd3);
+  assign issue_select = deconv_issue ? {1'b0, tap_odd} : interp_tap[1:0];
 
   // memory requests
   always_ff @(posedge clk or negedge rst_n) begin
@@ -234,15 +234,15 @@ module rtt_fir (
   end
 
   // operand select
-  assign shift_amount = interpolating ? 4'd0 : norm_shift;
+  // interpolation reads y back unshifted and has real coefficients, with the q coefficient held at zero
+  assign interp_mode = (state == INTERPOLATE) || (state == DRAIN);
+  assign shift_amount = interp_mode ? 4'd0 : norm_shift;
   assign sample_i = 16'($signed(prof_rdata[63:32]) >>> shift_amount);
   assign sample_q = 16'($signed(prof_rdata[31:0]) >>> shift_amount);
-
-  // deconvolution taps are complex pairs, interpolation coefficients are real
-  assign slice_i = interpolating ? select_stage[2] : {select_stage[2][0], 1'b1};
+  assign slice_i = interp_mode ? select_stage[2] : {select_stage[2][0], 1'b1};
   assign slice_q = {select_stage[2][0], 1'b0};
   assign coefficient_i = cal_rdata[16 * slice_i +: 16];
-  assign coefficient_q = interpolating ? 16'sd0 : cal_rdata[16 * slice_q +: 16];
+  assign coefficient_q = interp_mode ? 16'sd0 : cal_rdata[16 * slice_q +: 16];
 
   rtt_complex_mac #(
     .FRACTION (14)
@@ -260,16 +260,10 @@ module rtt_fir (
   );
 
   // saturate
-  always_comb begin
-    saturated_i = scaled_i[15:0];
-    saturated_q = scaled_q[15:0];
-    if (scaled_i[23:15] != {9{scaled_i[23]}}) begin
-      saturated_i = scaled_i[23] ? 16'sh8000 : 16'sh7fff;
-    end
-    if (scaled_q[23:15] != {9{scaled_q[23]}}) begin
-      saturated_q = scaled_q[23] ? 16'sh8000 : 16'sh7fff;
-    end
-  end
+  assign overflow_i = (scaled_i[23:15] != {9{scaled_i[23]}});
+  assign overflow_q = (scaled_q[23:15] != {9{scaled_q[23]}});
+  assign saturated_i = !overflow_i ? scaled_i[15:0] : scaled_i[23] ? 16'sh8000 : 16'sh7fff;
+  assign saturated_q = !overflow_q ? scaled_q[15:0] : scaled_q[23] ? 16'sh8000 : 16'sh7fff;
 
   // output register, shared by profile writes and z points
   always_ff @(posedge clk or negedge rst_n) begin
@@ -286,7 +280,7 @@ module rtt_fir (
         result_i <= sample_i;
         result_q <= sample_q;
       end
-      z_valid <= (interpolating && last_stage[5]) || center_stage[2];
+      z_valid <= (interp_mode && last_stage[5]) || center_stage[2];
       if (z_valid) begin
         z_index <= z_index + 8'd1;
       end

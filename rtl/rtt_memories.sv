@@ -68,7 +68,7 @@ module rtt_memories (
   output logic [9:0]   bist_fail
 );
 
-  // port a test of every macro
+  // bist accesses through port a
   logic bist_a_ren;
   logic bist_a_wen;
 
@@ -378,7 +378,8 @@ module rtt_memories (
     if (!rst_n) begin
       check_enable <= 1'b0;
     end else begin
-      check_enable <= 1'b1;
+      // copying rst_n keeps the checks off while a four-state reset is still unknown
+      check_enable <= rst_n;
     end
   end
 

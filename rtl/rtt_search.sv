@@ -52,9 +52,8 @@ module rtt_search (
   assign limit = (product[31:28] != 4'd0) ? 24'hFFFFFF : product[27:4];
 
   // walk compare
-  // mem_ren for the next lag is decided from the read data in the cycle it arrives. The next
-  // address is already in mem_raddr and only the state waits for the compare, so the compare
-  // drives little more than the memory enable.
+  // the enable of the next read follows from the read data in the cycle it arrives, while its
+  // address already waits in mem_raddr and only the state depends on the compare
   assign value = mem_rdata[31:8];
   assign below = value < threshold;
   assign mem_ren = (state == ISSUE) | ((state == COMPARE) & !below & !lag_zero);

@@ -195,7 +195,8 @@ module rtt_sram_2p_256x32 (
       b_access_last <= b_access;
       bist_en_last <= macro_bist_en;
       bist_en_changed_last <= bist_en_changed;
-      check_enable <= 1'b1;
+      // copying rst_n keeps the checks off while a four-state reset is still unknown
+      check_enable <= rst_n;
     end
   end
 
@@ -205,12 +206,12 @@ module rtt_sram_2p_256x32 (
       assert (!(bist_en_changed_last && a_access)) else $error("%m: port A access in the cycle after a BIST_EN change");
       assert (!(bist_en_changed && (b_access || b_access_last))) else $error("%m: port B access next to a BIST_EN change");
       assert (!(bist_en_changed_last && b_access)) else $error("%m: port B access in the cycle after a BIST_EN change");
+      assert (!(a_write && b_read && a_pin_addr == b_pin_addr)) else $error("%m: port A writes the address port B reads");
+      assert (!(macro_a_men && !a_wen)) else $error("%m: port A MEN without an access");
+      assert (!(macro_b_men && !b_ren)) else $error("%m: port B MEN without an access");
+      assert (!(macro_a_bist_men && !(bist_ren || bist_wen))) else $error("%m: port A BIST_MEN without an access");
+      assert (!(macro_b_bist_men && !(bist_ren || bist_wen))) else $error("%m: port B BIST_MEN without an access");
     end
-    assert (!(a_write && b_read && a_pin_addr == b_pin_addr)) else $error("%m: port A writes the address port B reads");
-    assert (!(macro_a_men && !a_wen)) else $error("%m: port A MEN without an access");
-    assert (!(macro_b_men && !b_ren)) else $error("%m: port B MEN without an access");
-    assert (!(macro_a_bist_men && !(bist_ren || bist_wen))) else $error("%m: port A BIST_MEN without an access");
-    assert (!(macro_b_bist_men && !(bist_ren || bist_wen))) else $error("%m: port B BIST_MEN without an access");
   end
 
 endmodule

@@ -130,7 +130,8 @@ module rtt_sram_512x64 (
       access_last <= access;
       bist_en_last <= macro_bist_en;
       bist_en_changed_last <= bist_en_changed;
-      check_enable <= 1'b1;
+      // copying rst_n keeps the checks off while a four-state reset is still unknown
+      check_enable <= rst_n;
     end
   end
 
@@ -138,9 +139,9 @@ module rtt_sram_512x64 (
     if (check_enable) begin
       assert (!(bist_en_changed && (access || access_last))) else $error("%m: access next to a BIST_EN change");
       assert (!(bist_en_changed_last && access)) else $error("%m: access in the cycle after a BIST_EN change");
+      assert (!(macro_men && !(ren || wen))) else $error("%m: MEN without an access");
+      assert (!(macro_bist_men && !(bist_ren || bist_wen))) else $error("%m: BIST_MEN without an access");
     end
-    assert (!(macro_men && !(ren || wen))) else $error("%m: MEN without an access");
-    assert (!(macro_bist_men && !(bist_ren || bist_wen))) else $error("%m: BIST_MEN without an access");
   end
 
 endmodule

@@ -35,7 +35,7 @@ module rtt_engine_tb;
   localparam real TAP_RESET_MIN = 100.0;
   localparam real CONFIG_LOOP_LIMIT = 2000.0;
   localparam int FULL_LOAD_INTERVAL = 3200;
-  localparam int BIST_MIN_CYCLES = 5120;
+  localparam longint BIST_MIN_CYCLES = 5120;
   localparam int CAL_COMMAND_LIMIT = 1200;
 
   // case storage
@@ -544,7 +544,7 @@ module rtt_engine_tb;
   endfunction
 
   task automatic wait_cycles(input longint count);
-    repeat (count) @(posedge clk_core);
+    for (longint i = 0; i < count; i++) @(posedge clk_core);
   endtask
 
   task automatic wait_drained(input longint patience = 40000);
@@ -600,8 +600,10 @@ module rtt_engine_tb;
     reg_abort = 1'b0;
   endtask
 
+  // Every clock runs a few cycles with the resets released first, so that each synchronizer output is
+  // high and every reset net then sees a falling edge, whatever state the flops started in.
   task automatic power_up(input real core_low, input real reg_low, input real tap_low, input bit tap_aligned = 1'b1);
-    #0.5;
+    #(160.0);
     tms = 1'b1;
     tap_abort = 1'b1;
     trst_n = 1'b0;
@@ -900,7 +902,7 @@ module rtt_engine_tb;
 
   // full load
   task automatic run_workload();
-    int count;
+    longint count;
     longint span;
     start_watchdog(1500000.0);
     idle_noise = 1'b0;
@@ -912,13 +914,13 @@ module rtt_engine_tb;
     wait_drained();
 
     // the first result carries the pipeline fill
-    count = result_cycles.size();
+    count = longint'(result_cycles.size());
     if (count < 3) begin
       fail("too few results for a step interval");
       return;
     end
     span = result_cycles[count - 1] - result_cycles[1];
-    $display("results at core cycles %p", result_cycles);
+    foreach (result_cycles[i]) $display("result %0d at core cycle %0d", i, result_cycles[i]);
     $display("FIGURE step_cycles %0d", (span + (count - 2) / 2) / (count - 2));
   endtask
 
@@ -965,6 +967,7 @@ module rtt_engine_tb;
     longint boundary = 0;
     longint start;
     int prior;
+    logic [31:0] status;
     start_watchdog(3000000.0);
     load_sequence("partial32");
     load_sequence("short");
@@ -992,8 +995,12 @@ module rtt_engine_tb;
         boundary = last_result_cycle - start;
         $display("boundary at %0d cycles into the variant", boundary);
       end else begin
-        while (core_cycle < start + boundary + holds[h]) @(posedge clk_core);
+        while (core_cycle < start + boundary + longint'(holds[h])) @(posedge clk_core);
         if (results_total != prior) fail($sformatf("a result left while res_ready was held low"));
+        read_status(status);
+        if (status[15:8] != 8'(prior + 4))
+          fail($sformatf("STATUS.STEP_COUNT is %0d at the boundary, so the last search of P did not wait on a full queue",
+                         status[15:8]));
         result_hold = 1'b0;
       end
       wait_drained();
@@ -1038,7 +1045,7 @@ module rtt_engine_tb;
     foreach (restart[i]) issue(restart[i]);
     for (int round = 0; round < 4; round++) begin
       while (first_accept_cycle < 0) @(posedge clk_core);
-      offset = last_latency - 800 - $urandom_range(0, 1500);
+      offset = last_latency - 800 - longint'($urandom_range(0, 1500));
       while (core_cycle < first_accept_cycle + offset) @(posedge clk_core);
       core_reset_with_restart(restart);
       wait_cycles(400);
@@ -1218,7 +1225,7 @@ module rtt_engine_tb;
         end
         begin
           wait (cal_command_count != count_before);
-          wait_cycles(offset);
+          wait_cycles(longint'(offset));
           #(real'($urandom_range(0, 8332)) / 1000.0);
           reset_time = $realtime;
           assert_core_reset();
@@ -1560,7 +1567,7 @@ module rtt_engine_tb;
   endtask
 
   initial begin
-    int unsigned seed = 1;
+    static int unsigned seed = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     for (int i = 0; i < test_name.len(); i++) seed = seed * 31 + int'(test_name[i]);
     void'($value$plusargs("seed=%d", seed));
