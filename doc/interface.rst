@@ -300,4 +300,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0b
 fail bit of each macro, 172:13 the 16-bit signature of macro *m* at bits 13 + 16\ *m* upward. Bits
 172:2 read 0 until ``DONE`` is seen. Macros in order: capture A, capture B, reference A,
 reference B, profile A, profile B, magnitude A, magnitude B, accumulated, calibration.
-``tdo`` changes on the falling edge of ``tck``.
+Each signature is a 16-bit MISR with the polynomial x^16 + x^14 + x^13 + x^11 + 1 in Galois
+form, cleared to 0 at the start of a run, that shifts in the read data of every BIST read folded
+to 16 bits by exclusive-OR of its 16-bit slices. With the uniform backgrounds of March C- the
+slices of a good 32-bit or 64-bit word cancel, so those macros give signature 0, and a single
+faulty bit still changes it. The fail bits compare every read with its expected background and
+are the pass criterion. ``tdo`` changes on the falling edge of ``tck``.

@@ -186,7 +186,8 @@ The accumulated memory holds the sum *a*\ [*i*] of the procedure's powers, satur
 (*a*\ [*i*] = *m*\ [*i*]) if its ``FIRST`` is set or the sum is closed, and adds to it otherwise
 (*a*\ [*i*] = min(2^32 - 1, *a*\ [*i*] + *m*\ [*i*])). After any legal step the sum is open, and a
 legal step with ``LAST`` closes it. An illegal descriptor with ``FIRST`` or ``LAST`` set closes the
-sum, so the first legal step after it starts a new sum. A core reset closes the sum. The noise floor
+sum, so the first legal step after it starts a new sum. A core reset closes the sum, and so does a memory BIST run, which clears the
+accumulated memory. The noise floor
 and peak of the sum are computed as its words are written, in the same way as for *m*.
 
 The accumulated memory is one two-port macro shared by stages 3 and 4, so it has one owner. A step

@@ -83,7 +83,7 @@ pdngen
 
 # supply taps
 # The chip's TopMetal2 rails land on these taps only, so they are the block's supply pins.
-set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+set tm1 [[[ord::get_db] getTech] findLayer TopMetal1]
 foreach net_name {VDD VSS} shift [list 0.0 $ground_offset] {
   set net [$block findNet $net_name]
   set bterm [odb::dbBTerm_create $net $net_name]

@@ -170,6 +170,8 @@ module rtt_control #(
     if (!rst_n) begin
       sum_open <= 1'b0;
       bank_parity <= 1'b0;
+    end else if (bist_active) begin
+      sum_open <= 1'b0;
     end else if (stage1_enter) begin
       if (head_legal) begin
         sum_open <= !head_last;
