@@ -300,6 +300,11 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0b
 fail bit of each macro, 172:13 the 16-bit signature of macro *m* at bits 13 + 16\ *m* upward. Bits
 172:2 read 0 until ``DONE`` is seen. Macros in order: capture A, capture B, reference A,
 reference B, profile A, profile B, magnitude A, magnitude B, accumulated, calibration.
+``DONE`` stays at 1 from the end of a run until the next run starts, so a status read just after
+an ``MBIST_START`` Update-DR can still show the previous run, complete and consistent. Software
+reads again until ``BUSY`` has been seen. A request edge while a run is pending or running is
+ignored, and Test-Logic-Reset clears the request bit. ``MBIST_START`` reads back the request bit.
+
 Each signature is a 16-bit MISR with the polynomial x^16 + x^14 + x^13 + x^11 + 1 in Galois
 form, cleared to 0 at the start of a run, that shifts in the read data of every BIST read folded
 to 16 bits by exclusive-OR of its 16-bit slices. With the uniform backgrounds of March C- the

@@ -104,7 +104,9 @@ set macro_strap_width 4.0
 set macro_strap_spacing 2.0
 
 # placement
-set place_density 0.62
+set place_density 0.5
+set cell_padding 0
+set resizer_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 set derate 0.05
 set uncertainty_setup 0.25
 

@@ -1,5 +1,6 @@
 source flow/config.tcl
 source flow/scan.tcl
+source flow/pins.tcl
 set_thread_count $threads
 
 # views and netlist
@@ -205,19 +206,7 @@ foreach row [$block getRows] {
 }
 
 # pins
-# The modem enters through the gap in the west column, test pins through the channel east of the
-# column, clk_core through the south row's gap as near the middle channel as it allows.
-set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:[expr {$column_gap_low + 10}]-[expr {$column_gap_high - 10}]
-set_io_pin_constraint -pin_names [get_ports $pins_south_test] -region bottom:[expr {$column_east + 4}]-[expr {$column_east + $channel - 4}]
-set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:[expr {$y0 + $accumulated_height + 10}]-[expr {$calibration_y - 10}]
-
-set middle_x [expr {$profile_a_x + $profile_width + 0.5 * $middle_channel}]
-set clock_x [expr {min(max($middle_x, $magnitude_east + 4.0), $accumulated_x - 8.0)}]
-set clock_x [expr {floor($clock_x / 0.48) * 0.48}]
-place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $clock_x 0] -pin_size {0.2 1.0}
-place_pin -pin_name rst_core_n -layer $pin_layer_vertical -location [list [expr {$clock_x + 2.4}] 0] -pin_size {0.2 1.0}
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+place_block_pins
 
 # record
 set record [open $build_dir/floorplan.txt w]

@@ -45,17 +45,18 @@ module rtt_mbist (
   logic         engine_clock;
   run_state_t   state;
   logic [2:0]   element;
-  logic         second_op;
+  logic         second_operation;
   logic [8:0]   address;
   logic [8:0]   last_address;
   logic         element_down;
-  logic         element_pair;
+  logic         two_operations;
   logic         address_end;
   logic         finished;
   logic [159:0] signature_hold;
   logic [9:0]   fail_hold;
 
   // start request, ungated
+  // the stages and the previous value reset to 1, so a core reset with the request held high is no start
   rtt_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b1)
@@ -89,26 +90,26 @@ module rtt_mbist (
   // 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0, 5 up r0
   assign last_address = mem_port_b ? PORT_B_LAST : PORT_A_LAST;
   assign element_down = (element == 3'd3) | (element == 3'd4);
-  assign element_pair = (element != 3'd0) & (element != 3'd5);
+  assign two_operations = (element != 3'd0) & (element != 3'd5);
   assign address_end = element_down ? (address == 9'd0) : (address == last_address);
 
   always_ff @(posedge engine_clock or negedge rst_n) begin
     if (!rst_n) begin
       element <= 3'd0;
-      second_op <= 1'b0;
+      second_operation <= 1'b0;
       address <= 9'd0;
     end else if (state == MARCH) begin
-      if (element_pair && !second_op) begin
-        second_op <= 1'b1;
+      if (two_operations && !second_operation) begin
+        second_operation <= 1'b1;
       end else if (!address_end) begin
-        second_op <= 1'b0;
+        second_operation <= 1'b0;
         address <= element_down ? address - 9'd1 : address + 9'd1;
       end else if (element == 3'd5) begin
-        second_op <= 1'b0;
+        second_operation <= 1'b0;
         element <= 3'd0;
         address <= 9'd0;
       end else begin
-        second_op <= 1'b0;
+        second_operation <= 1'b0;
         element <= element + 3'd1;
         address <= (element == 3'd2 || element == 3'd3) ? last_address : 9'd0;
       end
@@ -124,8 +125,8 @@ module rtt_mbist (
       bist_done <= 1'b0;
       finished <= 1'b0;
     end else begin
-      if (!test_mode && !scan_en) begin
-        assert (!bist_active || engine_drained)
+      if (bist_active && !test_mode && !scan_en) begin
+        assert (engine_drained)
           else $error("memory bist active while the engine is not drained");
       end
 
@@ -155,6 +156,7 @@ module rtt_mbist (
           if (address_end && element == 3'd5)
             state <= DRAIN_FIRST;
         end
+        // keep bist_en and the port until the last read has reached its misr, two cycles after the read
         DRAIN_FIRST: begin
           state <= DRAIN_SECOND;
         end
@@ -187,13 +189,13 @@ module rtt_mbist (
   end
 
   // operation decode
-  assign mem_ren = (state == MARCH) & (element_pair ? ~second_op : (element == 3'd5));
-  assign mem_wen = (state == MARCH) & (element_pair ? second_op : (element == 3'd0));
-  assign mem_background = element_pair & (second_op ^ ~element[0]);
+  assign mem_ren = (state == MARCH) & (two_operations ? ~second_operation : (element == 3'd5));
+  assign mem_wen = (state == MARCH) & (two_operations ? second_operation : (element == 3'd0));
+  assign mem_background = two_operations & (second_operation ^ ~element[0]);
   assign mem_addr = address;
   assign mem_misr_clear = state == ENTRY;
 
-  // result snapshot
+  // result snapshot, loaded only at the end so that a tap read behind a stale done stays coherent
   always_ff @(posedge engine_clock or negedge rst_n) begin
     if (!rst_n) begin
       signature_hold <= '0;

@@ -116,6 +116,7 @@ module rtt_tap (
   );
 
   // data registers
+  // status bits 172:2 are sampled without synchronizers, because they hold still while done is high
   always_comb begin
     data_capture = '0;
     if (select_idcode)

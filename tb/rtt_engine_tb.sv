@@ -600,8 +600,8 @@ module rtt_engine_tb;
     reg_abort = 1'b0;
   endtask
 
-  // Every clock runs a few cycles with the resets released first, so that each synchronizer output is
-  // high and every reset net then sees a falling edge, whatever state the flops started in.
+  // every clock runs a few cycles with the resets released first, so that each synchronizer output is
+  // high and every reset net then sees a falling edge, whatever state the flops started in
   task automatic power_up(input real core_low, input real reg_low, input real tap_low, input bit tap_aligned = 1'b1);
     #(160.0);
     tms = 1'b1;
@@ -775,16 +775,6 @@ module rtt_engine_tb;
   task automatic configure(input string name);
     write_register(SEARCH_ADDRESS, sequence_search[name]);
     write_register(CTRL_ADDRESS, sequence_ctrl[name]);
-  endtask
-
-  // A new SEARCH must not reach a descriptor that is taken while the old copy is still in the core,
-  // so the engine is disabled first and desc_ready is seen low before the new value goes in.
-  task automatic reconfigure(input string name);
-    descriptor_pause = 1'b1;
-    write_register(CTRL_ADDRESS, 32'h0);
-    while (desc_ready) @(negedge clk_core);
-    configure(name);
-    descriptor_pause = 1'b0;
   endtask
 
   // test access port host
@@ -978,7 +968,7 @@ module rtt_engine_tb;
     configure("partial32");
     wait_descriptor_ready(5000.0, "after configuration");
 
-    // one lone step fills the queue ahead of procedure P, so P's last search waits while Q's first step deconvolves
+    // a lone step ahead of procedure P fills the result queue, so the last step of P waits at the boundary
     variant.push_back(step_of("partial32", 4));
     for (int i = 0; i < 4; i++) variant.push_back(step_of("partial32", i));
     variant.push_back(step_of("short", 0));
@@ -1043,7 +1033,7 @@ module rtt_engine_tb;
     // resets while the fir reads the table
     for (int i = 4; i < 8; i++) restart.push_back(step_of("partial32", i));
     foreach (restart[i]) issue(restart[i]);
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 6; round++) begin
       while (first_accept_cycle < 0) @(posedge clk_core);
       offset = last_latency - 800 - longint'($urandom_range(0, 1500));
       while (core_cycle < first_accept_cycle + offset) @(posedge clk_core);
@@ -1061,6 +1051,7 @@ module rtt_engine_tb;
   // register reset alone, and both release orders
   task automatic run_reset_reg();
     int accepted_before;
+    longint start;
     start_watchdog(3000000.0);
     load_sequence("partial32");
     load_sequence("short");
@@ -1068,12 +1059,16 @@ module rtt_engine_tb;
     load_calibration_for("partial32");
     load_calibration_for("short");
     configure("partial32");
-    issue_range("partial32", 0, 7);
+    wait_descriptor_ready(5000.0, "after configuration");
+    start = core_cycle + 16;
+    for (int i = 0; i < 8; i++) issue_at(step_of("partial32", i), start + longint'(i) * FULL_LOAD_INTERVAL);
     issue_range("short", 0, 1);
 
-    // pulse in mid traffic
+    // pulse in mid traffic, with room in the descriptor buffer so that desc_ready must fall
     while (results_total < 1) @(posedge clk_core);
-    #(real'($urandom_range(0, 24999)) / 1000.0);
+    while (!desc_ready) @(negedge clk_core);
+    #(real'($urandom_range(0, 8332)) / 1000.0);
+    if (!desc_ready) fail("bench error: desc_ready fell before the register reset");
     assert_reg_reset();
     #(REG_RESET_MIN);
     release_reg_reset();
@@ -1414,8 +1409,16 @@ module rtt_engine_tb;
     configure("illegal");
     issue_range("illegal", 0, sequence_steps["illegal"] - 1);
     wait_drained();
+
+    // again with gaps, so that discarded beats arrive at any time
+    descriptor_gap = 40;
+    sample_gap = 30;
+    reference_gap = 40;
+    result_ready_percent = 60;
+    issue_range("illegal", 0, sequence_steps["illegal"] - 1);
+    wait_drained();
     #(CONFIG_LOOP_LIMIT);
-    expect_register(STATUS_ADDRESS, {16'h0, 8'(sequence_steps["illegal"]), 8'h01}, 32'h0000FF3F, "after the illegal sequence");
+    expect_register(STATUS_ADDRESS, {16'h0, 8'(2 * sequence_steps["illegal"]), 8'h01}, 32'h0000FF3F, "after the illegal sequence twice");
   endtask
 
   // memory bist through the tap
