@@ -13,7 +13,8 @@ read_slang --top $design --keep-hierarchy --ignore-assertions {*}$rtl_files
 hierarchy -check -top $design
 
 # generic synthesis, hierarchy kept
-synth -top $design -noabc -booth
+# Adders take a Kogge-Stone carry tree, since the default ripple carry misses 120 MHz in the MACs.
+synth -top $design -noabc -booth -extra-map +/choices/kogge-stone.v
 
 chformal -remove
 delete t:\$print
@@ -29,7 +30,7 @@ foreach cell $dont_use {
 dfflibmap -liberty $stdcell_slow_lib {*}$dont_use_args
 opt
 setundef -zero
-abc -liberty $stdcell_slow_lib -D $clock_period_ps {*}$dont_use_args
+abc -liberty $stdcell_slow_lib -D $clock_period_ps -script flow/abc.script {*}$dont_use_args
 opt_clean -purge
 
 # cells per module
@@ -78,6 +79,9 @@ puts $report [format "%-14s %8d %8d %6.2f" total $total 31000 [expr {double($tot
 close $report
 
 # flat netlist
+# Mapped cells get public names before flattening, so that every cell keeps its unit's path as
+# a prefix and the floorplan can group cells by unit.
+yosys rename -enumerate -pattern g% t:*
 flatten
 splitnets
 opt_clean -purge

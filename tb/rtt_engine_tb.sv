@@ -462,7 +462,7 @@ module rtt_engine_tb;
     descriptor_fired = 1'b0;
     sample_fired = 1'b0;
     reference_fired = 1'b0;
-    if (sampled_epoch != reset_epoch || !rst_core_n) return;
+    if (!checks_armed || sampled_epoch != reset_epoch || !rst_core_n) return;
 
     // results
     if (sampled_result_fire) check_result(sampled_result);
@@ -540,7 +540,7 @@ module rtt_engine_tb;
     if (!ref_valid && idle_noise) ref_data = $urandom;
 
     // results
-    res_ready = !result_hold && chance(result_ready_percent);
+    res_ready = checks_armed && !result_hold && chance(result_ready_percent);
   endfunction
 
   task automatic wait_cycles(input longint count);

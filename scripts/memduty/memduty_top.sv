@@ -1,0 +1,75 @@
+`timescale 1ns/1ps
+
+module memduty_top;
+
+  rtt_engine_tb bench ();
+
+  localparam int OPEN_STEP = 2;
+  localparam int CLOSE_STEP = 7;
+
+  string test_name;
+  logic window_open;
+  logic window_closed;
+  logic reset_seen = 1'b0;
+  logic armed = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+  end
+
+  steady_window u_window (
+    .clk          (bench.clk_core),
+    .idle_run     (test_name == "idle"),
+    .idle_span    (bench.expect_descriptor_ready),
+    .sample_taken (bench.smp_valid && bench.smp_ready),
+    .open_beat    (bench.step_sample_base[OPEN_STEP]),
+    .close_beat   (bench.step_sample_base[CLOSE_STEP]),
+    .open         (window_open),
+    .closed       (window_closed)
+  );
+
+  // enables count from the first release of the core reset
+  always @(negedge bench.rst_core_n) reset_seen = 1'b1;
+  always @(posedge bench.rst_core_n) if (reset_seen) armed = 1'b1;
+
+  final begin
+    if (!window_closed) $display("memduty window not closed");
+  end
+
+endmodule
+
+bind RM_IHPSG13_1P_512x16_c2_bm_bist memory_port_monitor #(.PORT("A")) u_monitor_a (
+  .clk (A_CLK), .men (A_MEN), .ren (A_REN), .wen (A_WEN),
+  .bist_en (A_BIST_EN), .bist_men (A_BIST_MEN), .bist_ren (A_BIST_REN), .bist_wen (A_BIST_WEN),
+  .armed (memduty_top.armed), .window_open (memduty_top.window_open)
+);
+
+bind RM_IHPSG13_1P_64x64_c2_bm_bist memory_port_monitor #(.PORT("A")) u_monitor_a (
+  .clk (A_CLK), .men (A_MEN), .ren (A_REN), .wen (A_WEN),
+  .bist_en (A_BIST_EN), .bist_men (A_BIST_MEN), .bist_ren (A_BIST_REN), .bist_wen (A_BIST_WEN),
+  .armed (memduty_top.armed), .window_open (memduty_top.window_open)
+);
+
+bind RM_IHPSG13_1P_256x32_c2_bm_bist memory_port_monitor #(.PORT("A")) u_monitor_a (
+  .clk (A_CLK), .men (A_MEN), .ren (A_REN), .wen (A_WEN),
+  .bist_en (A_BIST_EN), .bist_men (A_BIST_MEN), .bist_ren (A_BIST_REN), .bist_wen (A_BIST_WEN),
+  .armed (memduty_top.armed), .window_open (memduty_top.window_open)
+);
+
+bind RM_IHPSG13_1P_512x64_c2_bm_bist memory_port_monitor #(.PORT("A")) u_monitor_a (
+  .clk (A_CLK), .men (A_MEN), .ren (A_REN), .wen (A_WEN),
+  .bist_en (A_BIST_EN), .bist_men (A_BIST_MEN), .bist_ren (A_BIST_REN), .bist_wen (A_BIST_WEN),
+  .armed (memduty_top.armed), .window_open (memduty_top.window_open)
+);
+
+bind RM_IHPSG13_2P_256x32_c2_bm_bist memory_port_monitor #(.PORT("A")) u_monitor_a (
+  .clk (A_CLK), .men (A_MEN), .ren (A_REN), .wen (A_WEN),
+  .bist_en (A_BIST_EN), .bist_men (A_BIST_MEN), .bist_ren (A_BIST_REN), .bist_wen (A_BIST_WEN),
+  .armed (memduty_top.armed), .window_open (memduty_top.window_open)
+);
+
+bind RM_IHPSG13_2P_256x32_c2_bm_bist memory_port_monitor #(.PORT("B")) u_monitor_b (
+  .clk (B_CLK), .men (B_MEN), .ren (B_REN), .wen (B_WEN),
+  .bist_en (B_BIST_EN), .bist_men (B_BIST_MEN), .bist_ren (B_BIST_REN), .bist_wen (B_BIST_WEN),
+  .armed (memduty_top.armed), .window_open (memduty_top.window_open)
+);
