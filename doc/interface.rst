@@ -245,8 +245,11 @@ Calibration access during steps
 
 Accumulated memory at a procedure boundary
    The last step of a procedure keeps the accumulated memory until its search of the sum has
-   ended, however long ``res_ready`` is held low. The first step of the next procedure runs its
-   deconvolution meanwhile and then waits, so its result is unaffected by the wait. Results depend
+   ended, however long ``res_ready`` is held low. While it waits in stage 3 for the search to start,
+   the first step of the next procedure stays in stage 2. Once the search has started, that step
+   enters stage 3 and deconvolves (845 cycles, longer than the longest search of 526 cycles), and
+   it starts its interpolation only after the search has ended. Its result is unaffected by the
+   wait. Results depend
    only on the descriptors and their beats, never on the timing of the streams or of
    ``res_ready``.
 

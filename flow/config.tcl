@@ -35,7 +35,6 @@ foreach macro $sram_macros {
 }
 
 # synthesis
-set clock_period_ps 8333
 set clock_gate_cell sg13g2_slgcp_1
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
@@ -81,9 +80,12 @@ set macro_magnitude {u_memories.u_mag_a.u_macro u_memories.u_mag_b.u_macro}
 set macro_accumulated u_memories.u_acc.u_macro
 set macro_calibration u_memories.u_cal.u_macro
 
-# The strip height balances these units' cell area against the free core area above and below it.
-set units_north {u_capture u_correlator u_regs u_core_config}
-set units_south {u_magnitude u_search u_result_queue u_mbist u_tap}
+# Cells of these units are held south of the profile strip during global placement, and every
+# other cell north of it. The strip height balances the two areas against the free core area.
+set units_south {
+  u_magnitude.* u_search.* u_result_queue.* u_control.* u_mbist.* u_tap.* u_core_reset.*
+  u_memories.u_mag_* u_memories.u_acc.* u_gate_root.* u_gate_mag.* u_gate_search.* u_gate_queue.*
+}
 
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3

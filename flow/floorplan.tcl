@@ -116,30 +116,40 @@ set calibration_y [snap_down [expr {$y1 - $calibration_height}] 0.005]
 place_macro -macro_name $macro_calibration -location [list $calibration_x $calibration_y] -orientation R0 -exact
 
 # unit areas
-proc units_area {patterns} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set area 0.0
+proc unit_cells {patterns} {
+  set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[[$inst getMaster] isBlock]} {
       continue
     }
-    set unit [lindex [split [$inst getName] .] 0]
     foreach pattern $patterns {
-      if {[string match $pattern $unit]} {
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      if {[string match $pattern [$inst getName]]} {
+        lappend cells $inst
         break
       }
     }
   }
+  return $cells
+}
+
+proc cells_area {cells} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
   return $area
 }
 
-set north_area [units_area $units_north]
-set south_area [units_area $units_south]
-set shared_area [expr {$cell_area - $north_area - $south_area}]
-set north_area [expr {$north_area + 0.5 * $shared_area}]
-set south_area [expr {$south_area + 0.5 * $shared_area}]
+set south_cells [unit_cells $units_south]
+set north_cells [unit_cells *]
+foreach inst $south_cells {
+  set south([$inst getName]) 1
+}
+set north_cells [lmap inst $north_cells {expr {[info exists south([$inst getName])] ? [continue] : $inst}}]
+set north_area [cells_area $north_cells]
+set south_area [cells_area $south_cells]
 
 # profile strip
 # The strip is placed at the height where the densities above and below it come closest, within
@@ -189,6 +199,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# unit regions
+# North-south nets can only pass the strip through its channels, so each unit is kept on the side
+# of the macros that it uses. The regions guide global placement only and are removed after it.
+foreach side {north south} low [list [expr {$profile_y + $profile_height}] $y0] high [list $y1 $profile_y] {
+  set region [odb::dbRegion_create $block $side]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($low * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($high * $dbu)}]
+  set group [odb::dbGroup_create $region $side]
+  foreach inst [set ${side}_cells] {
+    $group addInst $inst
+  }
+}
+
 # middle channel
 # The gap between the profile macros holds no cells. It carries the FIR's output bus and the
 # clock north to south, and its rails could not reach a TopMetal1 strap of each net.
@@ -212,7 +235,7 @@ place_block_pins
 set record [open $build_dir/floorplan.txt w]
 puts $record [format "die %.2f x %.2f um, core %.2f x %.2f um, aspect %.3f" $die_width $die_height $core_width $core_height [expr {$die_width / $die_height}]]
 puts $record [format "cell area %.0f um2, macro area %.0f um2, utilization %.1f%%" $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-puts $record [format "north %.0f um2, south %.0f um2 of cells" $north_area $south_area]
+puts $record [format "north %.0f um2 (%d cells held), south %.0f um2 (%d cells held)" $north_area [llength $north_cells] $south_area [llength $south_cells]]
 puts $record [format "column gap %.1f um, south row gap %.1f um, middle channel %.1f um" $column_gap $south_gap $middle_channel]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

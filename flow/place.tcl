@@ -22,6 +22,12 @@ place_block_pins false
 
 # global placement
 global_placement -density $place_density -pad_left $cell_padding -pad_right $cell_padding -routability_driven
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # electrical repair
 foreach tie [list $tie_low $tie_high] {

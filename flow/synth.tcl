@@ -30,7 +30,7 @@ foreach cell $dont_use {
 dfflibmap -liberty $stdcell_slow_lib {*}$dont_use_args
 opt
 setundef -zero
-abc -liberty $stdcell_slow_lib -D $clock_period_ps -script flow/abc.script {*}$dont_use_args
+abc -liberty $stdcell_slow_lib -script flow/abc.script {*}$dont_use_args
 opt_clean -purge
 
 # cells per module

@@ -2,35 +2,19 @@
 
 module memduty_top;
 
-  rtt_engine_tb bench ();
-
-  localparam int OPEN_STEP = 2;
-  localparam int CLOSE_STEP = 7;
-
-  string test_name;
   logic window_open;
   logic window_closed;
   logic reset_seen = 1'b0;
   logic armed = 1'b0;
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-  end
-
-  steady_window u_window (
-    .clk          (bench.clk_core),
-    .idle_run     (test_name == "idle"),
-    .idle_span    (bench.expect_descriptor_ready),
-    .sample_taken (bench.smp_valid && bench.smp_ready),
-    .open_beat    (bench.step_sample_base[OPEN_STEP]),
-    .close_beat   (bench.step_sample_base[CLOSE_STEP]),
-    .open         (window_open),
-    .closed       (window_closed)
+  bench_run run (
+    .window_open   (window_open),
+    .window_closed (window_closed)
   );
 
   // enables count from the first release of the core reset
-  always @(negedge bench.rst_core_n) reset_seen = 1'b1;
-  always @(posedge bench.rst_core_n) if (reset_seen) armed = 1'b1;
+  always @(negedge run.bench.rst_core_n) reset_seen = 1'b1;
+  always @(posedge run.bench.rst_core_n) if (reset_seen) armed = 1'b1;
 
   final begin
     if (!window_closed) $display("memduty window not closed");
