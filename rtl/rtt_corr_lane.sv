@@ -19,42 +19,61 @@ module rtt_corr_lane (
     .gclk        (lane_clock)
   );
 
-  // complex multiply by the conjugate
+  // operands
+  // each lane registers its own copy of the coefficient and the sample to keep the broadcast
+  // net off the multiplier paths
+  logic [15:0] sample_operand;
+  logic [15:0] coefficient_operand;
+
+  always_ff @(posedge lane_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_operand <= '0;
+      coefficient_operand <= '0;
+    end else begin
+      sample_operand <= sample;
+      coefficient_operand <= coefficient;
+    end
+  end
+
+  // real products
   logic signed [7:0]  sample_i;
   logic signed [7:0]  sample_q;
   logic signed [7:0]  coefficient_i;
   logic signed [7:0]  coefficient_q;
-  logic signed [16:0] product_i_next;
-  logic signed [16:0] product_q_next;
-  logic signed [16:0] product_i;
-  logic signed [16:0] product_q;
+  logic signed [15:0] product_ii;
+  logic signed [15:0] product_qq;
+  logic signed [15:0] product_qi;
+  logic signed [15:0] product_iq;
 
-  assign sample_i = sample[15:8];
-  assign sample_q = sample[7:0];
-  assign coefficient_i = coefficient[15:8];
-  assign coefficient_q = coefficient[7:0];
-  assign product_i_next = 17'(sample_i * coefficient_i) + 17'(sample_q * coefficient_q);
-  assign product_q_next = 17'(sample_q * coefficient_i) - 17'(sample_i * coefficient_q);
+  assign sample_i = sample_operand[15:8];
+  assign sample_q = sample_operand[7:0];
+  assign coefficient_i = coefficient_operand[15:8];
+  assign coefficient_q = coefficient_operand[7:0];
 
   always_ff @(posedge lane_clock or negedge rst_n) begin
     if (!rst_n) begin
-      product_i <= '0;
-      product_q <= '0;
+      product_ii <= '0;
+      product_qq <= '0;
+      product_qi <= '0;
+      product_iq <= '0;
     end else begin
-      product_i <= product_i_next;
-      product_q <= product_q_next;
+      product_ii <= sample_i * coefficient_i;
+      product_qq <= sample_q * coefficient_q;
+      product_qi <= sample_q * coefficient_i;
+      product_iq <= sample_i * coefficient_q;
     end
   end
 
-  // accumulate
-  // the first edge of every pass adds a zero product, because the coefficient is zero outside
-  // a pass, so the previous sums can still be read until the edge that loads the first product
+  // accumulate the conjugate product
+  // the first two edges of every pass add zero products, because the coefficient is zero
+  // between passes, so the previous sums can still be read until the edge that adds the first
+  // product
   logic first_q;
   logic signed [25:0] next_i;
   logic signed [25:0] next_q;
 
-  assign next_i = (first_q ? 26'sd0 : sum_i) + 26'(product_i);
-  assign next_q = (first_q ? 26'sd0 : sum_q) + 26'(product_q);
+  assign next_i = (first_q ? 26'sd0 : sum_i) + 26'(product_ii) + 26'(product_qq);
+  assign next_q = (first_q ? 26'sd0 : sum_q) + 26'(product_qi) - 26'(product_iq);
 
   always_ff @(posedge lane_clock or negedge rst_n) begin
     if (!rst_n) begin

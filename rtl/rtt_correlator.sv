@@ -120,17 +120,20 @@ module rtt_correlator #(
 
   // pipeline control
   // stage 2 of these flags is the cycle in which the read data arrives, stage 3 the cycle in
-  // which the lanes multiply and stage 4 the cycle in which they accumulate
-  logic [3:1] mac_valid;
-  logic [3:1] mac_first;
-  logic [4:1] mac_end;
-  logic [3:1] mac_final;
+  // which the lanes load their operands, stage 4 the cycle in which they multiply and stage 5
+  // the cycle in which they accumulate
+  logic [4:1] mac_valid;
+  logic [4:1] mac_first;
+  logic [5:1] mac_end;
+  logic [4:1] mac_final;
   logic [LANES-1:0] lane_enable;
   logic [LANES-1:0] live_2;
   logic [LANES-1:0] live_3;
+  logic [LANES-1:0] live_4;
 
   assign live_2 = mac_final[2] ? LAST_LANES : ALL_LANES;
   assign live_3 = mac_final[3] ? LAST_LANES : ALL_LANES;
+  assign live_4 = mac_final[4] ? LAST_LANES : ALL_LANES;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -140,11 +143,11 @@ module rtt_correlator #(
       mac_final <= '0;
       lane_enable <= '0;
     end else begin
-      mac_valid <= {mac_valid[2:1], refmem_ren};
-      mac_first <= {mac_first[2:1], refmem_ren & (refmem_raddr == 9'd0)};
-      mac_end <= {mac_end[3:1], pass_end};
-      mac_final <= {mac_final[2:1], final_pass};
-      lane_enable <= ({LANES{mac_valid[2]}} & live_2) | ({LANES{mac_valid[3]}} & live_3);
+      mac_valid <= {mac_valid[3:1], refmem_ren};
+      mac_first <= {mac_first[3:1], refmem_ren & (refmem_raddr == 9'd0)};
+      mac_end <= {mac_end[4:1], pass_end};
+      mac_final <= {mac_final[3:1], final_pass};
+      lane_enable <= ({LANES{mac_valid[2]}} & live_2) | ({LANES{mac_valid[3]}} & live_3) | ({LANES{mac_valid[4]}} & live_4);
     end
   end
 
@@ -177,7 +180,7 @@ module rtt_correlator #(
       .rst_n       (rst_n),
       .scan_en     (scan_en),
       .enable      (lane_enable[l]),
-      .first       (mac_first[3]),
+      .first       (mac_first[4]),
       .sample      (chain[LANES-1-l]),
       .coefficient (coefficient),
       .sum_i       (sum_i[l]),
@@ -226,7 +229,7 @@ module rtt_correlator #(
       end else if (drain_active) begin
         write_lag <= write_lag + 6'd1;
       end
-      if (mac_end[4]) begin
+      if (mac_end[5]) begin
         drain_active <= 1'b1;
         drain_lane <= '0;
       end else if (drain_active) begin

@@ -38,12 +38,23 @@ module rtt_magnitude (
   logic [7:0]         point_index;
   logic signed [15:0] point_i;
   logic signed [15:0] point_q;
+  logic signed [7:0]  upper_i;
+  logic signed [7:0]  upper_q;
+  logic signed [8:0]  lower_i;
+  logic signed [8:0]  lower_q;
   logic               square_valid;
   logic [7:0]         square_index;
-  logic signed [31:0] square_i;
-  logic signed [31:0] square_q;
+  logic [14:0]        upper_square_i;
+  logic [14:0]        upper_square_q;
+  logic [15:0]        lower_square_i;
+  logic [15:0]        lower_square_q;
+  logic signed [15:0] cross_i;
+  logic signed [15:0] cross_q;
   logic               power_in_window;
+  logic               raw_valid;
+  logic [7:0]         raw_index;
   logic [32:0]        raw_sum;
+  logic               raw_in_window;
   logic [31:0]        saturated_sum;
   logic               sum_in_window;
   logic [37:0]        power_total;
@@ -98,19 +109,35 @@ module rtt_magnitude (
     end
   end
 
-  // squares
+  // squares by bytes
+  // a square is taken as upper^2 * 2^16 + upper * lower * 2^9 + lower^2 (upper byte signed,
+  // lower byte unsigned), which keeps the multipliers short, and the parts are summed in the
+  // power add
+  assign upper_i = point_i[15:8];
+  assign upper_q = point_q[15:8];
+  assign lower_i = {1'b0, point_i[7:0]};
+  assign lower_q = {1'b0, point_q[7:0]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       square_valid <= 1'b0;
       square_index <= '0;
-      square_i <= '0;
-      square_q <= '0;
+      upper_square_i <= '0;
+      upper_square_q <= '0;
+      lower_square_i <= '0;
+      lower_square_q <= '0;
+      cross_i <= '0;
+      cross_q <= '0;
     end else begin
       square_valid <= point_valid;
       if (point_valid) begin
         square_index <= point_index;
-        square_i <= point_i * point_i;
-        square_q <= point_q * point_q;
+        upper_square_i <= upper_i * upper_i;
+        upper_square_q <= upper_q * upper_q;
+        lower_square_i <= lower_i * lower_i;
+        lower_square_q <= lower_q * lower_q;
+        cross_i <= upper_i * lower_i;
+        cross_q <= upper_q * lower_q;
       end
     end
   end
@@ -125,15 +152,32 @@ module rtt_magnitude (
       mag_wen <= square_valid;
       if (square_valid) begin
         mag_waddr <= square_index;
-        mag_wdata <= $unsigned(square_i) + $unsigned(square_q);
+        mag_wdata <= {1'b0, upper_square_i, lower_square_i} + {1'b0, upper_square_q, lower_square_q} + {{7{cross_i[15]}}, cross_i, 9'd0} + {{7{cross_q[15]}}, cross_q, 9'd0};
       end
     end
   end
 
   // saturating sum, written to the accumulated memory
-  assign raw_sum = {1'b0, acc_rdata} + {1'b0, mag_wdata};
-  assign saturated_sum = raw_sum[32] ? 32'hffff_ffff : raw_sum[31:0];
+  // the sum is registered before saturation, so the write to port A comes two cycles after the
+  // read data
   assign power_in_window = ({1'b0, mag_waddr} - {1'b0, window_start}) < 9'd64;
+  assign saturated_sum = raw_sum[32] ? 32'hffff_ffff : raw_sum[31:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_valid <= 1'b0;
+      raw_index <= '0;
+      raw_sum <= '0;
+      raw_in_window <= 1'b0;
+    end else begin
+      raw_valid <= mag_wen;
+      if (mag_wen) begin
+        raw_index <= mag_waddr;
+        raw_sum <= {1'b0, mag_wdata} + {1'b0, add_mode ? acc_rdata : 32'd0};
+        raw_in_window <= power_in_window;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,11 +186,11 @@ module rtt_magnitude (
       acc_wdata <= '0;
       sum_in_window <= 1'b0;
     end else begin
-      acc_wen <= mag_wen;
-      if (mag_wen) begin
-        acc_waddr <= mag_waddr;
-        acc_wdata <= add_mode ? saturated_sum : mag_wdata;
-        sum_in_window <= power_in_window;
+      acc_wen <= raw_valid;
+      if (raw_valid) begin
+        acc_waddr <= raw_index;
+        acc_wdata <= saturated_sum;
+        sum_in_window <= raw_in_window;
       end
       assert (!(acc_wen && acc_ren && (acc_waddr == acc_raddr)))
         else $error("accumulated write and read at one address");
