@@ -8,4 +8,7 @@ set_case_analysis 1 [get_ports test_mode]
 # scan capture: functional data into the scan flops
 set_case_analysis 0 [get_ports scan_en]
 
+# scan port budget, as for the other core ports
+set scan_budget 3.0
+
 source flow/constraints/interfaces.sdc

@@ -8,4 +8,7 @@ set_case_analysis 0 [get_ports test_mode]
 # functional use: scan shift disabled
 set_case_analysis 0 [get_ports scan_en]
 
+# scan port budget, as for the other core ports
+set scan_budget 3.0
+
 source flow/constraints/interfaces.sdc

@@ -30,9 +30,9 @@ set_output_delay {*}$core_outside -max 4.2 [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {res_valid res_data[*]}]
 
 # clk_core: scan chains 0 to 6
-set_input_delay {*}$core_outside -max 10.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$core_outside -max 10.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # clk_reg: register port, east edge
@@ -43,9 +43,9 @@ set_output_delay {*}$reg_outside -max 11.0 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg_outside -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
 
 # clk_reg: scan chain 7
-set_input_delay {*}$reg_outside -max 10.0 [get_ports scan_in[7]]
+set_input_delay {*}$reg_outside -max $scan_budget [get_ports scan_in[7]]
 set_input_delay {*}$reg_outside -min 0.0 [get_ports scan_in[7]]
-set_output_delay {*}$reg_outside -max 10.0 [get_ports scan_out[7]]
+set_output_delay {*}$reg_outside -max $scan_budget [get_ports scan_out[7]]
 set_output_delay {*}$reg_outside -min 0.0 [get_ports scan_out[7]]
 
 # tck: test access port, south edge

@@ -13,4 +13,7 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
   set_case_analysis 1 [get_pins -of_objects $macro -filter "lib_pin_name =~ *_BIST_EN"]
 }
 
+# scan port budget, as for the other core ports
+set scan_budget 3.0
+
 source flow/constraints/interfaces.sdc

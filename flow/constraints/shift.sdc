@@ -8,4 +8,7 @@ set_case_analysis 1 [get_ports test_mode]
 # scan shift: clock gates open, chains connected
 set_case_analysis 1 [get_ports scan_en]
 
+# scan port budget at the 50 ns shift period
+set scan_budget 10.0
+
 source flow/constraints/interfaces.sdc

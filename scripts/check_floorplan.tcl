@@ -1,0 +1,330 @@
+source flow/config.tcl
+
+set odb_file $::env(CHECK_ODB)
+set report_file $::env(CHECK_REPORT)
+read_db $odb_file
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+set report [open $report_file w]
+
+proc result {ok text} {
+  global failures report
+  if {!$ok} {
+    incr failures
+  }
+  set line [format "%-4s %s" [expr {$ok ? "ok" : "FAIL"}] $text]
+  puts $report $line
+  puts $line
+}
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# flow settings
+result [expr {abs($utilization - 0.52) < 1e-6}] "flow utilization setting $utilization (0.52)"
+result [expr {abs($aspect_ratio - 1.5) < 1e-6}] "flow aspect ratio setting $aspect_ratio (1.5)"
+result [expr {$channel >= 40.0}] "flow channel setting $channel um (at least 40)"
+result [expr {$route_layers eq "Metal2-Metal5"}] "flow routing layers $route_layers (Metal2-Metal5)"
+result [expr {$scan_chains_core == 7 && $scan_chains_reg == 1}] "flow scan chains $scan_chains_core on clk_core, $scan_chains_reg on clk_reg (7 and 1)"
+
+# outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set ratio [expr {$die_width / $die_height}]
+result [expr {abs($ratio - 1.5) < 0.01}] [format "die %.2f x %.2f um, aspect %.3f (3:2 within 1%%)" $die_width $die_height $ratio]
+
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set start_utilization [expr {($cell_area + $macro_area) / $core_area}]
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "floorplan"} {
+  result [expr {abs($start_utilization - 0.52) < 0.01}] [format "starting utilization %.1f%% (52%% within 1 point)" [expr {100 * $start_utilization}]]
+} else {
+  puts $report [format "note utilization %.1f%% after placement repair (not held to 52%%)" [expr {100 * $start_utilization}]]
+}
+
+# macros
+set expected_orientation [dict create]
+foreach name $macro_column {
+  dict set expected_orientation $name R90
+}
+foreach name [concat $macro_profile $macro_magnitude [list $macro_accumulated]] {
+  dict set expected_orientation $name MX
+}
+dict set expected_orientation $macro_calibration R0
+result [expr {[llength $macros] == 10}] "[llength $macros] macros (10)"
+
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  result $inside "$name inside the core"
+  result [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name placement fixed ([$inst getPlacementStatus])"
+  if {[dict exists $expected_orientation $name]} {
+    set want [dict get $expected_orientation $name]
+    result [expr {[$inst getOrient] eq $want}] "$name orientation [$inst getOrient] ($want)"
+  } else {
+    result 0 "$name is not a macro of the floorplan"
+  }
+}
+
+# The pins of every macro lie on one long edge. The channel in front of that edge, as deep as the
+# flow's channel setting, must hold no other macro.
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set x [expr {([tcl::mathop::+ {*}$xs]) / double([llength $xs])}]
+  set y [expr {([tcl::mathop::+ {*}$ys]) / double([llength $ys])}]
+  set distances [dict create \
+    west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+    south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+  set side west
+  dict for {name distance} $distances {
+    if {$distance < [dict get $distances $side]} {
+      set side $name
+    }
+  }
+  return $side
+}
+
+set depth [expr {round($channel * $dbu)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set side [pin_side $inst]
+  switch $side {
+    north {set channel_box [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]}
+    south {set channel_box [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]}
+    east {set channel_box [list [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax]]}
+    west {set channel_box [list [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax]]}
+  }
+  lassign $channel_box cx0 cy0 cx1 cy1
+  set blocked {}
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set obox [$other getBBox]
+    if {[$obox xMin] < $cx1 && [$obox xMax] > $cx0 && [$obox yMin] < $cy1 && [$obox yMax] > $cy0} {
+      lappend blocked [$other getName]
+    }
+  }
+  set inside [expr {$cx0 >= [$core xMin] && $cy0 >= [$core yMin] && $cx1 <= [$core xMax] && $cy1 <= [$core yMax]}]
+  result [expr {[llength $blocked] == 0 && $inside}] "[$inst getName] pins face $side, $channel um channel clear [join $blocked {, }]"
+}
+
+# keep-outs: standard cells stay out of the macros' halos
+set halo [expr {round($macro_halo * $dbu)}]
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set mbox [$macro getBBox]
+    if {[$box xMin] < [$mbox xMax] + $halo && [$box xMax] > [$mbox xMin] - $halo && [$box yMin] < [$mbox yMax] + $halo && [$box yMax] > [$mbox yMin] - $halo} {
+      incr intruders
+      break
+    }
+  }
+}
+result [expr {$intruders == 0}] "$intruders standard cells inside a macro or its $macro_halo um halo"
+
+# pin sides
+proc edge_of {bterm} {
+  global die
+  set box [$bterm getBBox]
+  set distances [dict create \
+    west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+    south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+  set side west
+  dict for {name distance} $distances {
+    if {$distance < [dict get $distances $side]} {
+      set side $name
+    }
+  }
+  return $side
+}
+
+set wanted_sides [list west $pins_west east $pins_east south [concat $pins_south_test $pins_south_clock]]
+set misplaced {}
+set unplaced {}
+set counted 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set want ""
+  foreach {side patterns} $wanted_sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set want $side
+      }
+    }
+  }
+  incr counted
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend unplaced $name
+    continue
+  }
+  if {$want eq "" || [edge_of $bterm] ne $want} {
+    lappend misplaced "$name:[edge_of $bterm]"
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni {Metal2 Metal3 Metal4 Metal5}} {
+        lappend misplaced "$name:$layer"
+      }
+    }
+  }
+}
+result [expr {[llength $unplaced] == 0}] "$counted signal pins, unplaced: [join [lrange $unplaced 0 9] { }]"
+result [expr {[llength $misplaced] == 0}] "signal pins on their edges and on Metal2 to Metal5 [join [lrange $misplaced 0 9] { }]"
+
+# supply taps
+foreach net_name {VDD VSS} offset [list 0.0 $ground_offset] {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  set taps {}
+  if {$bterm ne "NULL"} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+          lappend taps [list [expr {0.5 * [microns [expr {[$box xMin] + [$box xMax]}]]}] [expr {0.5 * [microns [expr {[$box yMin] + [$box yMax]}]]}]]
+        }
+      }
+    }
+  }
+  set matched 0
+  foreach fraction $supply_taps {
+    set x [expr {$fraction * $die_width + $offset}]
+    foreach edge [list 0.0 $die_height] {
+      foreach tap $taps {
+        lassign $tap tx ty
+        if {abs($tx - $x) < 5.0 && abs($ty - $edge) < $tap_depth + 5.0} {
+          incr matched
+          break
+        }
+      }
+    }
+  }
+  result [expr {$matched == 10}] "$net_name: $matched of 10 TopMetal1 taps at 1/10, 3/10, 1/2, 7/10, 9/10 of the width, north and south"
+}
+
+# scan chains
+set scan_report $build_dir/scan.txt
+if {[file exists $scan_report]} {
+  set chains {}
+  set handle [open $scan_report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^chain (\d+) (\S+)\s+(\d+) flops, ends on (\S+)} $line -> index clock count last]} {
+      lappend chains [list $index $clock $count $last]
+    } elseif {[string trim $line] ne ""} {
+      result 0 "scan report line not understood: $line"
+    }
+  }
+  close $handle
+  result [expr {[llength $chains] == 8}] "[llength $chains] scan chains (8)"
+  set core_counts {}
+  foreach chain $chains {
+    lassign $chain index clock count last
+    set want [expr {$index < 7 ? "clk_core" : "clk_reg"}]
+    result [expr {$clock eq $want}] "chain $index on $clock ($want)"
+    result [expr {![string match $scan_sync_first_stage $last]}] "chain $index does not end on a synchronizer's first stage ($last)"
+    if {$clock eq "clk_core"} {
+      lappend core_counts $count
+    }
+  }
+  if {[llength $core_counts] > 0} {
+    set longest [tcl::mathfunc::max {*}$core_counts]
+    set shortest [tcl::mathfunc::min {*}$core_counts]
+    result [expr {$longest - $shortest <= 1}] "clk_core chains balanced: $shortest to $longest flops"
+  }
+} else {
+  result 0 "scan report $scan_report missing"
+}
+
+# chains traced in the database
+proc driver_master {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach bterm [$net getBTerms] {
+    return port
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  return ""
+}
+
+set flops_total 0
+set flops_on_chain 0
+set plain_outside_tap {}
+set tap_on_chain 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match *lgcp* [$master getName]]} {
+    continue
+  }
+  set excluded [string match $scan_excluded [$inst getName]]
+  set scd [$inst findITerm SCD]
+  if {$scd eq "NULL"} {
+    if {!$excluded} {
+      incr flops_total
+      lappend plain_outside_tap [$inst getName]
+    }
+    continue
+  }
+  if {$excluded} {
+    incr tap_on_chain
+    continue
+  }
+  incr flops_total
+  set driver [driver_master [$scd getNet]]
+  if {$driver ne "" && ![string match *tie* $driver]} {
+    incr flops_on_chain
+  }
+}
+result [expr {$tap_on_chain == 0}] "$tap_on_chain TAP flops replaced by scan flops (0)"
+result [expr {[llength $plain_outside_tap] == 0}] "[llength $plain_outside_tap] plain flops outside the TAP [join [lrange $plain_outside_tap 0 4] { }]"
+result [expr {$flops_total > 0 && $flops_on_chain == $flops_total}] "$flops_on_chain of $flops_total flops outside the TAP on a chain"
+
+close $report
+if {$failures > 0} {
+  puts "floorplan check: $failures failed"
+  exit 1
+}
+puts "floorplan check: all passed"
