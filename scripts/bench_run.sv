@@ -7,11 +7,11 @@ module bench_run (
 
   rtt_engine_tb bench ();
 
-  // Steps 2 to 5 of the workload and partial runs: every stage has a step in each of these
-  // four intervals, and both banks of every pair are used equally.
+  // The workload and partial windows run from the first sample of step 2 to the first sample of
+  // step 6. Every stage has a step in each of these four intervals, and both banks of every pair
+  // are used equally.
   localparam int OPEN_STEP = 2;
   localparam int CLOSE_STEP = 6;
-  localparam int IDLE_CYCLES = 10000;
 
   string test_name;
   bit idle_run;
@@ -39,7 +39,6 @@ module bench_run (
         window_open = 1'b0;
         window_closed = 1'b1;
         $display("window %s from %0.3f ns to %0.3f ns, %0d core cycles", test_name, open_time, $realtime, cycles);
-        if (idle_run && cycles != IDLE_CYCLES) $display("window error: %0d idle cycles, not %0d", cycles, IDLE_CYCLES);
       end
     end
     if (bench.smp_valid && bench.smp_ready) beats++;

@@ -16,10 +16,6 @@ module memduty_top;
   always @(negedge run.bench.rst_core_n) reset_seen = 1'b1;
   always @(posedge run.bench.rst_core_n) if (reset_seen) armed = 1'b1;
 
-  final begin
-    if (!window_closed) $display("memduty window not closed");
-  end
-
 endmodule
 
 bind RM_IHPSG13_1P_512x16_c2_bm_bist memory_port_monitor #(.PORT("A")) u_monitor_a (

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
@@ -11,6 +12,8 @@ args = parser.parse_args()
 
 
 def fail(message):
+    if os.path.exists(args.out + ".tmp"):
+        os.remove(args.out + ".tmp")
     print(f"POWER FAIL: {message}")
     sys.exit(1)
 
@@ -46,7 +49,7 @@ timescale_ns = None
 duration_done = False
 instance_pattern = re.compile(r"^(\s*\(INSTANCE )(\S+)$")
 try:
-    with open(args.saif) as source, open(args.out, "w") as target:
+    with open(args.saif) as source, open(args.out + ".tmp", "w") as target:
         for line in source:
             stripped = line.strip()
             if stripped.startswith("(TIMESCALE"):
@@ -77,4 +80,5 @@ except OSError as error:
     fail(str(error))
 if not duration_done:
     fail(f"{args.saif} has no DURATION")
+os.replace(args.out + ".tmp", args.out)
 print(f"window {windows[0].group(1)} {close_ns - open_ns:.3f} ns, {windows[0].group(4)} core cycles")
