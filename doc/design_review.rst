@@ -28,8 +28,10 @@ run that covers it. Results of those tests are recorded in ``runs/`` and summari
      - With 26 to 32-bit FIR operands, the fixed per-step work (FIR, magnitude) makes partial-load
        power 55 to 62% of full load.
      - high
-     - The profile is normalized to 16-bit I and Q by one shift a step, and the FIR's operand
-       registers are held between MACs.
+     - The profile is normalized by one shift a step and the FIR's operand registers are held
+       between MACs. On the first synthesized netlist 16-bit samples still left the fixed stages at
+       33% and partial load at 59%, so the samples became 12-bit and the magnitude unit's clock
+       runs only around its points.
      - power script on the first synthesized netlist with the three workloads, each unit's share
    * - R3
      - A BIST start arrives while the correlator reads a capture bank, so accesses happen in the

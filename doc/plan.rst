@@ -125,12 +125,14 @@ final word has been written.
 Normalization
 -------------
 
-Each step's profile is scaled to 16-bit I and Q by one shift *s* for the whole step, so that the
-FIR works on 16-bit operands. With mag(*v*) = *v* for *v* >= 0 and -*v* - 1 otherwise, let *M* be the
+Each step's profile is scaled to 12-bit I and Q by one shift *s* for the whole step, so that the
+FIR multiplies 12-bit samples by 16-bit coefficients. The width follows from the power of the
+first synthesized netlist, on which 16-bit samples left the fixed per-step stages at a third of
+full-load standard-cell power, against a budget of a fifth (review item R2). With mag(*v*) = *v* for *v* >= 0 and -*v* - 1 otherwise, let *M* be the
 bitwise OR of mag(``cI``) and mag(``cQ``) over the 64 lags, and *n* the number of bits of *M* (0 for
-*M* = 0). Then *s* = max(0, *n* - 15), and the normalized sample is ``p = c >>> s`` (arithmetic
-shift, rounding toward minus infinity), which lies in the signed 16-bit range. The correlator
-accumulates *M* as its words are written, and *s* (0 to 9, since the largest sum is 384 x 32768 < 2^24) travels with the step into its result.
+*M* = 0). Then *s* = max(0, *n* - 11), and the normalized sample is ``p = c >>> s`` (arithmetic
+shift, rounding toward minus infinity), which lies in the signed 12-bit range. The correlator
+accumulates *M* as its words are written, and *s* (0 to 13, since the largest sum is 384 x 32768 < 2^24) travels with the step into its result.
 
 Deconvolution
 -------------
@@ -141,11 +143,11 @@ upper and Q in the lower 16 bits of that half. Taps are signed with 14 fraction 
 
 .. math::
 
-   y[L] = \mathrm{sat16}\Big(\big(\textstyle\sum_{k=0}^{\min(11,L)} h[k]\,p[L-k] + 2^{13}\big) \gg 14\Big)
+   y[L] = \mathrm{sat12}\Big(\big(\textstyle\sum_{k=0}^{\min(11,L)} h[k]\,p[L-k] + 2^{13}\big) \gg 14\Big)
 
 with the complex product ``(hI*pI - hQ*pQ, hI*pQ + hQ*pI)``, the rounding and the arithmetic shift
-applied to I and Q separately, and sat16 clamping to -32768 and 32767. The accumulator is exact
-(38 bits suffice). The FIR runs from lag 63 down to lag 0 and writes *y*\ [*L*] over the profile word
+applied to I and Q separately, and sat12 clamping to -2048 and 2047. The accumulator is exact in
+34 bits. The FIR runs from lag 63 down to lag 0 and writes *y*\ [*L*] over the profile word
 of lag *L*, which no later output reads. The written word holds *y* sign-extended in the same layout
 as the correlator's.
 
@@ -160,7 +162,7 @@ word 480 + *j* / 4, in bits 16 (*j* mod 4) + 15 down to 16 (*j* mod 4). Words 47
 .. math::
 
    z[4n] = y[n], \qquad
-   z[4n+ph] = \mathrm{sat16}\Big(\big(\textstyle\sum_{k=0}^{7} g[ph][k]\,y[n+k-3] + 2^{13}\big) \gg 14\Big)
+   z[4n+ph] = \mathrm{sat12}\Big(\big(\textstyle\sum_{k=0}^{7} g[ph][k]\,y[n+k-3] + 2^{13}\big) \gg 14\Big)
 
 for I and Q separately, giving 256 points *z*\ [0] to *z*\ [255]. The FIR emits them to the
 magnitude unit in increasing index.
@@ -168,8 +170,9 @@ magnitude unit in increasing index.
 Magnitude, noise floor and peak
 -------------------------------
 
-The power of a point is ``m[i] = zI*zI + zQ*zQ``, unsigned 32-bit, written to word *i* of the
-step's magnitude bank. The noise floor is the mean of 64 consecutive points,
+The power of a point is ``m[i] = (zI*zI + zQ*zQ) << 8``, unsigned 32-bit, written to word *i* of
+the step's magnitude bank. The shift keeps the 32-bit scale of the magnitude, the sum and the
+result fields. The 12-bit points travel to the magnitude unit sign-extended in 16-bit fields. The noise floor is the mean of 64 consecutive points,
 
 .. math::
 
@@ -409,6 +412,7 @@ Clock gating
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind the wrapper ``rtt_clock_gate``, in three levels: the
 engine root gate, one gate for each unit, and one for each correlator lane and each register bank.
-The root gate runs while the engine is enabled, busy, in reset or running the BIST. A unit's gate
-runs while the unit has a step or is being started. Read-data registers next to each macro load
+The root gate runs while the engine is enabled, busy, holding a result or a calibration access, or
+running the BIST. A unit's gate runs while the unit has a step or is being started, except the
+magnitude unit's, which runs only while points are in its pipeline. Read-data registers next to each macro load
 behind a bank gate that opens in the cycle after a read.

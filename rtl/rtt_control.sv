@@ -3,6 +3,7 @@ module rtt_control #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        desc_valid,
   output logic        desc_ready,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -70,13 +71,6 @@ module rtt_control #(
   end
 
   // descriptor buffer
-  logic [7:0] buffer_tag [2];
-  logic [6:0] buffer_channel [2];
-  logic [1:0] buffer_length [2];
-  logic       buffer_first [2];
-  logic       buffer_last [2];
-  logic [7:0] buffer_thr_scale [2];
-  logic [7:0] buffer_nf_start [2];
   logic       buffer_write_ptr;
   logic       buffer_read_ptr;
   logic [1:0] buffer_count;
@@ -85,25 +79,45 @@ module rtt_control #(
   assign desc_ready = cfg_loaded & cfg_enable & !bist_pending & !bist_active & (buffer_count != 2'd2);
   assign desc_accept = desc_valid & desc_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 2; i++) begin
-        buffer_tag[i] <= '0;
-        buffer_channel[i] <= '0;
-        buffer_length[i] <= '0;
-        buffer_first[i] <= 1'b0;
-        buffer_last[i] <= 1'b0;
-        buffer_thr_scale[i] <= '0;
-        buffer_nf_start[i] <= '0;
+  // buffer entries, each behind a gate opened by the accept that writes it
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic       load;
+    logic       gclk;
+    logic [7:0] tag;
+    logic [6:0] channel;
+    logic [1:0] length;
+    logic       first;
+    logic       last;
+    logic [7:0] thr_scale;
+    logic [7:0] nf_start;
+
+    assign load = desc_accept & (buffer_write_ptr == 1'(entry));
+
+    rtt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        tag <= '0;
+        channel <= '0;
+        length <= '0;
+        first <= 1'b0;
+        last <= 1'b0;
+        thr_scale <= '0;
+        nf_start <= '0;
+      end else begin
+        tag <= desc_data[31:24];
+        channel <= desc_data[6:0];
+        length <= desc_data[9:8];
+        first <= desc_data[12];
+        last <= desc_data[13];
+        thr_scale <= cfg_thr_scale;
+        nf_start <= cfg_nf_start;
       end
-    end else if (desc_accept) begin
-      buffer_tag[buffer_write_ptr] <= desc_data[31:24];
-      buffer_channel[buffer_write_ptr] <= desc_data[6:0];
-      buffer_length[buffer_write_ptr] <= desc_data[9:8];
-      buffer_first[buffer_write_ptr] <= desc_data[12];
-      buffer_last[buffer_write_ptr] <= desc_data[13];
-      buffer_thr_scale[buffer_write_ptr] <= cfg_thr_scale;
-      buffer_nf_start[buffer_write_ptr] <= cfg_nf_start;
     end
   end
 
@@ -113,13 +127,17 @@ module rtt_control #(
   logic [1:0] head_length;
   logic       head_first;
   logic       head_last;
+  logic [7:0] head_thr_scale;
+  logic [7:0] head_nf_start;
   logic       head_legal;
 
-  assign head_tag = buffer_tag[buffer_read_ptr];
-  assign head_channel = buffer_channel[buffer_read_ptr];
-  assign head_length = buffer_length[buffer_read_ptr];
-  assign head_first = buffer_first[buffer_read_ptr];
-  assign head_last = buffer_last[buffer_read_ptr];
+  assign head_tag = buffer_read_ptr ? g_entry[1].tag : g_entry[0].tag;
+  assign head_channel = buffer_read_ptr ? g_entry[1].channel : g_entry[0].channel;
+  assign head_length = buffer_read_ptr ? g_entry[1].length : g_entry[0].length;
+  assign head_first = buffer_read_ptr ? g_entry[1].first : g_entry[0].first;
+  assign head_last = buffer_read_ptr ? g_entry[1].last : g_entry[0].last;
+  assign head_thr_scale = buffer_read_ptr ? g_entry[1].thr_scale : g_entry[0].thr_scale;
+  assign head_nf_start = buffer_read_ptr ? g_entry[1].nf_start : g_entry[0].nf_start;
   assign head_legal = (head_channel <= 7'd78) & (head_length != 2'd3);
 
   // stage handover
@@ -194,13 +212,19 @@ module rtt_control #(
   logic [7:0] stage1_thr_scale;
   logic [7:0] stage1_nf_start;
   logic       cap_start_q;
+  logic       gclk_stage1;
 
   assign stage1_finished = stage1_valid & (stage1_done | cap_done);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rtt_clock_gate u_gate_stage1 (
+    .clk         (clk),
+    .enable      (stage1_enter),
+    .test_enable (scan_en),
+    .gclk        (gclk_stage1)
+  );
+
+  always_ff @(posedge gclk_stage1 or negedge rst_n) begin
     if (!rst_n) begin
-      stage1_valid <= 1'b0;
-      stage1_done <= 1'b0;
       stage1_legal <= 1'b0;
       stage1_last <= 1'b0;
       stage1_acc_add <= 1'b0;
@@ -210,21 +234,29 @@ module rtt_control #(
       stage1_length <= '0;
       stage1_thr_scale <= '0;
       stage1_nf_start <= '0;
+    end else begin
+      stage1_legal <= head_legal;
+      stage1_last <= head_last;
+      stage1_acc_add <= !head_first & sum_open;
+      stage1_bank <= bank_parity;
+      stage1_tag <= head_tag;
+      stage1_channel <= head_channel;
+      stage1_length <= head_length;
+      stage1_thr_scale <= head_thr_scale;
+      stage1_nf_start <= head_nf_start;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage1_done <= 1'b0;
       cap_start_q <= 1'b0;
     end else begin
       cap_start_q <= stage1_enter & (head_length != 2'd3);
       if (stage1_enter) begin
         stage1_valid <= 1'b1;
         stage1_done <= (head_length == 2'd3);
-        stage1_legal <= head_legal;
-        stage1_last <= head_last;
-        stage1_acc_add <= !head_first & sum_open;
-        stage1_bank <= bank_parity;
-        stage1_tag <= head_tag;
-        stage1_channel <= head_channel;
-        stage1_length <= head_length;
-        stage1_thr_scale <= buffer_thr_scale[buffer_read_ptr];
-        stage1_nf_start <= buffer_nf_start[buffer_read_ptr];
       end else begin
         if (stage2_enter) begin
           stage1_valid <= 1'b0;
@@ -253,13 +285,19 @@ module rtt_control #(
   logic [7:0] stage2_thr_scale;
   logic [7:0] stage2_nf_start;
   logic       corr_start_q;
+  logic       gclk_stage2;
 
   assign stage2_finished = stage2_valid & (stage2_done | corr_done);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rtt_clock_gate u_gate_stage2 (
+    .clk         (clk),
+    .enable      (stage2_enter),
+    .test_enable (scan_en),
+    .gclk        (gclk_stage2)
+  );
+
+  always_ff @(posedge gclk_stage2 or negedge rst_n) begin
     if (!rst_n) begin
-      stage2_valid <= 1'b0;
-      stage2_done <= 1'b0;
       stage2_legal <= 1'b0;
       stage2_last <= 1'b0;
       stage2_acc_add <= 1'b0;
@@ -269,21 +307,29 @@ module rtt_control #(
       stage2_length <= '0;
       stage2_thr_scale <= '0;
       stage2_nf_start <= '0;
+    end else begin
+      stage2_legal <= stage1_legal;
+      stage2_last <= stage1_last;
+      stage2_acc_add <= stage1_acc_add;
+      stage2_bank <= stage1_bank;
+      stage2_tag <= stage1_tag;
+      stage2_channel <= stage1_channel;
+      stage2_length <= stage1_length;
+      stage2_thr_scale <= stage1_thr_scale;
+      stage2_nf_start <= stage1_nf_start;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_valid <= 1'b0;
+      stage2_done <= 1'b0;
       corr_start_q <= 1'b0;
     end else begin
       corr_start_q <= stage2_enter & stage1_legal;
       if (stage2_enter) begin
         stage2_valid <= 1'b1;
         stage2_done <= !stage1_legal;
-        stage2_legal <= stage1_legal;
-        stage2_last <= stage1_last;
-        stage2_acc_add <= stage1_acc_add;
-        stage2_bank <= stage1_bank;
-        stage2_tag <= stage1_tag;
-        stage2_channel <= stage1_channel;
-        stage2_length <= stage1_length;
-        stage2_thr_scale <= stage1_thr_scale;
-        stage2_nf_start <= stage1_nf_start;
       end else begin
         if (stage3_enter) begin
           stage2_valid <= 1'b0;
@@ -314,15 +360,19 @@ module rtt_control #(
   logic [7:0] stage3_thr_scale;
   logic [7:0] stage3_nf_start;
   logic       filter_start_q;
+  logic       gclk_stage3;
 
   assign stage3_finished = stage3_valid & (stage3_done | ((stage3_fir_done | fir_done) & (stage3_mag_done | mag_done)));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rtt_clock_gate u_gate_stage3 (
+    .clk         (clk),
+    .enable      (stage3_enter),
+    .test_enable (scan_en),
+    .gclk        (gclk_stage3)
+  );
+
+  always_ff @(posedge gclk_stage3 or negedge rst_n) begin
     if (!rst_n) begin
-      stage3_valid <= 1'b0;
-      stage3_done <= 1'b0;
-      stage3_fir_done <= 1'b0;
-      stage3_mag_done <= 1'b0;
       stage3_legal <= 1'b0;
       stage3_last <= 1'b0;
       stage3_acc_add <= 1'b0;
@@ -332,6 +382,25 @@ module rtt_control #(
       stage3_shift <= '0;
       stage3_thr_scale <= '0;
       stage3_nf_start <= '0;
+    end else begin
+      stage3_legal <= stage2_legal;
+      stage3_last <= stage2_last;
+      stage3_acc_add <= stage2_acc_add;
+      stage3_bank <= stage2_bank;
+      stage3_tag <= stage2_tag;
+      stage3_channel <= stage2_channel;
+      stage3_shift <= stage2_legal ? corr_shift : 4'd0;
+      stage3_thr_scale <= stage2_thr_scale;
+      stage3_nf_start <= stage2_nf_start;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage3_valid <= 1'b0;
+      stage3_done <= 1'b0;
+      stage3_fir_done <= 1'b0;
+      stage3_mag_done <= 1'b0;
       filter_start_q <= 1'b0;
     end else begin
       filter_start_q <= stage3_enter & stage2_legal;
@@ -340,15 +409,6 @@ module rtt_control #(
         stage3_done <= !stage2_legal;
         stage3_fir_done <= 1'b0;
         stage3_mag_done <= 1'b0;
-        stage3_legal <= stage2_legal;
-        stage3_last <= stage2_last;
-        stage3_acc_add <= stage2_acc_add;
-        stage3_bank <= stage2_bank;
-        stage3_tag <= stage2_tag;
-        stage3_channel <= stage2_channel;
-        stage3_shift <= stage2_legal ? corr_shift : 4'd0;
-        stage3_thr_scale <= stage2_thr_scale;
-        stage3_nf_start <= stage2_nf_start;
       end else begin
         if (stage4_enter) begin
           stage3_valid <= 1'b0;
@@ -385,12 +445,20 @@ module rtt_control #(
   logic        srch_start_q;
   logic        rq_push_q;
   logic        stage3_use_acc;
+  logic        gclk_stage4;
 
   assign stage3_use_acc = stage3_legal & stage3_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the stage 4 copy also holds the result fields until the push
+  rtt_clock_gate u_gate_stage4 (
+    .clk         (clk),
+    .enable      (stage4_enter),
+    .test_enable (scan_en),
+    .gclk        (gclk_stage4)
+  );
+
+  always_ff @(posedge gclk_stage4 or negedge rst_n) begin
     if (!rst_n) begin
-      stage4_valid <= 1'b0;
       stage4_legal <= 1'b0;
       stage4_use_acc <= 1'b0;
       stage4_bank <= 1'b0;
@@ -400,6 +468,32 @@ module rtt_control #(
       stage4_nf <= '0;
       stage4_peak <= '0;
       stage4_peak_index <= '0;
+    end else begin
+      stage4_legal <= stage3_legal;
+      stage4_use_acc <= stage3_use_acc;
+      stage4_bank <= stage3_bank;
+      stage4_tag <= stage3_tag;
+      stage4_shift <= stage3_shift;
+      stage4_thr_scale <= stage3_thr_scale;
+      if (!stage3_legal) begin
+        stage4_nf <= '0;
+        stage4_peak <= '0;
+        stage4_peak_index <= '0;
+      end else if (stage3_last) begin
+        stage4_nf <= mag_acc_nf;
+        stage4_peak <= mag_acc_peak;
+        stage4_peak_index <= mag_acc_peak_index;
+      end else begin
+        stage4_nf <= mag_nf;
+        stage4_peak <= mag_peak;
+        stage4_peak_index <= mag_peak_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage4_valid <= 1'b0;
       srch_start_q <= 1'b0;
       rq_push_q <= 1'b0;
     end else begin
@@ -407,25 +501,6 @@ module rtt_control #(
       rq_push_q <= (stage4_enter & !stage3_legal) | (stage4_valid & srch_done);
       if (stage4_enter) begin
         stage4_valid <= 1'b1;
-        stage4_legal <= stage3_legal;
-        stage4_use_acc <= stage3_use_acc;
-        stage4_bank <= stage3_bank;
-        stage4_tag <= stage3_tag;
-        stage4_shift <= stage3_shift;
-        stage4_thr_scale <= stage3_thr_scale;
-        if (!stage3_legal) begin
-          stage4_nf <= '0;
-          stage4_peak <= '0;
-          stage4_peak_index <= '0;
-        end else if (stage3_last) begin
-          stage4_nf <= mag_acc_nf;
-          stage4_peak <= mag_acc_peak;
-          stage4_peak_index <= mag_acc_peak_index;
-        end else begin
-          stage4_nf <= mag_nf;
-          stage4_peak <= mag_peak;
-          stage4_peak_index <= mag_peak_index;
-        end
       end else if (stage4_leave) begin
         stage4_valid <= 1'b0;
       end
@@ -451,10 +526,20 @@ module rtt_control #(
   assign rq_push = rq_push_q;
   assign rq_data = {stage4_tag, !stage4_legal, stage4_use_acc, result_nopath, result_start, stage4_shift, result_edge, stage4_peak_index, stage4_peak[31:18], stage4_nf[31:18]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // step counter
+  logic gclk_count;
+
+  rtt_clock_gate u_gate_count (
+    .clk         (clk),
+    .enable      (rq_push_q),
+    .test_enable (scan_en),
+    .gclk        (gclk_count)
+  );
+
+  always_ff @(posedge gclk_count or negedge rst_n) begin
     if (!rst_n) begin
       step_count <= '0;
-    end else if (rq_push_q) begin
+    end else begin
       step_count <= step_count + 8'd1;
     end
   end

@@ -77,7 +77,9 @@ module rtt_core_config (
   logic        command_write;
   logic        write_done;
   logic        bist_cleared;
+  logic        handshake_enable;
 
+  logic        gclk_handshake;
   logic        gclk_staging;
   logic        gclk_shadow;
   logic        gclk_status;
@@ -234,9 +236,19 @@ module rtt_core_config (
   assign write_done = (cal_state == CAL_ACCESS) & command_write;
   assign cal_pending = cal_state != CAL_IDLE;
 
+  // without a request the handshake holds still in CAL_IDLE, where cal_ren and cal_wen are low
+  assign handshake_enable = cal_req_sync | cal_pending | bist_finished;
+
+  rtt_clock_gate u_gate_handshake (
+    .clk         (clk),
+    .enable      (handshake_enable),
+    .test_enable (scan_en),
+    .gclk        (gclk_handshake)
+  );
+
   // the enable follows a cycle in which the fir was idle and not starting, and the fir reads the
   // table only after its start cycle, so the access cycle always belongs to this unit
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_handshake or negedge rst_n) begin
     if (!rst_n) begin
       cal_state <= CAL_IDLE;
       cal_ren <= 1'b0;
@@ -360,7 +372,7 @@ module rtt_core_config (
   end
 
   // memory bist flag
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_handshake or negedge rst_n) begin
     if (!rst_n) begin
       bist_cleared <= 1'b0;
     end else begin

@@ -358,6 +358,7 @@ module rtt_engine #(
   ) u_control (
     .clk                (gclk_root),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .desc_valid         (desc_valid),
     .desc_ready         (desc_ready_int),
     .desc_data          (desc_data),
@@ -657,6 +658,7 @@ module rtt_engine #(
   rtt_tap u_tap (
     .tck          (tck),
     .trst_n       (trst_n),
+    .scan_en      (scan_en),
     .tms          (tms),
     .tdi          (tdi),
     .tdo          (tdo),

@@ -86,10 +86,31 @@ module rtt_sram_2p_256x32 (
   logic b_bist_read_second;
   logic background_first;
   logic background_second;
+  logic bist_enable;
+  logic gclk_bist;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       b_read_last <= 1'b0;
+    end else begin
+      b_read_last <= macro_bist_en ? (macro_b_bist_men & bist_ren) : macro_b_men;
+    end
+  end
+
+  // bist side, clocked only during a run and while its last reads drain
+  // the background copies go stale between runs, which is harmless because the misr takes
+  // them only behind a bist read
+  assign bist_enable = bist_en | bist_misr_clear | a_bist_read_first | a_bist_read_second | b_bist_read_first | b_bist_read_second;
+
+  rtt_clock_gate u_gate_bist (
+    .clk         (clk),
+    .enable      (bist_enable),
+    .test_enable (scan_en),
+    .gclk        (gclk_bist)
+  );
+
+  always_ff @(posedge gclk_bist or negedge rst_n) begin
+    if (!rst_n) begin
       a_bist_read_first <= 1'b0;
       a_bist_read_second <= 1'b0;
       b_bist_read_first <= 1'b0;
@@ -97,7 +118,6 @@ module rtt_sram_2p_256x32 (
       background_first <= 1'b0;
       background_second <= 1'b0;
     end else begin
-      b_read_last <= macro_bist_en ? (macro_b_bist_men & bist_ren) : macro_b_men;
       a_bist_read_first <= macro_bist_en & macro_a_bist_men & bist_ren;
       a_bist_read_second <= a_bist_read_first;
       b_bist_read_first <= macro_bist_en & macro_b_bist_men & bist_ren;
@@ -112,8 +132,9 @@ module rtt_sram_2p_256x32 (
   logic        gclk_b_data;
   logic [31:0] a_rdata;
 
+  // port a is read only by the bist
   rtt_clock_gate u_gate_a_data (
-    .clk         (clk),
+    .clk         (gclk_bist),
     .enable      (a_bist_read_first),
     .test_enable (scan_en),
     .gclk        (gclk_a_data)
@@ -150,7 +171,7 @@ module rtt_sram_2p_256x32 (
   assign folded = bist_rdata[31:16] ^ bist_rdata[15:0];
 
   rtt_misr u_misr (
-    .clk       (clk),
+    .clk       (gclk_bist),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .clear     (bist_misr_clear),

@@ -59,16 +59,36 @@ module rtt_sram_64x64 (
   logic bist_read_second;
   logic background_first;
   logic background_second;
+  logic bist_enable;
+  logic gclk_bist;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_last <= 1'b0;
+    end else begin
+      read_last <= macro_bist_en ? (macro_bist_men & bist_ren) : (macro_men & ren);
+    end
+  end
+
+  // bist side, clocked only during a run and while its last reads drain
+  // the background copies go stale between runs, which is harmless because the misr takes
+  // them only behind a bist read
+  assign bist_enable = bist_en | bist_misr_clear | bist_read_first | bist_read_second;
+
+  rtt_clock_gate u_gate_bist (
+    .clk         (clk),
+    .enable      (bist_enable),
+    .test_enable (scan_en),
+    .gclk        (gclk_bist)
+  );
+
+  always_ff @(posedge gclk_bist or negedge rst_n) begin
+    if (!rst_n) begin
       bist_read_first <= 1'b0;
       bist_read_second <= 1'b0;
       background_first <= 1'b0;
       background_second <= 1'b0;
     end else begin
-      read_last <= macro_bist_en ? (macro_bist_men & bist_ren) : (macro_men & ren);
       bist_read_first <= macro_bist_en & macro_bist_men & bist_ren;
       bist_read_second <= bist_read_first;
       background_first <= bist_background;
@@ -100,7 +120,7 @@ module rtt_sram_64x64 (
   assign folded = rdata[63:48] ^ rdata[47:32] ^ rdata[31:16] ^ rdata[15:0];
 
   rtt_misr u_misr (
-    .clk       (clk),
+    .clk       (gclk_bist),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .clear     (bist_misr_clear),

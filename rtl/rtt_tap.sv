@@ -1,6 +1,7 @@
 module rtt_tap (
   input  logic         tck,
   input  logic         trst_n,
+  input  logic         scan_en,
   input  logic         tms,
   input  logic         tdi,
   output logic         tdo,
@@ -45,6 +46,8 @@ module rtt_tap (
   logic [172:0] data_shift;
   logic [172:0] data_shift_next;
   logic [172:0] data_capture;
+  logic         data_enable;
+  logic         gclk_data;
   logic         done_sync;
   logic         busy_sync;
 
@@ -136,7 +139,18 @@ module rtt_tap (
       data_shift_next[0] = tdi;
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // the tap is on no scan chain and scan_en opens this gate, so the register keeps its own
+  // enable to stay still in scan shift
+  assign data_enable = (state == CAPTURE_DR) | (state == SHIFT_DR);
+
+  rtt_clock_gate u_gate_data (
+    .clk         (tck),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gclk        (gclk_data)
+  );
+
+  always_ff @(posedge gclk_data or negedge trst_n) begin
     if (!trst_n)
       data_shift <= '0;
     else if (state == CAPTURE_DR)

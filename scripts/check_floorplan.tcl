@@ -1,6 +1,7 @@
 source flow/config.tcl
 
 set odb_file $::env(CHECK_ODB)
+set stage $::env(CHECK_STAGE)
 set report_file $::env(CHECK_REPORT)
 read_db $odb_file
 
@@ -53,7 +54,7 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set start_utilization [expr {($cell_area + $macro_area) / $core_area}]
-if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "floorplan"} {
+if {$stage eq "floorplan"} {
   result [expr {abs($start_utilization - 0.52) < 0.01}] [format "starting utilization %.1f%% (52%% within 1 point)" [expr {100 * $start_utilization}]]
 } else {
   puts $report [format "note utilization %.1f%% after placement repair (not held to 52%%)" [expr {100 * $start_utilization}]]
@@ -138,6 +139,17 @@ foreach inst $macros {
   }
   set inside [expr {$cx0 >= [$core xMin] && $cy0 >= [$core yMin] && $cx1 <= [$core xMax] && $cy1 <= [$core yMax]}]
   result [expr {[llength $blocked] == 0 && $inside}] "[$inst getName] pins face $side, $channel um channel clear [join $blocked {, }]"
+}
+
+# The rest needs placed cells, pins, the grid and stitched chains.
+if {$stage eq "floorplan"} {
+  close $report
+  if {$failures > 0} {
+    puts "floorplan check: $failures failed"
+    exit 1
+  }
+  puts "floorplan check: all passed"
+  exit 0
 }
 
 # keep-outs: standard cells stay out of the macros' halos

@@ -55,6 +55,10 @@ set_input_delay {*}$tap_outside -min 0.0 [get_ports {tms tdi}]
 set_output_delay {*}$tap_outside -max 10.0 [get_ports tdo]
 set_output_delay {*}$tap_outside -min 0.0 [get_ports tdo]
 
+# resets: each is timed from the edge of its own clock, so that the paths into its synchronizers exist and take the bound below
+set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0.0 -clock clk_reg [get_ports rst_reg_n]
+set_input_delay 0.0 -clock tck [get_ports trst_n]
 # resets are asynchronous inputs; each only feeds reset synchronizers, so a bound of one core period is enough
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n trst_n}]
 # resets: no hold relation to any clock
