@@ -414,5 +414,10 @@ Clock gates are ``sg13g2_slgcp_1`` cells behind the wrapper ``rtt_clock_gate``, 
 engine root gate, one gate for each unit, and one for each correlator lane and each register bank.
 The root gate runs while the engine is enabled, busy, holding a result or a calibration access, or
 running the BIST. A unit's gate runs while the unit has a step or is being started, except the
-magnitude unit's, which runs only while points are in its pipeline. Read-data registers next to each macro load
-behind a bank gate that opens in the cycle after a read.
+magnitude unit's, which runs only while points are in its pipeline.
+
+Read-data registers next to each macro load behind a bank gate that opens in the cycle after a
+read, and each wrapper's BIST flags and MISR sit behind a gate that runs only during a BIST run.
+The control keeps its descriptor buffer and the step parameters of each stage behind bank gates
+that open when a step enters, and the TAP's 173-bit data register has its own gate on ``tck``
+that runs only in Capture-DR and Shift-DR.
