@@ -10,8 +10,10 @@ export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
 RTL := $(sort $(wildcard rtl/*.sv))
+SDC_ALL := $(sort $(wildcard flow/constraints/*.sdc))
 
 .PHONY: synth floorplan pdn place cts clean FORCE
+.DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -40,25 +42,25 @@ $(BUILD)/synth.sig: $(RTL) flow/config.tcl flow/synth.tcl flow/abc.script FORCE
 $(BUILD)/synth.v: $(BUILD)/synth.sig
 	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
 
-$(BUILD)/floorplan.sig: $(BUILD)/synth.v $(SDC_FILE) flow/config.tcl flow/floorplan.tcl flow/scan.tcl flow/pins.tcl FORCE
+$(BUILD)/floorplan.sig: $(BUILD)/synth.v $(SDC_ALL) flow/config.tcl flow/floorplan.tcl flow/scan.tcl flow/pins.tcl FORCE
 	$(signature)
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sig
 	$(call run_stage,floorplan,$(OPENROAD) -no_init -exit flow/floorplan.tcl)
 
-$(BUILD)/grid.sig: $(BUILD)/floorplan.odb $(SDC_FILE) flow/config.tcl flow/load.tcl flow/pdn.tcl FORCE
+$(BUILD)/grid.sig: $(BUILD)/floorplan.odb $(SDC_ALL) flow/config.tcl flow/load.tcl flow/pdn.tcl FORCE
 	$(signature)
 
 $(BUILD)/grid.odb: $(BUILD)/grid.sig
 	$(call run_stage,pdn,$(OPENROAD) -no_init -exit flow/pdn.tcl)
 
-$(BUILD)/placed.sig: $(BUILD)/grid.odb $(SDC_FILE) flow/config.tcl flow/load.tcl flow/scan.tcl flow/pins.tcl flow/place.tcl FORCE
+$(BUILD)/placed.sig: $(BUILD)/grid.odb $(SDC_ALL) flow/config.tcl flow/load.tcl flow/scan.tcl flow/pins.tcl flow/place.tcl FORCE
 	$(signature)
 
 $(BUILD)/placed.odb: $(BUILD)/placed.sig
 	$(call run_stage,place,$(OPENROAD) -no_init -exit flow/place.tcl)
 
-$(BUILD)/cts.sig: $(BUILD)/placed.odb $(SDC_FILE) flow/config.tcl flow/load.tcl flow/cts.tcl FORCE
+$(BUILD)/cts.sig: $(BUILD)/placed.odb $(SDC_ALL) flow/config.tcl flow/load.tcl flow/scan.tcl flow/cts.tcl FORCE
 	$(signature)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sig
@@ -66,3 +68,6 @@ $(BUILD)/cts.odb: $(BUILD)/cts.sig
 
 clean:
 	rm -rf $(BUILD)
+
+include scripts/measure.mk
+include scripts/checks.mk

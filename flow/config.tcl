@@ -40,7 +40,7 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set pass_buffer {sg13g2_buf_1 A X}
 
-# The 2x flop is left out because its layout differs from its 1x footprint only in drive.
+# Scan flops are left out here and put in by scan replacement at the floorplan.
 set dont_use {
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
   sg13g2_antennanp sg13g2_decap_4 sg13g2_decap_8
@@ -69,6 +69,11 @@ set core_margin_y 11.34
 set channel 40.0
 set macro_halo 2.0
 
+# Global routing tiles are 15 Metal2 tracks wide. A macro's pin edge is moved to lie 0.8 um past a
+# tile boundary, so that the tile holding the pins is mostly free and keeps routing capacity.
+set route_tile 7.2
+set pin_edge_offset 0.8
+
 set macro_column {
   u_memories.u_ref_a.u_macro
   u_memories.u_ref_b.u_macro
@@ -80,12 +85,17 @@ set macro_magnitude {u_memories.u_mag_a.u_macro u_memories.u_mag_b.u_macro}
 set macro_accumulated u_memories.u_acc.u_macro
 set macro_calibration u_memories.u_cal.u_macro
 
-# Cells of these units are held south of the profile strip during global placement, and every
-# other cell north of it. The strip height balances the two areas against the free core area.
+# The profile strip is placed at the height where these units' cells, south of it, and all other
+# cells, north of it, reach the same density.
 set units_south {
   u_magnitude.* u_search.* u_result_queue.* u_control.* u_mbist.* u_tap.* u_core_reset.*
   u_memories.u_mag_* u_memories.u_acc.* u_gate_root.* u_gate_mag.* u_gate_search.* u_gate_queue.*
 }
+
+# The correlator lanes are held to the north-west during global placement, at this density,
+# because the placer otherwise splits a lane across the profile strip.
+set lane_cells {u_correlator.g_lane*}
+set lane_density 0.45
 
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
@@ -123,7 +133,7 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_buffer_distance 250
 
 # routing estimate
 set route_layers Metal2-Metal5

@@ -13,7 +13,7 @@ set_timing_derate -late [expr {1.0 + $derate}]
 # Liberty limits every net to a fanout of 8, the clock included, so leaf clusters hold 8 sinks.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets
+  -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -22,7 +22,9 @@ check_placement -verbose
 write_db $build_dir/cts.odb
 
 # insertion delay and skew
-# Sinks are the flop and macro clock pins that clk_core reaches, gated or not.
+# Sinks are the flop and macro clock pins that clk_core reaches, gated or not. The derates are
+# taken off, so that the figures are the slow corner's own.
+unset_timing_derate
 estimate_parasitics -placement
 set sinks {}
 foreach inst [$block getInsts] {
@@ -65,6 +67,6 @@ puts $report [format "macro clock pins %.3f to %.3f ns" $macro_earliest $macro_l
 close $report
 
 report_clock_latency -clocks clk_core -digits 3 > $build_dir/cts_clock.txt
-report_clock_skew -clocks clk_core -digits 3 >> $build_dir/cts_clock.txt
+report_clock_skew -setup -digits 3 >> $build_dir/cts_clock.txt
 report_wns -digits 3 >> $build_dir/cts_clock.txt
 report_tns -digits 3 >> $build_dir/cts_clock.txt

@@ -78,9 +78,22 @@ proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 
+# shift that puts a pin edge just past a routing tile boundary, up or east for pins facing up or
+# east, down for pins facing down
+proc tile_shift {edge direction} {
+  set tile $::route_tile
+  set phase [expr {fmod($edge, $tile)}]
+  if {$direction eq "up"} {
+    return [expr {fmod($::pin_edge_offset - $phase + $tile, $tile)}]
+  }
+  return [expr {fmod($phase - ($tile - $::pin_edge_offset) + $tile, $tile)}]
+}
+
 # west column
-# Rotated by 90 degrees the pins face east. Two macros stand above and two below a gap for the modem pins.
+# Rotated by 90 degrees the pins face east. Two macros stand above and two below a gap for the
+# modem pins.
 lassign [macro_size [lindex $macro_column 0]] column_length column_width
+set column_x [snap_up [expr {$x0 + [tile_shift [expr {$x0 + $column_width}] up]}] 0.005]
 set column_gap [expr {$core_height - 4.0 * $column_length}]
 set column_y [list \
   [expr {$y1 - $column_length}] \
@@ -88,68 +101,51 @@ set column_y [list \
   [expr {$y0 + $column_length}] \
   $y0]
 foreach name $macro_column y $column_y {
-  place_macro -macro_name $name -location [list $x0 [snap_down $y 0.005]] -orientation R90 -exact
+  place_macro -macro_name $name -location [list $column_x [snap_down $y 0.005]] -orientation R90 -exact
 }
-set column_east [expr {$x0 + $column_width}]
-set column_gap_low [expr {$y0 + 2.0 * $column_length}]
-set column_gap_high [expr {$y1 - 2.0 * $column_length}]
+set column_east [expr {$column_x + $column_width}]
 
 # south row
 # MAG A and MAG B abut, since their pins are all on the north face.
 set row_x [snap_up [expr {$column_east + $channel}] $site_width]
 foreach name $macro_magnitude {
   lassign [macro_size $name] width height
-  place_macro -macro_name $name -location [list $row_x $y0] -orientation MX -exact
+  set row_y [snap_up [expr {$y0 + [tile_shift [expr {$y0 + $height}] up]}] 0.005]
+  place_macro -macro_name $name -location [list $row_x $row_y] -orientation MX -exact
   set row_x [expr {$row_x + $width}]
-  set magnitude_height $height
 }
 set magnitude_east $row_x
 lassign [macro_size $macro_accumulated] accumulated_width accumulated_height
 set accumulated_x [snap_down [expr {$x1 - $accumulated_width}] $site_width]
-place_macro -macro_name $macro_accumulated -location [list $accumulated_x $y0] -orientation MX -exact
+set accumulated_y [snap_up [expr {$y0 + [tile_shift [expr {$y0 + $accumulated_height}] up]}] 0.005]
+place_macro -macro_name $macro_accumulated -location [list $accumulated_x $accumulated_y] -orientation MX -exact
 set south_gap [expr {$accumulated_x - $magnitude_east}]
+if {$south_gap < 0} {
+  error "the south row is [expr {-$south_gap}] um wider than the core"
+}
 
 # north-east corner
 lassign [macro_size $macro_calibration] calibration_width calibration_height
 set calibration_x [snap_down [expr {$x1 - $calibration_width}] $site_width]
-set calibration_y [snap_down [expr {$y1 - $calibration_height}] 0.005]
+set calibration_y [expr {$y1 - $calibration_height}]
+set calibration_y [snap_down [expr {$calibration_y - [tile_shift $calibration_y down]}] 0.005]
 place_macro -macro_name $macro_calibration -location [list $calibration_x $calibration_y] -orientation R0 -exact
 
 # unit areas
-proc unit_cells {patterns} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        lappend cells $inst
-        break
-      }
+set south_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  foreach pattern $units_south {
+    if {[string match $pattern [$inst getName]]} {
+      set south_area [expr {$south_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      break
     }
   }
-  return $cells
 }
-
-proc cells_area {cells} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set area 0.0
-  foreach inst $cells {
-    set master [$inst getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  }
-  return $area
-}
-
-set south_cells [unit_cells $units_south]
-set north_cells [unit_cells *]
-foreach inst $south_cells {
-  set south([$inst getName]) 1
-}
-set north_cells [lmap inst $north_cells {expr {[info exists south([$inst getName])] ? [continue] : $inst}}]
-set north_area [cells_area $north_cells]
-set south_area [cells_area $south_cells]
+set north_area [expr {$cell_area - $south_area}]
 
 # profile strip
 # The strip is placed at the height where the densities above and below it come closest, within
@@ -158,6 +154,9 @@ lassign [macro_size [lindex $macro_profile 0]] profile_width profile_height
 set profile_b_x [snap_down [expr {$x1 - $profile_width}] $site_width]
 set profile_a_x [snap_up [expr {$column_east + $channel}] $site_width]
 set middle_channel [expr {$profile_b_x - $profile_a_x - $profile_width}]
+if {$middle_channel < $channel} {
+  error "the profile strip leaves a middle channel of $middle_channel um"
+}
 
 proc free_area {xl yl xh yh} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -176,8 +175,11 @@ proc free_area {xl yl xh yh} {
   return $area
 }
 
-set strip_low [expr {$y0 + [snap_up [expr {$accumulated_height + $channel}] $row_height]}]
+set strip_low [expr {$accumulated_y + [snap_up [expr {$accumulated_height + $channel}] $row_height]}]
 set strip_high [expr {$calibration_y - $channel - $profile_height}]
+if {$strip_low > $strip_high} {
+  error "no height for the profile strip between the south row and the calibration macro"
+}
 set best_y $strip_low
 set best_mismatch 1e9
 for {set y $strip_low} {$y <= $strip_high} {set y [expr {$y + $row_height}]} {
@@ -189,7 +191,10 @@ for {set y $strip_low} {$y <= $strip_high} {set y [expr {$y + $row_height}]} {
     set best_y $y
   }
 }
-set profile_y $best_y
+set profile_y [snap_up [expr {$best_y + [tile_shift [expr {$best_y + $profile_height}] up]}] 0.005]
+if {$profile_y > $strip_high} {
+  set profile_y [expr {$profile_y - $route_tile}]
+}
 place_macro -macro_name [lindex $macro_profile 0] -location [list $profile_a_x $profile_y] -orientation MX -exact
 place_macro -macro_name [lindex $macro_profile 1] -location [list $profile_b_x $profile_y] -orientation MX -exact
 
@@ -199,22 +204,35 @@ foreach inst [$block getInsts] {
   }
 }
 
-# unit regions
-# North-south nets can only pass the strip through its channels, so each unit is kept on the side
-# of the macros that it uses. The regions guide global placement only and are removed after it.
-foreach side {north south} low [list [expr {$profile_y + $profile_height}] $y0] high [list $y1 $profile_y] {
-  set region [odb::dbRegion_create $block $side]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($low * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($high * $dbu)}]
-  set group [odb::dbGroup_create $region $side]
-  foreach inst [set ${side}_cells] {
-    $group addInst $inst
+# lane region
+# The region spans the core north of the strip, from the column's channel eastwards until it
+# holds the lanes at lane_density. It guides global placement only and is removed after it.
+set lanes {}
+set lane_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match $lane_cells [$inst getName]]} {
+    lappend lanes $inst
+    set master [$inst getMaster]
+    set lane_area [expr {$lane_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
+}
+set lane_low [expr {$profile_y + $profile_height + $channel}]
+set lane_west [expr {$column_east + $channel}]
+set lane_east $lane_west
+while {$lane_east < $x1 && [free_area $lane_west $lane_low $lane_east $y1] * $lane_density < $lane_area} {
+  set lane_east [expr {$lane_east + 10.0 * $site_width}]
+}
+set region [odb::dbRegion_create $block lanes]
+odb::dbBox_create $region [expr {round($lane_west * $dbu)}] [expr {round($lane_low * $dbu)}] \
+  [expr {round($lane_east * $dbu)}] [expr {round($y1 * $dbu)}]
+set group [odb::dbGroup_create $region lanes]
+foreach inst $lanes {
+  $group addInst $inst
 }
 
 # middle channel
-# The gap between the profile macros holds no cells. It carries the FIR's output bus and the
-# clock north to south, and its rails could not reach a TopMetal1 strap of each net.
+# The gap between the profile macros holds no cells, to leave it to the FIR's output bus and the
+# clock, which cross the strip there.
 set middle_low [expr {$profile_a_x + $profile_width}]
 odb::dbBlockage_create $block [expr {round($middle_low * $dbu)}] [expr {round($profile_y * $dbu)}] \
   [expr {round($profile_b_x * $dbu)}] [expr {round(($profile_y + $profile_height) * $dbu)}]
@@ -235,7 +253,8 @@ place_block_pins
 set record [open $build_dir/floorplan.txt w]
 puts $record [format "die %.2f x %.2f um, core %.2f x %.2f um, aspect %.3f" $die_width $die_height $core_width $core_height [expr {$die_width / $die_height}]]
 puts $record [format "cell area %.0f um2, macro area %.0f um2, utilization %.1f%%" $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-puts $record [format "north %.0f um2 (%d cells held), south %.0f um2 (%d cells held)" $north_area [llength $north_cells] $south_area [llength $south_cells]]
+puts $record [format "cells north %.0f um2, south %.0f um2" $north_area $south_area]
+puts $record [format "lane region x %.1f to %.1f um, y %.1f to %.1f um, %d cells" $lane_west $lane_east $lane_low $y1 [llength $lanes]]
 puts $record [format "column gap %.1f um, south row gap %.1f um, middle channel %.1f um" $column_gap $south_gap $middle_channel]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

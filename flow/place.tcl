@@ -37,22 +37,29 @@ foreach tie [list $tie_low $tie_high] {
 }
 estimate_parasitics -placement
 repair_design
-global_connect
 
 # legal placement
 detailed_placement
+
+# setup repair
+# Fanout repair builds trees of small buffers on the correlator's broadcast operands, so the
+# worst paths are sized up here, at the slow corner with its derates.
+set_timing_derate -early [expr {1.0 - $derate}]
+set_timing_derate -late [expr {1.0 + $derate}]
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+detailed_placement
 optimize_mirroring
+global_connect
 check_placement -verbose
 
 write_db $build_dir/placed.odb
 
 # timing at the slow corner
-set_timing_derate -early [expr {1.0 - $derate}]
-set_timing_derate -late [expr {1.0 + $derate}]
 estimate_parasitics -placement
 
 set report $build_dir/placed_timing.txt
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $report
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
 report_tns -digits 3 >> $report
 report_wns -digits 3 >> $report

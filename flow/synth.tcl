@@ -30,6 +30,9 @@ foreach cell $dont_use {
 dfflibmap -liberty $stdcell_slow_lib {*}$dont_use_args
 opt
 setundef -zero
+
+# The script maps for delay with ABC's map, since the default mapping left the multipliers about
+# 2 ns short of the period at the slow corner.
 abc -liberty $stdcell_slow_lib -script flow/abc.script {*}$dont_use_args
 opt_clean -purge
 

@@ -73,7 +73,7 @@ def make_beats(rnd, spec):
     taps = model.TAPS_BY_LENGTH[LENGTH_CODE[spec["bits"]]]
     kind = spec.get("kind", "signal")
     sounding = Sounding(rnd, taps, quadrature=(kind == "full_scale"))
-    reference = sounding.reference(127.0)
+    reference = sounding.reference(spec.get("reference_amplitude", 127.0))
     if kind == "noise":
         paths = []
     elif kind == "full_scale":
@@ -265,7 +265,7 @@ def illegal():
 def edge():
     steps = [
         {"edge": "s0", "bits": 32, "channel": 14, "first": 1, "amplitude": 1.1, "sigma": 0.3,
-         "extra": 0, "sweep": lambda attempt: round(20.0 + 0.37 * attempt, 3)},
+         "reference_amplitude": 12.0, "extra": 0, "sweep": lambda attempt: round(20.0 + 0.37 * attempt, 3)},
         {"edge": "nopath", "bits": 96, "channel": 15, "kind": "noise", "delay": 0.0},
         {"edge": "start", "bits": 96, "channel": 16, "extra": 0,
          "sweep": lambda attempt: round(0.8 + 0.05 * attempt, 3)},
@@ -273,7 +273,7 @@ def edge():
          "sweep": lambda attempt: round(0.1 * (attempt % 11) - 1.0, 3)},
         {"edge": "frac15", "bits": 96, "channel": 17, "extra": 1,
          "sweep": lambda attempt: round(14.0 + 0.013 * attempt, 3)},
-        {"edge": "s9", "bits": 96, "channel": 78, "kind": "full_scale", "amplitude": 400.0,
+        {"edge": "s13", "bits": 96, "channel": 78, "kind": "full_scale", "amplitude": 400.0,
          "sigma": 20.0, "extra": 0, "sweep": lambda attempt: 23.0 + attempt % 9},
         {"edge": "any", "bits": 64, "channel": 18, "last": 1, "extra": 2, "delay": 27.5},
     ]
@@ -288,6 +288,23 @@ def edge():
     return steps, 0xC0, 0x90
 
 
+# a weak reference and weak samples keep s at 0 and the powers small, so the low bits of each
+# square reach the search's threshold, compare and fraction
+
+def faint():
+    rnd = random.Random("faint")
+    firsts = [k in (0, 4) for k in range(8)]
+    delays = procedure_delays(rnd, firsts, 7.0, 24.0)
+    channels = [24, 25, 26, 27, 62, 63, 64, 65]
+    steps = []
+    for k in range(8):
+        steps.append({"edge": "faint", "bits": 32, "channel": channels[k], "tag": 0xE0 + k,
+                      "first": int(firsts[k]), "last": int(k in (3, 7)), "delay": delays[k],
+                      "extra": 1 + k % 2, "amplitude": 3.0, "sigma": 0.7,
+                      "reference_amplitude": 2.0})
+    return steps, 0xA0, 0x80
+
+
 SEQUENCES = {
     "full96": full96,
     "partial32": partial32,
@@ -295,6 +312,7 @@ SEQUENCES = {
     "illegal": illegal,
     "short": short,
     "edge": edge,
+    "faint": faint,
 }
 
 
@@ -320,8 +338,10 @@ def step_wanted(spec, record):
         return record["peak_index"] == 0 and bool(found["start"])
     if kind == "frac15":
         return found["fraction"] == 15
-    if kind == "s9":
-        return record["s"] == 9 and not flags
+    if kind == "s13":
+        return record["s"] == 13 and not flags
+    if kind == "faint":
+        return record["s"] == 0 and not flags and len(found["walk"]) >= 3
     return not flags and len(found["walk"]) >= 3
 
 
@@ -428,7 +448,12 @@ reset.
    * - ``edge``
      - 23
      - *s* = 0 (step 0), ``NOPATH`` (1), ``START`` (2), a peak at point 0 (3), a crossing at
-       fraction 15 (4), *s* = 9 from full-scale input (5), a saturating sum over steps 7 to 22
+       fraction 15 (4), the largest *s* (13) from full-scale input (5), a saturating sum over
+       steps 7 to 22
+   * - ``faint``
+     - 8
+     - 32-bit steps of weak samples against a weak reference in two procedures of four, with
+       *s* = 0 and powers small enough that their low bits move the search
 
 Each result is computed by ``model/rtt_model.py``. The intermediates of one step are printed by
 ``python3 model/rtt_model.py tests/cases/S --step K``.

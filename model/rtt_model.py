@@ -20,8 +20,8 @@ def to_signed(value, bits):
     return value
 
 
-def sat16(value):
-    return max(-32768, min(32767, value))
+def sat12(value):
+    return max(-2048, min(2047, value))
 
 
 # descriptors and beats
@@ -110,7 +110,7 @@ def normalization_shift(profile):
     combined = 0
     for sum_i, sum_q in profile:
         combined |= magnitude_bits(sum_i) | magnitude_bits(sum_q)
-    return max(0, combined.bit_length() - 15)
+    return max(0, combined.bit_length() - 11)
 
 
 def normalize(profile, shift):
@@ -129,7 +129,7 @@ def deconvolve(normalized, taps):
             p_i, p_q = normalized[lag - k]
             acc_i += h_i * p_i - h_q * p_q
             acc_q += h_i * p_q + h_q * p_i
-        output[lag] = (sat16((acc_i + (1 << 13)) >> 14), sat16((acc_q + (1 << 13)) >> 14))
+        output[lag] = (sat12((acc_i + (1 << 13)) >> 14), sat12((acc_q + (1 << 13)) >> 14))
     return output
 
 
@@ -151,14 +151,14 @@ def interpolate(deconvolved, coefficients):
                 y_i, y_q = at(n + k - 3)
                 acc_i += coefficients[ph][k] * y_i
                 acc_q += coefficients[ph][k] * y_q
-            points[4 * n + ph] = (sat16((acc_i + (1 << 13)) >> 14), sat16((acc_q + (1 << 13)) >> 14))
+            points[4 * n + ph] = (sat12((acc_i + (1 << 13)) >> 14), sat12((acc_q + (1 << 13)) >> 14))
     return points
 
 
 # power, noise floor and peak
 
 def power(points):
-    return [z_i * z_i + z_q * z_q for z_i, z_q in points]
+    return [(z_i * z_i + z_q * z_q) << 8 for z_i, z_q in points]
 
 
 def noise_floor(values, nf_start):

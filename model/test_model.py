@@ -36,15 +36,15 @@ def test_impulse_edge():
     engine = model.RttEngine(unit_calibration(), thr_scale, 1)
     record = engine.step(0x00001000, samples, references)
 
-    height = 127 * 127
+    height = (127 * 127) >> 3
     phases = gen_cases.interp_phases()
     expected = [0] * model.POINTS
-    expected[4 * delay] = height * height
+    expected[4 * delay] = height * height << 8
     for n in range(delay - 4, delay + 4):
         for ph in range(1, 4):
-            level = model.sat16((phases[ph - 1][delay - n + 3] * height + 8192) >> 14)
-            expected[4 * n + ph] = level * level
-    assert record["s"] == 0
+            level = model.sat12((phases[ph - 1][delay - n + 3] * height + 8192) >> 14)
+            expected[4 * n + ph] = level * level << 8
+    assert record["s"] == 3
     assert record["m"] == expected
 
     nf = sum(expected[:64]) >> 6
@@ -64,14 +64,25 @@ def test_impulse_edge():
 # normalization limits
 
 @pytest.mark.parametrize("value, shift", [
-    (0, 0), (32767, 0), (-32768, 0), (32768, 1), (-32769, 1), (1 << 24, 10), (-(1 << 25), 10),
+    (0, 0), (2047, 0), (-2048, 0), (2048, 1), (-2049, 1), (384 * 32768, 13),
+    (1 << 24, 14), (-(1 << 25), 14),
 ])
 def test_normalization_shift(value, shift):
     profile = [(0, 0)] * model.LAGS
     profile[17] = (0, value)
     assert model.normalization_shift(profile) == shift
     low, high = model.normalize(profile, shift)[17]
-    assert -32768 <= high <= 32767
+    assert -2048 <= high <= 2047
+
+
+# saturation
+
+def test_deconvolution_saturates():
+    taps = [(24576, 0)] + [(0, 0)] * 11
+    profile = [(2047, -2048), (1000, -1000)] * (model.LAGS // 2)
+    output = model.deconvolve(profile, taps)
+    assert output[0] == (2047, -2048)
+    assert output[1] == (1500, -1500)
 
 
 # search rules
@@ -96,7 +107,7 @@ def test_result_round_trip():
     for _ in range(200):
         fields = {"tag": rnd.randrange(256), "err": 0, "acc": rnd.randrange(2),
                   "nopath": rnd.randrange(2), "start": rnd.randrange(2),
-                  "shift": rnd.randrange(11), "edge": rnd.randrange(4096),
+                  "shift": rnd.randrange(14), "edge": rnd.randrange(4096),
                   "peak_index": rnd.randrange(256), "peak": rnd.randrange(1 << 32),
                   "noise": rnd.randrange(1 << 32)}
         word = model.pack_result(**fields)

@@ -5,34 +5,34 @@ module rtt_complex_mac #(
   input  logic               rst_n,
   input  logic               operand_load,
   input  logic               sum_restart,
-  input  logic signed [15:0] sample_i,
-  input  logic signed [15:0] sample_q,
+  input  logic signed [11:0] sample_i,
+  input  logic signed [11:0] sample_q,
   input  logic signed [15:0] coefficient_i,
   input  logic signed [15:0] coefficient_q,
-  output logic signed [37-FRACTION:0] scaled_i,
-  output logic signed [37-FRACTION:0] scaled_q
+  output logic signed [33-FRACTION:0] scaled_i,
+  output logic signed [33-FRACTION:0] scaled_q
 );
 
-  localparam logic signed [37:0] ROUNDING = 38'sd1 <<< (FRACTION - 1);
+  localparam logic signed [33:0] ROUNDING = 34'sd1 <<< (FRACTION - 1);
 
-  logic signed [15:0] operand_sample_i;
-  logic signed [15:0] operand_sample_q;
+  logic signed [11:0] operand_sample_i;
+  logic signed [11:0] operand_sample_q;
   logic signed [15:0] operand_coefficient_i;
   logic signed [15:0] operand_coefficient_q;
   logic               product_load;
   logic               product_restart;
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_qq;
-  logic signed [31:0] product_iq;
-  logic signed [31:0] product_qi;
-  logic signed [37:0] sum_i;
-  logic signed [37:0] sum_q;
+  logic signed [27:0] product_ii;
+  logic signed [27:0] product_qq;
+  logic signed [27:0] product_iq;
+  logic signed [27:0] product_qi;
+  logic signed [33:0] sum_i;
+  logic signed [33:0] sum_q;
   logic               sum_load;
   logic               sum_clear;
-  logic signed [37:0] base_i;
-  logic signed [37:0] base_q;
-  logic signed [37:0] addend_i;
-  logic signed [37:0] addend_q;
+  logic signed [33:0] base_i;
+  logic signed [33:0] base_q;
+  logic signed [33:0] addend_i;
+  logic signed [33:0] addend_q;
 
   // operand registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -89,8 +89,8 @@ module rtt_complex_mac #(
   // a restart loads even when its own tap is skipped, to clear the previous sum
   assign base_i = sum_clear ? ROUNDING : sum_i;
   assign base_q = sum_clear ? ROUNDING : sum_q;
-  assign addend_i = sum_load ? 38'(product_ii) - 38'(product_qq) : '0;
-  assign addend_q = sum_load ? 38'(product_iq) + 38'(product_qi) : '0;
+  assign addend_i = sum_load ? 34'(product_ii) - 34'(product_qq) : '0;
+  assign addend_q = sum_load ? 34'(product_iq) + 34'(product_qi) : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,7 +102,7 @@ module rtt_complex_mac #(
     end
   end
 
-  assign scaled_i = sum_i[37:FRACTION];
-  assign scaled_q = sum_q[37:FRACTION];
+  assign scaled_i = sum_i[33:FRACTION];
+  assign scaled_q = sum_q[33:FRACTION];
 
 endmodule

@@ -261,9 +261,9 @@ module rtt_correlator #(
 
   always_comb begin
     shift = 4'd0;
-    for (int b = 15; b <= 24; b++) begin
+    for (int b = 11; b <= 24; b++) begin
       if (magnitude_or[b]) begin
-        shift = 4'(b - 14);
+        shift = 4'(b - 10);
       end
     end
   end

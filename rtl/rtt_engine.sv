@@ -239,7 +239,7 @@ module rtt_engine #(
   assign capture_en = cap_start | cap_busy;
   assign corr_en = corr_start | corr_busy;
   assign fir_en = fir_start | fir_busy;
-  assign mag_en = mag_start | mag_busy;
+  assign mag_en = mag_start | mag_busy | z_valid;
   assign search_en = srch_start | srch_busy;
   assign queue_en = rq_push | res_valid_int;
 

@@ -76,20 +76,20 @@ module rtt_fir (
 
   logic               interp_mode;
   logic [3:0]         shift_amount;
-  logic signed [15:0] sample_i;
-  logic signed [15:0] sample_q;
+  logic signed [11:0] sample_i;
+  logic signed [11:0] sample_q;
   logic [1:0]         slice_i;
   logic [1:0]         slice_q;
   logic signed [15:0] coefficient_i;
   logic signed [15:0] coefficient_q;
-  logic signed [23:0] scaled_i;
-  logic signed [23:0] scaled_q;
+  logic signed [19:0] scaled_i;
+  logic signed [19:0] scaled_q;
   logic               overflow_i;
   logic               overflow_q;
-  logic signed [15:0] saturated_i;
-  logic signed [15:0] saturated_q;
-  logic signed [15:0] result_i;
-  logic signed [15:0] result_q;
+  logic signed [11:0] saturated_i;
+  logic signed [11:0] saturated_q;
+  logic signed [11:0] result_i;
+  logic signed [11:0] result_q;
 
   assign busy = (state != IDLE) || done;
   assign final_point = z_valid && (z_index == 8'd255);
@@ -237,8 +237,8 @@ module rtt_fir (
   // interpolation reads y back unshifted and has real coefficients, with the q coefficient held at zero
   assign interp_mode = (state == INTERPOLATE) || (state == DRAIN);
   assign shift_amount = interp_mode ? 4'd0 : norm_shift;
-  assign sample_i = 16'($signed(prof_rdata[63:32]) >>> shift_amount);
-  assign sample_q = 16'($signed(prof_rdata[31:0]) >>> shift_amount);
+  assign sample_i = 12'($signed(prof_rdata[63:32]) >>> shift_amount);
+  assign sample_q = 12'($signed(prof_rdata[31:0]) >>> shift_amount);
   assign slice_i = interp_mode ? select_stage[2] : {select_stage[2][0], 1'b1};
   assign slice_q = {select_stage[2][0], 1'b0};
   assign coefficient_i = cal_rdata[16 * slice_i +: 16];
@@ -260,10 +260,10 @@ module rtt_fir (
   );
 
   // saturate
-  assign overflow_i = (scaled_i[23:15] != {9{scaled_i[23]}});
-  assign overflow_q = (scaled_q[23:15] != {9{scaled_q[23]}});
-  assign saturated_i = !overflow_i ? scaled_i[15:0] : scaled_i[23] ? 16'sh8000 : 16'sh7fff;
-  assign saturated_q = !overflow_q ? scaled_q[15:0] : scaled_q[23] ? 16'sh8000 : 16'sh7fff;
+  assign overflow_i = (scaled_i[19:11] != {9{scaled_i[19]}});
+  assign overflow_q = (scaled_q[19:11] != {9{scaled_q[19]}});
+  assign saturated_i = !overflow_i ? scaled_i[11:0] : scaled_i[19] ? 12'sh800 : 12'sh7ff;
+  assign saturated_q = !overflow_q ? scaled_q[11:0] : scaled_q[19] ? 12'sh800 : 12'sh7ff;
 
   // output register, shared by profile writes and z points
   always_ff @(posedge clk or negedge rst_n) begin
@@ -289,8 +289,8 @@ module rtt_fir (
     end
   end
 
-  assign prof_wdata = {{16{result_i[15]}}, result_i, {16{result_q[15]}}, result_q};
-  assign z_i = result_i;
-  assign z_q = result_q;
+  assign prof_wdata = {{20{result_i[11]}}, result_i, {20{result_q[11]}}, result_q};
+  assign z_i = {{4{result_i[11]}}, result_i};
+  assign z_q = {{4{result_q[11]}}, result_q};
 
 endmodule

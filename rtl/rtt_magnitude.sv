@@ -36,20 +36,12 @@ module rtt_magnitude (
 
   logic               point_valid;
   logic [7:0]         point_index;
-  logic signed [15:0] point_i;
-  logic signed [15:0] point_q;
-  logic signed [7:0]  upper_i;
-  logic signed [7:0]  upper_q;
-  logic signed [8:0]  lower_i;
-  logic signed [8:0]  lower_q;
+  logic signed [11:0] point_i;
+  logic signed [11:0] point_q;
   logic               square_valid;
   logic [7:0]         square_index;
-  logic [14:0]        upper_square_i;
-  logic [14:0]        upper_square_q;
-  logic [15:0]        lower_square_i;
-  logic [15:0]        lower_square_q;
-  logic signed [15:0] cross_i;
-  logic signed [15:0] cross_q;
+  logic [22:0]        square_i;
+  logic [22:0]        square_q;
   logic               power_in_window;
   logic               raw_valid;
   logic [7:0]         raw_index;
@@ -60,7 +52,9 @@ module rtt_magnitude (
   logic [37:0]        power_total;
   logic [37:0]        sum_total;
 
-  assign busy = running || done;
+  // busy covers only the points in the pipeline, so the clock stops between them
+  // the gate enable adds z_valid to load the first stage
+  assign busy = point_valid || square_valid || mag_wen || raw_valid || acc_wen || done;
   assign read_mode = start ? acc_add : add_mode;
 
   // step control
@@ -98,51 +92,38 @@ module rtt_magnitude (
       acc_ren <= z_valid && read_mode;
       if (z_valid) begin
         point_index <= z_index;
-        point_i <= z_i;
-        point_q <= z_q;
+        point_i <= z_i[11:0];
+        point_q <= z_q[11:0];
       end
       if (z_valid && read_mode) begin
         acc_raddr <= z_index;
       end
       assert (!(z_valid && !running && !start))
         else $error("point outside a step");
+      assert (!z_valid || ((z_i[15:11] == {5{z_i[11]}}) && (z_q[15:11] == {5{z_q[11]}})))
+        else $error("point outside the 12-bit range");
     end
   end
 
-  // squares by bytes
-  // a square is taken as upper^2 * 2^16 + upper * lower * 2^9 + lower^2 (upper byte signed,
-  // lower byte unsigned), which keeps the multipliers short, and the parts are summed in the
-  // power add
-  assign upper_i = point_i[15:8];
-  assign upper_q = point_q[15:8];
-  assign lower_i = {1'b0, point_i[7:0]};
-  assign lower_q = {1'b0, point_q[7:0]};
-
+  // squares
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       square_valid <= 1'b0;
       square_index <= '0;
-      upper_square_i <= '0;
-      upper_square_q <= '0;
-      lower_square_i <= '0;
-      lower_square_q <= '0;
-      cross_i <= '0;
-      cross_q <= '0;
+      square_i <= '0;
+      square_q <= '0;
     end else begin
       square_valid <= point_valid;
       if (point_valid) begin
         square_index <= point_index;
-        upper_square_i <= upper_i * upper_i;
-        upper_square_q <= upper_q * upper_q;
-        lower_square_i <= lower_i * lower_i;
-        lower_square_q <= lower_q * lower_q;
-        cross_i <= upper_i * lower_i;
-        cross_q <= upper_q * lower_q;
+        square_i <= point_i * point_i;
+        square_q <= point_q * point_q;
       end
     end
   end
 
   // power, written to the magnitude bank
+  // the low byte of the power is always zero and stays in the word to keep the 32-bit scale
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mag_wen <= 1'b0;
@@ -152,7 +133,7 @@ module rtt_magnitude (
       mag_wen <= square_valid;
       if (square_valid) begin
         mag_waddr <= square_index;
-        mag_wdata <= {1'b0, upper_square_i, lower_square_i} + {1'b0, upper_square_q, lower_square_q} + {{7{cross_i[15]}}, cross_i, 9'd0} + {{7{cross_q[15]}}, cross_q, 9'd0};
+        mag_wdata <= {{1'b0, square_i} + {1'b0, square_q}, 8'd0};
       end
     end
   end

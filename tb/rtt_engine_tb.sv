@@ -37,6 +37,8 @@ module rtt_engine_tb;
   localparam int FULL_LOAD_INTERVAL = 3200;
   localparam longint BIST_MIN_CYCLES = 5120;
   localparam int CAL_COMMAND_LIMIT = 1200;
+  localparam longint STALL_CYCLES = 3400;
+  localparam int ILLEGAL_PREFIX = 10;
 
   // case storage
   localparam int STEP_LIMIT = 256;
@@ -313,6 +315,7 @@ module rtt_engine_tb;
   int reference_gap = 0;
   int result_ready_percent = 100;
   bit result_hold = 1'b0;
+  int result_allowance = 0;
   bit descriptor_pause = 1'b0;
   bit reference_strict = 1'b0;
   bit idle_noise = 1'b1;
@@ -359,6 +362,7 @@ module rtt_engine_tb;
     smp_valid = 1'b0;
     ref_valid = 1'b0;
     result_held = 1'b0;
+    result_allowance = 0;
     last_reference_ready = 1'b0;
     last_reference_step = -1;
   endfunction
@@ -465,7 +469,10 @@ module rtt_engine_tb;
     if (!checks_armed || sampled_epoch != reset_epoch || !rst_core_n) return;
 
     // results
-    if (sampled_result_fire) check_result(sampled_result);
+    if (sampled_result_fire) begin
+      check_result(sampled_result);
+      if (result_allowance > 0) result_allowance--;
+    end
 
     // beats, ahead of a descriptor taken at the same edge
     if (sampled_sample_fire) begin
@@ -540,7 +547,7 @@ module rtt_engine_tb;
     if (!ref_valid && idle_noise) ref_data = $urandom;
 
     // results
-    res_ready = checks_armed && !result_hold && chance(result_ready_percent);
+    res_ready = checks_armed && (!result_hold || result_allowance > 0) && chance(result_ready_percent);
   endfunction
 
   task automatic wait_cycles(input longint count);
@@ -1243,6 +1250,45 @@ module rtt_engine_tb;
     verify_calibration(word - 6, word + 11);
     issue_range("short", 0, 1);
     wait_drained();
+
+    // calibration writes in the reset and in each clk_reg cycle after its end, where a refused
+    // write must not be performed later
+    word = 6 * step_channel(step_of("short", 0));
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int offset = -1; offset <= 6; offset++) begin
+        attempted = ~calibration[word];
+        write_register(CAL_ADDR_ADDRESS, 32'(word), 1'b1);
+        write_register(CAL_WDATA_LO_ADDRESS, attempted[31:0], 1'b1);
+        write_register(CAL_WDATA_HI_ADDRESS, attempted[63:32]);
+        #(real'($urandom_range(0, 24999)) / 1000.0);
+        assert_core_reset();
+        #(CORE_RESET_MIN);
+        if (offset < 0) begin
+          write_register(CAL_CMD_ADDRESS, 32'h1, 1'b1);
+          read_status(status);
+          rst_core_n = 1'b1;
+        end else begin
+          rst_core_n = 1'b1;
+          repeat (offset) @(posedge clk_reg);
+          write_register(CAL_CMD_ADDRESS, 32'h1, 1'b1);
+          read_status(status);
+        end
+        #(1000.0);
+        calibration_read(word, value);
+        if (status[5] && value != calibration[word])
+          fail($sformatf("a calibration write refused %0d clk_reg cycles after a core reset was performed (word %0d reads %016h)",
+                         offset, word, value));
+        if (!status[5] && value != attempted)
+          fail($sformatf("a calibration write accepted %0d clk_reg cycles after a core reset was not performed (word %0d reads %016h)",
+                         offset, word, value));
+        if (offset < 0 && !status[5]) fail("a calibration write during a core reset completed without CAL_ERROR");
+        if (value != calibration[word]) calibration_write(word, calibration[word]);
+      end
+    end
+    wait_descriptor_ready(5000.0, "after the calibration writes around a core reset");
+    verify_calibration(word, word + 5);
+    issue_range("short", 0, 1);
+    wait_drained();
   endtask
 
   // registers
@@ -1419,6 +1465,23 @@ module rtt_engine_tb;
     wait_drained();
     #(CONFIG_LOOP_LIMIT);
     expect_register(STATUS_ADDRESS, {16'h0, 8'(2 * sequence_steps["illegal"]), 8'h01}, 32'h0000FF3F, "after the illegal sequence twice");
+
+    // a full queue drained one result at a time, so that each step behind meets exactly one free entry
+    descriptor_gap = 0;
+    sample_gap = 0;
+    reference_gap = 0;
+    result_ready_percent = 100;
+    result_hold = 1'b1;
+    issue_range("illegal", 0, ILLEGAL_PREFIX - 1);
+    while (expected_queue.size() > 0 || descriptor_queue.size() > 0 || desc_valid) begin
+      wait_cycles(STALL_CYCLES);
+      if (expected_queue.size() > 0) begin
+        result_allowance = 1;
+        while (result_allowance > 0) @(posedge clk_core);
+      end
+    end
+    result_hold = 1'b0;
+    wait_drained();
   endtask
 
   // memory bist through the tap
@@ -1560,6 +1623,7 @@ module rtt_engine_tb;
 
   // edge cases of the search
   task automatic run_edge();
+    int trailing;
     start_watchdog(4000000.0);
     load_sequence("edge");
     power_up(300.0, 300.0, 300.0);
@@ -1567,6 +1631,32 @@ module rtt_engine_tb;
     configure("edge");
     issue_range("edge", 0, sequence_steps["edge"] - 1);
     wait_drained();
+
+    // weak steps, whose results depend on the low bits of every power
+    load_sequence("faint");
+    load_calibration_for("faint");
+    configure("faint");
+    #(CONFIG_LOOP_LIMIT);
+    issue_range("faint", 0, sequence_steps["faint"] - 1);
+    wait_drained();
+
+    // SEARCH changes while two steps wait in the buffer, and one more descriptor is taken behind
+    // them, so the waiting steps must keep the values of their own descriptors through a write to
+    // the buffer. A pass takes five descriptors, so the second pass finds the two entries swapped.
+    load_sequence("illegal");
+    trailing = step_of("illegal", 4);
+    if (step_legal(trailing) || step_sample_count[trailing] != 0 || step_descriptor[trailing][13:12] != 2'b00)
+      fail("bench error: illegal step 4 is not a LENGTH 3 descriptor without FIRST and LAST");
+    for (int pass = 0; pass < 2; pass++) begin
+      issue_range("faint", 4, 7);
+      while (descriptor_queue.size() > 0 || desc_valid) @(posedge clk_core);
+      write_register(SEARCH_ADDRESS, ~sequence_search["faint"] & 32'h0000FFFF);
+      #(CONFIG_LOOP_LIMIT);
+      issue(trailing);
+      wait_drained();
+      configure("faint");
+      #(CONFIG_LOOP_LIMIT);
+    end
   endtask
 
   initial begin

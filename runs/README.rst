@@ -1,0 +1,74 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is the func mode at the slow corner (1.08 V,
+125 C) with 5% OCV and 250 ps setup uncertainty, from the flow's own reports; hold is the worst
+min-delay slack there. Placement-stage figures use estimated parasitics and ideal clocks unless a
+tree is named. Records give the tool lines, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth-1
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 32,121 cells
+     - 01_first_synthesis.rst
+   * - synth-2
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 41,442 cells
+     - 01_first_synthesis.rst
+   * - place-1
+     - detailed placement
+     - -3.839
+     - -350.4
+     - --
+     - not read
+     - not run
+     - 604,388 um2 cells
+     - 02_placement_long_paths.rst
+   * - place-2
+     - detailed placement
+     - -0.052
+     - -0.052
+     - -0.721
+     - see record
+     - not run
+     - 53% of core
+     - 02_placement_long_paths.rst, 04_placement.rst
+   * - power-1
+     - gate-level power, synthesized netlist
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 41,442 cells
+     - 03_power_first_netlist.rst
+   * - cts-1
+     - trial clock tree
+     - -2.870
+     - -161.2
+     - --
+     - --
+     - not run
+     - --
+     - 05_trial_tree.rst
