@@ -16,7 +16,6 @@ set sram_dir $kit_dir/sg13g2_sram
 set tech_lef $stdcell_dir/lef/sg13g2_tech.lef
 set stdcell_lef $stdcell_dir/lef/sg13g2_stdcell.lef
 set stdcell_slow_lib $stdcell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set stdcell_fast_lib $stdcell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 set sram_macros {
   RM_IHPSG13_1P_512x16_c2_bm_bist
@@ -27,11 +26,9 @@ set sram_macros {
 }
 set sram_lefs {}
 set sram_slow_libs {}
-set sram_fast_libs {}
 foreach macro $sram_macros {
   lappend sram_lefs $sram_dir/lef/$macro.lef
   lappend sram_slow_libs $sram_dir/lib/${macro}_slow_1p08V_125C.lib
-  lappend sram_fast_libs $sram_dir/lib/${macro}_fast_1p32V_m55C.lib
 }
 
 # synthesis
@@ -102,7 +99,6 @@ set pin_layer_horizontal Metal3
 set pins_west {smp_* ref_*}
 set pins_east {desc_* res_* reg_* clk_reg rst_reg_n}
 set pins_south_test {tck tms tdi tdo trst_n test_mode scan_en scan_in* scan_out*}
-set pins_south_clock {clk_core rst_core_n}
 
 # power grid
 set supply_taps {0.1 0.3 0.5 0.7 0.9}
@@ -120,7 +116,6 @@ set place_density 0.5
 set cell_padding 0
 set resizer_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 set derate 0.05
-set uncertainty_setup 0.25
 
 # scan
 set scan_chains_core 7

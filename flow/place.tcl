@@ -69,7 +69,6 @@ report_design_area >> $report
 
 # congestion estimate
 global_route -congestion_report_file $build_dir/placed_congestion.rpt -allow_congestion
-report_design_area
 
 save_image -resolution 1.5 $build_dir/placed.png
 save_image -resolution 1.5 -display_option {{Heat Maps/Routing Congestion} true} $build_dir/placed_congestion.png

@@ -52,7 +52,7 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - -0.721
      - see record
      - not run
-     - 53% of core
+     - 54% of core
      - 02_placement_long_paths.rst, 04_placement.rst
    * - power-1
      - gate-level power, synthesized netlist
@@ -67,6 +67,24 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - trial clock tree
      - -2.870
      - -161.2
+     - --
+     - --
+     - not run
+     - --
+     - 05_trial_tree.rst
+   * - place-3
+     - detailed placement
+     - -0.035
+     - -0.039
+     - -0.72
+     - 61 tiles (estimate)
+     - not run
+     - 38,188 cells, 54% of core
+     - 04_placement.rst
+   * - cts-2
+     - trial clock tree
+     - -2.524
+     - -142.9
      - --
      - --
      - not run

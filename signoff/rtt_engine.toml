@@ -22,6 +22,53 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# budgets of the ports that the specification leaves to the project
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "tck"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "t*"
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_*"
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/func.sdc"]

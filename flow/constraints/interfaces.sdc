@@ -1,6 +1,10 @@
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
 # drivers and loads of the neighbours
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk_core clk_reg tck}]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_core_n rst_reg_n trst_n tms tdi test_mode scan_en scan_in[*]}]

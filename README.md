@@ -12,13 +12,35 @@ TAP.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model and the self-checking testbench are
-complete and the flow runs to global and detailed placement with a trial clock tree. Routing, GDS
-and the full sign-off run come next. Figures below come from commit `(set at landing)`.
+The design is **not signed off**. The RTL, the reference model and the self-checking testbench
+are complete, and the flow runs through placement with a trial clock tree. Hold repair, routing,
+GDS, the hand-off views and the full sign-off run have not been done yet. The RTL is not frozen.
+Figures come from commit `98eb7cf` and the runs named; power figures are estimates on the
+synthesized netlist (typical corner, no layout).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| step interval, 96-bit steps at full load | 3,200 cycles | see runs/ | bench `test=workload` |
+| step interval, 96-bit steps at full load | 3,200 cycles | 3,145 cycles | bench `test=workload` (signoff bench) |
+| bench on RTL, 12 runs | all pass | all pass, 10 s of simulation | signoff `--only lock,design,bench` |
+| mutants caught | 26 of 30, 14 of 20 | 23 of 30 (open), control draw passes | signoff `--only mutants` |
+| func setup at the slow corner, placed | WNS 0 (issue: -0.42 at placement) | -0.035 ns | runs/04_placement.rst |
+| clk_core insertion delay | at most 3.0 ns | 3.015 ns on the trial tree (open) | runs/05_trial_tree.rst |
+| clk_core skew | at most 0.6 ns | 0.418 ns on the trial tree | runs/05_trial_tree.rst |
+| idle power over full load | at most 15% | 2.3% (estimate, 16-bit FIR netlist) | runs/03_power_first_netlist.rst |
+| partial power over full load | at most 50% | 52.3% (open, before the 12-bit change) | runs/03_power_first_netlist.rst |
+| flops behind clock gates | at least 95% | 98.5% (synthesized netlist) | `make gating` |
+| SRAM enabled without an access | 0 cycles | 0 in all three workloads | `make memduty` |
+| outline 3:2 at 52% starting utilization | 3:2, 52% | 1905.60 x 1270.08 um, 52.0% | `make floorplan-check` |
+| static IR drop | at most 1.6% | not run | -- |
+| hold, fast corner, DRC, LVS | clean | not run | -- |
+
+The design is flat, so there is no separate flat-timing script. Open items are listed in
+`signoff/pending`. `LANES` is 8 (runs/01_first_synthesis.rst), and the first synthesis counted
+41,442 cells; the current netlist has 38,188. The locked limits plan 62,000 cells, twice the
+statement's 31,000; the project compares its count with 31,000 in runs/.
+
+The outline is 1905.60 x 1270.08 um at this netlist. The supply taps are TopMetal1 pins at 1/10,
+3/10, 1/2, 7/10 and 9/10 of the die width on the north and south edges (VDD at 190.6, 571.7, 952.8, 1333.9, 1715.0 um, VSS 20 um east of each).
 
 ## Layout of the repository
 
@@ -45,6 +67,8 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`, and Python 3 with pytest
     make synth       # build/rtt_engine/synth.v
     make place       # floorplan, grid, scan, placement: build/rtt_engine/placed.odb
     make cts         # trial clock tree
+    make power gating memduty   # the project's own power, gating and memory-enable figures
+    make flow-check floorplan-check cases-check
     bash .ci/run     # the CI checks, which are also the test command
 
 `build/` is a link to a folder outside the checkout; `make` creates a plain folder when it is
