@@ -1550,6 +1550,10 @@ module rtt_engine_tb;
       if (value[13 + 16 * m +: 16] != value[13 +: 16]) fail($sformatf("signature of 512x16 macro %0d differs from macro 0", m));
     if (value[13 + 16 * 5 +: 16] != value[13 + 16 * 4 +: 16]) fail("the two profile macros differ in signature");
     if (value[13 + 16 * 7 +: 16] != value[13 + 16 * 6 +: 16]) fail("the two magnitude macros differ in signature");
+    for (int m = 4; m < 10; m++)
+      if (value[13 + 16 * m +: 16] != 16'h0)
+        fail($sformatf("signature of macro %0d is %04h, not 0 as the cancelling slices of a good wide word give", m,
+                       value[13 + 16 * m +: 16]));
     read_status(status);
     if (status[3:2] != 2'b10) fail($sformatf("STATUS %08h after the run, expected BIST_CLEARED and no BIST_ACTIVE", status));
     calibration_read(6 * 9, word_value);

@@ -22,7 +22,7 @@ synthesized netlist (typical corner, no layout).
 |---|---|---|---|
 | step interval, 96-bit steps at full load | 3,200 cycles | 3,145 cycles | bench `test=workload` (signoff bench) |
 | bench on RTL, 12 runs | all pass | all pass, 10 s of simulation | signoff `--only lock,design,bench` |
-| mutants caught | 26 of 30, 14 of 20 | 23 of 30 (open), control draw passes | signoff `--only mutants` |
+| mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open), control draw 14 of 20 passes | signoff `--only mutants` |
 | func setup at the slow corner, placed | WNS 0 (issue: -0.42 at placement) | -0.035 ns | runs/04_placement.rst |
 | clk_core insertion delay | at most 3.0 ns | 3.015 ns on the trial tree (open) | runs/05_trial_tree.rst |
 | clk_core skew | at most 0.6 ns | 0.418 ns on the trial tree | runs/05_trial_tree.rst |
