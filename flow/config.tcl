@@ -99,6 +99,8 @@ set pin_layer_horizontal Metal3
 set pins_west {smp_* ref_*}
 set pins_east {desc_* res_* reg_* clk_reg rst_reg_n}
 set pins_south_test {tck tms tdi tdo trst_n test_mode scan_en scan_in* scan_out*}
+# clk_core and rst_core_n are placed by location in the south row's gap (flow/pins.tcl)
+set pins_south_clock {clk_core rst_core_n}
 
 # power grid
 set supply_taps {0.1 0.3 0.5 0.7 0.9}
