@@ -12,7 +12,7 @@ export QT_QPA_PLATFORM := offscreen
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC_ALL := $(sort $(wildcard flow/constraints/*.sdc))
 
-.PHONY: synth floorplan pdn place cts clean FORCE
+.PHONY: synth floorplan pdn place cts route eco final gds views signoff clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -20,6 +20,17 @@ floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/grid.odb
 place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
+route: $(BUILD)/routed.odb
+eco: $(BUILD)/eco.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+views: $(BUILD)/views/rtt_engine_slow.lib $(BUILD)/views/rtt_engine_fast.lib $(BUILD)/views/rtt_engine.sdc
+
+# the final database is the ECO's, or the routed one with FINAL_SOURCE=routed
+FINAL_SOURCE ?= eco
+SRAM_MACROS := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+  RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+PYTHON_EXE ?= python3
 
 # A stage runs again only when the content of its inputs changes. Each stage has a signature file
 # of input hashes that is rewritten only when a hash differs, so a rebuilt upstream file with the
@@ -60,14 +71,61 @@ $(BUILD)/placed.sig: $(BUILD)/grid.odb $(SDC_ALL) flow/config.tcl flow/load.tcl 
 $(BUILD)/placed.odb: $(BUILD)/placed.sig
 	$(call run_stage,place,$(OPENROAD) -no_init -exit flow/place.tcl)
 
-$(BUILD)/cts.sig: $(BUILD)/placed.odb $(SDC_ALL) flow/config.tcl flow/load.tcl flow/scan.tcl flow/cts.tcl FORCE
+$(BUILD)/cts.sig: $(BUILD)/placed.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/corners.tcl flow/scan.tcl flow/cts.tcl FORCE
 	$(signature)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sig
 	$(call run_stage,cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
+
+$(BUILD)/routed.sig: $(BUILD)/cts.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/corners.tcl flow/route.tcl FORCE
+	$(signature)
+
+$(BUILD)/routed.odb: $(BUILD)/routed.sig
+	$(call run_stage,route,$(OPENROAD) -no_init -exit flow/route.tcl)
+
+$(BUILD)/eco.sig: $(BUILD)/routed.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/corners.tcl flow/eco.tcl FORCE
+	$(signature)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.sig
+	$(call run_stage,eco,$(OPENROAD) -no_init -exit flow/eco.tcl)
+
+$(BUILD)/final.sig: $(BUILD)/$(FINAL_SOURCE).odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/corners.tcl flow/final.tcl FORCE
+	$(signature)
+
+$(BUILD)/final.odb: $(BUILD)/final.sig
+	$(call run_stage,final,env FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) -no_init -exit flow/final.tcl)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+	$(call run_stage,gds,$(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@ $(SRAM_MACROS))
+
+# hand-off views: GDS, LEF, netlist and SPEF come from the final stage; Liberty a corner a session
+$(BUILD)/views/rtt_engine_%.lib: $(BUILD)/final.odb flow/views.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,views_$*,env VIEW_CORNER=$* $(OPENROAD) -no_init -exit flow/views.tcl)
+
+$(BUILD)/views/rtt_engine.sdc: $(SDC_ALL)
+	@mkdir -p $(@D)
+	sed -e '/^source flow\/constraints\/interfaces.sdc/{r flow/constraints/interfaces.sdc' -e 'd}' flow/constraints/func.sdc > $@
 
 clean:
 	rm -rf $(BUILD)
 
 include scripts/measure.mk
 include scripts/checks.mk
+
+# sign-off: the command on the final layout, then the project's own checks on the final netlist
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS := scan-check fourstate-check clock-check power gating memduty floorplan-check
+final_checks := MEASURE_NETLIST=$(BUILD)/final.v MEASURE_SPEF=$(BUILD)/final.spef MEMDUTY_NETLIST=$(BUILD)/final.v \
+  MEASURE_DIR=$(BUILD)/measure_final CHECK_ODB=$(BUILD)/final.odb
+
+signoff: gds views
+	@failed=0; \
+	signoff run signoff/rtt_engine.toml -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check $(final_checks); then echo "-- $$check: pass"; \
+	  else failed=$$((failed + 1)); echo "-- $$check: FAIL"; fi; \
+	done; \
+	echo "make signoff: $$failed failed"; \
+	[ $$failed -eq 0 ]

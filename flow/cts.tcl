@@ -1,72 +1,63 @@
 source flow/load.tcl
+source flow/corners.tcl
 source flow/scan.tcl
-load_design placed
+load_corners placed
 
 set block [ord::get_db_block]
 set_dont_use $resizer_dont_use
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal4
+set_estimate_rc
 set_timing_derate -early [expr {1.0 - $derate}]
 set_timing_derate -late [expr {1.0 + $derate}]
 
-# trial tree
+# clock tree
 # Liberty limits every net to a fanout of 8, the clock included, so leaf clusters hold 8 sinks.
+# The tree builder balances the gates that hang on the free clock with chains of delay buffers
+# and overshoots their siblings by about 0.3 ns, so only part of the estimated delay is inserted.
+set cts_delay_derate 0.85
+# With two corners loaded the builder finds no layout for its dummy loads (CTS-0118), so it runs without them.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+  -distance_between_buffers $cts_buffer_distance -delay_buffer_derate $cts_delay_derate -dont_use_dummy_load -repair_clock_nets
 set_propagated_clock [all_clocks]
+detailed_placement
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_timing_derate -early [expr {1.0 - $derate}]
+set_timing_derate -late [expr {1.0 + $derate}]
 estimate_parasitics -placement
 
+# timing repair at both corners
+set hold_margin 0.05
+repair_design
+repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement
+optimize_mirroring
+global_connect
 check_placement -verbose
 write_db $build_dir/cts.odb
 
-# insertion delay and skew
-# Sinks are the flop and macro clock pins that clk_core reaches, gated or not. The derates are
-# taken off, so that the figures are the slow corner's own.
-unset_timing_derate
+# reports
 estimate_parasitics -placement
-set sinks {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] eq $clock_gate_cell} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$iterm getNet] eq "NULL" || [$mterm getSigType] ne "CLOCK" && ![string match *CLK [$mterm getName]]} {
-      continue
-    }
-    if {![$iterm isInputSignal] || [$master getType] ni {CORE BLOCK} || [string match sg13g2_buf* [$master getName]]} {
-      continue
-    }
-    if {[clock_source $iterm] eq "clk_core"} {
-      lappend sinks [list [$inst getName] [$mterm getName] [$master isBlock]]
-    }
-  }
-}
+set report $build_dir/cts_timing.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report
+report_checks -scenes slow -path_delay max -format end -group_path_count 5 -digits 3 >> $report
+report_checks -scenes fast -path_delay min -format end -group_path_count 5 -digits 3 >> $report
+report_checks -scenes slow -path_delay min -format end -group_path_count 5 -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_worst_slack -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
 
-set report [open $build_dir/cts_latency.txt w]
-set latest -1e9
-set earliest 1e9
-set macro_latest -1e9
-set macro_earliest 1e9
-foreach sink $sinks {
-  lassign $sink name pin macro
-  set arrival [get_property [get_pins $name/$pin] arrival_max_rise]
-  set latest [expr {max($latest, $arrival)}]
-  set earliest [expr {min($earliest, $arrival)}]
-  if {$macro} {
-    set macro_latest [expr {max($macro_latest, $arrival)}]
-    set macro_earliest [expr {min($macro_earliest, $arrival)}]
-    puts $report [format "%-40s %-12s %.3f ns" $name $pin $arrival]
-  }
+# latency without derates, at each corner
+unset_timing_derate
+set report $build_dir/cts_clock.txt
+file delete $report
+foreach corner [dict keys $corner_libs] {
+  report_clock_latency -scenes $corner -digits 3 >> $report
 }
-puts $report [format "clk_core sinks %d, insertion delay %.3f to %.3f ns, skew %.3f ns" [llength $sinks] $earliest $latest [expr {$latest - $earliest}]]
-puts $report [format "macro clock pins %.3f to %.3f ns" $macro_earliest $macro_latest]
-close $report
-
-report_clock_latency -clocks clk_core -digits 3 > $build_dir/cts_clock.txt
-report_clock_skew -setup -digits 3 >> $build_dir/cts_clock.txt
-report_wns -digits 3 >> $build_dir/cts_clock.txt
-report_tns -digits 3 >> $build_dir/cts_clock.txt

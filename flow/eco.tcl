@@ -1,0 +1,64 @@
+source flow/load.tcl
+source flow/corners.tcl
+set ::clock_tree_built 1
+load_corners routed
+
+set block [ord::get_db_block]
+set_dont_use $resizer_dont_use
+set_propagated_clock [all_clocks]
+set_timing_derate -early [expr {1.0 - $derate}]
+set_timing_derate -late [expr {1.0 + $derate}]
+read_spef $build_dir/routed.spef
+
+# The cells in place are locked, so that legalization moves only what the repair adds or resizes.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+}
+
+# repair
+global_route -start_incremental
+repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets on a new, resized or moved cell lose their wires, so that the router connects them again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
+set_thread_count 8
+detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+filler_placement $fill_cells
+global_connect
+write_db $build_dir/eco.odb

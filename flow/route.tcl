@@ -1,0 +1,87 @@
+source flow/load.tcl
+source flow/corners.tcl
+set ::clock_tree_built 1
+load_corners cts
+
+set block [ord::get_db_block]
+set_dont_use $resizer_dont_use
+set_propagated_clock [all_clocks]
+set_estimate_rc
+set_timing_derate -early [expr {1.0 - $derate}]
+set_timing_derate -late [expr {1.0 + $derate}]
+
+# global route
+set_routing_layers -signal $route_layers -clock $route_layers
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# repair against global-route parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+
+# antenna diodes
+# The kit's diode is kept from synthesis and repair, so it is released for this step only.
+unset_dont_use sg13g2_antennanp
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+set_dont_use sg13g2_antennanp
+check_placement -verbose
+
+# fill
+# Fill cells only: the decap cells break the Metal1 rules next to some cells once routed.
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+filler_placement $fill_cells
+global_connect
+write_db $build_dir/groute.odb
+
+estimate_parasitics -global_routing
+set report $build_dir/groute_timing.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
+report_checks -scenes fast -path_delay min -format end -group_path_count 5 -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_worst_slack -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+
+# detailed route
+# The router's result depends on its thread count, which is pinned here.
+set_thread_count 8
+detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+  -save_guide_updates -verbose 1
+
+# Antenna repair reroutes the nets that it touches, so it is repeated until the check is clean.
+for {set round 0} {$round < 3} {incr round} {
+  if {[check_antennas -report_file $build_dir/route_antenna_$round.rpt] == 0} {
+    break
+  }
+  remove_fillers
+  unset_dont_use sg13g2_antennanp
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  set_dont_use sg13g2_antennanp
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -save_guide_updates -verbose 1
+}
+global_connect
+write_db $build_dir/routed.odb
+
+# parasitics for the repair after routing
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/routed.spef
+set report $build_dir/routed_timing.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report
+report_checks -scenes slow -path_delay max -format end -group_path_count 10 -digits 3 >> $report
+report_checks -scenes fast -path_delay min -format end -group_path_count 10 -digits 3 >> $report
+report_checks -scenes slow -path_delay min -format end -group_path_count 10 -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_worst_slack -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
