@@ -164,6 +164,11 @@ module rtt_regs (
         end
       end
       CAL_RELEASE: begin
+        // a core reset clears the acknowledge and the held read data together, and alive falls
+        // ahead of them, so a reset seen before the acknowledge falls fails the command
+        if (!core_alive_sync) begin
+          cal_error_next = 1'b1;
+        end
         if (!cal_ack_sync) begin
           cal_finish = 1'b1;
         end
