@@ -71,11 +71,12 @@ $(BUILD)/placed.sig: $(BUILD)/grid.odb $(SDC_ALL) flow/config.tcl flow/load.tcl 
 $(BUILD)/placed.odb: $(BUILD)/placed.sig
 	$(call run_stage,place,$(OPENROAD) -no_init -exit flow/place.tcl)
 
-$(BUILD)/cts.sig: $(BUILD)/placed.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/corners.tcl flow/scan.tcl flow/cts.tcl FORCE
+$(BUILD)/cts.sig: $(BUILD)/placed.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/corners.tcl flow/scan.tcl flow/cts.tcl flow/cts_repair.tcl FORCE
 	$(signature)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sig
 	$(call run_stage,cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
+	$(call run_stage,cts_repair,$(OPENROAD) -no_init -exit flow/cts_repair.tcl)
 
 $(BUILD)/routed.sig: $(BUILD)/cts.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/corners.tcl flow/route.tcl FORCE
 	$(signature)

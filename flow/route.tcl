@@ -54,9 +54,16 @@ set_thread_count 8
 detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
   -save_guide_updates -verbose 1
 
+write_db $build_dir/routed.odb
+
 # Antenna repair reroutes the nets that it touches, so it is repeated until the check is clean.
 for {set round 0} {$round < 3} {incr round} {
-  if {[check_antennas -report_file $build_dir/route_antenna_$round.rpt] == 0} {
+  set violations [check_antennas -report_file $build_dir/route_antenna_$round.rpt]
+  puts "route: antenna check round $round: $violations"
+  if {![string is integer -strict $violations]} {
+    error "route: check_antennas gave no count"
+  }
+  if {$violations == 0} {
     break
   }
   remove_fillers
