@@ -334,6 +334,95 @@ Memory BIST
    start the BIST again. The BIST status is held stable once the run is done and is read by the TAP
    behind a synchronized done bit.
 
+Each crossing uses one of three schemes. A single level, such as a request, an acknowledge or a
+released reset, goes through a two-stage ``rtt_sync`` whose first stage is driven by exactly one
+register of the sending domain, with no logic between them, and feeds only the second stage. Held
+data is loaded no later than the edge that raises the level qualifying it, stays still while that
+level is high, and is taken only by registers whose enable, clock gate or select comes from the
+synchronized level. A reset crosses as described under Resets.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+     - Receiving register
+   * - ``cfg_req``
+     - ``clk_core``
+     - ``clk_reg``
+     - synchronizer
+     - ``u_regs.u_cfg_req_sync``
+   * - ``cfg_ack``
+     - ``clk_reg``
+     - ``clk_core``
+     - synchronizer
+     - ``u_core_config.u_cfg_ack_sync``
+   * - ``cfg_hold`` (17 bits)
+     - ``clk_reg``
+     - ``clk_core``
+     - held, qualified by ``cfg_ack``
+     - ``u_core_config.staging``
+   * - ``status_hold`` (12 bits)
+     - ``clk_core``
+     - ``clk_reg``
+     - held, qualified by ``cfg_req``
+     - ``u_regs.status_copy``
+   * - ``cal_req``
+     - ``clk_reg``
+     - ``clk_core``
+     - synchronizer
+     - ``u_core_config.u_cal_req_sync``
+   * - ``cal_write``, ``cal_addr``, ``cal_wdata``
+     - ``clk_reg``
+     - ``clk_core``
+     - held, qualified by ``cal_req``
+     - command and write-data registers of ``u_core_config``
+   * - ``cal_ack``
+     - ``clk_core``
+     - ``clk_reg``
+     - synchronizer
+     - ``u_regs.u_cal_ack_sync``
+   * - ``cal_refused``, ``cal_rdata_hold``
+     - ``clk_core``
+     - ``clk_reg``
+     - held, qualified by ``cal_ack``
+     - ``u_regs.cal_error``, ``CAL_RDATA`` registers
+   * - core alive (released port reset)
+     - ``clk_core``
+     - ``clk_reg``
+     - synchronizer
+     - ``u_regs.u_core_alive_sync``
+   * - register alive (released ``rst_reg_n``)
+     - ``clk_reg``
+     - ``clk_core``
+     - synchronizer
+     - ``u_core_config.u_reg_alive_sync``
+   * - ``bist_req``
+     - ``tck``
+     - ``clk_core``
+     - synchronizer
+     - ``u_mbist.u_request_sync``
+   * - ``bist_done``
+     - ``clk_core``
+     - ``tck``
+     - synchronizer
+     - ``u_tap.u_done_sync``
+   * - BIST busy (``bist_status[1]``)
+     - ``clk_core``
+     - ``tck``
+     - synchronizer
+     - ``u_tap.u_busy_sync``
+   * - signatures and fail flags (``bist_status[172:2]``)
+     - ``clk_core``
+     - ``tck``
+     - held, qualified by ``bist_done``
+     - TAP data register
+
+A scan chain must not end on a synchronizer's first stage, because that stage would then drive a
+scan output as well as its second stage.
+
 Resets
 ------
 
@@ -361,6 +450,10 @@ Each clock has an active-low reset.
    Resets the TAP controller directly, without a release synchronizer, so the TAP moves on every
    rising ``tck`` edge once ``trst_n`` is high. ``tms`` must be held at 1 while ``trst_n`` rises. The
    minimum length is 100 ns.
+
+In scan shift and capture, ``test_mode`` bypasses the reset synchronizers, so each reset port drives
+the reset pins of its own domain directly. The tester keeps the resets high while it shifts and
+captures.
 
 No port accepts a transfer while the logic behind it is in reset. The register port stays
 available while the core is in reset, and a calibration command then completes with ``CAL_ERROR``.
