@@ -1,7 +1,8 @@
 # Pin windows follow the placed macros: the modem enters through the gap in the west column, test
 # pins through the channel east of the column, clk_core through the south row's gap as near the
 # middle channel as it allows, and the east edge skips the macros that touch it. The windows are
-# kept in the database, so a later call only orders the pins again.
+# kept in the database, so a later call only orders the pins again. A pin's location is its center,
+# so the two placed pins stand half their length above the south edge.
 proc place_block_pins {{constrain true}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -33,8 +34,8 @@ proc place_block_pins {{constrain true}} {
     set middle [expr {0.5 * ($middle_low + $middle_high)}]
     set clock_x [expr {min(max($middle, $row_gap_low + 4.0), $row_gap_high - 8.0)}]
     set clock_x [expr {floor($clock_x / 0.48) * 0.48}]
-    place_pin -pin_name clk_core -layer $::pin_layer_vertical -location [list $clock_x 0] -pin_size {0.2 1.0}
-    place_pin -pin_name rst_core_n -layer $::pin_layer_vertical -location [list [expr {$clock_x + 2.4}] 0] -pin_size {0.2 1.0}
+    place_pin -pin_name clk_core -layer $::pin_layer_vertical -location [list $clock_x 0.5] -pin_size {0.2 1.0}
+    place_pin -pin_name rst_core_n -layer $::pin_layer_vertical -location [list [expr {$clock_x + 2.4}] 0.5] -pin_size {0.2 1.0}
   }
 
   set exclude {}

@@ -40,6 +40,7 @@ module rtt_mbist (
 
   logic         request_sync;
   logic         request_previous;
+  logic         busy;
   logic         request_rise;
   logic         engine_enable;
   logic         engine_clock;
@@ -209,6 +210,15 @@ module rtt_mbist (
   assign bist_pending = state == PENDING;
   assign bist_active = (state != IDLE) & (state != PENDING);
   assign bist_finished = finished;
-  assign bist_status = {signature_hold, fail_hold, |fail_hold, bist_pending | bist_active, bist_done};
+  // The busy bit crosses to tck, so it comes straight from a flop and not from the state decode,
+  // which can glitch when several state bits change together.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      busy <= 1'b0;
+    else
+      busy <= bist_pending | bist_active;
+  end
+
+  assign bist_status = {signature_hold, fail_hold, |fail_hold, busy, bist_done};
 
 endmodule

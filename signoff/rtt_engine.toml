@@ -144,10 +144,10 @@ reason = "The done flag is a single register, sampled by a two-stage rtt_sync on
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.state"]
+from = ["u_mbist.busy"]
 to = ["u_tap.u_busy_sync.first_stage"]
 stages = 2
-reason = "The run's busy level (bist_status[1]) is sampled by a two-stage rtt_sync on tck and read by the TAP only as a status bit."
+reason = "The run's busy level (bist_status[1]) comes straight from the flop u_mbist.busy, is sampled by a two-stage rtt_sync on tck and is read by the TAP only as a status bit."
 
 [[crossing]]
 scheme = "qualified"
