@@ -3,18 +3,20 @@ Design review
 
 The plan was reviewed before design work against the statement of work, for ordinary operation,
 for limits and mode changes, and for budgets. A second review of the plan added the cases E1 to
-E5. Each row gives the failing case, its severity, the fix that the design carries and the test or
-run that covers it. Results of those tests are recorded in ``runs/`` and summarized in the README.
+E5, and the rows E6 and E7 are faults that the project's own runs found. Each row gives the failing
+case, its severity, the fix that the design carries, the test or run that covers it and that run's
+result. Results are recorded in ``runs/`` and summarized in the README.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 30 7 26 18 14
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - R1
      - A procedure's last step waits in stage 4 with ``res_ready`` low, while the first step of the
        next procedure reaches stage 3 and overwrites the accumulated sum before the search reads it.
@@ -24,6 +26,8 @@ run that covers it. Results of those tests are recorded in ``runs/`` and summari
        peak and noise floor travel in registers.
      - bench ``test=boundary`` (``res_ready`` low for 0, 300, 800 and 3,200 cycles), and the
        same-address assertion on the two-port macro
+     - pass, bench on ``aa54a65``
+
    * - R2
      - With 26 to 32-bit FIR operands, the fixed per-step work (FIR, magnitude) makes partial-load
        power 55 to 62% of full load.
@@ -33,6 +37,8 @@ run that covers it. Results of those tests are recorded in ``runs/`` and summari
        33% and partial load at 59%, so the samples became 12-bit and the magnitude unit's clock
        runs only around its points.
      - power script on the first synthesized netlist with the three workloads, each unit's share
+     - partial load 48.4%, fixed stages 19.3% of full load (estimate, synthesized netlist of ``19b9c6c``)
+
    * - R3
      - A BIST start arrives while the correlator reads a capture bank, so accesses happen in the
        cycle of a ``BIST_EN`` change, in-flight steps compute on BIST data, and the calibration table
@@ -43,12 +49,16 @@ run that covers it. Results of those tests are recorded in ``runs/`` and summari
        ``BIST_MEN`` low. ``STATUS.BIST_CLEARED`` reports the cleared table.
      - assertion of the datasheet rule in every wrapper on every port, bench ``test=mbist`` (start
        in mid-step, core reset after a BIST with ``tck`` stopped)
+     - pass, bench on ``aa54a65``
+
    * - R4
      - Nine lanes are slower than eight, six miss 4,200 cycles, and eleven or twelve are bound by
        the FIR, so choosing ``LANES`` by cell count alone can add cells for nothing.
      - medium
      - ``LANES`` is one of 7, 8 and 10.
      - bench ``test=workload`` figure ``step_cycles`` against the bound of the chosen ``LANES``
+     - ``LANES`` = 8, 3,145 cycles against 3,200
+
    * - R5
      - The register domain leaves reset first and is configured, or the core is reset alone, and
        the core then runs with defaults while the registers read the written values.
@@ -57,6 +67,8 @@ run that covers it. Results of those tests are recorded in ``runs/`` and summari
        has a complete copy.
      - bench ``test=reset_core`` and ``test=reset_reg`` (both release orders, descriptors with no
        register access afterwards)
+     - pass, bench on ``aa54a65``
+
    * - R6
      - Channel 80 reads the interpolation coefficients as taps, 86 wraps, and a 128-bit length
        overruns a capture bank, each with a normal-looking result.
@@ -64,12 +76,16 @@ run that covers it. Results of those tests are recorded in ``runs/`` and summari
      - Only channels 0 to 78 and lengths of 32, 64 and 96 bits are legal. An illegal descriptor
        gives an error result in order and touches no memory.
      - bench ``test=illegal`` (channels 79, 80, 86, 127 and the illegal length code)
+     - pass, bench on ``aa54a65``
+
    * - R7
      - With 40 um channels between all macros the south row needs 1,887 um of about 1,860 um.
      - medium
      - MAG A and MAG B abut, since their pins are on the north face only.
      - floorplan at first synthesis and the CI floorplan check (channels in front of pins of at
        least 40 um, ``check_placement`` clean)
+     - floorplan check passes on ``19b9c6c``
+
    * - R8
      - Metal5 runs east to west and TopMetal1 carries only the grid, so no north-south signal can
        cross the profile strip or a macro row.
@@ -78,17 +94,23 @@ run that covers it. Results of those tests are recorded in ``runs/`` and summari
        each macro supply band gets Metal5 straps of its own net.
      - global route on the first floorplan with the channel overflow map, ``check_power_grid``, the
        sign-off macros check
+     - see runs/06_full_pass.rst
+
    * - R9
      - The last pass drains lags 56 to 63 after the step boundary while the FIR already reads lag 63.
      - low
      - A profile bank passes to stage 3 only after its last drain write.
      - one-owner assertion on every bank, bench runs with a distinct profile in every step
+     - pass, bench on ``aa54a65``
+
    * - R10
      - A reference beat carries two coefficients into a single-port bank, so it cannot be taken
        every cycle.
      - low
      - ``ref_ready`` is high in at most every second cycle; full load is defined by the readies.
      - bench ``test=stream`` with ``ref_valid`` held high
+     - pass, bench on ``aa54a65``
+
    * - R11
      - Three gating levels over a 1.9 mm die give about 2.7 ns of insertion delay against the
        3.0 ns cap.
@@ -96,6 +118,8 @@ run that covers it. Results of those tests are recorded in ``runs/`` and summari
      - ``clk_core`` enters on the south edge near the middle channel, and a trial tree is built on
        the first placed floorplan.
      - insertion and skew script on the trial tree, over flops and macro clock pins
+     - see runs/06_full_pass.rst
+
    * - E1
      - An illegal descriptor with a legal length leaves its beats in the streams, so every later
        step is computed from the previous step's data, and an illegal first step leaves the sum
@@ -105,6 +129,8 @@ run that covers it. Results of those tests are recorded in ``runs/`` and summari
        sends none for an illegal length. An illegal descriptor with ``FIRST`` or ``LAST`` closes the
        sum, so the first legal step after it overwrites the sum.
      - bench ``test=illegal``
+     - pass, bench on ``aa54a65``
+
    * - E2
      - An asynchronous core reset near a clock edge clears the address and enable flops of the
        calibration macro during an access, which can overwrite stored taps.
@@ -113,6 +139,8 @@ run that covers it. Results of those tests are recorded in ``runs/`` and summari
        reset one edge later, both synchronously. Only the port outputs fall asynchronously.
      - bench ``test=reset_core`` (core resets at random phases while the FIR reads the table,
        results checked afterwards)
+     - pass, bench on ``aa54a65``
+
    * - E3
      - The TAP's request stays at 1 with ``tck`` stopped, and a core reset makes the synchronizer's
        reset value of 0 and the held 1 look like a new rising edge, so the BIST runs again and
@@ -121,6 +149,8 @@ run that covers it. Results of those tests are recorded in ``runs/`` and summari
      - The synchronizer stages and the edge detector's previous value reset to 1, so a start needs
        a real low followed by a high.
      - bench ``test=mbist``
+     - pass, bench on ``aa54a65``
+
    * - E4
      - ``rst_reg_n`` pulsed alone leaves the core with old settings, a reset during the copy leaves
        a mixture, and a core that leaves reset first loses its load request and waits forever.
@@ -129,9 +159,29 @@ run that covers it. Results of those tests are recorded in ``runs/`` and summari
        reset until a complete copy has arrived, and discards a copy that a register reset
        interrupted.
      - bench ``test=reset_reg`` and ``test=reset_all``
+     - pass, bench on ``aa54a65``
+
    * - E5
      - A release synchronizer on ``trst_n`` makes the TAP ignore its first two ``tck`` edges, so a
        tester that goes straight to Shift-DR stays out of step.
      - medium
      - ``trst_n`` resets the TAP controller directly, and ``tms`` is held at 1 while it rises.
      - bench ``test=mbist`` (IDCODE read with no leading ``tms`` = 1 cycles)
+     - pass, bench on ``aa54a65``
+   * - E6
+     - A calibration read that meets the start of a core reset completes without ``CAL_ERROR`` and
+       with ``CAL_RDATA`` = 0, because the register side can see the core's cleared acknowledge
+       ahead of the synchronized alive bit.
+     - medium
+     - A command whose acknowledge falls after the alive bit has fallen completes with
+       ``CAL_ERROR``.
+     - a scratch sweep of 61 reset offsets (21 failed before the fix, none after), then the bench
+     - fixed in ``8615c93``; the bench check is in progress
+   * - E7
+     - The TAP's busy synchronizer samples a decode of the BIST state register, which can glitch
+       low when three or four state bits change together, so ``MBIST_STATUS`` can show a run as
+       finished while it runs.
+     - low
+     - The busy bit comes from its own ``clk_core`` flop.
+     - the sign-off crossings check
+     - fixed in ``aa54a65``, after the layout pass of runs/06_full_pass.rst
