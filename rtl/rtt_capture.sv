@@ -150,4 +150,26 @@ module rtt_capture (
 
   assign busy = active | done;
 
+  // discard check
+  logic step_discarded;
+  logic check_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_discarded <= 1'b0;
+      check_enable <= 1'b0;
+    end else begin
+      if (start) begin
+        step_discarded <= discard;
+      end
+      check_enable <= rst_n;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (check_enable) begin
+      assert (!(step_discarded && (cap_wen || refmem_wen))) else $error("%m: discarded step writes a memory");
+    end
+  end
+
 endmodule

@@ -570,12 +570,15 @@ module rtt_control #(
   assign engine_drained = !busy;
 
   // sequencing checks
-  logic check_enable;
+  logic [3:0] stage_entered;
+  logic       check_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      stage_entered <= '0;
       check_enable <= 1'b0;
     end else begin
+      stage_entered <= stage_entered | {stage4_enter, stage3_enter, stage2_enter, stage1_enter};
       // copying rst_n keeps the checks off while a four-state reset is still unknown
       check_enable <= rst_n;
     end
@@ -596,6 +599,18 @@ module rtt_control #(
       assert (!(cap_start_q && stage1_legal && own_cap_corr[stage1_bank])) else $error("capture starts on a bank the correlator reads");
       assert (!(corr_start_q && own_prof_fir[stage2_bank])) else $error("correlator starts on a profile bank the fir uses");
       assert (!(filter_start_q && own_mag_search[stage3_bank])) else $error("magnitude starts on a bank the search reads");
+      assert (stage_entered[0] || {stage1_legal, stage1_last, stage1_acc_add, stage1_bank, stage1_tag, stage1_channel,
+                                   stage1_length, stage1_thr_scale, stage1_nf_start} == '0)
+        else $error("stage 1 parameters leave their reset values before a step");
+      assert (stage_entered[1] || {stage2_legal, stage2_last, stage2_acc_add, stage2_bank, stage2_tag, stage2_channel,
+                                   stage2_length, stage2_thr_scale, stage2_nf_start} == '0)
+        else $error("stage 2 parameters leave their reset values before a step");
+      assert (stage_entered[2] || {stage3_legal, stage3_last, stage3_acc_add, stage3_bank, stage3_tag, stage3_channel,
+                                   stage3_shift, stage3_thr_scale, stage3_nf_start} == '0)
+        else $error("stage 3 parameters leave their reset values before a step");
+      assert (stage_entered[3] || {stage4_legal, stage4_use_acc, stage4_bank, stage4_tag, stage4_shift, stage4_thr_scale,
+                                   stage4_nf, stage4_peak, stage4_peak_index} == '0)
+        else $error("stage 4 parameters leave their reset values before a step");
     end
   end
 

@@ -37,4 +37,19 @@ module rtt_core_reset (
   assign rst_n = test_mode ? rst_in_n : core_reset_n;
   assign mem_en = test_mode ? 1'b0 : reset_sampled_n;
 
+  // order checks
+  logic rst_last_n;
+  logic mem_en_last;
+
+  always_ff @(posedge clk) begin
+    rst_last_n <= rst_n;
+    mem_en_last <= mem_en;
+  end
+
+  always @(posedge clk) begin
+    if (!test_mode && (rst_n != rst_last_n)) begin
+      assert (mem_en_last == rst_n) else $error("%m: core reset changes ahead of the memory enables");
+    end
+  end
+
 endmodule

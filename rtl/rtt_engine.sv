@@ -676,4 +676,24 @@ module rtt_engine #(
   // chains are stitched after synthesis
   assign scan_out = 8'h00;
 
+  // unit clock checks
+  logic check_enable;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      check_enable <= 1'b0;
+    end else begin
+      // copying the reset keeps the checks off while a four-state reset is still unknown
+      check_enable <= core_rst_n;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (check_enable) begin
+      assert (!corr_en || own_cap_corr != 2'b00) else $error("correlator clock enabled without a capture bank");
+      assert (!fir_en || own_prof_fir != 2'b00) else $error("fir clock enabled without a profile bank");
+      assert (!search_en || own_mag_search != 2'b00 || own_acc_search) else $error("search clock enabled without a bank to search");
+    end
+  end
+
 endmodule

@@ -293,4 +293,22 @@ module rtt_fir (
   assign z_i = {{4{result_i[11]}}, result_i};
   assign z_q = {{4{result_q[11]}}, result_q};
 
+  // slot checks
+  logic check_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_enable <= 1'b0;
+    end else begin
+      check_enable <= rst_n;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (check_enable) begin
+      assert (!(deconv_issue && !lag_valid && (issue_read || issue_cal_read))) else $error("%m: read in the write-back period");
+      assert (!(deconv_issue && issue_read && ({3'b000, tap} > lag))) else $error("%m: deconvolution read below lag 0");
+    end
+  end
+
 endmodule

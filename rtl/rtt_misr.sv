@@ -35,4 +35,33 @@ module rtt_misr (
     end
   end
 
+  // flag and gate checks
+  logic fail_last;
+  logic mismatch_shifted;
+  logic check_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail_last <= 1'b0;
+      mismatch_shifted <= 1'b0;
+      check_enable <= 1'b0;
+    end else begin
+      fail_last <= fail;
+      mismatch_shifted <= shift & mismatch;
+      check_enable <= rst_n;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (check_enable) begin
+      assert (!(fail && !fail_last && !mismatch_shifted)) else $error("%m: fail flag rises without a mismatch");
+    end
+  end
+
+  always @(posedge gclk) begin
+    if (check_enable && !scan_en) begin
+      assert (clear || shift) else $error("%m: signature clocked without a clear or a shift");
+    end
+  end
+
 endmodule

@@ -20,4 +20,11 @@ module rtt_reset_sync (
 
   assign rst_out_n = test_mode ? rst_in_n : second_stage;
 
+  // release check
+  always @(posedge clk) begin
+    if (!test_mode && rst_out_n) begin
+      assert (first_stage) else $error("%m: reset released ahead of its first stage");
+    end
+  end
+
 endmodule

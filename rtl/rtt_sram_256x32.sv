@@ -137,6 +137,9 @@ module rtt_sram_256x32 (
   logic bist_en_last;
   logic bist_en_changed;
   logic bist_en_changed_last;
+  logic read_seen;
+  logic bist_read_issued;
+  logic bist_read_issued_last;
   logic check_enable;
 
   assign access = macro_men | macro_bist_men;
@@ -147,11 +150,17 @@ module rtt_sram_256x32 (
       access_last <= 1'b0;
       bist_en_last <= 1'b0;
       bist_en_changed_last <= 1'b0;
+      read_seen <= 1'b0;
+      bist_read_issued <= 1'b0;
+      bist_read_issued_last <= 1'b0;
       check_enable <= 1'b0;
     end else begin
       access_last <= access;
       bist_en_last <= macro_bist_en;
       bist_en_changed_last <= bist_en_changed;
+      read_seen <= read_seen | read_last;
+      bist_read_issued <= macro_bist_en & macro_bist_men & bist_ren;
+      bist_read_issued_last <= bist_read_issued;
       // copying rst_n keeps the checks off while a four-state reset is still unknown
       check_enable <= rst_n;
     end
@@ -163,6 +172,15 @@ module rtt_sram_256x32 (
       assert (!(bist_en_changed_last && access)) else $error("%m: access in the cycle after a BIST_EN change");
       assert (!(macro_men && !(ren || wen))) else $error("%m: MEN without an access");
       assert (!(macro_bist_men && !(bist_ren || bist_wen))) else $error("%m: BIST_MEN without an access");
+      assert (read_seen || rdata == '0) else $error("%m: read data leaves its reset value without a read");
+      assert (bist_read_first == bist_read_issued) else $error("%m: first bist read stage out of step with the reads");
+      assert (bist_read_second == bist_read_issued_last) else $error("%m: second bist read stage out of step with the reads");
+    end
+  end
+
+  always @(posedge gclk_bist) begin
+    if (check_enable && !scan_en) begin
+      assert (bist_en || bist_misr_clear || bist_read_first || bist_read_second) else $error("%m: bist registers clocked outside a run");
     end
   end
 

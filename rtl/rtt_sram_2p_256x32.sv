@@ -194,6 +194,12 @@ module rtt_sram_2p_256x32 (
   logic b_read;
   logic [7:0] a_pin_addr;
   logic [7:0] b_pin_addr;
+  logic b_read_seen;
+  logic a_read_seen;
+  logic a_bist_read_issued;
+  logic a_bist_read_issued_last;
+  logic b_bist_read_issued;
+  logic b_bist_read_issued_last;
   logic check_enable;
 
   assign a_access = macro_a_men | macro_a_bist_men;
@@ -210,12 +216,24 @@ module rtt_sram_2p_256x32 (
       b_access_last <= 1'b0;
       bist_en_last <= 1'b0;
       bist_en_changed_last <= 1'b0;
+      b_read_seen <= 1'b0;
+      a_read_seen <= 1'b0;
+      a_bist_read_issued <= 1'b0;
+      a_bist_read_issued_last <= 1'b0;
+      b_bist_read_issued <= 1'b0;
+      b_bist_read_issued_last <= 1'b0;
       check_enable <= 1'b0;
     end else begin
       a_access_last <= a_access;
       b_access_last <= b_access;
       bist_en_last <= macro_bist_en;
       bist_en_changed_last <= bist_en_changed;
+      b_read_seen <= b_read_seen | b_read_last;
+      a_read_seen <= a_read_seen | a_bist_read_first;
+      a_bist_read_issued <= macro_bist_en & macro_a_bist_men & bist_ren;
+      a_bist_read_issued_last <= a_bist_read_issued;
+      b_bist_read_issued <= macro_bist_en & macro_b_bist_men & bist_ren;
+      b_bist_read_issued_last <= b_bist_read_issued;
       // copying rst_n keeps the checks off while a four-state reset is still unknown
       check_enable <= rst_n;
     end
@@ -232,6 +250,19 @@ module rtt_sram_2p_256x32 (
       assert (!(macro_b_men && !b_ren)) else $error("%m: port B MEN without an access");
       assert (!(macro_a_bist_men && !(bist_ren || bist_wen))) else $error("%m: port A BIST_MEN without an access");
       assert (!(macro_b_bist_men && !(bist_ren || bist_wen))) else $error("%m: port B BIST_MEN without an access");
+      assert (b_read_seen || b_rdata == '0) else $error("%m: port B read data leaves its reset value without a read");
+      assert (a_read_seen || a_rdata == '0) else $error("%m: port A read data leaves its reset value without a read");
+      assert (a_bist_read_first == a_bist_read_issued) else $error("%m: first port A bist read stage out of step with the reads");
+      assert (a_bist_read_second == a_bist_read_issued_last) else $error("%m: second port A bist read stage out of step with the reads");
+      assert (b_bist_read_first == b_bist_read_issued) else $error("%m: first port B bist read stage out of step with the reads");
+      assert (b_bist_read_second == b_bist_read_issued_last) else $error("%m: second port B bist read stage out of step with the reads");
+    end
+  end
+
+  always @(posedge gclk_bist) begin
+    if (check_enable && !scan_en) begin
+      assert (bist_en || bist_misr_clear || a_bist_read_first || a_bist_read_second || b_bist_read_first || b_bist_read_second)
+        else $error("%m: bist registers clocked outside a run");
     end
   end
 

@@ -20,4 +20,22 @@ module rtt_sync #(
     end
   end
 
+  // reset checks
+  logic in_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (in_reset && !rst_n) begin
+      assert (first_stage == RESET_VALUE) else $error("%m: first stage leaves its reset value in reset");
+      assert (q == RESET_VALUE) else $error("%m: second stage leaves its reset value in reset");
+    end
+  end
+
 endmodule
