@@ -152,17 +152,20 @@ module rtt_capture (
 
   // discard check
   logic step_discarded;
+  logic reset_seen;
   logic check_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_discarded <= 1'b0;
+      reset_seen <= 1'b1;
       check_enable <= 1'b0;
     end else begin
       if (start) begin
         step_discarded <= discard;
       end
-      check_enable <= rst_n;
+      // the state is unknown until a reset has acted, so the checks wait for one
+      check_enable <= reset_seen;
     end
   end
 

@@ -571,16 +571,18 @@ module rtt_control #(
 
   // sequencing checks
   logic [3:0] stage_entered;
+  logic       reset_seen;
   logic       check_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_entered <= '0;
+      reset_seen <= 1'b1;
       check_enable <= 1'b0;
     end else begin
       stage_entered <= stage_entered | {stage4_enter, stage3_enter, stage2_enter, stage1_enter};
-      // copying rst_n keeps the checks off while a four-state reset is still unknown
-      check_enable <= rst_n;
+      // the state is unknown until a reset has acted, so the checks wait for one
+      check_enable <= reset_seen;
     end
   end
 

@@ -677,14 +677,16 @@ module rtt_engine #(
   assign scan_out = 8'h00;
 
   // unit clock checks
+  logic reset_seen;
   logic check_enable;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      reset_seen <= 1'b1;
       check_enable <= 1'b0;
     end else begin
-      // copying the reset keeps the checks off while a four-state reset is still unknown
-      check_enable <= core_rst_n;
+      // the state is unknown until a reset has acted, so the checks wait for one
+      check_enable <= reset_seen;
     end
   end
 

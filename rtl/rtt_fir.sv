@@ -211,8 +211,6 @@ module rtt_fir (
       if (issue_cal_read) begin
         cal_raddr <= issue_cal_addr;
       end
-      assert (!(prof_ren && prof_wen))
-        else $error("profile read and write in one cycle");
     end
   end
 
@@ -284,8 +282,6 @@ module rtt_fir (
       if (z_valid) begin
         z_index <= z_index + 8'd1;
       end
-      assert (!(last_stage[5] && center_stage[2]))
-        else $error("interpolated point and center point in one cycle");
     end
   end
 
@@ -293,14 +289,17 @@ module rtt_fir (
   assign z_i = {{4{result_i[11]}}, result_i};
   assign z_q = {{4{result_q[11]}}, result_q};
 
-  // slot checks
+  // slot and pipeline checks
+  logic reset_seen;
   logic check_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      reset_seen <= 1'b1;
       check_enable <= 1'b0;
     end else begin
-      check_enable <= rst_n;
+      // the state is unknown until a reset has acted, so the checks wait for one
+      check_enable <= reset_seen;
     end
   end
 
@@ -308,6 +307,8 @@ module rtt_fir (
     if (check_enable) begin
       assert (!(deconv_issue && !lag_valid && (issue_read || issue_cal_read))) else $error("%m: read in the write-back period");
       assert (!(deconv_issue && issue_read && ({3'b000, tap} > lag))) else $error("%m: deconvolution read below lag 0");
+      assert (!(prof_ren && prof_wen)) else $error("%m: profile read and write in one cycle");
+      assert (!(last_stage[5] && center_stage[2])) else $error("%m: interpolated point and center point in one cycle");
     end
   end
 

@@ -98,10 +98,6 @@ module rtt_magnitude (
       if (z_valid && read_mode) begin
         acc_raddr <= z_index;
       end
-      assert (!(z_valid && !running && !start))
-        else $error("point outside a step");
-      assert (!z_valid || ((z_i[15:11] == {5{z_i[11]}}) && (z_q[15:11] == {5{z_q[11]}})))
-        else $error("point outside the 12-bit range");
     end
   end
 
@@ -173,8 +169,6 @@ module rtt_magnitude (
         acc_wdata <= saturated_sum;
         sum_in_window <= raw_in_window;
       end
-      assert (!(acc_wen && acc_ren && (acc_waddr == acc_raddr)))
-        else $error("accumulated write and read at one address");
     end
   end
 
@@ -222,5 +216,27 @@ module rtt_magnitude (
 
   assign nf = power_total[37:6];
   assign acc_nf = sum_total[37:6];
+
+  // point checks
+  logic reset_seen;
+  logic check_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      check_enable <= 1'b0;
+    end else begin
+      // the state is unknown until a reset has acted, so the checks wait for one
+      check_enable <= reset_seen;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (check_enable) begin
+      assert (!(z_valid && !running && !start)) else $error("%m: point outside a step");
+      assert (!z_valid || ((z_i[15:11] == {5{z_i[11]}}) && (z_q[15:11] == {5{z_q[11]}}))) else $error("%m: point outside the 12-bit range");
+      assert (!(acc_wen && acc_ren && (acc_waddr == acc_raddr))) else $error("%m: accumulated write and read at one address");
+    end
+  end
 
 endmodule

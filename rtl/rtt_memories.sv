@@ -372,14 +372,16 @@ module rtt_memories (
   );
 
   // one owner per bank
+  logic reset_seen;
   logic check_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      reset_seen <= 1'b1;
       check_enable <= 1'b0;
     end else begin
-      // copying rst_n keeps the checks off while a four-state reset is still unknown
-      check_enable <= rst_n;
+      // the state is unknown until a reset has acted, so the checks wait for one
+      check_enable <= reset_seen;
     end
   end
 

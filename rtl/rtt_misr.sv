@@ -38,17 +38,20 @@ module rtt_misr (
   // flag and gate checks
   logic fail_last;
   logic mismatch_shifted;
+  logic reset_seen;
   logic check_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_last <= 1'b0;
       mismatch_shifted <= 1'b0;
+      reset_seen <= 1'b1;
       check_enable <= 1'b0;
     end else begin
       fail_last <= fail;
       mismatch_shifted <= shift & mismatch;
-      check_enable <= rst_n;
+      // the state is unknown until a reset has acted, so the checks wait for one
+      check_enable <= reset_seen;
     end
   end
 

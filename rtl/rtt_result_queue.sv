@@ -37,8 +37,26 @@ module rtt_result_queue (
       end else if (pop && !push) begin
         count <= count - 3'd1;
       end
-      assert (!(push && (count == 3'd4)))
-        else $error("result pushed into a full queue");
+    end
+  end
+
+  // overflow check
+  logic reset_seen;
+  logic check_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      check_enable <= 1'b0;
+    end else begin
+      // the state is unknown until a reset has acted, so the checks wait for one
+      check_enable <= reset_seen;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (check_enable) begin
+      assert (!(push && (count == 3'd4))) else $error("%m: result pushed into a full queue");
     end
   end
 

@@ -200,6 +200,7 @@ module rtt_sram_2p_256x32 (
   logic a_bist_read_issued_last;
   logic b_bist_read_issued;
   logic b_bist_read_issued_last;
+  logic reset_seen;
   logic check_enable;
 
   assign a_access = macro_a_men | macro_a_bist_men;
@@ -222,6 +223,7 @@ module rtt_sram_2p_256x32 (
       a_bist_read_issued_last <= 1'b0;
       b_bist_read_issued <= 1'b0;
       b_bist_read_issued_last <= 1'b0;
+      reset_seen <= 1'b1;
       check_enable <= 1'b0;
     end else begin
       a_access_last <= a_access;
@@ -234,8 +236,8 @@ module rtt_sram_2p_256x32 (
       a_bist_read_issued_last <= a_bist_read_issued;
       b_bist_read_issued <= macro_bist_en & macro_b_bist_men & bist_ren;
       b_bist_read_issued_last <= b_bist_read_issued;
-      // copying rst_n keeps the checks off while a four-state reset is still unknown
-      check_enable <= rst_n;
+      // the state is unknown until a reset has acted, so the checks wait for one
+      check_enable <= reset_seen;
     end
   end
 

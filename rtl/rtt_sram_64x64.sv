@@ -140,6 +140,7 @@ module rtt_sram_64x64 (
   logic read_seen;
   logic bist_read_issued;
   logic bist_read_issued_last;
+  logic reset_seen;
   logic check_enable;
 
   assign access = macro_men | macro_bist_men;
@@ -153,6 +154,7 @@ module rtt_sram_64x64 (
       read_seen <= 1'b0;
       bist_read_issued <= 1'b0;
       bist_read_issued_last <= 1'b0;
+      reset_seen <= 1'b1;
       check_enable <= 1'b0;
     end else begin
       access_last <= access;
@@ -161,8 +163,8 @@ module rtt_sram_64x64 (
       read_seen <= read_seen | read_last;
       bist_read_issued <= macro_bist_en & macro_bist_men & bist_ren;
       bist_read_issued_last <= bist_read_issued;
-      // copying rst_n keeps the checks off while a four-state reset is still unknown
-      check_enable <= rst_n;
+      // the state is unknown until a reset has acted, so the checks wait for one
+      check_enable <= reset_seen;
     end
   end
 
