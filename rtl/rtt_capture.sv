@@ -150,4 +150,29 @@ module rtt_capture (
 
   assign busy = active | done;
 
+  // discard check
+  logic step_discarded;
+  logic reset_seen;
+  logic check_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_discarded <= 1'b0;
+      reset_seen <= 1'b1;
+      check_enable <= 1'b0;
+    end else begin
+      if (start) begin
+        step_discarded <= discard;
+      end
+      // the state is unknown until a reset has acted, so the checks wait for one
+      check_enable <= reset_seen;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (check_enable) begin
+      assert (!(step_discarded && (cap_wen || refmem_wen))) else $error("%m: discarded step writes a memory");
+    end
+  end
+
 endmodule
