@@ -305,6 +305,19 @@ def faint():
     return steps, 0xA0, 0x80
 
 
+# a noise window over the main lobe and the largest THR_SCALE lift the threshold of the sum past
+# its 24-bit limit, so only saturated points of the sum reach it
+
+def bright():
+    steps = []
+    for k in range(10):
+        steps.append({"edge": "bright" if k == 9 else "any", "bits": 32, "channel": 40 + k,
+                      "tag": 0xB0 + k, "first": int(k == 0), "last": int(k == 9),
+                      "delay": round(6.0 + 0.13 * k, 3), "extra": 0, "amplitude": 90.0,
+                      "sigma": 3.0})
+    return steps, 0x00, 0xFF
+
+
 SEQUENCES = {
     "full96": full96,
     "partial32": partial32,
@@ -313,6 +326,7 @@ SEQUENCES = {
     "short": short,
     "edge": edge,
     "faint": faint,
+    "bright": bright,
 }
 
 
@@ -342,6 +356,8 @@ def step_wanted(spec, record):
         return record["s"] == 13 and not flags
     if kind == "faint":
         return record["s"] == 0 and not flags and len(found["walk"]) >= 3
+    if kind == "bright":
+        return found["threshold"] == model.THRESHOLD_MAX and record["acc_peak"] == model.SUM_MAX and not flags
     return not flags and len(found["walk"]) >= 3
 
 
@@ -454,6 +470,10 @@ reset.
      - 8
      - 32-bit steps of weak samples against a weak reference in two procedures of four, with
        *s* = 0 and powers small enough that their low bits move the search
+   * - ``bright``
+     - 10
+     - one procedure of strong 32-bit steps with ``NF_START`` = 0 and ``THR_SCALE`` = 255, whose
+       sum saturates and whose threshold is held at 2^24 - 1
 
 Each result is computed by ``model/rtt_model.py``. The intermediates of one step are printed by
 ``python3 model/rtt_model.py tests/cases/S --step K``.

@@ -1661,6 +1661,14 @@ module rtt_engine_tb;
       configure("faint");
       #(CONFIG_LOOP_LIMIT);
     end
+
+    // a saturated sum against the threshold at its limit
+    load_sequence("bright");
+    load_calibration_for("bright");
+    configure("bright");
+    #(CONFIG_LOOP_LIMIT);
+    issue_range("bright", 0, sequence_steps["bright"] - 1);
+    wait_drained();
   endtask
 
   initial begin
