@@ -39,6 +39,10 @@ module rtt_engine_tb;
   localparam int CAL_COMMAND_LIMIT = 1200;
   localparam longint STALL_CYCLES = 3400;
   localparam int ILLEGAL_PREFIX = 10;
+  localparam real SWEEP_STEP = 2.5;
+  localparam int SWEEP_POINTS = 61;
+  localparam real REG_SETTLE = 4 * REG_PERIOD;
+  localparam real WAIT_PROBE = 600.0;
 
   // case storage
   localparam int STEP_LIMIT = 256;
@@ -854,6 +858,55 @@ module rtt_engine_tb;
     tap_cycle(1'b0, 1'b0, out);
   endtask
 
+  task automatic tap_pause(input bit to_update);
+    bit unused;
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(to_update, 1'b0, unused);
+  endtask
+
+  // scans that rest in the pause state after bit pause_after and after their last bit
+  task automatic tap_shift_dr_paused(input int length, input int pause_after, input logic [255:0] data_in,
+                                     output logic [255:0] data_out);
+    bit out;
+    data_out = '0;
+    tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+    for (int i = 0; i < length; i++) begin
+      tap_cycle(i == pause_after || i == length - 1, data_in[i], out);
+      data_out[i] = out;
+      if (i == pause_after || i == length - 1) tap_pause(i == length - 1);
+    end
+    tap_cycle(1'b0, 1'b0, out);
+  endtask
+
+  task automatic tap_shift_ir_paused(input logic [3:0] instruction, output logic [3:0] captured);
+    bit out;
+    tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+    for (int i = 0; i < 4; i++) begin
+      tap_cycle(i == 1 || i == 3, instruction[i], out);
+      captured[i] = out;
+      if (i == 1 || i == 3) tap_pause(i == 3);
+    end
+    tap_cycle(1'b0, 1'b0, out);
+  endtask
+
+  // capture, then exit1 and update with no shift
+  task automatic tap_capture_update(input bit instruction_scan);
+    bit unused;
+    tap_cycle(1'b1, 1'b0, unused);
+    if (instruction_scan) tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+  endtask
+
   task automatic tap_check_idcode(input string when);
     logic [255:0] value;
     tap_shift_dr(32, 256'h0, value);
@@ -1490,7 +1543,12 @@ module rtt_engine_tb;
     logic [255:0] again;
     logic [31:0] status;
     logic [63:0] word_value;
+    logic [3:0] captured;
     bit completed;
+    bit waiting;
+    bit still_open;
+    bit command_open;
+    int prior_results;
     start_watchdog(4000000.0);
     load_sequence("partial32");
     load_sequence("short");
@@ -1509,6 +1567,16 @@ module rtt_engine_tb;
     if (value[7:0] != 8'h02) fail($sformatf("an unused instruction shifts out %02h for 81, not as BYPASS", value[7:0]));
     tap_instruction(IDCODE_INSTRUCTION);
     tap_check_idcode("after an IDCODE instruction");
+
+    // pause states, and capture straight to update
+    tap_shift_ir_paused(BYPASS_INSTRUCTION, captured);
+    if (captured != IR_CAPTURE) fail($sformatf("the instruction register captured %04b in a paused scan", captured));
+    tap_shift_dr_paused(16, 6, 256'hA5C3, value);
+    if (value[15:0] != 16'h4B86) fail($sformatf("BYPASS shifts out %04h for A5C3 in a paused scan", value[15:0]));
+    tap_capture_update(1'b1);
+    tap_check_idcode("after Capture-IR went straight to Update-IR");
+    tap_shift_dr_paused(32, 12, 256'h0, value);
+    if (value[31:0] != IDCODE) fail($sformatf("IDCODE reads %08h in a paused scan", value[31:0]));
     tap_read_bist(value);
     if (value[MBIST_STATUS_BITS-1:0] != '0) fail($sformatf("MBIST_STATUS reads %h before any run", value[MBIST_STATUS_BITS-1:0]));
 
@@ -1556,6 +1624,10 @@ module rtt_engine_tb;
                        value[13 + 16 * m +: 16]));
     read_status(status);
     if (status[3:2] != 2'b10) fail($sformatf("STATUS %08h after the run, expected BIST_CLEARED and no BIST_ACTIVE", status));
+    tap_instruction(MBIST_START_INSTRUCTION);
+    tap_capture_update(1'b0);
+    tap_shift_dr(1, 256'h1, value);
+    if (!value[0]) fail("the BIST request bit reads 0 after Capture-DR went straight to Update-DR");
     calibration_read(6 * 9, word_value);
     if (word_value != 64'h0) fail($sformatf("calibration word %0d reads %016h after the BIST", 6 * 9, word_value));
     calibration_read(INTERP_BASE, word_value);
@@ -1587,6 +1659,55 @@ module rtt_engine_tb;
     issue_range("short", 0, 1);
     wait_drained();
     tck_running = 1'b1;
+
+    // a start while a calibration read waits for the fir
+    tap_idle();
+    tap_request_bist(1'b0);
+    prior_results = results_total;
+    issue_range("partial32", 0, 3);
+    while (results_total == prior_results) @(posedge clk_core);
+    waiting = 1'b0;
+    still_open = 1'b0;
+    for (int attempt = 0; attempt < 8 && !waiting; attempt++) begin
+      write_register(CAL_ADDR_ADDRESS, 32'(6 * 9), 1'b1);
+      command_open = 1'b1;
+      fork
+        begin
+          reg_transfer(1'b1, CAL_CMD_ADDRESS, 32'h2, status, completed);
+          command_open = 1'b0;
+        end
+        begin
+          #(WAIT_PROBE);
+          if (command_open) begin
+            waiting = 1'b1;
+            tap_shift_dr(1, 256'h1, value);
+            bist_hold_from = core_cycle + 12;
+            bist_hold = 1'b1;
+            #(300.0);
+            still_open = command_open;
+          end
+        end
+      join
+    end
+    if (!waiting) fail("bench error: no calibration read waited for the FIR");
+    read_status(status);
+    $display("calibration read at the BIST start: %s, CAL_ERROR %0d", still_open ? "still waiting" : "completed first", status[5]);
+    if (still_open && !status[5]) fail("a calibration read still waiting after a BIST start completed without CAL_ERROR");
+    if (!status[5]) begin
+      read_register(CAL_RDATA_LO_ADDRESS, word_value[31:0], 1'b1);
+      read_register(CAL_RDATA_HI_ADDRESS, word_value[63:32]);
+      if (word_value != calibration[6 * 9])
+        fail($sformatf("a calibration read ahead of a BIST start returned %016h, expected %016h", word_value, calibration[6 * 9]));
+    end
+    wait_drained();
+    do begin
+      #(2000.0);
+      read_status(status);
+    end while (status[2] && $realtime < 4000000.0);
+    if (bist_hold) wait_descriptor_ready(5000.0, "after the second BIST");
+    tap_read_bist(value);
+    if (value[2:0] != 3'b001 || value[12:3] != 10'h0)
+      fail($sformatf("MBIST_STATUS reads %h after the second run", value[MBIST_STATUS_BITS-1:0]));
   endtask
 
   // streams
