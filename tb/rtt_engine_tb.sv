@@ -52,6 +52,7 @@ module rtt_engine_tb;
   localparam int CAL_WORDS = 512;
   localparam int INTERP_BASE = 480;
   localparam int INTERP_WORDS = 6;
+  localparam int SPARE_BASE = 474;
 
   // clocks
   real core_period = 8.333;
@@ -1109,9 +1110,59 @@ module rtt_engine_tb;
   endtask
 
   // register reset alone, and both release orders
+  task automatic sweep_command_reg_reset(input bit write);
+    logic [63:0] prior;
+    logic [63:0] attempted;
+    logic [63:0] value;
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit completed;
+    int word = write ? SPARE_BASE + 3 : SPARE_BASE;
+    int count_before;
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      calibration_read(word, prior);
+      attempted = write ? ~prior : prior;
+      write_register(CAL_ADDR_ADDRESS, 32'(word), 1'b1);
+      if (write) begin
+        write_register(CAL_WDATA_LO_ADDRESS, attempted[31:0], 1'b1);
+        write_register(CAL_WDATA_HI_ADDRESS, attempted[63:32], 1'b1);
+      end
+      count_before = cal_command_count;
+      fork
+        reg_transfer(1'b1, CAL_CMD_ADDRESS, write ? 32'h1 : 32'h2, unused, completed);
+        begin
+          wait (cal_command_count != count_before);
+          #(SWEEP_STEP * real'(point));
+          assert_reg_reset();
+          #(REG_RESET_MIN);
+          release_reg_reset();
+        end
+      join
+      calibration_read(word, value);
+      read_status(status);
+      if (value != prior && value != attempted)
+        fail($sformatf("calibration word %0d reads %016h after a register reset %0.1f ns into its %s (old %016h, new %016h)",
+                       word, value, SWEEP_STEP * real'(point), write ? "write" : "read", prior, attempted));
+      if (completed && value != attempted)
+        fail($sformatf("a calibration write acknowledged before a register reset was not performed (reset %0.1f ns in)",
+                       SWEEP_STEP * real'(point)));
+      if (status[5])
+        fail($sformatf("the first calibration read after a register reset %0.1f ns into a command has CAL_ERROR",
+                       SWEEP_STEP * real'(point)));
+    end
+  endtask
+
   task automatic run_reset_reg();
     int accepted_before;
     longint start;
+    int prior_results;
+    logic [63:0] prior;
+    logic [63:0] attempted;
+    logic [63:0] value;
+    logic [31:0] unused;
+    bit completed;
+    bit waiting;
+    bit command_open;
     start_watchdog(3000000.0);
     load_sequence("partial32");
     load_sequence("short");
@@ -1172,6 +1223,52 @@ module rtt_engine_tb;
     rst_core_n = 1'b1;
     wait_descriptor_ready(5000.0, "after the core was released last");
     wait_drained();
+
+    // register reset in each cycle of a calibration command
+    write_calibration_words(0, 5);
+    sweep_command_reg_reset(1'b1);
+    sweep_command_reg_reset(1'b0);
+
+    // register reset while a calibration write waits for the fir
+    configure("partial32");
+    prior_results = results_total;
+    issue_range("partial32", 0, 3);
+    while (results_total == prior_results) @(posedge clk_core);
+    waiting = 1'b0;
+    for (int attempt = 0; attempt < 8 && !waiting; attempt++) begin
+      calibration_read(SPARE_BASE + 3, prior);
+      attempted = ~prior;
+      write_register(CAL_ADDR_ADDRESS, 32'(SPARE_BASE + 3), 1'b1);
+      write_register(CAL_WDATA_LO_ADDRESS, attempted[31:0], 1'b1);
+      write_register(CAL_WDATA_HI_ADDRESS, attempted[63:32], 1'b1);
+      command_open = 1'b1;
+      fork
+        begin
+          reg_transfer(1'b1, CAL_CMD_ADDRESS, 32'h1, unused, completed);
+          command_open = 1'b0;
+        end
+        begin
+          #(WAIT_PROBE);
+          if (command_open) begin
+            waiting = 1'b1;
+            assert_reg_reset();
+            #(REG_RESET_MIN);
+            release_reg_reset();
+          end
+        end
+      join
+      calibration_read(SPARE_BASE + 3, value);
+      if (value != prior && value != attempted)
+        fail($sformatf("calibration word %0d reads %016h after a register reset met its write (old %016h, new %016h)",
+                       SPARE_BASE + 3, value, prior, attempted));
+    end
+    if (!waiting) fail("bench error: no calibration write waited for the FIR");
+    $display("calibration write met by a register reset while waiting for the FIR, word %0d reads %016h", SPARE_BASE + 3, value);
+    configure("partial32");
+    wait_drained();
+    calibration_write(SPARE_BASE + 3, calibration[SPARE_BASE + 3]);
+    verify_calibration(0, 5);
+    verify_calibration(SPARE_BASE, SPARE_BASE + 3);
   endtask
 
   // every reset together
