@@ -1,9 +1,10 @@
 MEASURE_DIR ?= build/rtt_engine/measure
 MEASURE_NETLIST ?= build/rtt_engine/synth.v
 MEASURE_SPEF ?=
+MEASURE_ODB ?=
 MEASURE_RTL ?= $(wildcard rtl/*.sv)
 MEMDUTY_NETLIST ?=
-MEASURE_JOBS ?= 4
+MEASURE_JOBS ?= 3
 
 measure_kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 measure_typ_lib := $(measure_kit)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -22,7 +23,18 @@ measure_verilator := verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONA
 .PHONY: power gating memduty
 
 # power
-power_dir := $(MEASURE_DIR)/power
+# A database gives its own netlist, with the clock tree, and a placement estimate of the nets
+# unless an extracted SPEF comes with it.
+power_name := power$(if $(MEASURE_ODB),_layout)
+power_dir := $(MEASURE_DIR)/$(power_name)
+ifeq ($(MEASURE_ODB),)
+power_netlist := $(MEASURE_NETLIST)
+power_spef := $(MEASURE_SPEF)
+else
+power_netlist := $(power_dir)/layout.v
+power_spef := $(if $(MEASURE_SPEF),$(MEASURE_SPEF),$(power_dir)/layout_estimate.spef)
+endif
+power_parasitics := $(if $(MEASURE_SPEF),extracted,$(if $(MEASURE_ODB),placement,none))
 power_tables := $(foreach run,$(measure_runs),$(power_dir)/$(run).tsv)
 power_saifs := $(foreach run,$(measure_runs),$(power_dir)/$(run).saif)
 power_windows := $(foreach run,$(measure_runs),$(power_dir)/$(run).window.saif)
@@ -32,10 +44,16 @@ $(power_dir)/cells.v: $(measure_typ_lib)
 	TMPDIR=/tmp yosys -q -l $(power_dir)/cells.log -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@.tmp"
 	mv $@.tmp $@
 
-$(power_dir)/obj/sim: $(MEASURE_NETLIST) $(power_dir)/cells.v scripts/sg13g2_slgcp_1.v scripts/power/power_top.sv $(measure_bench)
+$(power_dir)/layout.v $(if $(MEASURE_SPEF),,$(power_dir)/layout_estimate.spef) &: $(MEASURE_ODB) scripts/power/layout_netlist.tcl
+	mkdir -p $(power_dir)
+	ODB=$(MEASURE_ODB) NETLIST=$(power_dir)/layout.v ESTIMATE_SPEF=$(if $(MEASURE_SPEF),,$(power_dir)/layout_estimate.spef) \
+	  THREADS=1 openroad -no_init -exit scripts/power/layout_netlist.tcl > $(power_dir)/layout.log 2>&1 \
+	  || { tail -20 $(power_dir)/layout.log; exit 1; }
+
+$(power_dir)/obj/sim: $(power_netlist) $(power_dir)/cells.v scripts/sg13g2_slgcp_1.v scripts/power/power_top.sv $(measure_bench)
 	rm -rf $(power_dir)/obj
 	$(measure_verilator) --trace-saif --trace-underscore --Mdir $(power_dir)/obj --top-module power_top -o sim \
-	  $(measure_sram_models) $(power_dir)/cells.v scripts/sg13g2_slgcp_1.v $(MEASURE_NETLIST) \
+	  $(measure_sram_models) $(power_dir)/cells.v scripts/sg13g2_slgcp_1.v $(power_netlist) \
 	  $(measure_bench) scripts/power/power_top.sv > $(power_dir)/build.log 2>&1 \
 	  || { tail -20 $(power_dir)/build.log; exit 1; }
 
@@ -46,14 +64,14 @@ $(power_saifs): $(power_dir)/%.saif: $(power_dir)/obj/sim $(measure_cases)
 $(power_windows): $(power_dir)/%.window.saif: $(power_dir)/%.saif scripts/power/saif_window.py
 	python3 scripts/power/saif_window.py --log $(power_dir)/$*.sim.log --saif $< --out $@
 
-$(power_tables): $(power_dir)/%.tsv: $(power_dir)/%.window.saif $(MEASURE_SPEF) scripts/power/power.tcl
-	NETLIST=$(MEASURE_NETLIST) SPEF="$(MEASURE_SPEF)" SAIF=$< OUT=$@ \
+$(power_tables): $(power_dir)/%.tsv: $(power_dir)/%.window.saif $(power_spef) scripts/power/power.tcl
+	NETLIST=$(power_netlist) SPEF="$(power_spef)" SAIF=$< OUT=$@ \
 	  sta -no_init -no_splash -exit scripts/power/power.tcl > $(power_dir)/$*.sta.log 2>&1 \
 	  || { tail -20 $(power_dir)/$*.sta.log; exit 1; }
 
 power: $(power_tables) scripts/power/power_report.py
-	python3 scripts/power/power_report.py --netlist $(MEASURE_NETLIST) --spef "$(MEASURE_SPEF)" \
-	  --runs $(power_dir) --report $(MEASURE_DIR)/power.rpt
+	python3 scripts/power/power_report.py --netlist $(power_netlist) --spef "$(power_spef)" \
+	  --parasitics $(power_parasitics) --runs $(power_dir) --report $(MEASURE_DIR)/$(power_name).rpt
 
 # gated flops
 gating: $(MEASURE_NETLIST)

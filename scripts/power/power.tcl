@@ -28,8 +28,71 @@ foreach macro {
 read_verilog $netlist
 link_design rtt_engine
 read_sdc flow/constraints/func.sdc
+
+# parasitics
+# A SPEF whose names miss the netlist is read with warnings only, so the share of loaded nets that
+# it annotates is counted and held to the same floor as the activity. Clock nets carry most of the
+# switching power, so every loaded one must be annotated.
+set parasitic_nets {0 0}
 if {$spef ne ""} {
-  read_spef $spef
+  if {[catch {read_spef $spef} message]} {
+    puts "POWER FAIL: $spef not read: $message"
+    exit 1
+  }
+  set parasitics_file $out_file.parasitics
+  report_parasitic_annotation -report_unannotated > $parasitics_file
+  set channel [open $parasitics_file]
+  set missing 0
+  set clock_misses {}
+  foreach line [split [read $channel] \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set pin [get_ports -quiet $name]
+      set net [get_nets -quiet $name]
+    }
+    if {$pin eq ""} {
+      incr missing
+      continue
+    }
+    if {$net in {"" NULL}} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {$loads eq ""} {
+      continue
+    }
+    incr missing
+    if {[get_property [lindex $loads 0] clocks] ne ""} {
+      lappend clock_misses [get_full_name $net]
+    }
+  }
+  close $channel
+  if {[llength $clock_misses] > 0} {
+    puts "POWER FAIL: $spef has no parasitics for [llength $clock_misses] clock nets, such as [lindex $clock_misses 0]"
+    exit 1
+  }
+  set loaded 0
+  foreach net [get_nets *] {
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      incr loaded
+    }
+  }
+  set parasitic_nets [list [expr {$loaded - $missing}] $loaded]
+  set parasitic_pct [expr {100.0 * ($loaded - $missing) / $loaded}]
+  if {$parasitic_pct < $min_annotated_pct} {
+    puts [format "POWER FAIL: %s annotates %.1f%% of the loaded nets, less than %.0f%%" $spef $parasitic_pct $min_annotated_pct]
+    exit 1
+  }
+  puts [format "parasitics from %s on %d of %d loaded nets" $spef {*}$parasitic_nets]
 }
 
 # activity of the window
@@ -49,7 +112,8 @@ if {$annotated_pct < $min_annotated_pct} {
   exit 1
 }
 
-# Clock buffers outside any unit belong to the gate or clock port that drives them.
+# Clock buffers belong to the gate or clock port that drives them. The tree builder names its
+# buffers after the net they drive, so a dotted name there gives no unit.
 proc clock_owner {cell} {
   global clock_gate_cells
   while {1} {
@@ -89,13 +153,11 @@ foreach cell [get_cells *] {
     lappend macros [concat [list $name] $power]
     continue
   }
-  if {[string first . $name] > 0} {
+  set group [clock_owner $cell]
+  if {$group eq "" && [string first . $name] > 0} {
     set group [lindex [split $name .] 0]
-  } else {
-    set group [clock_owner $cell]
-    if {$group eq ""} {
-      set group top
-    }
+  } elseif {$group eq ""} {
+    set group top
   }
   if {![dict exists $groups $group]} {
     dict set groups $group {0 0.0 0.0 0.0 0.0}
@@ -119,6 +181,7 @@ report_power > $out_file.report
 set channel [open $out_file.tmp w]
 puts $channel "kind\tname\tcells\tinternal\tswitching\tleakage\ttotal"
 puts $channel [format "annotation\tpins\t%d\t%d\t0\t0\t0" $annotated [expr {$annotated + $unannotated}]]
+puts $channel [format "parasitics\tnets\t%d\t%d\t0\t0\t0" {*}$parasitic_nets]
 puts $channel [join [concat [list design all [llength [get_cells *]]] $design] \t]
 dict for {group totals} $groups {
   puts $channel [join [concat [list group $group] $totals] \t]

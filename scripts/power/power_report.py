@@ -24,6 +24,7 @@ FIXED_LIMIT_PCT = 20.0
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--spef", default="")
+parser.add_argument("--parasitics", choices=["extracted", "placement", "none"], required=True)
 parser.add_argument("--runs", required=True)
 parser.add_argument("--report", required=True)
 args = parser.parse_args()
@@ -42,7 +43,7 @@ def read_table(path):
             fail(f"{path}: unparsed header {header}")
         for line in source:
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 7 or fields[0] not in ("annotation", "design", "group", "macro"):
+            if len(fields) != 7 or fields[0] not in ("annotation", "parasitics", "design", "group", "macro"):
                 fail(f"{path}: unparsed line {line.strip()}")
             try:
                 cells = int(fields[2])
@@ -51,12 +52,14 @@ def read_table(path):
                 fail(f"{path}: unparsed line {line.strip()}")
             if fields[0] == "annotation":
                 table["annotated"] = (cells, int(values[0]))
+            elif fields[0] == "parasitics":
+                table["parasitics"] = (cells, int(values[0]))
             elif fields[0] == "design":
                 table["design"] = values
             else:
                 table[fields[0]][fields[1]] = [cells] + values
-    if "annotated" not in table or "design" not in table:
-        fail(f"{path} lacks its annotation or design line")
+    if "annotated" not in table or "parasitics" not in table or "design" not in table:
+        fail(f"{path} lacks its annotation, parasitics or design line")
     return table
 
 
@@ -112,6 +115,13 @@ for run, table in tables.items():
     if cells_mw[run] <= 0.0:
         fail(f"{run}: no standard-cell power")
 
+if (args.parasitics == "none") != (args.spef == ""):
+    fail(f"parasitics '{args.parasitics}' with SPEF '{args.spef}'")
+for run, table in tables.items():
+    annotated, nets = table["parasitics"]
+    if args.spef and (nets == 0 or annotated == 0):
+        fail(f"{run}: {args.spef} was given but annotates no net")
+
 full = cells_mw["workload"]
 idle_pct = 100.0 * cells_mw["idle"] / full
 partial_pct = 100.0 * cells_mw["partial"] / full
@@ -129,9 +139,16 @@ lines = []
 lines.append("rtt_engine standard-cell power")
 lines.append("")
 lines.append(f"Netlist {args.netlist} at the typical corner (typ_1p20V_25C) with the func constraints.")
-if args.spef:
-    lines.append(f"Net parasitics from {args.spef}.")
+annotated, nets = tables["workload"]["parasitics"]
+if args.parasitics == "extracted":
+    lines.append(f"Net parasitics were extracted from the layout and read from {args.spef},")
+    lines.append(f"which annotates {annotated} of the {nets} loaded nets. The SPEF keeps its own RC corner.")
     lines.append("The figures are estimates: activity has zero delay, so glitches are not counted.")
+elif args.parasitics == "placement":
+    lines.append("Net parasitics were not extracted. They are estimated from the placement, with the")
+    lines.append(f"Metal3 and Metal4 wire RC, and read from {args.spef}, which annotates {annotated}")
+    lines.append(f"of the {nets} loaded nets. The figures are estimates: routing detours and coupling are")
+    lines.append("missing, and the zero-delay activity counts no glitches.")
 else:
     lines.append("The figures are estimates: there is no layout, so no parasitics and no wire load are")
     lines.append("included, net capacitance is pin capacitance alone, and the zero-delay activity counts")
