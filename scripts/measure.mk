@@ -44,11 +44,15 @@ $(power_dir)/cells.v: $(measure_typ_lib)
 	TMPDIR=/tmp yosys -q -l $(power_dir)/cells.log -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@.tmp"
 	mv $@.tmp $@
 
-$(power_dir)/layout.v $(if $(MEASURE_SPEF),,$(power_dir)/layout_estimate.spef) &: $(MEASURE_ODB) scripts/power/layout_netlist.tcl
+$(power_dir)/layout.v: $(MEASURE_ODB) scripts/power/layout_netlist.tcl
 	mkdir -p $(power_dir)
-	ODB=$(MEASURE_ODB) NETLIST=$(power_dir)/layout.v ESTIMATE_SPEF=$(if $(MEASURE_SPEF),,$(power_dir)/layout_estimate.spef) \
-	  THREADS=1 openroad -no_init -exit scripts/power/layout_netlist.tcl > $(power_dir)/layout.log 2>&1 \
-	  || { tail -20 $(power_dir)/layout.log; exit 1; }
+	ODB=$(MEASURE_ODB) NETLIST=$@ ESTIMATE_SPEF= openroad -no_init -exit scripts/power/layout_netlist.tcl \
+	  > $(power_dir)/layout.log 2>&1 || { tail -20 $(power_dir)/layout.log; exit 1; }
+
+$(power_dir)/layout_estimate.spef: $(MEASURE_ODB) scripts/power/layout_netlist.tcl
+	mkdir -p $(power_dir)
+	ODB=$(MEASURE_ODB) NETLIST= ESTIMATE_SPEF=$@ openroad -no_init -exit scripts/power/layout_netlist.tcl \
+	  > $(power_dir)/layout_estimate.log 2>&1 || { tail -20 $(power_dir)/layout_estimate.log; exit 1; }
 
 $(power_dir)/obj/sim: $(power_netlist) $(power_dir)/cells.v scripts/sg13g2_slgcp_1.v scripts/power/power_top.sv $(measure_bench)
 	rm -rf $(power_dir)/obj

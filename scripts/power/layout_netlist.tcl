@@ -3,7 +3,7 @@ source flow/config.tcl
 set odb_file $::env(ODB)
 set netlist $::env(NETLIST)
 set spef_file $::env(ESTIMATE_SPEF)
-set_thread_count $::env(THREADS)
+set_thread_count 1
 
 if {![file exists $odb_file]} {
   puts "POWER FAIL: missing $odb_file"
@@ -19,9 +19,12 @@ foreach macro $sram_macros {
 read_sdc flow/constraints/func.sdc
 
 # netlist with the clock tree, fill left out
-set fill_cells [lmap master [get_lib_cells sg13g2_fill_*] {get_name $master}]
-write_verilog -remove_cells $fill_cells $netlist.tmp
-file rename -force $netlist.tmp $netlist
+if {$netlist ne ""} {
+  set fill_cells [lmap master [get_lib_cells sg13g2_fill_*] {get_name $master}]
+  write_verilog -remove_cells $fill_cells $netlist.tmp
+  file rename -force $netlist.tmp $netlist
+  puts "netlist $netlist written from $odb_file"
+}
 
 # Without a SPEF from extraction, the nets are estimated from the placement and written as one.
 # The estimate leaves out ideal clock nets, so the clocks are propagated first.
@@ -31,5 +34,5 @@ if {$spef_file ne ""} {
   set_wire_rc -clock -layer Metal4
   estimate_parasitics -placement -spef_file $spef_file.tmp
   file rename -force $spef_file.tmp $spef_file
+  puts "placement estimate $spef_file written from $odb_file"
 }
-puts "netlist $netlist written from $odb_file"
