@@ -1441,8 +1441,98 @@ module rtt_engine_tb;
     wait_drained();
   endtask
 
+  // a reset in the last REG_SETTLE of a transfer can reach the register side after its acknowledge,
+  // so the command may then also complete normally, provided that it was performed
+  task automatic sweep_command_core_reset(input bit write, output int wrong, output int unflagged);
+    logic [63:0] pattern [2] = '{64'hA5A50F0F5A5AF0F0, 64'h13579BDF2468ACE0};
+    logic [63:0] prior;
+    logic [63:0] attempted;
+    logic [63:0] value;
+    logic [31:0] status;
+    int word;
+    int count_before;
+    real offset;
+    real command_end;
+    real reset_time;
+    bit met;
+    bit refused;
+    bit performed;
+    string verdict;
+    string command = "read";
+    if (write) command = "write";
+    wrong = 0;
+    unflagged = 0;
+    if (!write) begin
+      calibration_write(SPARE_BASE, pattern[0]);
+      calibration_write(SPARE_BASE + 1, pattern[1]);
+    end
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      offset = SWEEP_STEP * real'(point);
+      word = write ? SPARE_BASE + 2 : SPARE_BASE + point % 2;
+      if (write) begin
+        calibration_read(word, prior);
+        attempted = ~prior;
+        write_register(CAL_ADDR_ADDRESS, 32'(word), 1'b1);
+        write_register(CAL_WDATA_LO_ADDRESS, attempted[31:0], 1'b1);
+        write_register(CAL_WDATA_HI_ADDRESS, attempted[63:32], 1'b1);
+      end else begin
+        prior = pattern[point % 2];
+        attempted = prior;
+        write_register(CAL_ADDR_ADDRESS, 32'(word), 1'b1);
+      end
+      count_before = cal_command_count;
+      fork
+        begin
+          write_register(CAL_CMD_ADDRESS, write ? 32'h1 : 32'h2);
+          command_end = $realtime - REG_DRIVE;
+        end
+        begin
+          wait (cal_command_count != count_before);
+          #(offset);
+          reset_time = $realtime;
+          assert_core_reset();
+          #(CORE_RESET_MIN);
+          rst_core_n = 1'b1;
+        end
+      join
+      wait_descriptor_ready(5000.0, "after a core reset in a calibration command");
+      read_status(status);
+      refused = status[5];
+      if (write) begin
+        calibration_read(word, value);
+        if (value != prior && value != attempted)
+          fail($sformatf("calibration word %0d reads %016h after a core reset %0.1f ns into its write (old %016h, new %016h)",
+                         word, value, offset, prior, attempted));
+      end else begin
+        read_register(CAL_RDATA_LO_ADDRESS, value[31:0], 1'b1);
+        read_register(CAL_RDATA_HI_ADDRESS, value[63:32]);
+      end
+      performed = value == attempted;
+      met = reset_time < command_end;
+      verdict = "";
+      if (met && !refused && !performed) begin
+        wrong++;
+        verdict = "wrong";
+      end else if (met && !refused && command_end - reset_time > REG_SETTLE) begin
+        unflagged++;
+        verdict = "unflagged";
+      end else if (!met && (refused || !performed)) begin
+        wrong++;
+        verdict = "wrong after the end";
+      end
+      if (verdict != "")
+        $display("%s: %s calibration %s of word %0d, core reset %0.1f ns after the command and %0.1f ns before its end, CAL_ERROR %0d, %s %016h, expected %016h",
+                 test_name, verdict, command, word, offset, command_end - reset_time, refused,
+                 write ? "word" : "CAL_RDATA", value, attempted);
+    end
+  endtask
+
   // registers
   task automatic run_regs();
+    int read_wrong;
+    int read_unflagged;
+    int write_wrong;
+    int write_unflagged;
     logic [31:0] value;
     logic [31:0] status;
     logic [63:0] word_value;
@@ -1594,6 +1684,23 @@ module rtt_engine_tb;
     verify_calibration(6 * 21, 6 * 21);
     read_status(status);
     if (status[5]) fail($sformatf("STATUS %08h keeps CAL_ERROR after an accepted command", status));
+
+    // calibration commands that meet the start of a core reset
+    sweep_command_core_reset(1'b0, read_wrong, read_unflagged);
+    sweep_command_core_reset(1'b1, write_wrong, write_unflagged);
+    if (read_wrong > 0)
+      fail($sformatf("%0d of %0d calibration reads around a core reset completed without CAL_ERROR and with the wrong CAL_RDATA",
+                     read_wrong, SWEEP_POINTS));
+    if (write_wrong > 0)
+      fail($sformatf("%0d of %0d calibration writes around a core reset completed without CAL_ERROR and without the write",
+                     write_wrong, SWEEP_POINTS));
+    if (read_unflagged + write_unflagged > 0)
+      fail($sformatf("%0d of %0d reads and %0d of %0d writes met a core reset more than %0.0f ns before their end and completed without CAL_ERROR",
+                     read_unflagged, SWEEP_POINTS, write_unflagged, SWEEP_POINTS, REG_SETTLE));
+    for (int word = SPARE_BASE; word < SPARE_BASE + 3; word++) calibration_write(word, calibration[word]);
+    verify_calibration(SPARE_BASE, INTERP_BASE + INTERP_WORDS - 1);
+    issue_range("short", 0, 1);
+    wait_drained();
   endtask
 
   // illegal descriptors
