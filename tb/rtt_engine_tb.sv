@@ -1119,6 +1119,8 @@ module rtt_engine_tb;
     bit completed;
     int word = write ? SPARE_BASE + 3 : SPARE_BASE;
     int count_before;
+    string command = "read";
+    if (write) command = "write";
     for (int point = 0; point < SWEEP_POINTS; point++) begin
       calibration_read(word, prior);
       attempted = write ? ~prior : prior;
@@ -1142,7 +1144,7 @@ module rtt_engine_tb;
       read_status(status);
       if (value != prior && value != attempted)
         fail($sformatf("calibration word %0d reads %016h after a register reset %0.1f ns into its %s (old %016h, new %016h)",
-                       word, value, SWEEP_STEP * real'(point), write ? "write" : "read", prior, attempted));
+                       word, value, SWEEP_STEP * real'(point), command, prior, attempted));
       if (completed && value != attempted)
         fail($sformatf("a calibration write acknowledged before a register reset was not performed (reset %0.1f ns in)",
                        SWEEP_STEP * real'(point)));
@@ -1750,9 +1752,10 @@ module rtt_engine_tb;
     logic [3:0] captured;
     bit completed;
     bit waiting;
-    bit still_open;
     bit command_open;
     int prior_results;
+    real start_time;
+    real end_time;
     start_watchdog(4000000.0);
     load_sequence("partial32");
     load_sequence("short");
@@ -1871,13 +1874,15 @@ module rtt_engine_tb;
     issue_range("partial32", 0, 3);
     while (results_total == prior_results) @(posedge clk_core);
     waiting = 1'b0;
-    still_open = 1'b0;
+    start_time = 0.0;
+    end_time = 0.0;
     for (int attempt = 0; attempt < 8 && !waiting; attempt++) begin
       write_register(CAL_ADDR_ADDRESS, 32'(6 * 9), 1'b1);
       command_open = 1'b1;
       fork
         begin
           reg_transfer(1'b1, CAL_CMD_ADDRESS, 32'h2, status, completed);
+          end_time = $realtime;
           command_open = 1'b0;
         end
         begin
@@ -1885,18 +1890,22 @@ module rtt_engine_tb;
           if (command_open) begin
             waiting = 1'b1;
             tap_shift_dr(1, 256'h1, value);
+            start_time = $realtime;
             bist_hold_from = core_cycle + 12;
             bist_hold = 1'b1;
-            #(300.0);
-            still_open = command_open;
           end
         end
       join
     end
     if (!waiting) fail("bench error: no calibration read waited for the FIR");
     read_status(status);
-    $display("calibration read at the BIST start: %s, CAL_ERROR %0d", still_open ? "still waiting" : "completed first", status[5]);
-    if (still_open && !status[5]) fail("a calibration read still waiting after a BIST start completed without CAL_ERROR");
+    $display("calibration read at the BIST start: CAL_ERROR %0d, completed %0.1f ns after the start", status[5],
+             end_time - start_time);
+
+    // a read acknowledged this late was performed with the start pending
+    if (!status[5] && end_time - start_time > 2 * REG_SETTLE)
+      fail($sformatf("a calibration read that waited for the FIR completed without CAL_ERROR %0.1f ns after a BIST start",
+                     end_time - start_time));
     if (!status[5]) begin
       read_register(CAL_RDATA_LO_ADDRESS, word_value[31:0], 1'b1);
       read_register(CAL_RDATA_HI_ADDRESS, word_value[63:32]);
