@@ -1119,6 +1119,8 @@ module rtt_engine_tb;
     bit completed;
     int word = write ? SPARE_BASE + 3 : SPARE_BASE;
     int count_before;
+    string command = "read";
+    if (write) command = "write";
     for (int point = 0; point < SWEEP_POINTS; point++) begin
       calibration_read(word, prior);
       attempted = write ? ~prior : prior;
@@ -1142,7 +1144,7 @@ module rtt_engine_tb;
       read_status(status);
       if (value != prior && value != attempted)
         fail($sformatf("calibration word %0d reads %016h after a register reset %0.1f ns into its %s (old %016h, new %016h)",
-                       word, value, SWEEP_STEP * real'(point), write ? "write" : "read", prior, attempted));
+                       word, value, SWEEP_STEP * real'(point), command, prior, attempted));
       if (completed && value != attempted)
         fail($sformatf("a calibration write acknowledged before a register reset was not performed (reset %0.1f ns in)",
                        SWEEP_STEP * real'(point)));
@@ -1441,8 +1443,98 @@ module rtt_engine_tb;
     wait_drained();
   endtask
 
+  // a reset in the last REG_SETTLE of a transfer can reach the register side after its acknowledge,
+  // so the command may then also complete normally, provided that it was performed
+  task automatic sweep_command_core_reset(input bit write, output int wrong, output int unflagged);
+    logic [63:0] pattern [2] = '{64'hA5A50F0F5A5AF0F0, 64'h13579BDF2468ACE0};
+    logic [63:0] prior;
+    logic [63:0] attempted;
+    logic [63:0] value;
+    logic [31:0] status;
+    int word;
+    int count_before;
+    real offset;
+    real command_end;
+    real reset_time;
+    bit met;
+    bit refused;
+    bit performed;
+    string verdict;
+    string command = "read";
+    if (write) command = "write";
+    wrong = 0;
+    unflagged = 0;
+    if (!write) begin
+      calibration_write(SPARE_BASE, pattern[0]);
+      calibration_write(SPARE_BASE + 1, pattern[1]);
+    end
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      offset = SWEEP_STEP * real'(point);
+      word = write ? SPARE_BASE + 2 : SPARE_BASE + point % 2;
+      if (write) begin
+        calibration_read(word, prior);
+        attempted = ~prior;
+        write_register(CAL_ADDR_ADDRESS, 32'(word), 1'b1);
+        write_register(CAL_WDATA_LO_ADDRESS, attempted[31:0], 1'b1);
+        write_register(CAL_WDATA_HI_ADDRESS, attempted[63:32], 1'b1);
+      end else begin
+        prior = pattern[point % 2];
+        attempted = prior;
+        write_register(CAL_ADDR_ADDRESS, 32'(word), 1'b1);
+      end
+      count_before = cal_command_count;
+      fork
+        begin
+          write_register(CAL_CMD_ADDRESS, write ? 32'h1 : 32'h2);
+          command_end = $realtime - REG_DRIVE;
+        end
+        begin
+          wait (cal_command_count != count_before);
+          #(offset);
+          reset_time = $realtime;
+          assert_core_reset();
+          #(CORE_RESET_MIN);
+          rst_core_n = 1'b1;
+        end
+      join
+      wait_descriptor_ready(5000.0, "after a core reset in a calibration command");
+      read_status(status);
+      refused = status[5];
+      if (write) begin
+        calibration_read(word, value);
+        if (value != prior && value != attempted)
+          fail($sformatf("calibration word %0d reads %016h after a core reset %0.1f ns into its write (old %016h, new %016h)",
+                         word, value, offset, prior, attempted));
+      end else begin
+        read_register(CAL_RDATA_LO_ADDRESS, value[31:0], 1'b1);
+        read_register(CAL_RDATA_HI_ADDRESS, value[63:32]);
+      end
+      performed = value == attempted;
+      met = reset_time < command_end;
+      verdict = "";
+      if (met && !refused && !performed) begin
+        wrong++;
+        verdict = "wrong";
+      end else if (met && !refused && command_end - reset_time > REG_SETTLE) begin
+        unflagged++;
+        verdict = "unflagged";
+      end else if (!met && (refused || !performed)) begin
+        wrong++;
+        verdict = "wrong after the end";
+      end
+      if (verdict != "")
+        $display("%s: %s calibration %s of word %0d, core reset %0.1f ns after the command and %0.1f ns before its end, CAL_ERROR %0d, %s %016h, expected %016h",
+                 test_name, verdict, command, word, offset, command_end - reset_time, refused,
+                 write ? "word" : "CAL_RDATA", value, attempted);
+    end
+  endtask
+
   // registers
   task automatic run_regs();
+    int read_wrong;
+    int read_unflagged;
+    int write_wrong;
+    int write_unflagged;
     logic [31:0] value;
     logic [31:0] status;
     logic [63:0] word_value;
@@ -1594,6 +1686,23 @@ module rtt_engine_tb;
     verify_calibration(6 * 21, 6 * 21);
     read_status(status);
     if (status[5]) fail($sformatf("STATUS %08h keeps CAL_ERROR after an accepted command", status));
+
+    // calibration commands that meet the start of a core reset
+    sweep_command_core_reset(1'b0, read_wrong, read_unflagged);
+    sweep_command_core_reset(1'b1, write_wrong, write_unflagged);
+    if (read_wrong > 0)
+      fail($sformatf("%0d of %0d calibration reads around a core reset completed without CAL_ERROR and with the wrong CAL_RDATA",
+                     read_wrong, SWEEP_POINTS));
+    if (write_wrong > 0)
+      fail($sformatf("%0d of %0d calibration writes around a core reset completed without CAL_ERROR and without the write",
+                     write_wrong, SWEEP_POINTS));
+    if (read_unflagged + write_unflagged > 0)
+      fail($sformatf("%0d of %0d reads and %0d of %0d writes met a core reset more than %0.0f ns before their end and completed without CAL_ERROR",
+                     read_unflagged, SWEEP_POINTS, write_unflagged, SWEEP_POINTS, REG_SETTLE));
+    for (int word = SPARE_BASE; word < SPARE_BASE + 3; word++) calibration_write(word, calibration[word]);
+    verify_calibration(SPARE_BASE, INTERP_BASE + INTERP_WORDS - 1);
+    issue_range("short", 0, 1);
+    wait_drained();
   endtask
 
   // illegal descriptors
@@ -1643,9 +1752,10 @@ module rtt_engine_tb;
     logic [3:0] captured;
     bit completed;
     bit waiting;
-    bit still_open;
     bit command_open;
     int prior_results;
+    real start_time;
+    real end_time;
     start_watchdog(4000000.0);
     load_sequence("partial32");
     load_sequence("short");
@@ -1764,13 +1874,15 @@ module rtt_engine_tb;
     issue_range("partial32", 0, 3);
     while (results_total == prior_results) @(posedge clk_core);
     waiting = 1'b0;
-    still_open = 1'b0;
+    start_time = 0.0;
+    end_time = 0.0;
     for (int attempt = 0; attempt < 8 && !waiting; attempt++) begin
       write_register(CAL_ADDR_ADDRESS, 32'(6 * 9), 1'b1);
       command_open = 1'b1;
       fork
         begin
           reg_transfer(1'b1, CAL_CMD_ADDRESS, 32'h2, status, completed);
+          end_time = $realtime;
           command_open = 1'b0;
         end
         begin
@@ -1778,18 +1890,22 @@ module rtt_engine_tb;
           if (command_open) begin
             waiting = 1'b1;
             tap_shift_dr(1, 256'h1, value);
+            start_time = $realtime;
             bist_hold_from = core_cycle + 12;
             bist_hold = 1'b1;
-            #(300.0);
-            still_open = command_open;
           end
         end
       join
     end
     if (!waiting) fail("bench error: no calibration read waited for the FIR");
     read_status(status);
-    $display("calibration read at the BIST start: %s, CAL_ERROR %0d", still_open ? "still waiting" : "completed first", status[5]);
-    if (still_open && !status[5]) fail("a calibration read still waiting after a BIST start completed without CAL_ERROR");
+    $display("calibration read at the BIST start: CAL_ERROR %0d, completed %0.1f ns after the start", status[5],
+             end_time - start_time);
+
+    // a read acknowledged this late was performed with the start pending
+    if (!status[5] && end_time - start_time > 2 * REG_SETTLE)
+      fail($sformatf("a calibration read that waited for the FIR completed without CAL_ERROR %0.1f ns after a BIST start",
+                     end_time - start_time));
     if (!status[5]) begin
       read_register(CAL_RDATA_LO_ADDRESS, word_value[31:0], 1'b1);
       read_register(CAL_RDATA_HI_ADDRESS, word_value[63:32]);
