@@ -94,7 +94,8 @@ result. Results are recorded in ``runs/`` and summarized in the README.
        each macro supply band gets Metal5 straps of its own net.
      - global route on the first floorplan with the channel overflow map, ``check_power_grid``, the
        sign-off macros check
-     - see runs/06_full_pass.rst
+     - open: global routing of the first full pass overflows over PROFILE B, whose only crossing
+       is the middle channel (runs/06_full_pass.rst)
 
    * - R9
      - The last pass drains lags 56 to 63 after the step boundary while the FIR already reads lag 63.
@@ -118,7 +119,8 @@ result. Results are recorded in ``runs/`` and summarized in the README.
      - ``clk_core`` enters on the south edge near the middle channel, and a trial tree is built on
        the first placed floorplan.
      - insertion and skew script on the trial tree, over flops and macro clock pins
-     - see runs/06_full_pass.rst
+     - 2.471 to 2.894 ns, skew 0.423 ns after the tree's repair (placement estimates,
+       runs/06_full_pass.rst); not yet measured routed
 
    * - E1
      - An illegal descriptor with a legal length leaves its beats in the streams, so every later

@@ -90,3 +90,12 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - not run
      - --
      - 05_trial_tree.rst
+   * - pass-1
+     - global route (not converged)
+     - +0.006 after the tree
+     - 0.000
+     - +0.043 (both corners)
+     - 125 tiles at placement (estimate)
+     - not run
+     - 38,143 cells, 58% of core after repair
+     - 06_full_pass.rst
