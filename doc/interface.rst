@@ -266,7 +266,9 @@ Register access while the core is in reset
    the core again about two ``clk_core`` and three ``clk_reg`` cycles after ``rst_core_n`` rises, so a
    calibration command in that window also completes with ``CAL_ERROR``. A calibration command
    that meets the start of a core reset completes with ``CAL_ERROR``, and its write may or may not
-   have been performed. Configuration written during a core reset is loaded after it.
+   have been performed. A reset that starts in the last two ``clk_reg`` cycles before ``reg_ack``
+   can go unseen, and the command then completes without ``CAL_ERROR``, with its access performed
+   and ``CAL_RDATA`` valid. Configuration written during a core reset is loaded after it.
 
 Two resets
    Either reset may be asserted and released in any order and at any time. After both are
