@@ -514,3 +514,76 @@ read, and each wrapper's BIST flags and MISR sit behind a gate that runs only du
 The control keeps its descriptor buffer and the step parameters of each stage behind bank gates
 that open when a step enters, and the TAP's 173-bit data register has its own gate on ``tck``
 that runs only in Capture-DR and Shift-DR.
+
+Floorplan
+---------
+
+The block is one flat partition with its ten macros inside the core. The outline is sized from the
+synthesized netlist after scan replacement: the core area is the cell and macro area over the
+starting utilization of 52%, and the die has an aspect ratio of 3:2 around margins of 10.08 um
+(21 sites) east and west and 11.34 um (three rows) north and south, so that the core lies on the
+site and row grid. With 595,375 um2 of cells and 627,562 um2 of macros this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+   * - die
+     - 1905.60 x 1270.08
+   * - core
+     - 1885.44 x 1247.40, from (10.08, 11.34)
+   * - channel in front of a macro's pins
+     - at least 40.0
+   * - halo around every macro
+     - 2.0
+
+Every macro's pins lie on one long face, which faces the logic that uses it. The macros are
+placed by ``flow/floorplan.tcl`` from their sizes, in four groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macros
+     - Place
+   * - west column
+     - REF A, REF B, CAP A, CAP B
+     - turned by 90 degrees with the pins facing east, against the west edge, two above and two
+       below a gap of 300.2 um that takes the modem's pins
+   * - south row
+     - MAG A, MAG B, ACC
+     - against the south edge with the pins facing north; MAG A and MAG B abut, ACC stands at the
+       east edge, and the 116.6 um gap between them takes ``clk_core`` and ``rst_core_n``
+   * - profile strip
+     - PROFILE A, PROFILE B
+     - across the core at y = 433.24 um, the height where the cells north and south of it reach
+       the same density, with the pins facing north
+   * - north-east corner
+     - CAL
+     - against the north and east edges, pins facing south
+
+The macros block Metal1 to Metal4, and Metal5 runs east to west, so a north-south net can cross the
+profile strip only where it is open. The strip therefore leaves three crossings: 40 um between the
+west column and PROFILE A, a middle channel of 44.0 um, and 40 um between PROFILE B and the east
+edge. The last was added after the first full pass, in which PROFILE B stood against the east
+edge and global routing overflowed over it; at placement the estimate fell from 154 overflowing
+tiles to 3. The FIR and the magnitude unit straddle the middle channel, the correlator lanes are
+held north-west of the strip during global placement, and the units of the later stages are
+south of it.
+
+A macro's pin edge is moved to lie 0.8 um past a boundary of the 7.2 um global-routing tiles, so
+the tile that holds the pins keeps most of its capacity.
+
+Pins are placed on three sides: the modem's streams (``smp_*``, ``ref_*``) in the west column's gap,
+the descriptor, result and register ports with ``clk_reg`` and ``rst_reg_n`` on the east edge
+clear of the macros that touch it, and the test ports in the south edge's channel east of the
+column. ``clk_core`` enters from the south in the south row's gap, as near the middle channel as
+that gap allows, so the tree's root lies between the two halves of the die.
+
+The grid has Metal1 rails on every row, Metal5 straps of 1.2 um at a 37.8 um pitch between the
+rails, and TopMetal1 straps of 3.0 um at a whole fraction of the tap spacing, with each net's
+strap 20 um from the other's. The supply pins are TopMetal1 taps on the north and south edges at
+1/10, 3/10, 1/2, 7/10 and 9/10 of the die width: VDD at 190.6, 571.7, 952.8, 1333.9 and 1715.0 um,
+and VSS 20 um east of each. Each macro's supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``, upright
+on Metal4) are crossed by Metal5 straps of their own net.

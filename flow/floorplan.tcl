@@ -151,7 +151,9 @@ set north_area [expr {$cell_area - $south_area}]
 # The strip is placed at the height where the densities above and below it come closest, within
 # the channels in front of the south row's and the calibration macro's pins.
 lassign [macro_size [lindex $macro_profile 0]] profile_width profile_height
-set profile_b_x [snap_down [expr {$x1 - $profile_width}] $site_width]
+# PROFILE B leaves a channel at the core's east edge, so that the east half of the strip has a
+# north-south crossing of its own besides the middle channel.
+set profile_b_x [snap_down [expr {$x1 - $profile_width - $channel}] $site_width]
 set profile_a_x [snap_up [expr {$column_east + $channel}] $site_width]
 set middle_channel [expr {$profile_b_x - $profile_a_x - $profile_width}]
 if {$middle_channel < $channel} {
