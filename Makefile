@@ -113,11 +113,12 @@ clean:
 
 include scripts/measure.mk
 include scripts/checks.mk
+include scripts/sim.mk
 
 # sign-off: the command on the final layout, then the project's own checks on the final netlist
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS := scan-check fourstate-check clock-check power gating memduty floorplan-check
-final_checks := MEASURE_NETLIST=$(BUILD)/final.v MEASURE_SPEF=$(BUILD)/final.spef MEMDUTY_NETLIST=$(BUILD)/final.v \
+final_checks := SIM_NETLIST=$(BUILD)/final.v MEASURE_NETLIST=$(BUILD)/final.v MEASURE_SPEF=$(BUILD)/final.spef MEMDUTY_NETLIST=$(BUILD)/final.v \
   MEASURE_DIR=$(BUILD)/measure_final CHECK_ODB=$(BUILD)/final.odb
 
 signoff: gds views
