@@ -114,12 +114,15 @@ clean:
 include scripts/measure.mk
 include scripts/checks.mk
 include scripts/sim.mk
+include scripts/clock.mk
 
 # sign-off: the command on the final layout, then the project's own checks on the final netlist
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS := scan-check fourstate-check clock-check power gating memduty floorplan-check
-final_checks := SIM_NETLIST=$(BUILD)/final.v MEASURE_NETLIST=$(BUILD)/final.v MEASURE_SPEF=$(BUILD)/final.spef MEMDUTY_NETLIST=$(BUILD)/final.v \
-  MEASURE_DIR=$(BUILD)/measure_final CHECK_ODB=$(BUILD)/final.odb
+# The final stage extracts one SPEF at the rules' nominal corner, which both clock corners read.
+final_checks := SIM_NETLIST=$(BUILD)/final.v CLOCK_ODB=$(BUILD)/final.odb CLOCK_SPEF_SLOW=$(BUILD)/final.spef \
+  CLOCK_SPEF_FAST=$(BUILD)/final.spef MEASURE_ODB=$(BUILD)/final.odb MEASURE_SPEF=$(BUILD)/final.spef \
+  MEMDUTY_NETLIST=$(BUILD)/final.v MEASURE_DIR=$(BUILD)/measure_final CHECK_ODB=$(BUILD)/final.odb
 
 signoff: gds views
 	@failed=0; \
