@@ -94,8 +94,9 @@ result. Results are recorded in ``runs/`` and summarized in the README.
        each macro supply band gets Metal5 straps of its own net.
      - global route on the first floorplan with the channel overflow map, ``check_power_grid``, the
        sign-off macros check
-     - open: global routing of the first full pass overflows over PROFILE B, whose only crossing
-       is the middle channel (runs/06_full_pass.rst)
+     - global routing of the first full pass overflowed over PROFILE B, whose only crossing was
+       the middle channel; with a 40 um channel east of it the placement estimate falls from 154
+       overflowing tiles to 3 (runs/06_full_pass.rst); not yet routed
 
    * - R9
      - The last pass drains lags 56 to 63 after the step boundary while the FIR already reads lag 63.

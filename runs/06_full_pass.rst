@@ -1,9 +1,10 @@
 First full pass
 ===============
 
-The pass was started with ``make route`` on a clean checkout of branch ``pass1`` (commits
-``8615c93`` to ``95666f5``: the RTL of ``8615c93`` and the flow to GDS), with ``build/`` linked to an
-empty folder. Synthesis, floorplan, grid and placement ran once from nothing; the tree, its repair
+The pass was started with ``make route`` on a clean checkout of commit ``8615c93`` (the RTL that
+was then frozen), with ``build/`` linked to an empty folder, and the checkout was moved to
+``63da7bd`` and then ``b2759df`` for the tree and routing fixes below; the stages before each fix
+kept their inputs, so their results were kept. Synthesis, floorplan, grid and placement ran once from nothing; the tree, its repair
 and routing were started again after the fixes below, each time from the saved database of the
 stage before. Timing is from the flow's own reports at the slow corner (1.08 V, 125 C) with 5% OCV
 and 250 ps of setup uncertainty, and hold at the worse of that and the fast corner (1.32 V,
@@ -103,10 +104,29 @@ of the strip have no nearer crossing.
 .. image:: img/pass1_placed_congestion.png
    :width: 600
 
-The fix belongs to the floorplan: the strip is 1.65 mm long in a 1.885 mm core, so PROFILE B can
-move west by a channel of at least 40 um at the east edge, and PROFILE A keep its place, which
-gives the east half its own crossing. That moves the strip's macros, so the next pass starts again
-from the floorplan, together with the pin fix below.
+The fix belongs to the floorplan. The strip is 1.65 mm long in a 1.885 mm core, so PROFILE B was
+moved west to leave a 40 um channel at the east edge, which gives the east half a crossing of
+its own, and the middle channel narrowed from 83.8 to 44.0 um. The change was judged at placement
+(``make place`` on commit ``fa4c37c``, the RTL of ``aa54a65``), with the same congestion estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - Overflowing tiles (estimate)
+     - Func WNS placed (ns)
+   * - PROFILE B at the east edge (this pass)
+     - 154
+     - -0.006
+   * - 40 um channel east of PROFILE B
+     - 3
+     - 0.000
+
+.. image:: img/east_channel_congestion.png
+   :width: 600
+
+The floorplan and CI checks pass on it. The next pass starts from the floorplan with this change,
+the pin fix below and the RTL changes made after the freeze.
 
 Other faults found
 ------------------

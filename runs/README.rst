@@ -99,3 +99,12 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - not run
      - 38,143 cells, 58% of core after repair
      - 06_full_pass.rst
+   * - place-4
+     - detailed placement, east crossing of the profile strip
+     - 0.000
+     - 0.000
+     - --
+     - 3 tiles (estimate)
+     - not run
+     - 54% of core
+     - 06_full_pass.rst

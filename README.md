@@ -16,8 +16,10 @@ The design is **not signed off**. The RTL, the reference model, the self-checkin
 the flow scripts from synthesis to GDS and the hand-off views are in place. The first full pass
 (runs/06_full_pass.rst) ran on a clean checkout through synthesis, floorplan, grid, scan,
 placement, the clock tree and its two-corner repair, and was in global routing when this commit
-was made: global routing of the repaired design keeps overflowing in the channel between the two
-profile macros. Detailed routing, fill, the final database, GDS, the hand-off views and the full
+was made: global routing of the repaired design keeps overflowing over PROFILE B, whose nets
+could cross the profile strip only in its middle channel. The floorplan now leaves a channel at
+the strip's east end, which brings the placement's congestion estimate from 154 overflowing tiles
+to 3; the next pass starts from it. Detailed routing, fill, the final database, GDS, the hand-off views and the full
 sign-off run in four modes have not been run yet, so routing, antenna, DRC, LVS, IR drop, power
 with extracted parasitics and sign-off timing are open. Open items are listed in
 `signoff/pending`.
@@ -35,7 +37,7 @@ change no logic. From the freeze on, CI also runs coverage.
 
 Figures come from the runs named, on the commits given there: the bench, coverage and mutant
 figures from `signoff run --only lock,design,bench,coverage,mutants` on the commit of this README,
-layout figures from the pass on branch `pass1` (RTL of `8615c93`). Power figures are estimates
+layout figures from the pass on a clean checkout of `b2759df` (RTL of `8615c93`). Power figures are estimates
 (typical corner, no extraction).
 
 | target | limit | measured | run |
