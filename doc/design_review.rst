@@ -187,4 +187,5 @@ result. Results are recorded in ``runs/`` and summarized in the README.
      - low
      - The busy bit comes from its own ``clk_core`` flop.
      - the sign-off crossings check
-     - fixed in ``aa54a65``, after the layout pass of runs/06_full_pass.rst
+     - fixed in ``aa54a65``, after the layout pass of runs/06_full_pass.rst; the crossings,
+       structure and size checks pass on that RTL's placed database
