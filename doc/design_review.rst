@@ -96,7 +96,8 @@ result. Results are recorded in ``runs/`` and summarized in the README.
        sign-off macros check
      - global routing of the first full pass overflowed over PROFILE B, whose only crossing was
        the middle channel; with a 40 um channel east of it the placement estimate falls from 154
-       overflowing tiles to 3 (runs/06_full_pass.rst); not yet routed
+       overflowing tiles to 3, but global routing of a trial on it had not converged after 25
+       minutes (runs/06_full_pass.rst); open
 
    * - R9
      - The last pass drains lags 56 to 63 after the step boundary while the FIR already reads lag 63.

@@ -125,8 +125,13 @@ its own, and the middle channel narrowed from 83.8 to 44.0 um. The change was ju
 .. image:: img/east_channel_congestion.png
    :width: 600
 
-The floorplan and CI checks pass on it. The next pass starts from the floorplan with this change,
-the pin fix below and the RTL changes made after the freeze.
+The floorplan and CI checks pass on it. A routing trial on this placement (``make route`` on
+``fa4c37c``) gave after the tree and its repair a setup WNS of -0.002 ns, hold +0.046 ns, 902 hold
+buffers and a clk_core insertion of 2.484 to 2.991 ns (skew 0.506 ns, placement estimates), but
+global routing was still in its rip-up rounds after 25 minutes, when the trial was stopped. The
+placement estimate counts the design before the tree and its 1,700 repair and hold buffers, so
+the east crossing alone does not settle the congestion. The next step is a global route with a
+bounded number of rip-up rounds, whose congestion report then shows where the overflow remains.
 
 Other faults found
 ------------------

@@ -19,7 +19,8 @@ placement, the clock tree and its two-corner repair, and was in global routing w
 was made: global routing of the repaired design keeps overflowing over PROFILE B, whose nets
 could cross the profile strip only in its middle channel. The floorplan now leaves a channel at
 the strip's east end, which brings the placement's congestion estimate from 154 overflowing tiles
-to 3; the next pass starts from it. Detailed routing, fill, the final database, GDS, the hand-off views and the full
+to 3, but a routing trial on it was still in global routing's rip-up rounds after 25 minutes,
+so the congestion is not settled. Detailed routing, fill, the final database, GDS, the hand-off views and the full
 sign-off run in four modes have not been run yet, so routing, antenna, DRC, LVS, IR drop, power
 with extracted parasitics and sign-off timing are open. Open items are listed in
 `signoff/pending`.
