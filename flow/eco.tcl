@@ -26,6 +26,7 @@ foreach inst [$block getInsts] {
 
 # repair
 global_route -start_incremental
+repair_design
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 detailed_placement

@@ -10,25 +10,26 @@ set_estimate_rc
 set_timing_derate -early [expr {1.0 - $derate}]
 set_timing_derate -late [expr {1.0 + $derate}]
 
+# profile strip
+# The profile macros' Metal4 is their supply pins and obstructions, with gaps narrower than a free
+# track between them. The router counts those gaps as capacity and strings north-south nets over
+# the strip through them, so Metal4 over the strip is blocked.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach name $macro_profile {
+  set box [[$block findInst $name] getBBox]
+  odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
 # global route
-# The placement estimate's adjustments of 0.65 and 0.5 on Metal2 and Metal3 left the repaired
-# design overflowing after 150 rip-up rounds, so routing keeps more of both layers. What overflow
-# remains is left to the detailed router, and the congestion report names it.
-set route_adjustment {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
+# With the tracks on the cells' grid, one adjustment of 0.3 on every layer converges: the layered
+# adjustments of the placement estimate left rip-up rounds running over the profile strip.
+set route_adjustment {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
 set_routing_layers -signal $route_layers -clock $route_layers
 foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/route_congestion.rpt -allow_congestion -verbose
-estimate_parasitics -global_routing
-
-# repair against global-route parasitics
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt -allow_congestion
+save_image -resolution 1.5 -display_option {{Heat Maps/Routing Congestion} true} $build_dir/groute_congestion.png
 
 # antenna diodes
 # The kit's diode is kept from synthesis and repair, so it is released for this step only.
