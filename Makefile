@@ -12,7 +12,7 @@ export QT_QPA_PLATFORM := offscreen
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC_ALL := $(sort $(wildcard flow/constraints/*.sdc))
 
-.PHONY: synth floorplan pdn place cts route eco final gds views signoff clean FORCE
+.PHONY: synth floorplan pdn place cts groute route eco final gds views signoff clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -20,6 +20,7 @@ floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/grid.odb
 place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
 route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
@@ -78,13 +79,19 @@ $(BUILD)/cts.odb: $(BUILD)/cts.sig
 	$(call run_stage,cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
 	$(call run_stage,cts_repair,$(OPENROAD) -no_init -exit flow/cts_repair.tcl)
 
-$(BUILD)/routed.sig: $(BUILD)/cts.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/corners.tcl flow/route.tcl FORCE
+$(BUILD)/groute.sig: $(BUILD)/cts.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/corners.tcl flow/routing.tcl flow/groute.tcl FORCE
+	$(signature)
+
+$(BUILD)/groute.odb: $(BUILD)/groute.sig
+	$(call run_stage,groute,$(OPENROAD) -no_init -exit flow/groute.tcl)
+
+$(BUILD)/routed.sig: $(BUILD)/groute.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/corners.tcl flow/routing.tcl flow/route.tcl FORCE
 	$(signature)
 
 $(BUILD)/routed.odb: $(BUILD)/routed.sig
 	$(call run_stage,route,$(OPENROAD) -no_init -exit flow/route.tcl)
 
-$(BUILD)/eco.sig: $(BUILD)/routed.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/corners.tcl flow/eco.tcl FORCE
+$(BUILD)/eco.sig: $(BUILD)/routed.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/corners.tcl flow/routing.tcl flow/eco.tcl FORCE
 	$(signature)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.sig

@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/corners.tcl
+source flow/routing.tcl
 set ::clock_tree_built 1
 load_corners routed
 
@@ -9,6 +10,10 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early [expr {1.0 - $derate}]
 set_timing_derate -late [expr {1.0 + $derate}]
 read_spef $build_dir/routed.spef
+set_routing_layers -signal $route_layers -clock $route_layers
+foreach {layer adjustment} $groute_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # The cells in place are locked, so that legalization moves only what the repair adds or resizes.
 remove_fillers
@@ -57,9 +62,8 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 set_thread_count 8
-detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
 
-set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 filler_placement $fill_cells
 global_connect
 write_db $build_dir/eco.odb

@@ -1,7 +1,8 @@
 source flow/load.tcl
 source flow/corners.tcl
+source flow/routing.tcl
 set ::clock_tree_built 1
-load_corners cts
+load_corners groute
 
 set block [ord::get_db_block]
 set_dont_use $resizer_dont_use
@@ -9,55 +10,12 @@ set_propagated_clock [all_clocks]
 set_estimate_rc
 set_timing_derate -early [expr {1.0 - $derate}]
 set_timing_derate -late [expr {1.0 + $derate}]
-
-# profile strip
-# The profile macros' Metal4 is their supply pins and obstructions, with gaps narrower than a free
-# track between them. The router counts those gaps as capacity and strings north-south nets over
-# the strip through them, so Metal4 over the strip is blocked.
-set metal4 [[ord::get_db_tech] findLayer Metal4]
-foreach name $macro_profile {
-  set box [[$block findInst $name] getBBox]
-  odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
-# global route
-# With the tracks on the cells' grid, one adjustment of 0.3 on every layer converges: the layered
-# adjustments of the placement estimate left rip-up rounds running over the profile strip.
-set route_adjustment {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
 set_routing_layers -signal $route_layers -clock $route_layers
-foreach {layer adjustment} $route_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/route_congestion.rpt -allow_congestion -verbose
-save_image -resolution 1.5 -display_option {{Heat Maps/Routing Congestion} true} $build_dir/groute_congestion.png
-
-# antenna diodes
-# The kit's diode is kept from synthesis and repair, so it is released for this step only.
-unset_dont_use sg13g2_antennanp
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-set_dont_use sg13g2_antennanp
-check_placement -verbose
-
-# fill
-# Fill cells only: the decap cells break the Metal1 rules next to some cells once routed.
-set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
-filler_placement $fill_cells
-global_connect
-write_db $build_dir/groute.odb
-
-estimate_parasitics -global_routing
-set report $build_dir/groute_timing.txt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
-report_checks -scenes fast -path_delay min -format end -group_path_count 5 -digits 3 >> $report
-report_tns -digits 3 >> $report
-report_worst_slack -max -digits 3 >> $report
-report_worst_slack -min -digits 3 >> $report
 
 # detailed route
 # The router's result depends on its thread count, which is pinned here.
 set_thread_count 8
-detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-  -save_guide_updates -verbose 1
+detailed_route -output_drc $build_dir/route_drc.rpt -save_guide_updates -verbose 1
 
 write_db $build_dir/routed.odb
 
@@ -78,8 +36,7 @@ for {set round 0} {$round < 3} {incr round} {
   detailed_placement
   filler_placement $fill_cells
   global_connect
-  detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -save_guide_updates -verbose 1
+  detailed_route -output_drc $build_dir/route_drc.rpt -save_guide_updates -verbose 1
 }
 global_connect
 write_db $build_dir/routed.odb
