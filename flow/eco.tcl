@@ -7,6 +7,7 @@ load_corners routed
 set block [ord::get_db_block]
 set_dont_use $resizer_dont_use
 set_propagated_clock [all_clocks]
+set_estimate_rc
 set_timing_derate -early [expr {1.0 - $derate}]
 set_timing_derate -late [expr {1.0 + $derate}]
 read_spef $build_dir/routed.spef

@@ -29,6 +29,15 @@ foreach {layer adjustment} $groute_adjustment {
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/route_congestion.rpt -allow_congestion -verbose
 save_image -resolution 1.5 -display_option {{Heat Maps/Routing Congestion} true} $build_dir/groute_congestion.png
 
+# timing on global-route parasitics
+estimate_parasitics -global_routing
+set report $build_dir/groute_timing.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
+report_checks -scenes fast -path_delay min -format end -group_path_count 5 -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_worst_slack -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+
 # antenna diodes
 # The kit's diode is kept from synthesis and repair, so it is released for this step only.
 unset_dont_use sg13g2_antennanp
@@ -40,11 +49,3 @@ check_placement -verbose
 filler_placement $fill_cells
 global_connect
 write_db $build_dir/groute.odb
-
-estimate_parasitics -global_routing
-set report $build_dir/groute_timing.txt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
-report_checks -scenes fast -path_delay min -format end -group_path_count 5 -digits 3 >> $report
-report_tns -digits 3 >> $report
-report_worst_slack -max -digits 3 >> $report
-report_worst_slack -min -digits 3 >> $report
