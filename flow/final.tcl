@@ -16,6 +16,8 @@ write_abstract_lef -bloat_occupied_layers $build_dir/final.lef
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef
+# The timer sees the extracted parasitics only once the SPEF is read back.
+read_spef $build_dir/final.spef
 
 # timing with extracted parasitics
 set_propagated_clock [all_clocks]

@@ -45,6 +45,8 @@ write_db $build_dir/routed.odb
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/routed.spef
+# The timer sees the extracted parasitics only once the SPEF is read back.
+read_spef $build_dir/routed.spef
 set report $build_dir/routed_timing.txt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report
 report_checks -scenes slow -path_delay max -format end -group_path_count 10 -digits 3 >> $report
