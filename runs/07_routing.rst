@@ -1,0 +1,100 @@
+Routing
+=======
+
+Global routing of the first pass never converged. The trials below were run on the tree database
+of the east-crossing floorplan (commit ``fa4c37c``, ``make cts``), with global routing alone and a
+bounded number of rip-up rounds, so that each took under four minutes on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Layer adjustments (Metal2 to Metal5)
+     - Rounds
+     - Overflow
+     - Where
+   * - a
+     - 0.5, 0.35, 0.15, 0.15 (the pass's route stage)
+     - 10
+     - 84
+     - Metal2 and Metal4 columns over PROFILE A
+   * - b
+     - 0.3 on every layer
+     - 10
+     - 16
+     - the west end of the strip, between CAP A and PROFILE A
+   * - c
+     - 0.65, 0.5, 0.15, 0.15 (the placement estimate's)
+     - 10
+     - 382
+     - over both profile macros
+   * - d
+     - 0.3 on every layer
+     - 50
+     - 0
+     - --
+   * - e
+     - 0.3 on every layer, Metal4 blocked over the profile strip
+     - 50
+     - 0
+     - --
+
+The overflow of trial a lay in single columns of routing tiles that run across PROFILE A from its
+south edge to its north edge (x = 460 to 605 um, y = 432 to 497 um). The router had found Metal4
+capacity over the macro. The macro's Metal4 is 201 obstruction rectangles with gaps of 3.33 um
+every 11.24 um, and its supply pins (2.81 um wide) stand in those gaps, so no free Metal4 track
+crosses the macro. Nets that the architecture sends through the channels were strung over the
+strip instead, and rip-up could not clear them. With one adjustment of 0.3 the apparent capacity
+rounds away (trial d), and a Metal4 obstruction over both profile macros removes it outright
+(trial e). Both converge; the flow takes e, since it states the layout's real limit rather than
+relying on rounding. The adjustment of 0.3 on tracks laid on the cells' grid (0.48 um in x,
+0.42 um in y) also routes in about a third of the time of the layered set.
+
+Repair at global route was dropped. On the first attempt of the new route stage the hold repair
+read 427 endpoints at -0.162 ns on global-route parasitics (its log ends after the first row), and the incremental
+route that followed stopped with GRT-0232. Setup reads pessimistic before extraction anyway, so
+both repairs now run in the ECO stage on the extracted SPEF of the routed database.
+
+Routed pass
+-----------
+
+The pass continued from the tree database of the east-crossing trial, whose inputs have the
+content of this commit's synthesis, floorplan, grid, placement and tree stages, with ``make route``
+on ``1c122d6`` and then ``724fecb`` (global routing as a stage of its own, after the detailed
+router refused its layer options with DRT-0509).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - global route, 50 rip-up rounds at most
+     - no overflow on any layer (11 min 24 s); 25.6% of the derated resources used
+   * - antenna repair at global route
+     - 154 violations, then 55 and 4 in later rounds; 233 jumpers and 177 diodes
+   * - detailed route, 8 threads
+     - 19,343 violations after the first iteration, 0 after the last (34 min 33 s);
+       2,500,668 um of wire and 330,491 vias
+   * - antenna check on the routed wires
+     - 33, then 2 after one repair and reroute, then 0 (72 diodes)
+   * - route stage in all
+     - 3,770 s
+
+The routed timing report of that run is not valid: it was taken in the session that ran the
+extractor, and the timer there did not use the extracted parasitics (setup +0.612 ns, hold
+-0.793 ns at the SRAM inputs). Read back from ``routed.spef`` in a fresh session at both corners,
+with the 5% derates, the routed design gives a setup WNS of -3.762 ns and a hold WNS of
+-0.149 ns, with 343 drivers left unannotated (the dangling port nets). The route and final
+stages now read their SPEF back before reporting.
+
+The worst setup path runs from the BIST state register to ``u_memories.u_prof_a.bist_read_first``
+through three hold buffers that the tree's repair had placed (0.64 to 0.74 ns each) and a
+``sg13g2_nor2b_1`` (``u_memories.g989``) that drives 0.288 pF at a slew of 3.66 ns::
+
+     3    0.288    3.659    2.843    9.637 ^ u_memories.g989/Y (sg13g2_nor2b_1)
+     1    0.184    0.297    0.838   10.475 ^ load_slew1133/X (sg13g2_buf_8)
+     2    0.191    1.209    1.098   11.573 ^ fanout1127/X (sg13g2_buf_1)
+                                   -3.762   slack (VIOLATED)
+
+The next worst are the scan enable into the TAP's clock gate (-1.732 ns against its 8 ns
+``set_max_delay``) and the core reset's recovery paths into the lanes.
