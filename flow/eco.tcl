@@ -63,7 +63,9 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 set_thread_count 8
-detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+# The router is held to 12 iterations: on the first ECO it stayed at 32 violations from the tenth
+# iteration through an hour of stubborn-tile rounds, and what remains is listed by sign-off.
+detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 12 -verbose 1
 
 filler_placement $fill_cells
 global_connect

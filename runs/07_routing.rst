@@ -98,3 +98,25 @@ through three hold buffers that the tree's repair had placed (0.64 to 0.74 ns ea
 
 The next worst are the scan enable into the TAP's clock gate (-1.732 ns against its 8 ns
 ``set_max_delay``) and the core reset's recovery paths into the lanes.
+
+ECO
+---
+
+``make eco`` on the routed database (``d1ee3c3``) read ``routed.spef`` and repaired, with the
+cells in place locked::
+
+    [INFO RSZ-0038] Inserted 39 buffers in 112 nets.       (65 slew, 22 fanout, 27 capacitance)
+    WNS -2.792 ns, 921 violating endpoints  ->  WNS -0.618 ns, 245 endpoints (506 cells resized)
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0032] Inserted 320 hold buffers.             (hold -0.149 -> +0.050 ns)
+    eco: 1255 nets rerouted
+
+The repair's own timing starts from -2.792 ns where the fresh session reads -3.762 ns: the nets
+that it changes fall back to wire estimates. The incremental detailed route brought 4,955
+violations down to 32 in its first ten iterations and then stayed at 32 through the stubborn-tile
+iterations, about ten minutes each. It was stopped after 70 minutes so that the sign-off run had
+the machine, and no ECO database was written. The final database of this pass is therefore the
+routed one (``make signoff FINAL_SOURCE=routed``), and the ECO stage is open: its detailed route
+needs an iteration limit. The repair's 1,001 failed rebuffering attempts (RSZ-0075) come from a
+few drivers, among them ``u_memories.g989`` of the worst path and ``u_fir.u_mac.g2250``, whose
+nets need buffering before the ECO rather than in it.
