@@ -1268,7 +1268,7 @@ module rtt_engine_tb;
     $display("calibration write met by a register reset while waiting for the FIR, word %0d reads %016h", SPARE_BASE + 3, value);
     configure("partial32");
     wait_drained();
-    calibration_write(SPARE_BASE + 3, calibration[SPARE_BASE + 3]);
+    for (int word = SPARE_BASE; word <= SPARE_BASE + 3; word++) calibration_write(word, calibration[word]);
     verify_calibration(0, 5);
     verify_calibration(SPARE_BASE, SPARE_BASE + 3);
   endtask
@@ -1699,7 +1699,7 @@ module rtt_engine_tb;
     if (read_unflagged + write_unflagged > 0)
       fail($sformatf("%0d of %0d reads and %0d of %0d writes met a core reset more than %0.0f ns before their end and completed without CAL_ERROR",
                      read_unflagged, SWEEP_POINTS, write_unflagged, SWEEP_POINTS, REG_SETTLE));
-    for (int word = SPARE_BASE; word < SPARE_BASE + 3; word++) calibration_write(word, calibration[word]);
+    for (int word = SPARE_BASE; word < INTERP_BASE; word++) calibration_write(word, calibration[word]);
     verify_calibration(SPARE_BASE, INTERP_BASE + INTERP_WORDS - 1);
     issue_range("short", 0, 1);
     wait_drained();
