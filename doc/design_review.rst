@@ -94,10 +94,9 @@ result. Results are recorded in ``runs/`` and summarized in the README.
        each macro supply band gets Metal5 straps of its own net.
      - global route on the first floorplan with the channel overflow map, ``check_power_grid``, the
        sign-off macros check
-     - global routing of the first full pass overflowed over PROFILE B, whose only crossing was
-       the middle channel; with a 40 um channel east of it the placement estimate falls from 154
-       overflowing tiles to 3, but global routing of a trial on it had not converged after 25
-       minutes (runs/06_full_pass.rst); open
+     - global routing converges with no overflow once Metal4 over the profile strip is blocked,
+       the detailed route ends with no router violation, and sign-off's macros and grid checks
+       pass (runs/07_routing.rst); a clean rebuild left one overflowing tile, so the margin is thin
 
    * - R9
      - The last pass drains lags 56 to 63 after the step boundary while the FIR already reads lag 63.
@@ -121,8 +120,8 @@ result. Results are recorded in ``runs/`` and summarized in the README.
      - ``clk_core`` enters on the south edge near the middle channel, and a trial tree is built on
        the first placed floorplan.
      - insertion and skew script on the trial tree, over flops and macro clock pins
-     - 2.471 to 2.894 ns, skew 0.423 ns after the tree's repair (placement estimates,
-       runs/06_full_pass.rst); not yet measured routed
+     - 2.773 to 3.381 ns, skew 0.609 ns on the routed final database with extracted parasitics
+       (runs/07_routing.rst); fails both caps, open
 
    * - E1
      - An illegal descriptor with a legal length leaves its beats in the streams, so every later

@@ -120,3 +120,93 @@ routed one (``make signoff FINAL_SOURCE=routed``), and the ECO stage is open: it
 needs an iteration limit. The repair's 1,001 failed rebuffering attempts (RSZ-0075) come from a
 few drivers, among them ``u_memories.g989`` of the worst path and ``u_fir.u_mac.g2250``, whose
 nets need buffering before the ECO rather than in it.
+
+Sign-off of the routed pass
+---------------------------
+
+``make signoff FINAL_SOURCE=routed`` ran in a separate checkout of ``d1ee3c3`` whose build folder
+held this pass's databases from synthesis to routing. The final stage took 107 s, the GDS 25 s
+(``gds.py``, the kit's layouts merged) and the two Liberty views 46 and 47 s, each corner in a
+session of its own. ``signoff run signoff/rtt_engine.toml -j 8`` then judged the final database
+in the four modes at the slow, typical and fast corners. That checkout lies outside the project
+folder, so the lock check had nothing to compare (N/A); CI compares the lock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - pass
+     - design, size, structure, equiv, rtl, placement, crossings (21 of 21), grid, macros, antenna,
+       routing, LVS, parasitics, corners, IR drop, power, bench (17 of 17), coverage, sdc,
+       constrained, exceptions
+   * - fail
+     - slack, electrical, clocks, gatesim
+   * - open
+     - mutants (24 of 30 in the all draw, 14 of 20 in the control draw)
+
+The failures, as sign-off gives them::
+
+    slack   setup/func/slow_1p08V_125C: -4.3663 ns, u_mbist.state[3]$_DFFE_PN0P_/Q to
+            u_memories.u_prof_a.bist_read_first$_DFF_PN0_/D; 425 of 9862 endpoints miss
+            output_setup/func/slow_1p08V_125C: -2.383 ns, u_mbist.state[3] to desc_ready
+            hold/func/fast_1p32V_m40C: -0.10755 ns, u_capture.odd_coefficient[0] to
+            u_mbist.signature_hold[47]/SCD; 83 of 9688 endpoints miss
+    electrical  slew/func/slow_1p08V_125C: 247 pins over; worst fanout1683/A 4.151 ns (at most 2.507)
+            capacitance/func/slow_1p08V_125C: 54 pins over; worst fanout1720/X 658.2 fF (at most 300)
+    clocks  slew/func/typ_1p20V_25C: 388.51 ps (at most 150), u_control.corr_start_q$_DFF_PN0_/CLK;
+            17 of 4513 pins over
+    gatesim synth/test=reset_reg and test=regs, final/test=reset_reg and test=regs: calibration word
+            474 (477) reads 59b4619da5ebd39c, expected 0000000000000000
+
+The setup, hold and electrical failures are those of the routed database without the ECO, whose
+repair brought its own estimate from -2.792 to -0.618 ns. The gate-level failures are a bench
+fault: both runs read back spare calibration words that they had never written, which the RTL
+simulation starts at zero and the gate-level runs at random. The bench now writes them
+(``b56ea6d``, bench 17 of 17 on the RTL); gatesim has not been run again.
+
+The project's own checks ran on the same final netlist and SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift (``make scan-check``)
+     - pass, 8 chains, 5,530 bits compared
+   * - four-state start (``make fourstate-check``)
+     - pass, no unknown control output in 2,000 cycles after reset
+   * - clock tree (``make clock-check``)
+     - fail: clk_core 2.773 to 3.381 ns at the slow corner, skew 0.609 ns (late skew 0.499 ns), the
+       same in all four modes; 1.232 to 1.621 ns at the fast corner
+
+The latest sinks are again the free-running synchronizers, which hang on the balancing chains of
+the root net. The layout picture and the global-route congestion map:
+
+.. image:: img/pass2_final.png
+   :width: 600
+
+.. image:: img/pass2_groute_congestion.png
+   :width: 600
+
+The congestion map is that of the global route of this pass (no overflow).
+
+Clean rebuild
+-------------
+
+``make signoff`` was started on a clean clone of ``1c122d6`` with ``build/`` linked to an empty
+folder, and moved to ``724fecb``, ``d1ee3c3`` and ``31bf0b0`` as the fixes above landed; the stages
+before each fix kept their inputs and results. Synthesis, floorplan, grid, placement and the tree
+ran from nothing. Its tree database differs from that of the pass above (which came from the
+trial on ``fa4c37c``), and its global route ended with one overflowing Metal4 tile after 22
+minutes of rip-up, where the pass had none. The detailed router then refused the guides::
+
+    [ERROR DRT-0352] Input route guides are congested.
+
+so the clean ``make signoff`` stopped in the route stage. The tile (x 1,065.6 to 1,072.8 um,
+y 424.8 to 432.0 um) is the south mouth of the middle channel beside PROFILE B, with 21 nets on
+20 tracks: ``rst_core_n``, ``scan_in[3]``, clock-tree nets of the root, the TAP and the BIST, and
+the root net's balancing chains (``delaynet_*_clk_core``), which all enter from the south edge
+and cross the strip there. Global routing's margin is too thin to count on; the next step is to
+keep cells out of the channel's mouths (a soft blockage) and to shorten the balancing chains, not
+to rerun it.

@@ -108,3 +108,39 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - not run
      - 54% of core
      - 06_full_pass.rst
+   * - route-1
+     - global route trials on the tree of place-4
+     - --
+     - --
+     - --
+     - 84, 16, 382, then 0 (see record)
+     - not run
+     - --
+     - 07_routing.rst
+   * - pass-2
+     - GDS and full sign-off run, final from the routed database
+     - -4.366 (sign-off)
+     - -406.4 (sign-off)
+     - -0.108 (fast corner)
+     - 0
+     - 0 router violations; deck see record
+     - 1,355,033 um2 with macros, 58%
+     - 07_routing.rst
+   * - clean-2
+     - make signoff on a clean clone, stopped in detailed route
+     - --
+     - --
+     - --
+     - 1 tile
+     - not run
+     - --
+     - 07_routing.rst
+   * - cts-3
+     - clock-tree buffer trials on the placement of place-4
+     - --
+     - --
+     - --
+     - --
+     - not run
+     - --
+     - 08_tree_buffers.rst

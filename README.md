@@ -12,17 +12,16 @@ TAP.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the self-checking testbench and
-the flow scripts from synthesis to GDS and the hand-off views are in place. The first full pass
-(runs/06_full_pass.rst) ran on a clean checkout through synthesis, floorplan, grid, scan,
-placement, the clock tree and its two-corner repair, and was in global routing when this commit
-was made: global routing of the repaired design keeps overflowing over PROFILE B, whose nets
-could cross the profile strip only in its middle channel. The floorplan now leaves a channel at
-the strip's east end, which brings the placement's congestion estimate from 154 overflowing tiles
-to 3, but a routing trial on it was still in global routing's rip-up rounds after 25 minutes,
-so the congestion is not settled. Detailed routing, fill, the final database, GDS, the hand-off views and the full
-sign-off run in four modes have not been run yet, so routing, antenna, DRC, LVS, IR drop, power
-with extracted parasitics and sign-off timing are open. Open items are listed in
+The design is **not signed off**. The first full pass has reached GDS and a full sign-off run in
+the four modes at the slow, typical and fast corners, with failures (runs/07_routing.rst). Global
+routing now converges with no overflow, detailed routing ends with no router violation, and
+sign-off passes placement, macros, grid, antenna, routing, LVS, parasitics, IR drop, power,
+crossings, equivalence and the constraint checks on that layout. It fails on timing (setup
+-4.366 ns, hold -0.108 ns at the fast corner), on electrical slew and capacitance limits, on
+clock slew at 17 of 4,513 clock pins at the typical corner, on two gate-level bench runs (a bench
+fault, fixed after the run) and on mutants. The final database of the pass is the routed one,
+because the ECO's incremental detailed route stalled at 32 violations and was stopped, so none of
+the timing repair on extracted parasitics is in it. Open items with their figures are listed in
 `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit `8615c93`, the RTL of the layout pass. `LANES` is 8.
@@ -37,30 +36,33 @@ were added for the rules that the surviving mutants break (the mutants report); 
 change no logic. From the freeze on, CI also runs coverage.
 
 Figures come from the runs named, on the commits given there: the bench, coverage and mutant
-figures from `signoff run --only lock,design,bench,coverage,mutants` on the commit of this README,
-layout figures from the pass on a clean checkout of `b2759df` (RTL of `8615c93`). Power figures are estimates
-(typical corner, no extraction).
+figures from `signoff run --only lock,design,bench,coverage,mutants` on the RTL of this README,
+and the layout figures from the routed pass of runs/07_routing.rst: its final database was made
+with `make signoff FINAL_SOURCE=routed` on `d1ee3c3` from the routed database of `724fecb`, and
+the sign-off run and the own checks ran on it. Power figures are estimates (typical corner).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | step interval, 96-bit steps at full load | 3,200 cycles | 3,145 cycles | bench `test=workload` |
-| bench on RTL, 12 runs | all pass | all pass | signoff `--only bench` |
-| line and branch coverage | 90% | lines 98.8%, branches 97.2% | signoff `--only coverage` |
-| mutants caught | 26 of 30, 14 of 20 | 24 of 30, 12 of 20 (open) | signoff `--only mutants` |
-| func setup at the slow corner, placed | WNS 0 | 0.000 ns | runs/06_full_pass.rst |
-| func setup after the tree and its repair | WNS 0 | +0.006 ns (placement estimates) | runs/06_full_pass.rst |
-| hold after the tree and its repair, worse of both corners | 0 | +0.043 ns (placement estimates) | runs/06_full_pass.rst |
-| clk_core insertion delay, slow corner | at most 3.0 ns | 2.894 ns (placement estimates; open until routed) | runs/06_full_pass.rst |
-| clk_core skew, slow corner | at most 0.6 ns | 0.423 ns (placement estimates) | runs/06_full_pass.rst |
+| bench on RTL, 12 runs | all pass | all pass | signoff `bench`, routed pass |
+| gate-level bench, synthesized and final netlists | all pass | 20 of 24 (bench fault, open) | signoff `gatesim`, routed pass |
+| line and branch coverage | 90% | lines 98.8%, branches 97.2% | signoff `coverage` |
+| mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open), 14 of 20 | signoff `mutants`, routed pass |
+| global route overflow | 0 | 0 | runs/07_routing.rst |
+| router violations after detailed route | 0 | 0 | signoff `routing`, routed pass |
+| antenna, LVS, IR drop, macros, grid | pass | pass | signoff, routed pass |
+| func setup at the slow corner, sign-off | WNS 0 | -4.366 ns, 425 endpoints (open) | signoff `slack`, routed pass |
+| hold, worst corner, sign-off | 0 | -0.108 ns at the fast corner (open) | signoff `slack`, routed pass |
+| clk_core insertion delay, slow corner | at most 3.0 ns | 3.381 ns (open) | `make clock-check`, routed pass |
+| clk_core skew, slow corner | at most 0.6 ns | 0.609 ns (open) | `make clock-check`, routed pass |
 | idle power over full load | at most 15% | 2.5% synthesized netlist, 15.0% with a trial tree (estimates) | runs/06_full_pass.rst |
 | partial power over full load | at most 50% | 48.4% synthesized netlist, 55.7% with a trial tree (open) | runs/06_full_pass.rst |
 | fixed per-step stages in full load | at most 20% | 19.3% synthesized netlist, 28.4% with a trial tree (open) | runs/06_full_pass.rst |
 | flops behind clock gates | at least 95% | 98.5% (synthesized netlist) | `make gating` |
 | SRAM enabled without an access | 0 cycles | 0 in all three workloads (RTL) | `make memduty` |
-| scan chains, shift simulation | every chain returns its pattern | 8 chains, 5,531 bits, pass (trial-tree netlist) | `make scan-check` |
-| four-state start, control outputs after reset | no X | none in 2,000 cycles (trial-tree netlist) | `make fourstate-check` |
+| scan chains, shift simulation on the final netlist | every chain returns its pattern | 8 chains, 5,530 bits, pass | `make scan-check`, routed pass |
+| four-state start on the final netlist | no X on control outputs | none in 2,000 cycles | `make fourstate-check`, routed pass |
 | outline 3:2 at 52% starting utilization | 3:2, 52% | 1905.60 x 1270.08 um, 52.0% | `make floorplan-check` |
-| routing, antenna, DRC, LVS, static IR drop, sign-off timing | clean | not run | -- |
 
 The design is flat, so there is no separate flat-timing script. The locked limits plan 62,000
 cells, twice the statement's 31,000; the project compares its count with 31,000 in runs/.
@@ -90,7 +92,8 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`, and Python 3 with pytest
     make synth       # build/rtt_engine/synth.v
     make place       # floorplan, grid, scan, placement: build/rtt_engine/placed.odb
     make cts         # clock tree, and setup and hold repair at the slow and fast corners
-    make route       # global route, antenna diodes, fill, detailed route, extraction
+    make groute      # global route, antenna diodes, fill: build/rtt_engine/groute.odb
+    make route       # detailed route, antenna repair, extraction
     make eco final   # repair on the routed database, then final.odb, DEF, netlist, LEF, SPEF
     make gds views   # final.gds, Liberty at the slow and fast corners, the hand-off SDC
     make signoff     # every stage as needed, the signoff command, then the project's own checks
