@@ -191,6 +191,29 @@ the root net. The layout picture and the global-route congestion map:
 
 The congestion map is that of the global route of this pass (no overflow).
 
+Power and clock gating on the final netlist, with the extracted SPEF at the typical corner
+(estimates; ``make power gating``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Standard cells (mW)
+     - Macros (mW)
+   * - full load
+     - 49.787
+     - 4.797
+   * - partial load
+     - 27.520
+     - 2.196
+   * - idle
+     - 7.102
+     - 0.002
+
+Idle is 14.3% of full load (limit 15%), partial load 55.3% (limit 50%) and the fixed per-step
+stages 27.3% (limit 20%), so both of the last fail. 98.40% of the flops are behind clock gates
+(limit 95%).
+
 Clean rebuild
 -------------
 

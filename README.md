@@ -55,10 +55,10 @@ the sign-off run and the own checks ran on it. Power figures are estimates (typi
 | hold, worst corner, sign-off | 0 | -0.108 ns at the fast corner (open) | signoff `slack`, routed pass |
 | clk_core insertion delay, slow corner | at most 3.0 ns | 3.381 ns (open) | `make clock-check`, routed pass |
 | clk_core skew, slow corner | at most 0.6 ns | 0.609 ns (open) | `make clock-check`, routed pass |
-| idle power over full load | at most 15% | 2.5% synthesized netlist, 15.0% with a trial tree (estimates) | runs/06_full_pass.rst |
-| partial power over full load | at most 50% | 48.4% synthesized netlist, 55.7% with a trial tree (open) | runs/06_full_pass.rst |
-| fixed per-step stages in full load | at most 20% | 19.3% synthesized netlist, 28.4% with a trial tree (open) | runs/06_full_pass.rst |
-| flops behind clock gates | at least 95% | 98.5% (synthesized netlist) | `make gating` |
+| idle power over full load | at most 15% | 14.3% (estimate, extracted parasitics) | `make power`, routed pass |
+| partial power over full load | at most 50% | 55.3% (estimate, open) | `make power`, routed pass |
+| fixed per-step stages in full load | at most 20% | 27.3% (estimate, open) | `make power`, routed pass |
+| flops behind clock gates | at least 95% | 98.4% on the final netlist | `make gating`, routed pass |
 | SRAM enabled without an access | 0 cycles | 0 in all three workloads (RTL) | `make memduty` |
 | scan chains, shift simulation on the final netlist | every chain returns its pattern | 8 chains, 5,530 bits, pass | `make scan-check`, routed pass |
 | four-state start on the final netlist | no X on control outputs | none in 2,000 cycles | `make fourstate-check`, routed pass |
