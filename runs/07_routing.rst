@@ -179,6 +179,15 @@ The project's own checks ran on the same final netlist and SPEF:
    * - clock tree (``make clock-check``)
      - fail: clk_core 2.773 to 3.381 ns at the slow corner, skew 0.609 ns (late skew 0.499 ns), the
        same in all four modes; 1.232 to 1.621 ns at the fast corner
+   * - memory-enable duty (``make memduty``)
+     - pass, no enable without an access in any of the three workloads
+   * - outline and floorplan (``make floorplan-check``)
+     - pass, 1905.60 x 1270.08 um, 52% at the floorplan, 57.6% after repair
+
+The power and gating figures follow below. These checks ran as their own make targets with the
+final database's variables, ahead of the sign-off command's end, because the deck check (drc)
+was still running; it had not finished when this record was committed, so DRC is not judged and
+the run has no verdict yet.
 
 The latest sinks are again the free-running synchronizers, which hang on the balancing chains of
 the root net. The layout picture and the global-route congestion map:

@@ -16,7 +16,8 @@ The design is **not signed off**. The first full pass has reached GDS and a full
 the four modes at the slow, typical and fast corners, with failures (runs/07_routing.rst). Global
 routing now converges with no overflow, detailed routing ends with no router violation, and
 sign-off passes placement, macros, grid, antenna, routing, LVS, parasitics, IR drop, power,
-crossings, equivalence and the constraint checks on that layout. It fails on timing (setup
+crossings, equivalence and the constraint checks on that layout; its DRC deck had not finished
+when this README was written, so DRC is not judged and the run has no verdict yet. It fails on timing (setup
 -4.366 ns, hold -0.108 ns at the fast corner), on electrical slew and capacitance limits, on
 clock slew at 17 of 4,513 clock pins at the typical corner, on two gate-level bench runs (a bench
 fault, fixed after the run) and on mutants. The final database of the pass is the routed one,
@@ -59,10 +60,11 @@ the sign-off run and the own checks ran on it. Power figures are estimates (typi
 | partial power over full load | at most 50% | 55.3% (estimate, open) | `make power`, routed pass |
 | fixed per-step stages in full load | at most 20% | 27.3% (estimate, open) | `make power`, routed pass |
 | flops behind clock gates | at least 95% | 98.4% on the final netlist | `make gating`, routed pass |
-| SRAM enabled without an access | 0 cycles | 0 in all three workloads (RTL) | `make memduty` |
+| SRAM enabled without an access | 0 cycles | 0 in all three workloads, final netlist | `make memduty`, routed pass |
 | scan chains, shift simulation on the final netlist | every chain returns its pattern | 8 chains, 5,530 bits, pass | `make scan-check`, routed pass |
 | four-state start on the final netlist | no X on control outputs | none in 2,000 cycles | `make fourstate-check`, routed pass |
-| outline 3:2 at 52% starting utilization | 3:2, 52% | 1905.60 x 1270.08 um, 52.0% | `make floorplan-check` |
+| outline 3:2 at 52% starting utilization | 3:2, 52% | 1905.60 x 1270.08 um, 52.0% (57.6% after repair) | `make floorplan-check`, routed pass |
+| DRC (the kit's decks through sign-off) | clean | not judged: the deck was still running at this commit | signoff `drc`, routed pass |
 
 The design is flat, so there is no separate flat-timing script. The locked limits plan 62,000
 cells, twice the statement's 31,000; the project compares its count with 31,000 in runs/.
