@@ -11,9 +11,13 @@ set_timing_derate -late [expr {1.0 + $derate}]
 
 # clock tree
 # Liberty limits every net to a fanout of 8, the clock included, so leaf clusters hold 8 sinks.
+# The tree's nets take the default width and spacing (-apply_ndr none). With the builder's wider
+# spacing, the clean rebuild of 31bf0b0 left one overflowing tile at the south mouth of the middle
+# channel, where the root's nets, their balancing chains and reset cross the strip, and the global
+# router spent 50 rip-up rounds on each clock net before it dropped that net's rule.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+  -distance_between_buffers $cts_buffer_distance -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # latest arrival at a flop or macro clock pin below a clock net's driver, through buffers
