@@ -141,3 +141,16 @@ signoff: gds views
 	done; \
 	echo "make signoff: $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# per-layer wire resistance and capacitance fitted to the extracted final database
+# The fit runs in openroad -python, whose interpreter has the database module. The database is
+# not a prerequisite, so that the target never starts the flow; a missing file fails the fit.
+WIRE_RC_ODB ?= $(BUILD)/final.odb
+WIRE_RC_SPEF ?= $(BUILD)/final.spef
+
+.PHONY: wire-rc
+wire-rc:
+	@mkdir -p $(BUILD)
+	$(OPENROAD) -python -exit scripts/rc/fit_wire_rc.py --odb $(WIRE_RC_ODB) --spef $(WIRE_RC_SPEF) \
+	  --output flow/wire_rc.tcl > $(BUILD)/wire_rc.log 2>&1 || { tail -n 20 $(BUILD)/wire_rc.log; exit 1; }
+	@sed -n '/^nets:/,$$p' $(BUILD)/wire_rc.log
