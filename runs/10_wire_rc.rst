@@ -201,7 +201,7 @@ flow stage was changed. Columns (b) and (c) are estimates.
      - 369.11
 
 The extracted figures repeat the routed pass's own (-3.762 ns, TNS -619.266 ns). The pin counts
-are this session's over both corners in the functional mode. Sign-off of the routed pass counted
+are this session's in the functional mode, and which corners they cover was not separated. Sign-off of the routed pass counted
 247 and 54 with its own settings.
 
 The 20 nets of largest extracted capacitance, with their routed length and wire capacitance in pF.
