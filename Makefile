@@ -66,32 +66,32 @@ $(BUILD)/grid.sig: $(BUILD)/floorplan.odb $(SDC_ALL) flow/config.tcl flow/load.t
 $(BUILD)/grid.odb: $(BUILD)/grid.sig
 	$(call run_stage,pdn,$(OPENROAD) -no_init -exit flow/pdn.tcl)
 
-$(BUILD)/placed.sig: $(BUILD)/grid.odb $(SDC_ALL) flow/config.tcl flow/load.tcl flow/scan.tcl flow/pins.tcl flow/place.tcl FORCE
+$(BUILD)/placed.sig: $(BUILD)/grid.odb $(SDC_ALL) flow/config.tcl flow/load.tcl flow/wire_rc.tcl flow/scan.tcl flow/pins.tcl flow/place.tcl FORCE
 	$(signature)
 
 $(BUILD)/placed.odb: $(BUILD)/placed.sig
 	$(call run_stage,place,$(OPENROAD) -no_init -exit flow/place.tcl)
 
-$(BUILD)/cts.sig: $(BUILD)/placed.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/corners.tcl flow/scan.tcl flow/cts.tcl flow/cts_repair.tcl FORCE
+$(BUILD)/cts.sig: $(BUILD)/placed.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/wire_rc.tcl flow/corners.tcl flow/scan.tcl flow/cts.tcl flow/cts_repair.tcl FORCE
 	$(signature)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sig
 	$(call run_stage,cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
 	$(call run_stage,cts_repair,$(OPENROAD) -no_init -exit flow/cts_repair.tcl)
 
-$(BUILD)/groute.sig: $(BUILD)/cts.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/corners.tcl flow/routing.tcl flow/groute.tcl FORCE
+$(BUILD)/groute.sig: $(BUILD)/cts.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/wire_rc.tcl flow/corners.tcl flow/routing.tcl flow/groute.tcl FORCE
 	$(signature)
 
 $(BUILD)/groute.odb: $(BUILD)/groute.sig
 	$(call run_stage,groute,$(OPENROAD) -no_init -exit flow/groute.tcl)
 
-$(BUILD)/routed.sig: $(BUILD)/groute.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/corners.tcl flow/routing.tcl flow/route.tcl FORCE
+$(BUILD)/routed.sig: $(BUILD)/groute.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/wire_rc.tcl flow/corners.tcl flow/routing.tcl flow/route.tcl FORCE
 	$(signature)
 
 $(BUILD)/routed.odb: $(BUILD)/routed.sig
 	$(call run_stage,route,$(OPENROAD) -no_init -exit flow/route.tcl)
 
-$(BUILD)/eco.sig: $(BUILD)/routed.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/corners.tcl flow/routing.tcl flow/eco.tcl FORCE
+$(BUILD)/eco.sig: $(BUILD)/routed.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/wire_rc.tcl flow/corners.tcl flow/routing.tcl flow/eco.tcl FORCE
 	$(signature)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.sig

@@ -17,9 +17,4 @@ proc load_corners {database} {
   read_sdc $::sdc_file
 }
 
-# Wire estimates before extraction use the layers that each kind of net is routed on, at
-# every corner alike.
-proc set_estimate_rc {} {
-  set_wire_rc -signal -layer Metal3
-  set_wire_rc -clock -layer Metal4
-}
+

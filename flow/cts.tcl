@@ -4,8 +4,7 @@ load_design placed
 
 set block [ord::get_db_block]
 set_dont_use $resizer_dont_use
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal4
+set_estimate_rc
 set_timing_derate -early [expr {1.0 - $derate}]
 set_timing_derate -late [expr {1.0 + $derate}]
 

@@ -9,3 +9,10 @@ proc load_design {database} {
   }
   read_sdc $::sdc_file
 }
+
+# Wire estimates before extraction take the per-layer values fitted to the extracted routed design,
+# at every corner alike. The technology LEF's values give about 0.09 fF/um where the extractor gives
+# 0.16 fF/um (runs/10_wire_rc.rst).
+proc set_estimate_rc {} {
+  uplevel #0 source flow/wire_rc.tcl
+}

@@ -5,8 +5,7 @@ load_design grid
 
 set block [ord::get_db_block]
 set_dont_use $resizer_dont_use
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal4
+set_estimate_rc
 set_routing_layers -signal $route_layers -clock $route_layers
 foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
