@@ -46,6 +46,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+# A second setup pass, with its last-gasp moves, follows the hold buffers. On the first trial of
+# this repair it took the estimate from -1.145 to -0.046 ns with 58 resized cells and 19 buffers.
+repair_timing -setup -repair_tns 100
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
 
