@@ -9,18 +9,23 @@ gds = "build/rtt_engine/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+model = ["tb/sram/RM_IHPSG13_1P_512x16_c2_bm_bist.sv", "tb/sram/rtt_sram_array.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/sram/RM_IHPSG13_1P_64x64_c2_bm_bist.sv", "tb/sram/rtt_sram_array.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram/RM_IHPSG13_1P_256x32_c2_bm_bist.sv", "tb/sram/rtt_sram_array.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv", "tb/sram/rtt_sram_array.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram/RM_IHPSG13_1P_512x64_c2_bm_bist.sv", "tb/sram/rtt_sram_array.sv"]
 
 # budgets of the ports that the specification leaves to the project
 [[timing.port]]
