@@ -76,3 +76,11 @@ fourstate-check: $(SIM_DIR)/netlist.v $(SIM_DIR)/register_delays.v scripts/fours
 	  || { tail -20 $(fourstate_dir)/run.log; echo "FOURSTATE FAIL: vvp"; exit 1; }; \
 	echo "fourstate-check: $$(( $$(date +%s) - start )) s, report $(SIM_DIR)/fourstate.rpt"
 	$(call sim_verdict,$(fourstate_dir)/compile.log,$(fourstate_dir)/run.log,$(SIM_DIR)/fourstate.rpt,FOURSTATE)
+
+# the project's SRAM models against the kit's under the same random stimulus
+.PHONY: sram-model-check
+
+sram-model-check: scripts/sram/sram_compare.sh scripts/sram/sram_compare_tb.sv $(wildcard tb/sram/*.sv)
+	@start=$$(date +%s); \
+	scripts/sram/sram_compare.sh $(SIM_DIR)/sram_compare || exit 1; \
+	echo "sram-model-check: $$(( $$(date +%s) - start )) s"
