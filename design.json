@@ -82,10 +82,10 @@
       "+test=reset_reg",
       "+test=reset_all",
       "+test=regs",
-      "+test=illegal",
       "+test=mbist",
+      "+test=mbist_fault +sram_fault=u_cap_a,u_prof_a,u_acc +sram_fault_word=42 +sram_fault_bit=13",
       "+test=stream",
-      "+test=edge"
+      "+test=illegal,edge"
     ]
   },
   "spec": "doc/plan.rst",

@@ -25,6 +25,8 @@ module rtt_engine_tb;
   localparam logic [3:0] BYPASS_INSTRUCTION = 4'b1111;
   localparam logic [3:0] IR_CAPTURE = 4'b0001;
   localparam int MBIST_STATUS_BITS = 173;
+  localparam int MACROS = 10;
+  localparam logic [15:0] MISR_POLYNOMIAL = 16'h6801;
 
   // timing
   localparam real REG_PERIOD = 25.0;
@@ -925,14 +927,120 @@ module rtt_engine_tb;
     tap_shift_dr(1, {255'h0, value}, unused);
   endtask
 
-  // watchdog
+  // stuck bit of the SRAM models, read from the plusargs that the models read
+  string sram_fault = "";
+  int sram_fault_word = 0;
+  int sram_fault_bit = 0;
+  int sram_fault_value = 0;
+
+  function automatic string macro_instance(input int macro);
+    case (macro)
+      0: return "u_cap_a";
+      1: return "u_cap_b";
+      2: return "u_ref_a";
+      3: return "u_ref_b";
+      4: return "u_prof_a";
+      5: return "u_prof_b";
+      6: return "u_mag_a";
+      7: return "u_mag_b";
+      8: return "u_acc";
+      default: return "u_cal";
+    endcase
+  endfunction
+
+  function automatic int macro_words(input int macro);
+    if (macro == 4 || macro == 5) return 64;
+    if (macro >= 6 && macro <= 8) return 256;
+    return 512;
+  endfunction
+
+  function automatic int macro_width(input int macro);
+    if (macro < 4) return 16;
+    if (macro >= 6 && macro <= 8) return 32;
+    return 64;
+  endfunction
+
+  function automatic bit text_contains(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A model takes the fault when a listed name is part of its instance path. The names are meant
+  // to be instance names such as u_cap_a, which the netlists keep, so only those are matched here.
+  function automatic bit macro_faulty(input int macro);
+    string path = {"dut.u_memories.", macro_instance(macro), ".u_macro"};
+    int first = 0;
+    if (sram_fault_word < 0 || sram_fault_word >= macro_words(macro)) return 1'b0;
+    if (sram_fault_bit < 0 || sram_fault_bit >= macro_width(macro)) return 1'b0;
+    for (int i = 0; i <= sram_fault.len(); i++) begin
+      if (i == sram_fault.len() || sram_fault[i] == ",") begin
+        if (i > first && text_contains(path, sram_fault.substr(first, i - 1))) return 1'b1;
+        first = i + 1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // signature and fail bit of one macro after a run: the reads of March C- in their order, port a and
+  // then port b of the two-port macro
+  function automatic void bist_expected(input int macro, output logic [15:0] signature, output bit failed);
+    bit faulty = macro_faulty(macro);
+    int words = macro_words(macro);
+    int width = macro_width(macro);
+    signature = '0;
+    failed = 1'b0;
+    for (int port = 0; port < (macro == 8 ? 2 : 1); port++) begin
+      for (int element = 1; element <= 5; element++) begin
+        for (int i = 0; i < words; i++) begin
+          int address;
+          logic [63:0] good;
+          logic [63:0] word;
+          logic [15:0] folded;
+          address = (element == 3 || element == 4) ? words - 1 - i : i;
+          good = (element == 2 || element == 4) ? ~64'h0 >> (64 - width) : 64'h0;
+          word = good;
+          if (faulty && address == sram_fault_word) word[sram_fault_bit] = sram_fault_value != 0;
+          folded = '0;
+          for (int slice = 0; slice < width; slice += 16) folded ^= word[slice +: 16];
+          signature = {signature[14:0], 1'b0} ^ (signature[15] ? MISR_POLYNOMIAL : 16'h0) ^ folded;
+          if (word != good) failed = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  task automatic check_bist_status(input logic [255:0] value, input string when);
+    logic [15:0] signature;
+    logic [MACROS-1:0] fails;
+    bit failed;
+    if (value[1:0] != 2'b01) fail($sformatf("MBIST_STATUS reads DONE %0d BUSY %0d %s", value[0], value[1], when));
+    for (int macro = 0; macro < MACROS; macro++) begin
+      bist_expected(macro, signature, failed);
+      fails[macro] = failed;
+      if (value[13 + 16 * macro +: 16] != signature)
+        fail($sformatf("signature of %s is %04h %s, expected %04h", macro_instance(macro), value[13 + 16 * macro +: 16], when,
+                       signature));
+    end
+    if (value[12:3] != fails) fail($sformatf("MBIST_STATUS fail bits %03h %s, expected %03h", value[12:3], when, fails));
+    if (value[2] != |fails) fail($sformatf("MBIST_STATUS FAIL is %0d %s, expected %0d", value[2], when, |fails));
+  endtask
+
+  // watchdog, for the latest test of a run
+  int watchdog_count = 0;
+
   task automatic start_watchdog(input real limit_ns);
+    int count;
+    watchdog_count++;
+    count = watchdog_count;
     fork
       begin
         #(limit_ns);
-        fail($sformatf("watchdog: %s still running after %0.0f us", test_name, limit_ns / 1000.0));
-        $display("BENCH FAIL: watchdog");
-        $finish;
+        if (count == watchdog_count) begin
+          fail($sformatf("watchdog: %s still running after %0.0f us", test_name, limit_ns / 1000.0));
+          $display("BENCH FAIL: watchdog");
+          $finish;
+        end
       end
     join_none
   endtask
@@ -1818,17 +1926,8 @@ module rtt_engine_tb;
     tap_read_bist(value);
     tap_read_bist(again);
     $display("MBIST_STATUS %h", value[MBIST_STATUS_BITS-1:0]);
-    if (value[2:0] != 3'b001) fail($sformatf("MBIST_STATUS reads DONE %0d BUSY %0d FAIL %0d after the run", value[0], value[1], value[2]));
-    if (value[12:3] != 10'h0) fail($sformatf("MBIST_STATUS fail bits %03h", value[12:3]));
+    check_bist_status(value, "after the run");
     if (value != again) fail("MBIST_STATUS changed between two reads after the run");
-    for (int m = 1; m < 4; m++)
-      if (value[13 + 16 * m +: 16] != value[13 +: 16]) fail($sformatf("signature of 512x16 macro %0d differs from macro 0", m));
-    if (value[13 + 16 * 5 +: 16] != value[13 + 16 * 4 +: 16]) fail("the two profile macros differ in signature");
-    if (value[13 + 16 * 7 +: 16] != value[13 + 16 * 6 +: 16]) fail("the two magnitude macros differ in signature");
-    for (int m = 4; m < 10; m++)
-      if (value[13 + 16 * m +: 16] != 16'h0)
-        fail($sformatf("signature of macro %0d is %04h, not 0 as the cancelling slices of a good wide word give", m,
-                       value[13 + 16 * m +: 16]));
     read_status(status);
     if (status[3:2] != 2'b10) fail($sformatf("STATUS %08h after the run, expected BIST_CLEARED and no BIST_ACTIVE", status));
     tap_instruction(MBIST_START_INSTRUCTION);
@@ -1919,8 +2018,35 @@ module rtt_engine_tb;
     end while (status[2] && $realtime < 4000000.0);
     if (bist_hold) wait_descriptor_ready(5000.0, "after the second BIST");
     tap_read_bist(value);
-    if (value[2:0] != 3'b001 || value[12:3] != 10'h0)
-      fail($sformatf("MBIST_STATUS reads %h after the second run", value[MBIST_STATUS_BITS-1:0]));
+    check_bist_status(value, "after the second run");
+  endtask
+
+  // memory bist with a stuck bit in the models, twice, so that the second run must clear the first
+  task automatic run_mbist_fault();
+    logic [255:0] value;
+    logic [255:0] again;
+    logic [31:0] status;
+    bit any_faulty = 1'b0;
+    start_watchdog(1000000.0);
+    for (int macro = 0; macro < MACROS; macro++) any_faulty |= macro_faulty(macro);
+    if (!any_faulty) fail($sformatf("bench error: +sram_fault=%s places no stuck bit", sram_fault));
+    power_up(300.0, 300.0, 300.0);
+    tap_idle();
+    for (int run = 0; run < 2; run++) begin
+      tap_request_bist(1'b0);
+      tap_request_bist(1'b1);
+      do begin
+        #(2000.0);
+        tap_read_bist(value);
+      end while (!(value[0] && !value[1]) && $realtime < 800000.0);
+      tap_read_bist(again);
+      $display("MBIST_STATUS %h", value[MBIST_STATUS_BITS-1:0]);
+      check_bist_status(value, run == 0 ? "after a run with a stuck bit" : "after a second run with a stuck bit");
+      if (value != again) fail("MBIST_STATUS changed between two reads after the run");
+    end
+    #(CONFIG_LOOP_LIMIT);
+    read_status(status);
+    if (status[3:2] != 2'b10) fail($sformatf("STATUS %08h after the runs, expected BIST_CLEARED and no BIST_ACTIVE", status));
   endtask
 
   // streams
@@ -2005,15 +2131,8 @@ module rtt_engine_tb;
     wait_drained();
   endtask
 
-  initial begin
-    static int unsigned seed = 1;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    for (int i = 0; i < test_name.len(); i++) seed = seed * 31 + int'(test_name[i]);
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    load_calibration_file();
-    run_start_ns = $realtime;
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload": run_workload();
       "partial": run_partial();
       "idle": run_idle();
@@ -2024,10 +2143,34 @@ module rtt_engine_tb;
       "regs": run_regs();
       "illegal": run_illegal();
       "mbist": run_mbist();
+      "mbist_fault": run_mbist_fault();
       "stream": run_stream();
       "edge": run_edge();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // +test can list several tests, separated by commas, which run in turn, each from its own power-up
+  initial begin
+    static int unsigned seed = 1;
+    static int first = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    for (int i = 0; i < test_name.len(); i++) seed = seed * 31 + int'(test_name[i]);
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if ($value$plusargs("sram_fault=%s", sram_fault)) begin
+      void'($value$plusargs("sram_fault_word=%d", sram_fault_word));
+      void'($value$plusargs("sram_fault_bit=%d", sram_fault_bit));
+      void'($value$plusargs("sram_fault_value=%d", sram_fault_value));
+    end
+    load_calibration_file();
+    run_start_ns = $realtime;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
     finish_run();
   end
 
