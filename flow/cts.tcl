@@ -20,109 +20,174 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# latest arrival at a flop or macro clock pin below a clock net's driver, through buffers
-proc latest_sink_arrival {driver} {
-  set latest 0.0
-  set pending [list [$driver getNet]]
+# Latencies below are measured without derates at the slow corner, on placement estimates.
+unset_timing_derate
+estimate_parasitics -placement
+
+# tree cells and their clock pins
+proc tree_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_slgcp* $master]} {
+    return [$inst findITerm GCLK]
+  }
+  if {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
+    return [$inst findITerm X]
+  }
+  return NULL
+}
+
+proc tree_input {inst} {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+proc arrival {iterm} {
+  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc is_sink {iterm} {
+  set inst [$iterm getInst]
+  if {[tree_output $inst] ne "NULL"} {
+    return 0
+  }
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [$master isSequential]}
+}
+
+# earliest and latest sink arrival below a net
+proc sink_range {net} {
+  set lo 1e9
+  set hi -1e9
+  set pending [list $net]
   while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[string match sg13g2_buf* [$master getName]]} {
-        # the builder's dummy loads are buffers whose output is left open
-        set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [net_loads $net] {
+      set output [tree_output [$iterm getInst]]
+      if {$output ne "NULL"} {
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
         }
-      } elseif {[$master isBlock] || [$master isSequential]} {
-        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+      } elseif {[is_sink $iterm]} {
+        set time [arrival $iterm]
+        set lo [expr {min($lo, $time)}]
+        set hi [expr {max($hi, $time)}]
       }
     }
   }
-  return $latest
+  return [list $lo $hi]
 }
 
-# delay buffers of fanout one on the buffered path to a pin, farthest first
-proc delay_chain {iterm} {
-  set chain {}
-  set net [$iterm getNet]
-  while {1} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
+# nets of the tree below a net
+proc tree_nets {net} {
+  set nets [dict create]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    dict set nets [$net getName] 1
+    foreach iterm [net_loads $net] {
+      set output [tree_output [$iterm getInst]]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
       }
     }
-    if {$driver eq ""} {
-      break
-    }
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
-      break
-    }
-    if {[string match delaybuf_* [$inst getName]] && [llength [$net getITerms]] == 2} {
-      set chain [linsert $chain 0 $inst]
-    }
-    set net [[$inst findITerm A] getNet]
   }
-  return $chain
+  return $nets
 }
 
-# a buffer of fanout one is taken out, and its load joins its input net
-proc remove_chain_buffer {inst} {
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm X] getNet]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
+proc place_at {inst x y} {
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc new_buffer {name master input_net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $net
+  place_at $inst $x $y
+  return $inst
+}
+
+# a buffer is taken out, and its loads join its input net
+proc remove_buffer {inst} {
+  set input_net [[tree_input $inst] getNet]
+  set output_net [[tree_output $inst] getNet]
+  foreach iterm [net_loads $output_net] {
+    $iterm disconnect
+    $iterm connect $input_net
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output_net
 }
 
-# delay chains
-# The builder balances a gate that hangs on the free clock with a chain of delay buffers, and
-# overshoots the rest of the tree by up to 0.3 ns. Such a chain is shortened until the gate's
-# latest sink, without derates, is under the cap, which leaves room for the routed wires below the
-# 3.0 ns limit.
-set latency_cap 2.9
-set step 0.1
-unset_timing_derate
-estimate_parasitics -placement
-set gates {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
-    lappend gates $inst
+proc move_loads {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
   }
 }
-set trimmed 0
-foreach gate_inst $gates {
-  set latest [latest_sink_arrival [$gate_inst findITerm GCLK]]
-  set chain [delay_chain [$gate_inst findITerm CLK]]
-  set excess [expr {int(ceil(($latest - $latency_cap) / $step))}]
-  if {$excess <= 0 || ![llength $chain]} {
-    continue
-  }
-  foreach inst [lrange $chain 0 [expr {min($excess, [llength $chain]) - 1}]] {
-    remove_chain_buffer $inst
-    incr trimmed
-  }
-  estimate_parasitics -placement
-}
-puts "cts: $trimmed delay buffers removed"
 
-# fanout of the clock nets
-# The builder leaves the root buffer of a small gated tree driving up to 32 leaf buffers, over
-# Liberty's fanout limit, so those loads are split among added buffers of the driver's size, each
-# placed at the middle of its loads.
+proc centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
+# chains of fanout one of the named cells, head first
+proc delay_chains {pattern} {
+  set chains {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set input_net [[tree_input $inst] getNet]
+    set driver [net_driver $input_net]
+    if {$driver ne "NULL" && [string match $pattern [[$driver getInst] getName]] && [llength [net_loads $input_net]] == 1} {
+      continue
+    }
+    set chain [list $inst]
+    while {1} {
+      set loads [net_loads [[tree_output [lindex $chain end]] getNet]]
+      if {[llength $loads] != 1 || ![string match $pattern [[[lindex $loads 0] getInst] getName]]} {
+        break
+      }
+      lappend chain [[lindex $loads 0] getInst]
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
 proc split_fanout {net limit} {
   set block [ord::get_db_block]
   set driver ""
@@ -165,6 +230,183 @@ proc split_fanout {net limit} {
   return $groups
 }
 
+# root buffer at the clock pin
+# The builder puts the root buffer at the centre of the root net's sinks, 1,000 um from the pin,
+# and reaches the root gate through two more levels, so the pin gets a buffer of its own.
+set pin [$block findBTerm clk_core]
+set port_net [$pin getNet]
+set pin_box [lindex [[lindex [$pin getBPins] 0] getBoxes] 0]
+set port_loads [net_loads $port_net]
+set root_buffer [new_buffer clkbuf_port_clk_core sg13g2_buf_16 $port_net [$pin_box xMin] [expr {[$pin_box yMax] + 12000}]]
+set root_net [[$root_buffer findITerm X] getNet]
+move_loads $port_loads $root_net
+
+# root gate straight from the root buffer
+set root_gate [$block findInst u_gate_root.u_cell]
+move_loads [list [$root_gate findITerm CLK]] $root_net
+
+# first buffers of the gated trees next to their gate
+# A gate drives up to 140 um of wire to the root of its tree otherwise, at 0.3 ns.
+set corr_gate [$block findInst u_gate_corr.u_cell]
+foreach gate [list $root_gate $corr_gate] {
+  lassign [$gate getLocation] x y
+  foreach iterm [net_loads [[$gate findITerm GCLK] getNet]] {
+    place_at [$iterm getInst] $x $y
+  }
+}
+
+# correlator gate from the top of the root gate's tree
+# The lanes sit below three gates, the deepest branch of the tree, so their unit gate skips the two
+# lower levels of the root gate's tree.
+set top_net [[[$block findInst clkbuf_0_gclk_root] findITerm X] getNet]
+move_loads [list [$corr_gate findITerm CLK]] $top_net
+
+# dummy loads and delay buffers out
+# The builder balances with chains of its largest buffer and with dummy loads. Both are taken out
+# of the clk_core tree, and its branches are balanced again below with delay cells. The trees of
+# clk_reg and tck keep the builder's balance.
+set core_nets [tree_nets $root_net]
+foreach inst [$block getInsts] {
+  set output [tree_output $inst]
+  if {[string match clk* [$inst getName]] && [string match sg13g2_buf* [[$inst getMaster] getName]]
+      && [dict exists $core_nets [[[tree_input $inst] getNet] getName]]
+      && ([$output getNet] eq "NULL" || ![llength [net_loads [$output getNet]]])} {
+    set net [$output getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_*_clk_core [$inst getName]]} {
+    remove_buffer $inst
+    incr removed
+  }
+}
+puts "cts: $removed delay buffers removed"
+
+# buffers of the clk_core tree that drive sinks alone
+proc leaf_drivers {root_net} {
+  set leaves {}
+  set core_nets [tree_nets $root_net]
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [net_driver $net]
+    if {![dict exists $core_nets [$net getName]] || $driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set loads [net_loads $net]
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]] || ![llength $loads]} {
+      continue
+    }
+    set sinks_only 1
+    foreach iterm $loads {
+      if {![is_sink $iterm]} {
+        set sinks_only 0
+        break
+      }
+    }
+    if {$sinks_only} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+
+# leaf clusters
+# The H-tree leaves of the sparse register trees (gclk_root_regs, clk_core_regs) cover up to
+# 400 um, and some cross the profile strip, which the routed wire has to go around through a
+# channel. Such a leaf is split by side of the strip and then halved until each part spans at most
+# 120 um, and each part gets a driver of its own.
+set strip_box [[$block findInst [lindex $macro_profile 0]] getBBox]
+set strip_low [$strip_box yMin]
+set strip_high [$strip_box yMax]
+set cluster_span 120000
+proc split_group {members} {
+  global strip_low strip_high cluster_span
+  set xs {}
+  set ys {}
+  set sides {}
+  foreach iterm $members {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    lappend sides [expr {$y < $strip_low ? 0 : ($y > $strip_high ? 2 : 1)}]
+  }
+  if {[llength [lsort -unique $sides]] > 1} {
+    set groups {}
+    foreach side [lsort -unique $sides] {
+      set part {}
+      foreach iterm $members member_side $sides {
+        if {$member_side == $side} {
+          lappend part $iterm
+        }
+      }
+      lappend groups {*}[split_group $part]
+    }
+    return $groups
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $cluster_span || [llength $members] < 2} {
+    return [list $members]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 0 [lmap iterm $members {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 1}]
+  set high [lmap entry [lrange $sorted $half end] {lindex $entry 1}]
+  return [concat [split_group $low] [split_group $high]]
+}
+
+set split_leaves 0
+foreach leaf [leaf_drivers $root_net] {
+  set net [[$leaf findITerm X] getNet]
+  set groups [split_group [net_loads $net]]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  set index 0
+  foreach members $groups {
+    set buffer [new_buffer "[$leaf getName]_local$index" sg13g2_buf_4 $net {*}[centre $members]]
+    move_loads $members [[$buffer findITerm X] getNet]
+    incr index
+  }
+  incr split_leaves
+}
+puts "cts: $split_leaves leaf nets split into clusters"
+
+# leaf drivers
+# A leaf of eight sinks within 60 um loads a driver with about 40 fF, which sg13g2_buf_4 drives at
+# under 120 ps at the slow corner. A leaf that is slower gets the next size.
+set leaves [leaf_drivers $root_net]
+foreach leaf $leaves {
+  $leaf swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+}
+estimate_parasitics -placement
+foreach size {sg13g2_buf_8 sg13g2_buf_16} {
+  set resized 0
+  foreach leaf $leaves {
+    set worst 0.0
+    foreach iterm [net_loads [[$leaf findITerm X] getNet]] {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    }
+    if {$worst > 0.12} {
+      $leaf swapMaster [[ord::get_db] findMaster $size]
+      incr resized
+    }
+  }
+  puts "cts: $resized leaf drivers to $size"
+  estimate_parasitics -placement
+}
+
+# fanout of the clock nets
+# The builder leaves the root buffer of a small gated tree driving up to 32 leaf buffers, over
+# Liberty's fanout limit, so those loads are split among added buffers of the driver's size, each
+# placed at the middle of its loads.
 set added 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -172,6 +414,120 @@ foreach net [$block getNets] {
   }
 }
 puts "cts: $added buffers added to split clock fanout"
+estimate_parasitics -placement
+
+# balance
+# Every branch is delayed to the latest sink of the unbalanced tree, with the delay inserted where
+# the branch splits off. Delay cells cost a fraction of the buffers' power for the same delay.
+# Each step is taken at 80% of the remaining gap, and a few rounds close it, because a cell's delay
+# depends on the load that it drives.
+set target [lindex [sink_range $root_net] 1]
+puts "cts: unbalanced sinks [sink_range $root_net] ns"
+set delay_cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd1_1 0.32 sg13g2_buf_1 0.12}
+set delay_count 0
+
+# delay cells in front of pins of one net, largest first, and a driver for sinks
+proc insert_delay {iterms amount driver} {
+  global delay_cells delay_count
+  set cells {}
+  foreach {cell step} $delay_cells {
+    while {$amount >= $step} {
+      lappend cells $cell
+      set amount [expr {$amount - $step}]
+    }
+  }
+  if {![llength $cells]} {
+    return 0
+  }
+  if {$driver ne ""} {
+    lappend cells $driver
+  }
+  set net [[lindex $iterms 0] getNet]
+  lassign [centre $iterms] x y
+  foreach cell $cells {
+    set prefix [expr {$cell eq $driver ? "clkdrv" : "clkdly"}]
+    set inst [new_buffer "${prefix}_[incr delay_count]" $cell $net $x $y]
+    set net [[tree_output $inst] getNet]
+  }
+  move_loads $iterms $net
+  return [llength $cells]
+}
+
+proc pad {net target tolerance} {
+  set count 0
+  set early {}
+  set latest 0.0
+  foreach iterm [net_loads $net] {
+    set output [tree_output [$iterm getInst]]
+    if {$output eq "NULL"} {
+      if {[is_sink $iterm] && [arrival $iterm] < $target - $tolerance} {
+        lappend early $iterm
+        set latest [expr {max($latest, [arrival $iterm])}]
+      }
+      continue
+    }
+    if {[$output getNet] eq "NULL"} {
+      continue
+    }
+    lassign [sink_range [$output getNet]] lo hi
+    if {$hi < -1e8} {
+      continue
+    }
+    set inserted 0
+    if {$hi < $target - $tolerance} {
+      set inserted [insert_delay [list $iterm] [expr {0.8 * ($target - $hi)}] ""]
+      incr count $inserted
+    }
+    if {!$inserted && $lo < $target - $tolerance} {
+      incr count [pad [$output getNet] $target $tolerance]
+    }
+  }
+  if {[llength $early]} {
+    incr count [insert_delay $early [expr {0.8 * ($target - $latest) - 0.1}] sg13g2_buf_4]
+  }
+  return $count
+}
+
+proc pad_rounds {root_net target tolerance rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set count [pad $root_net $target $tolerance]
+    estimate_parasitics -placement
+    puts "cts: $count delay cells added, sinks [sink_range $root_net] ns"
+    if {!$count} {
+      break
+    }
+  }
+}
+
+# delay chains that overshoot, shortened from the top
+proc trim_from_top {root_net limit} {
+  set trimmed 0
+  foreach entry [lsort -real -index 0 [lmap chain [delay_chains clkdly_*] {list [arrival [tree_input [lindex $chain 0]]] $chain}]] {
+    set chain [lindex $entry 1]
+    while {[llength $chain]} {
+      set tail [lindex $chain end]
+      set excess [expr {[lindex [sink_range [[tree_output $tail] getNet]] 1] - $limit}]
+      if {$excess <= 0} {
+        break
+      }
+      set stage [expr {([arrival [tree_output $tail]] - [arrival [tree_input [lindex $chain 0]]]) / [llength $chain]}]
+      set count [expr {min([llength $chain], int(ceil($excess / $stage)))}]
+      foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+        remove_buffer $inst
+        incr trimmed
+      }
+      set chain [lrange $chain $count end]
+      estimate_parasitics -placement
+    }
+  }
+  puts "cts: $trimmed delay cells removed, sinks [sink_range $root_net] ns"
+}
+
+pad_rounds $root_net $target 0.06 6
+trim_from_top $root_net [expr {$target + 0.02}]
+pad_rounds $root_net $target 0.04 3
 
 detailed_placement
+estimate_parasitics -placement
+puts "cts: clk_core sinks [sink_range $root_net] ns after placement"
 write_db $build_dir/tree.odb

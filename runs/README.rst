@@ -144,3 +144,12 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - not run
      - --
      - 08_tree_buffers.rst
+   * - cts-4
+     - clock tree and its repair, rebuilt top and balance of clk_core
+     - 0.004
+     - 0.000
+     - 0.044
+     - --
+     - not run
+     - 1,330,231 um2 with macros, 57%
+     - 09_tree_latency.rst
