@@ -44,11 +44,12 @@ report_worst_slack -min -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_last_gasp -repair_tns 100
+# Buffer removal is left out: on the rebuilt tree its first move ended the incremental route with
+# GRT-0228 (an edge usage of 65535, the removed buffer's route taken off an empty edge).
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
-# A second setup pass, with its last-gasp moves, follows the hold buffers. On the first trial of
-# this repair it took the estimate from -1.145 to -0.046 ns with 58 resized cells and 19 buffers.
-repair_timing -setup -repair_tns 100
+# A second setup pass, with its last-gasp moves, follows the hold buffers.
+repair_timing -setup -skip_buffer_removal -repair_tns 100
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
 
