@@ -153,3 +153,31 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - not run
      - 1,330,231 um2 with macros, 57%
      - 09_tree_latency.rst
+   * - rc-1
+     - wire parasitics fitted to the extraction of the routed pass
+     - -2.237 fitted estimate, -3.762 extracted
+     - -296.5, -619.3
+     - -0.028, -0.149
+     - --
+     - --
+     - --
+     - 10_wire_rc.rst
+   * - clean-3
+     - make signoff on a clean clone of ef5fb06; the ECO's routing left shorts, so the final
+       database is the routed one
+     - -3.902 (sign-off)
+     - -314.4 (sign-off)
+     - -0.134 (fast corner)
+     - 0
+     - 0 router violations; 505 M1.b and 648 NW.b1 deck markers at the macros
+     - 57.6% after repair
+     - 11_clean_rebuild.rst
+   * - grt-1
+     - repair at global route on fitted wire values, trials to global route with both trees
+     - -0.932 (global-route estimate, rebuilt tree)
+     - -76.1
+     - -0.118
+     - 0
+     - not run
+     - --
+     - 12_groute_repair.rst
