@@ -84,7 +84,9 @@ result. Results are recorded in ``runs/`` and summarized in the README.
      - MAG A and MAG B abut, since their pins are on the north face only.
      - floorplan at first synthesis and the CI floorplan check (channels in front of pins of at
        least 40 um, ``check_placement`` clean)
-     - floorplan check passes on ``19b9c6c``
+     - floorplan check passes on ``19b9c6c``; the kit's deck on the clean rebuild finds ``M1.b``
+       markers where MAG A and MAG B, REF A and REF B, and CAP A and CAP B abut, so abutted macros
+       need a gap (runs/11_clean_rebuild.rst), open
 
    * - R8
      - Metal5 runs east to west and TopMetal1 carries only the grid, so no north-south signal can
@@ -95,8 +97,10 @@ result. Results are recorded in ``runs/`` and summarized in the README.
      - global route on the first floorplan with the channel overflow map, ``check_power_grid``, the
        sign-off macros check
      - global routing converges with no overflow once Metal4 over the profile strip is blocked,
-       the detailed route ends with no router violation, and sign-off's macros and grid checks
-       pass (runs/07_routing.rst); a clean rebuild left one overflowing tile, so the margin is thin
+       and on the clean rebuild of ``ef5fb06`` it does so in under three minutes; the detailed
+       route ends with no router violation, and sign-off's macros and grid checks pass
+       (runs/11_clean_rebuild.rst); nets to the profile macros run up to three times their
+       estimated length around the strip (runs/10_wire_rc.rst)
 
    * - R9
      - The last pass drains lags 56 to 63 after the step boundary while the FIR already reads lag 63.
@@ -120,8 +124,9 @@ result. Results are recorded in ``runs/`` and summarized in the README.
      - ``clk_core`` enters on the south edge near the middle channel, and a trial tree is built on
        the first placed floorplan.
      - insertion and skew script on the trial tree, over flops and macro clock pins
-     - 2.773 to 3.381 ns, skew 0.609 ns on the routed final database with extracted parasitics
-       (runs/07_routing.rst); fails both caps, open
+     - 2.934 to 3.519 ns, skew 0.584 ns on the final database of the clean rebuild with extracted
+       parasitics (runs/11_clean_rebuild.rst); fails the insertion cap, open. The rebuilt tree
+       estimates 2.319 to 2.833 ns before routing (runs/12_groute_repair.rst) and is not routed
 
    * - E1
      - An illegal descriptor with a legal length leaves its beats in the streams, so every later

@@ -12,18 +12,26 @@ TAP.
 
 ## Status
 
-The design is **not signed off**. The first full pass has reached GDS and a full sign-off run in
-the four modes at the slow, typical and fast corners, with failures (runs/07_routing.rst). Global
-routing now converges with no overflow, detailed routing ends with no router violation, and
-sign-off passes placement, macros, grid, antenna, routing, LVS, parasitics, IR drop, power,
-crossings, equivalence and the constraint checks on that layout; its DRC deck had not finished
-when this README was written, so DRC is not judged and the run has no verdict yet. It fails on timing (setup
--4.366 ns, hold -0.108 ns at the fast corner), on electrical slew and capacitance limits, on
-clock slew at 17 of 4,513 clock pins at the typical corner, on two gate-level bench runs (a bench
-fault, fixed after the run) and on mutants. The final database of the pass is the routed one,
-because the ECO's incremental detailed route stalled at 32 violations and was stopped, so none of
-the timing repair on extracted parasitics is in it. Open items with their figures are listed in
-`signoff/pending`.
+The design is **not signed off**. The full pass has been rebuilt from a clean checkout with
+`make signoff` and has a sign-off run in the four modes at the slow, typical and fast corners
+(runs/11_clean_rebuild.rst). Global routing converges with no overflow in under three minutes,
+detailed routing ends with no router violation, and sign-off passes lock, placement, macros,
+grid, antenna, routing, LVS, parasitics, IR drop, power, crossings, equivalence, the bench, coverage
+and the constraint checks on that layout. It fails on timing, on electrical slew and capacitance
+limits, on clock slew at 10 clock pins, on DRC (Metal1 space where macros abut and n-well space
+along the macro edges, both floorplan faults), on mutants, and on a stale pending row. The default
+`make signoff` stops at the final stage, because the ECO's routing leaves shorts at the cells it
+adds and extraction refuses them, so the pass was finished with `make signoff FINAL_SOURCE=routed`
+on the routed database. Open items with their figures are listed in `signoff/pending`.
+
+After that run the flow changed, and the changes have been run only as far as global route
+(runs/12_groute_repair.rst): the wire estimates before extraction use values fitted to the
+extracted routed design (runs/10_wire_rc.rst), setup and hold repair runs at global route, and the
+clock tree of `clk_core` was rebuilt with delay cells in place of the builder's balancing chains
+(runs/09_tree_latency.rst). The stage now ends at an estimated -0.932 ns, where the same estimate
+read -3.187 ns for the tree and repair of the clean rebuild. The last commit's global route stage,
+with an electrical repair after the timing passes, was still running when this README was
+written. The floorplan faults found by DRC are not fixed yet.
 
 **RTL freeze.** The RTL is frozen at commit `8615c93`, the RTL of the layout pass. `LANES` is 8.
 The first synthesis counted 32,121 cells with the default adders and 41,442 with the adder tree
@@ -36,38 +44,42 @@ comes from a flop (`aa54a65`, the sign-off crossings check, design review E7), a
 were added for the rules that the surviving mutants break (the mutants report); the assertions
 change no logic. From the freeze on, CI also runs coverage.
 
-Figures come from the runs named, on the commits given there: the bench, coverage and mutant
-figures from `signoff run --only lock,design,bench,coverage,mutants` on the RTL of this README,
-and the layout figures from the routed pass of runs/07_routing.rst: its final database was made
-with `make signoff FINAL_SOURCE=routed` on `d1ee3c3` from the routed database of `724fecb`, and
-the sign-off run and the own checks ran on it. Power figures are estimates (typical corner).
+Figures come from the runs named. The layout, sign-off and own-check figures are those of the
+clean rebuild of `ef5fb06` (runs/11_clean_rebuild.rst): `make signoff` on a clean clone, finished
+with `FINAL_SOURCE=routed`, and the own checks on its final netlist and SPEF in a copy of its build
+folder. The mutant figures come from `signoff run --only lock,design,bench,mutants` on the bench of
+`4478625`, which adds the stuck-bit memory BIST run and the project's SRAM models; the clean rebuild
+ran the bench before it. Power figures are estimates (typical corner).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | step interval, 96-bit steps at full load | 3,200 cycles | 3,145 cycles | bench `test=workload` |
-| bench on RTL, 12 runs | all pass | all pass | signoff `bench`, routed pass |
-| gate-level bench, synthesized and final netlists | all pass | 20 of 24 (bench fault, open) | signoff `gatesim`, routed pass |
-| line and branch coverage | 90% | lines 98.8%, branches 97.2% | signoff `coverage` |
-| mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open), 14 of 20 | signoff `mutants`, routed pass |
-| global route overflow | 0 | 0 | runs/07_routing.rst |
-| router violations after detailed route | 0 | 0 | signoff `routing`, routed pass |
-| antenna, LVS, IR drop, macros, grid | pass | pass | signoff, routed pass |
-| func setup at the slow corner, sign-off | WNS 0 | -4.366 ns, 425 endpoints (open) | signoff `slack`, routed pass |
-| hold, worst corner, sign-off | 0 | -0.108 ns at the fast corner (open) | signoff `slack`, routed pass |
-| clk_core insertion delay, slow corner | at most 3.0 ns | 3.381 ns (open) | `make clock-check`, routed pass |
-| clk_core skew, slow corner | at most 0.6 ns | 0.609 ns (open) | `make clock-check`, routed pass |
-| idle power over full load | at most 15% | 14.3% (estimate, extracted parasitics) | `make power`, routed pass |
-| partial power over full load | at most 50% | 55.3% (estimate, open) | `make power`, routed pass |
-| fixed per-step stages in full load | at most 20% | 27.3% (estimate, open) | `make power`, routed pass |
-| flops behind clock gates | at least 95% | 98.4% on the final netlist | `make gating`, routed pass |
-| SRAM enabled without an access | 0 cycles | 0 in all three workloads, final netlist | `make memduty`, routed pass |
-| scan chains, shift simulation on the final netlist | every chain returns its pattern | 8 chains, 5,530 bits, pass | `make scan-check`, routed pass |
-| four-state start on the final netlist | no X on control outputs | none in 2,000 cycles | `make fourstate-check`, routed pass |
-| outline 3:2 at 52% starting utilization | 3:2, 52% | 1905.60 x 1270.08 um, 52.0% (57.6% after repair) | `make floorplan-check`, routed pass |
-| DRC (the kit's decks through sign-off) | clean | not judged: the deck was still running at this commit | signoff `drc`, routed pass |
+| bench on RTL, 12 runs | all pass | all pass | signoff `bench`, clean rebuild and `4478625` |
+| gate-level bench, synthesized and final netlists | all pass | all pass | signoff `gatesim`, clean rebuild |
+| line and branch coverage | 90% | pass | signoff `coverage`, clean rebuild |
+| mutants caught | 26 of 30, 14 of 20 | 25 of 30 (open), 15 of 20 | signoff `mutants` on `4478625` |
+| global route overflow | 0 | 0 | clean rebuild |
+| router violations after detailed route | 0 | 0 | signoff `routing`, clean rebuild |
+| antenna, LVS, IR drop, macros, grid | pass | pass | signoff, clean rebuild |
+| DRC (the kit's decks through sign-off) | no marker | 505 `M1.b` and 648 `NW.b1` markers at the macros (open); two decks had not ended at this commit | signoff `drc`, clean rebuild |
+| func setup at the slow corner, sign-off | WNS 0 | -3.902 ns, 353 endpoints (open) | signoff `slack`, clean rebuild |
+| hold, worst corner, sign-off | 0 | -0.134 ns at the fast corner (open) | signoff `slack`, clean rebuild |
+| clk_core insertion delay, slow corner | at most 3.0 ns | 3.519 ns (open) | `make clock-check`, clean rebuild |
+| clk_core skew, slow corner | at most 0.6 ns | 0.584 ns | `make clock-check`, clean rebuild |
+| idle power over full load | at most 15% | 14.3% (estimate, extracted parasitics) | `make power`, clean rebuild |
+| partial power over full load | at most 50% | 55.3% (estimate, open) | `make power`, clean rebuild |
+| fixed per-step stages in full load | at most 20% | 27.4% (estimate, open) | `make power`, clean rebuild |
+| flops behind clock gates | at least 95% | 98.4% on the synthesized netlist | `make gating`, clean rebuild |
+| SRAM enabled without an access | 0 cycles | 0 in all three workloads, final netlist | `make memduty`, clean rebuild |
+| scan chains, shift simulation on the final netlist | every chain returns its pattern | 8 chains, 5,530 bits, pass | `make scan-check`, clean rebuild |
+| four-state start on the final netlist | no X on control outputs | none in 2,000 cycles | `make fourstate-check`, clean rebuild |
+| outline 3:2 at 52% starting utilization | 3:2, 52% | 1905.60 x 1270.08 um, 52.0% (57.6% after repair) | `make floorplan-check`, clean rebuild |
 
 The design is flat, so there is no separate flat-timing script. The locked limits plan 62,000
 cells, twice the statement's 31,000; the project compares its count with 31,000 in runs/.
+The project's SRAM models (`tb/sram/`) stand in for the kit's in every bench run. `make
+sram-model-check` compares them with the kit's models read from `$PDK_ROOT` under one random
+stimulus of every pin, and CI runs it.
 
 ## Layout of the repository
 
@@ -94,13 +106,14 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`, and Python 3 with pytest
     make synth       # build/rtt_engine/synth.v
     make place       # floorplan, grid, scan, placement: build/rtt_engine/placed.odb
     make cts         # clock tree, and setup and hold repair at the slow and fast corners
-    make groute      # global route, antenna diodes, fill: build/rtt_engine/groute.odb
+    make groute      # global route, setup and hold repair on its parasitics, antenna diodes, fill
     make route       # detailed route, antenna repair, extraction
     make eco final   # repair on the routed database, then final.odb, DEF, netlist, LEF, SPEF
     make gds views   # final.gds, Liberty at the slow and fast corners, the hand-off SDC
     make signoff     # every stage as needed, the signoff command, then the project's own checks
     make power gating memduty clock-check scan-check fourstate-check   # the own checks alone
-    make flow-check floorplan-check cases-check
+    make flow-check floorplan-check cases-check sram-model-check
+    make wire-rc     # refit flow/wire_rc.tcl to the final database and its SPEF
     bash .ci/run     # the CI checks, which are also the test command
 
 `build/` is a link to a folder outside the checkout; `make` creates a plain folder when it is
