@@ -64,7 +64,7 @@ set row_height 3.78
 set core_margin_x 10.08
 set core_margin_y 11.34
 set channel 40.0
-set macro_halo 2.0
+set macro_halo 2.5
 
 # Global routing tiles are 15 Metal2 tracks wide. A macro's pin edge is moved to lie 0.8 um past a
 # tile boundary, so that the tile holding the pins is mostly free and keeps routing capacity.

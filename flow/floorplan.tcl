@@ -91,14 +91,15 @@ proc tile_shift {edge direction} {
 
 # west column
 # Rotated by 90 degrees the pins face east. Two macros stand above and two below a gap for the
-# modem pins.
+# modem pins. Macros never abut: their Metal1 reaches their edges and their n-well lies 0.23 um
+# beyond, so neighbours stand a halo apart for the Metal1 and n-well space rules.
 lassign [macro_size [lindex $macro_column 0]] column_length column_width
 set column_x [snap_up [expr {$x0 + [tile_shift [expr {$x0 + $column_width}] up]}] 0.005]
-set column_gap [expr {$core_height - 4.0 * $column_length}]
+set column_gap [expr {$core_height - 4.0 * $column_length - 2.0 * $macro_halo}]
 set column_y [list \
   [expr {$y1 - $column_length}] \
-  [expr {$y1 - 2.0 * $column_length}] \
-  [expr {$y0 + $column_length}] \
+  [expr {$y1 - 2.0 * $column_length - $macro_halo}] \
+  [expr {$y0 + $column_length + $macro_halo}] \
   $y0]
 foreach name $macro_column y $column_y {
   place_macro -macro_name $name -location [list $column_x [snap_down $y 0.005]] -orientation R90 -exact
@@ -106,15 +107,15 @@ foreach name $macro_column y $column_y {
 set column_east [expr {$column_x + $column_width}]
 
 # south row
-# MAG A and MAG B abut, since their pins are all on the north face.
+# MAG A and MAG B stand a halo apart, since their pins are all on the north face.
 set row_x [snap_up [expr {$column_east + $channel}] $site_width]
 foreach name $macro_magnitude {
   lassign [macro_size $name] width height
   set row_y [snap_up [expr {$y0 + [tile_shift [expr {$y0 + $height}] up]}] 0.005]
   place_macro -macro_name $name -location [list $row_x $row_y] -orientation MX -exact
-  set row_x [expr {$row_x + $width}]
+  set row_x [expr {$row_x + $width + $macro_halo}]
 }
-set magnitude_east $row_x
+set magnitude_east [expr {$row_x - $macro_halo}]
 lassign [macro_size $macro_accumulated] accumulated_width accumulated_height
 set accumulated_x [snap_down [expr {$x1 - $accumulated_width}] $site_width]
 set accumulated_y [snap_up [expr {$y0 + [tile_shift [expr {$y0 + $accumulated_height}] up]}] 0.005]

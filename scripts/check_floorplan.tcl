@@ -28,6 +28,9 @@ proc microns {value} {
 result [expr {abs($utilization - 0.52) < 1e-6}] "flow utilization setting $utilization (0.52)"
 result [expr {abs($aspect_ratio - 1.5) < 1e-6}] "flow aspect ratio setting $aspect_ratio (1.5)"
 result [expr {$channel >= 40.0}] "flow channel setting $channel um (at least 40)"
+# The kit's n-well space (NW.b1, 1.8 um) holds between a macro's n-well, 0.23 um outside it, and
+# a row's n-well, 0.16 um outside the row, with a halo of at least 2.4 um.
+result [expr {$macro_halo >= 2.4}] "flow macro halo $macro_halo um (at least 2.4)"
 result [expr {$route_layers eq "Metal2-Metal5"}] "flow routing layers $route_layers (Metal2-Metal5)"
 result [expr {$scan_chains_core == 7 && $scan_chains_reg == 1}] "flow scan chains $scan_chains_core on clk_core, $scan_chains_reg on clk_reg (7 and 1)"
 
@@ -140,6 +143,26 @@ foreach inst $macros {
   set inside [expr {$cx0 >= [$core xMin] && $cy0 >= [$core yMin] && $cx1 <= [$core xMax] && $cy1 <= [$core yMax]}]
   result [expr {[llength $blocked] == 0 && $inside}] "[$inst getName] pins face $side, $channel um channel clear [join $blocked {, }]"
 }
+
+# macro spacing
+# Abutted macros break the Metal1 space rule at their edges, so every pair stands a halo apart.
+set halo [expr {round($macro_halo * $dbu)}]
+set close {}
+foreach first $macros {
+  foreach second $macros {
+    if {[string compare [$first getName] [$second getName]] >= 0} {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    set dx [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
+    set dy [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+    if {max($dx, $dy) < $halo} {
+      lappend close "[$first getName] and [$second getName] [format %.2f [microns [expr {max($dx, $dy)}]]] um"
+    }
+  }
+}
+result [expr {[llength $close] == 0}] "[llength $close] macro pairs closer than the $macro_halo um halo [join $close {, }]"
 
 # The rest needs placed cells, pins, the grid and stitched chains.
 if {$stage eq "floorplan"} {
