@@ -19,10 +19,10 @@ detailed routing ends with no router violation, and sign-off passes lock, placem
 grid, antenna, routing, LVS, parasitics, IR drop, power, crossings, equivalence, the bench, coverage
 and the constraint checks on that layout. It fails on timing, on electrical slew and capacitance
 limits, on clock slew at 10 clock pins, on DRC (Metal1 space where macros abut and n-well space
-along the macro edges, both floorplan faults), on mutants, and on a stale pending row. The default
-`make signoff` stops at the final stage, because the ECO's routing leaves shorts at the cells it
-adds and extraction refuses them, so the pass was finished with `make signoff FINAL_SOURCE=routed`
-on the routed database. Open items with their figures are listed in `signoff/pending`.
+along the macro edges, both floorplan faults), on mutants, and on a stale pending row. `make signoff` on that commit stopped at the final stage, because the ECO's routing left shorts
+at the cells it adds and extraction refused them, so the pass was finished with `make signoff
+FINAL_SOURCE=routed` on the routed database. The final database is now the routed one unless
+`FINAL_SOURCE=eco` is given. Open items with their figures are listed in `signoff/pending`.
 
 After that run the flow changed, and the changes have been run only as far as global route
 (runs/12_groute_repair.rst): the wire estimates before extraction use values fitted to the
@@ -108,7 +108,8 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`, and Python 3 with pytest
     make cts         # clock tree, and setup and hold repair at the slow and fast corners
     make groute      # global route, setup and hold repair on its parasitics, antenna diodes, fill
     make route       # detailed route, antenna repair, extraction
-    make eco final   # repair on the routed database, then final.odb, DEF, netlist, LEF, SPEF
+    make final       # final.odb, DEF, netlist, LEF, SPEF from the routed database
+    make eco         # optional repair on the routed database (FINAL_SOURCE=eco takes it as final)
     make gds views   # final.gds, Liberty at the slow and fast corners, the hand-off SDC
     make signoff     # every stage as needed, the signoff command, then the project's own checks
     make power gating memduty clock-check scan-check fourstate-check   # the own checks alone
