@@ -50,9 +50,6 @@ repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 # A second setup pass, with its last-gasp moves, follows the hold buffers.
 repair_timing -setup -skip_buffer_removal -repair_tns 100
-# The timing passes leave drivers over the slew limit (a sg13g2_nor3_1 at 3.08 ns on the worst
-# path of the rebuilt tree), so the electrical repair runs once more.
-repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
 
