@@ -84,8 +84,14 @@ and read -0.932 ns (TNS -76.1 ns, hold -0.118 ns) on the routes after repair. It
 from ``u_correlator.tap_count[0]`` to ``u_correlator.refmem_raddr[2]`` through a
 ``sg13g2_nor3_1`` that drives 0.160 pF at a slew of 3.08 ns, above the 2.5 ns limit, with 0.66 ns
 of skew between the two registers. The next group is ``scan_en`` into the register domain's scan
-enables against its 8 ns maximum delay (-0.406 ns). An electrical repair after the timing passes
-went into the stage (``5b3aa97``).
+enables against its 8 ns maximum delay (-0.406 ns).
+
+An electrical repair after the timing passes (``5b3aa97``) repaired nothing, with four nets left
+over their limits, and the stage ended at exactly the same figures, so it was taken out again.
+The largest slews after repair, 4.18 ns at the slow corner, are on ``test_mode``: the input port
+drives 66 pins and 33 antenna diodes across the die, from the reset synchronizers to every memory
+wrapper, with no buffer. The ports that the constraints hold constant need buffer trees of their
+own before the repair can meet the slew limit on them.
 
 Not run
 -------
