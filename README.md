@@ -29,9 +29,9 @@ After that run the flow changed, and the changes have been run only as far as gl
 extracted routed design (runs/10_wire_rc.rst), setup and hold repair runs at global route, and the
 clock tree of `clk_core` was rebuilt with delay cells in place of the builder's balancing chains
 (runs/09_tree_latency.rst). The stage now ends at an estimated -0.932 ns, where the same estimate
-read -3.187 ns for the tree and repair of the clean rebuild. The last commit's global route stage,
-with an electrical repair after the timing passes, was still running when this README was
-written. The floorplan faults found by DRC are not fixed yet.
+read -3.187 ns for the tree and repair of the clean rebuild. The floorplan faults found by DRC
+are fixed in the floorplan (`2f08b12`: macros a 2.5 um halo apart), which the floorplan check
+confirms, but that layout has not been routed, streamed or checked by the decks yet.
 
 **RTL freeze.** The RTL is frozen at commit `8615c93`, the RTL of the layout pass. `LANES` is 8.
 The first synthesis counted 32,121 cells with the default adders and 41,442 with the adder tree
