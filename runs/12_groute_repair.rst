@@ -93,6 +93,18 @@ drives 66 pins and 33 antenna diodes across the die, from the reset synchronizer
 wrapper, with no buffer. The ports that the constraints hold constant need buffer trees of their
 own before the repair can meet the slew limit on them.
 
+Floorplan for the deck markers
+------------------------------
+
+``2f08b12`` stands the macros a 2.5 um halo apart (runs/11_clean_rebuild.rst, deck check). The
+floorplan check passes on its floorplan and placement (no macro pair closer than the halo, no cell
+in a halo, 53.7% after placement repair) and fails on the floorplan of the clean rebuild with
+three abutted pairs. Its placement ended at WNS -0.020 ns, its tree measured 2.210 to 2.933 ns
+(skew 0.723 ns) at the slow corner without derates, and global routing before repair estimated
+-1.899 ns (TNS -268.5 ns, hold -0.192 ns). The electrical repair at global route had not ended its
+first iteration after 45 minutes (47,630 nets left) when the run was stopped, so that layout has
+no repaired figure.
+
 Not run
 -------
 
