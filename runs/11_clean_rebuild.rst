@@ -99,7 +99,7 @@ without the ECO: final 112 s, GDS 12 s, timing views 40 s and 39 s. Its sign-off
      - open: 24 of 30 in the all draw, 12 of 20 in the control draw (the bench of this commit,
        without the stuck-bit run)
    * - drc
-     - see the verdict below
+     - markers at the macros (see below); extra deck 4 had not ended
 
 The worst setup path in func is the one of the routed pass. Three hold buffers that the tree's
 repair put on it cost 2.1 ns, and ``u_memories.g989`` drives the wire to PROFILE A at a slew of
@@ -154,9 +154,11 @@ root net (runs/09_tree_latency.rst).
 Deck check
 ----------
 
-The kit's decks ran on the streamed GDS. Of the decks that had ended when this record was
-written, the back-end deck reports 505 markers of ``M1.b`` and the well deck 648 of ``NW.b1``;
-the others report none. Both are floorplan faults, since every marker lies at a macro:
+The kit's decks ran on the streamed GDS. The back-end deck reports 505 markers of ``M1.b`` and
+the well deck 648 of ``NW.b1``; the front-end deck and the extra decks 0, 1, 2, 3 and 5 report
+none. Extra deck 4 had run for close to three hours, single-threaded on the flat layout, without
+ending when this record was committed, so the sign-off run has no verdict line and the deck check
+is not judged in full. The markers found are floorplan faults, since every one lies at a macro:
 
 - ``M1.b`` (Metal1 space) markers lie on the lines where two macros abut: REF A on REF B at
   y = 1,021.9 um, CAP A on CAP B at y = 248.1 um, and MAG A beside MAG B at x = 659.0 um. The

@@ -14,7 +14,7 @@ TAP.
 
 The design is **not signed off**. The full pass has been rebuilt from a clean checkout with
 `make signoff` and has a sign-off run in the four modes at the slow, typical and fast corners
-(runs/11_clean_rebuild.rst). Global routing converges with no overflow in under three minutes,
+(runs/11_clean_rebuild.rst), whose last extra deck had not ended at this commit, so the run has no verdict line. Global routing converges with no overflow in under three minutes,
 detailed routing ends with no router violation, and sign-off passes lock, placement, macros,
 grid, antenna, routing, LVS, parasitics, IR drop, power, crossings, equivalence, the bench, coverage
 and the constraint checks on that layout. It fails on timing, on electrical slew and capacitance
@@ -61,7 +61,7 @@ ran the bench before it. Power figures are estimates (typical corner).
 | global route overflow | 0 | 0 | clean rebuild |
 | router violations after detailed route | 0 | 0 | signoff `routing`, clean rebuild |
 | antenna, LVS, IR drop, macros, grid | pass | pass | signoff, clean rebuild |
-| DRC (the kit's decks through sign-off) | no marker | 505 `M1.b` and 648 `NW.b1` markers at the macros (open); two decks had not ended at this commit | signoff `drc`, clean rebuild |
+| DRC (the kit's decks through sign-off) | no marker | 505 `M1.b` and 648 `NW.b1` markers at the macros (open); extra deck 4 had not ended after close to three hours, so the run has no verdict line | signoff `drc`, clean rebuild |
 | func setup at the slow corner, sign-off | WNS 0 | -3.902 ns, 353 endpoints (open) | signoff `slack`, clean rebuild |
 | hold, worst corner, sign-off | 0 | -0.134 ns at the fast corner (open) | signoff `slack`, clean rebuild |
 | clk_core insertion delay, slow corner | at most 3.0 ns | 3.519 ns (open) | `make clock-check`, clean rebuild |
