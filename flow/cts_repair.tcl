@@ -15,7 +15,7 @@ estimate_parasitics -placement
 
 # timing repair at both corners
 set hold_margin 0.05
-repair_design
+repair_design_all
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement

@@ -16,3 +16,11 @@ proc load_design {database} {
 proc set_estimate_rc {} {
   uplevel #0 source flow/wire_rc.tcl
 }
+
+# Repair leaves a net that set_case_analysis holds constant, so test_mode, an input that fans out
+# across the die, would keep no buffers. Its case is lifted while the electrical repair runs.
+proc repair_design_all {} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
+}

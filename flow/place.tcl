@@ -35,7 +35,7 @@ foreach tie [list $tie_low $tie_high] {
   repair_tie_fanout -separation 5 $library/$cell/$port
 }
 estimate_parasitics -placement
-repair_design
+repair_design_all
 
 # legal placement
 detailed_placement
