@@ -43,7 +43,12 @@ report_worst_slack -max -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 global_route -start_incremental
-repair_design
+# The electrical repair keeps a margin of a fifth under the limits, because detailed routes run
+# longer than global ones around the macros: the clean rebuild's extraction put 267 pins over the
+# slew limit and 49 over the capacitance limit that this repair had met.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
 # Buffer removal is left out: on the rebuilt tree its first move ended the incremental route with
 # GRT-0228 (an edge usage of 65535, the removed buffer's route taken off an empty edge).
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
