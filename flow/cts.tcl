@@ -525,6 +525,9 @@ proc trim_from_top {root_net limit} {
 pad_rounds $root_net $target 0.06 6
 trim_from_top $root_net [expr {$target + 0.02}]
 pad_rounds $root_net $target 0.04 3
+# The delay cells' wires slow the branches that they split from, so the last rounds overshoot the
+# target again, and the overshoot is trimmed once more.
+trim_from_top $root_net [expr {$target + 0.02}]
 
 detailed_placement
 estimate_parasitics -placement
