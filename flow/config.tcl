@@ -116,7 +116,9 @@ set macro_strap_spacing 2.0
 # placement
 set place_density 0.5
 set cell_padding 0
-set resizer_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+# Repair builds its fanout trees and long-wire repeaters from the weakest buffer. On the trial
+# routes those of sg13g2_buf_1 drove 0.15 to 0.26 pF at 1.0 to 1.6 ns slew on the worst paths.
+set resizer_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_buf_1}
 set derate 0.05
 
 # scan
