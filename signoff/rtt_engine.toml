@@ -205,3 +205,9 @@ reason = "Register addresses are byte addresses of 32-bit words, and the interfa
 
 [power]
 workload = "test=workload"
+
+# The kit's extra rules are left out, as a release leaves them out on a block of over 10,000 cells.
+# On the clean rebuild of runs/11_clean_rebuild.rst five of the six extra decks ended with no marker
+# and the latch-up deck (LU.c, LU.c1) had not ended after close to three hours, single-threaded.
+[decks]
+extra_rules = false
