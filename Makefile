@@ -93,11 +93,12 @@ $(BUILD)/routed.sig: $(BUILD)/groute.odb $(SDC_ALL) flow/implementation.sdc flow
 $(BUILD)/routed.odb: $(BUILD)/routed.sig
 	$(call run_stage,route,$(OPENROAD) -no_init -exit flow/route.tcl)
 
-$(BUILD)/eco.sig: $(BUILD)/routed.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/wire_rc.tcl flow/corners.tcl flow/routing.tcl flow/eco.tcl FORCE
+$(BUILD)/eco.sig: $(BUILD)/routed.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/wire_rc.tcl flow/corners.tcl flow/routing.tcl flow/eco.tcl flow/eco_ripup.tcl flow/eco_fix.tcl flow/eco_check.tcl FORCE
 	$(signature)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.sig
 	$(call run_stage,eco,$(OPENROAD) -no_init -exit flow/eco.tcl)
+	$(call run_stage,eco_fix,$(OPENROAD) -no_init -exit flow/eco_fix.tcl)
 
 $(BUILD)/final.sig: $(BUILD)/$(FINAL_SOURCE).odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/corners.tcl flow/final.tcl FORCE
 	$(signature)
