@@ -84,9 +84,10 @@ result. Results are recorded in ``runs/`` and summarized in the README.
      - MAG A and MAG B abut, since their pins are on the north face only.
      - floorplan at first synthesis and the CI floorplan check (channels in front of pins of at
        least 40 um, ``check_placement`` clean)
-     - floorplan check passes on ``19b9c6c``; the kit's deck on the clean rebuild finds ``M1.b``
-       markers where MAG A and MAG B, REF A and REF B, and CAP A and CAP B abut, so abutted macros
-       need a gap (runs/11_clean_rebuild.rst), open
+     - floorplan check passes on ``19b9c6c``; the kit's deck on the clean rebuild found ``M1.b``
+       markers where MAG A and MAG B, REF A and REF B, and CAP A and CAP B abut, so the macros now
+       stand a 2.5 um halo apart (``2f08b12``). On ``0ba9a67`` the floorplan check passes and the
+       kit's main decks find no marker (runs/13_halo_floorplan_pass.rst), pass
 
    * - R8
      - Metal5 runs east to west and TopMetal1 carries only the grid, so no north-south signal can
@@ -96,11 +97,11 @@ result. Results are recorded in ``runs/`` and summarized in the README.
        each macro supply band gets Metal5 straps of its own net.
      - global route on the first floorplan with the channel overflow map, ``check_power_grid``, the
        sign-off macros check
-     - global routing converges with no overflow once Metal4 over the profile strip is blocked,
-       and on the clean rebuild of ``ef5fb06`` it does so in under three minutes; the detailed
-       route ends with no router violation, and sign-off's macros and grid checks pass
-       (runs/11_clean_rebuild.rst); nets to the profile macros run up to three times their
-       estimated length around the strip (runs/10_wire_rc.rst)
+     - global routing converges with no overflow once Metal4 over the profile strip is blocked.
+       With the macros a halo apart the channel at the strip's west end overflowed at 41 tiles,
+       and with the vertical layers derated 0.2 it converges with no overflow in 1 min 22 s on
+       ``0ba9a67``; the detailed route ends with no router violation, and sign-off's macros and
+       grid checks pass (runs/13_halo_floorplan_pass.rst), pass
 
    * - R9
      - The last pass drains lags 56 to 63 after the step boundary while the FIR already reads lag 63.
@@ -124,9 +125,9 @@ result. Results are recorded in ``runs/`` and summarized in the README.
      - ``clk_core`` enters on the south edge near the middle channel, and a trial tree is built on
        the first placed floorplan.
      - insertion and skew script on the trial tree, over flops and macro clock pins
-     - 2.934 to 3.519 ns, skew 0.584 ns on the final database of the clean rebuild with extracted
-       parasitics (runs/11_clean_rebuild.rst); fails the insertion cap, open. The rebuilt tree
-       estimates 2.319 to 2.833 ns before routing (runs/12_groute_repair.rst) and is not routed
+     - 2.127 to 2.917 ns at the slow corner on the final database of ``0ba9a67`` with extracted
+       parasitics, so the insertion cap is met, but the skew of 0.791 ns fails the 0.6 ns limit
+       (runs/13_halo_floorplan_pass.rst), open
 
    * - E1
      - An illegal descriptor with a legal length leaves its beats in the streams, so every later

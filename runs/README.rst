@@ -181,3 +181,32 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - not run
      - --
      - 12_groute_repair.rst
+   * - grt-2
+     - global route on the halo floorplan of ``2f08b12``, trials of the strip height and the
+       vertical derating
+     - --
+     - --
+     - --
+     - 41, 70, then 0 (see record)
+     - not run
+     - --
+     - 13_halo_floorplan_pass.rst
+   * - clean-4
+     - make signoff on a clean clone of ``0ba9a67``, final from the routed database, full
+       sign-off verdict
+     - -0.385 (sign-off)
+     - -0.958 (sign-off, func)
+     - -0.104 (fast corner)
+     - 0
+     - 0 router violations, 0 deck markers (extra rules left out)
+     - 1,347,280 um2 with macros, 57% at global route
+     - 13_halo_floorplan_pass.rst
+   * - eco-1
+     - ECO on the routed database of clean-4, to a clean route and extraction
+     - -0.391 (sign-off, partial run)
+     - -1.241 (sign-off, func)
+     - met
+     - --
+     - 0 router violations; DRC and LVS not finished
+     - --
+     - 13_halo_floorplan_pass.rst
