@@ -183,6 +183,19 @@ Own checks on the final netlist and SPEF:
    * - clock tree, ``clk_core`` at the slow corner
      - 2.127 to 2.917 ns, skew 0.791 ns (late skew 0.721 ns), fails on skew in every mode;
        insertion meets 3.0 ns
+   * - power, typical corner, extracted SPEF (estimates)
+     - full load 42.254 mW, partial 21.865 mW, idle 3.231 mW; idle 7.6% (pass), partial 51.7%
+       (fails 50%), fixed per-step stages 21.1% (fails 20%); the clean rebuild read 14.3%, 55.3%
+       and 27.4%
+   * - flops behind clock gates
+     - 98.40%, pass
+   * - SRAM enables without an access
+     - 0 in all three workloads on the final netlist, pass
+   * - floorplan
+     - pass, 1905.60 x 1270.08 um, 52.0% starting utilization
+
+``make signoff`` ended with ``make signoff: 3 failed`` (the sign-off command, the clock check and
+the power check).
 
 ECO on the routed database
 --------------------------

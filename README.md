@@ -12,26 +12,29 @@ TAP.
 
 ## Status
 
-The design is **not signed off**. The full pass has been rebuilt from a clean checkout with
-`make signoff` and has a sign-off run in the four modes at the slow, typical and fast corners
-(runs/11_clean_rebuild.rst), whose last extra deck had not ended at this commit, so the run has no verdict line. Global routing converges with no overflow in under three minutes,
-detailed routing ends with no router violation, and sign-off passes lock, placement, macros,
-grid, antenna, routing, LVS, parasitics, IR drop, power, crossings, equivalence, the bench, coverage
-and the constraint checks on that layout. It fails on timing, on electrical slew and capacitance
-limits, on clock slew at 10 clock pins, on DRC (Metal1 space where macros abut and n-well space
-along the macro edges, both floorplan faults), on mutants, and on a stale pending row. `make signoff` on that commit stopped at the final stage, because the ECO's routing left shorts
-at the cells it adds and extraction refused them, so the pass was finished with `make signoff
-FINAL_SOURCE=routed` on the routed database. The final database is now the routed one unless
-`FINAL_SOURCE=eco` is given. Open items with their figures are listed in `signoff/pending`.
+The design is **not signed off**. `make signoff` on a clean clone of `0ba9a67` rebuilt every stage
+to GDS and ran the sign-off command in the four modes at the slow, typical and fast corners, then
+the project's own checks (runs/13_halo_floorplan_pass.rst). Its verdict is `SIGNOFF FAIL`. The
+macros stand a 2.5 um halo apart, global route converges with no overflow, detailed route ends with
+no router violation, and the kit's main DRC decks find no marker. Sign-off passes lock, placement,
+macros, grid, LVS, parasitics, IR drop, power, routing, corners, crossings, equivalence, the bench,
+coverage, the gate-level runs and the constraint checks. It is open on setup and hold slack (func
+setup -0.385 ns at 7 endpoints, hold -0.104 ns at the fast corner), on electrical limits (15 slew
+and 10 capacitance pins), on mutants (25 of 30 in the all draw), and it fails on one antenna net,
+on `runs/signoff.csv` having no recorded row, and on the pending rows of DRC and clock slew, under
+which nothing failed any more (both rows are now removed). The own checks fail on `clk_core` skew
+(0.791 ns against 0.6 ns) and on the power ratios. Open items with their figures are listed in
+`signoff/pending`.
 
-After that run the flow changed, and the changes have been run only as far as global route
-(runs/12_groute_repair.rst): the wire estimates before extraction use values fitted to the
-extracted routed design (runs/10_wire_rc.rst), setup and hold repair runs at global route, and the
-clock tree of `clk_core` was rebuilt with delay cells in place of the builder's balancing chains
-(runs/09_tree_latency.rst). The stage now ends at an estimated -0.932 ns, where the same estimate
-read -3.187 ns for the tree and repair of the clean rebuild. The floorplan faults found by DRC
-are fixed in the floorplan (`2f08b12`: macros a 2.5 um halo apart), which the floorplan check
-confirms, but that layout has not been routed, streamed or checked by the decks yet.
+The kit's extra DRC rules are left out (`[decks] extra_rules = false`), as a release leaves them
+out for a block of over 10,000 cells, because the latch-up deck had not ended after close to three
+hours on the previous clean rebuild (runs/11_clean_rebuild.rst). Five of its six extra decks had
+ended there with no marker. The latch-up rules have not been checked on any layout of this design.
+
+The ECO on the routed database now reaches a route with no router violation and a clean
+extraction (`fa4437e`). In a partial sign-off run of its result hold passed, but setup did not
+improve, 9 nets broke an antenna rule and one net had only part of its parasitics, which points to
+an open, so the final database stays the routed one (`FINAL_SOURCE=eco` takes the ECO's).
 
 **RTL freeze.** The RTL is frozen at commit `8615c93`, the RTL of the layout pass. `LANES` is 8.
 The first synthesis counted 32,121 cells with the default adders and 41,442 with the adder tree
@@ -44,36 +47,36 @@ comes from a flop (`aa54a65`, the sign-off crossings check, design review E7), a
 were added for the rules that the surviving mutants break (the mutants report); the assertions
 change no logic. From the freeze on, CI also runs coverage.
 
-Figures come from the runs named. The layout, sign-off and own-check figures are those of the
-clean rebuild of `ef5fb06` (runs/11_clean_rebuild.rst): `make signoff` on a clean clone, finished
-with `FINAL_SOURCE=routed`, and the own checks on its final netlist and SPEF in a copy of its build
-folder. The mutant figures come from `signoff run --only lock,design,bench,mutants` on the bench of
-`4478625`, which adds the stuck-bit memory BIST run and the project's SRAM models; the clean rebuild
-ran the bench before it. Power figures are estimates (typical corner).
+Figures come from the runs named, all on commit `0ba9a67` (clean-4: `make signoff` on a clean
+clone, final from the routed database, and the own checks on its final netlist and SPEF) unless a
+row says otherwise. Power figures are estimates (typical corner).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| step interval, 96-bit steps at full load | 3,200 cycles | 3,145 cycles | bench `test=workload` |
-| bench on RTL, 12 runs | all pass | all pass | signoff `bench`, clean rebuild and `4478625` |
-| gate-level bench, synthesized and final netlists | all pass | all pass | signoff `gatesim`, clean rebuild |
-| line and branch coverage | 90% | pass | signoff `coverage`, clean rebuild |
-| mutants caught | 26 of 30, 14 of 20 | 25 of 30 (open), 15 of 20 | signoff `mutants` on `4478625` |
-| global route overflow | 0 | 0 | clean rebuild |
-| router violations after detailed route | 0 | 0 | signoff `routing`, clean rebuild |
-| antenna, LVS, IR drop, macros, grid | pass | pass | signoff, clean rebuild |
-| DRC (the kit's decks through sign-off) | no marker | 505 `M1.b` and 648 `NW.b1` markers at the macros (open); extra deck 4 had not ended after close to three hours, so the run has no verdict line | signoff `drc`, clean rebuild |
-| func setup at the slow corner, sign-off | WNS 0 | -3.902 ns, 353 endpoints (open) | signoff `slack`, clean rebuild |
-| hold, worst corner, sign-off | 0 | -0.134 ns at the fast corner (open) | signoff `slack`, clean rebuild |
-| clk_core insertion delay, slow corner | at most 3.0 ns | 3.519 ns (open) | `make clock-check`, clean rebuild |
-| clk_core skew, slow corner | at most 0.6 ns | 0.584 ns | `make clock-check`, clean rebuild |
-| idle power over full load | at most 15% | 14.3% (estimate, extracted parasitics) | `make power`, clean rebuild |
-| partial power over full load | at most 50% | 55.3% (estimate, open) | `make power`, clean rebuild |
-| fixed per-step stages in full load | at most 20% | 27.4% (estimate, open) | `make power`, clean rebuild |
-| flops behind clock gates | at least 95% | 98.4% on the synthesized netlist | `make gating`, clean rebuild |
-| SRAM enabled without an access | 0 cycles | 0 in all three workloads, final netlist | `make memduty`, clean rebuild |
-| scan chains, shift simulation on the final netlist | every chain returns its pattern | 8 chains, 5,530 bits, pass | `make scan-check`, clean rebuild |
-| four-state start on the final netlist | no X on control outputs | none in 2,000 cycles | `make fourstate-check`, clean rebuild |
-| outline 3:2 at 52% starting utilization | 3:2, 52% | 1905.60 x 1270.08 um, 52.0% (57.6% after repair) | `make floorplan-check`, clean rebuild |
+| step interval, 96-bit steps at full load | 3,200 cycles | 3,145 cycles | bench `test=workload`, clean-4 |
+| bench on RTL | all pass | 17 of 17 | signoff `bench`, clean-4 |
+| gate-level bench, synthesized and final netlists | all pass | 24 of 24 | signoff `gatesim`, clean-4 |
+| line and branch coverage | 90% | pass | signoff `coverage`, clean-4 |
+| mutants caught | 26 of 30, 14 of 20 | 25 of 30 (open), 14 of 20 | signoff `mutants`, clean-4 |
+| global route overflow | 0 | 0 | clean-4 |
+| router violations after detailed route | 0 | 0 | signoff `routing`, clean-4 |
+| LVS, IR drop, macros, grid | pass | pass | signoff, clean-4 |
+| antenna | no net over the ratio | 1 net, ratio 213.56 of 200 (open) | signoff `antenna`, clean-4 |
+| DRC, the kit's main decks | no marker | 0 markers; extra rules not run | signoff `drc`, clean-4 |
+| setup at the slow corner, sign-off | WNS 0 | func -0.385 ns (7 endpoints), capture -0.166 ns, outputs -0.253 ns (open) | signoff `slack`, clean-4 |
+| hold, worst corner, sign-off | 0 | -0.104 ns at the fast corner, 39 endpoints (open) | signoff `slack`, clean-4 |
+| slew and capacitance limits | no pin over | 15 slew and 10 capacitance pins (open) | signoff `electrical`, clean-4 |
+| clock pins over the clock slew limit | 0 | 0 | signoff `clocks`, clean-4 |
+| clk_core insertion delay, slow corner | at most 3.0 ns | 2.917 ns | `make clock-check`, clean-4 |
+| clk_core skew, slow corner | at most 0.6 ns | 0.791 ns (open) | `make clock-check`, clean-4 |
+| idle power over full load | at most 15% | 7.6% (estimate, extracted parasitics) | `make power`, clean-4 |
+| partial power over full load | at most 50% | 51.7% (estimate, open) | `make power`, clean-4 |
+| fixed per-step stages in full load | at most 20% | 21.1% (estimate, open) | `make power`, clean-4 |
+| flops behind clock gates | at least 95% | 98.4% on the synthesized netlist | `make gating`, clean-4 |
+| SRAM enabled without an access | 0 cycles | 0 in all three workloads, final netlist | `make memduty`, clean-4 |
+| scan chains, shift simulation on the final netlist | every chain returns its pattern | 8 chains, 5,530 bits, pass | `make scan-check`, clean-4 |
+| four-state start on the final netlist | no X on control outputs | none in 2,000 cycles | `make fourstate-check`, clean-4 |
+| outline 3:2 at 52% starting utilization | 3:2, 52% | 1905.60 x 1270.08 um, 52.0% (57% after repair) | `make floorplan-check`, clean-4 |
 
 The design is flat, so there is no separate flat-timing script. The locked limits plan 62,000
 cells, twice the statement's 31,000; the project compares its count with 31,000 in runs/.
