@@ -128,6 +128,8 @@ include scripts/clock.mk
 
 # sign-off: the command on the final layout, then the project's own checks on the final netlist
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures (commit the file after)
+SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-check fourstate-check clock-check power gating memduty floorplan-check
 # The final stage extracts one SPEF at the rules' nominal corner, which both clock corners read.
 final_checks := SIM_NETLIST=$(BUILD)/final.v CLOCK_ODB=$(BUILD)/final.odb CLOCK_SPEF_SLOW=$(BUILD)/final.spef \
@@ -136,7 +138,7 @@ final_checks := SIM_NETLIST=$(BUILD)/final.v CLOCK_ODB=$(BUILD)/final.odb CLOCK_
 
 signoff: gds views
 	@failed=0; \
-	signoff run signoff/rtt_engine.toml -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
+	signoff run signoff/rtt_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory $$check $(final_checks); then echo "-- $$check: pass"; \
