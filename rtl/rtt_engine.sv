@@ -477,6 +477,7 @@ module rtt_engine #(
   rtt_fir u_fir (
     .clk          (gclk_fir),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .start        (fir_start),
     .channel      (fir_channel),
     .bank         (fir_bank),
@@ -502,6 +503,7 @@ module rtt_engine #(
   rtt_magnitude u_magnitude (
     .clk            (gclk_mag),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .start          (mag_start),
     .bank           (mag_bank),
     .acc_add        (mag_acc_add),

@@ -1,6 +1,7 @@
 module rtt_fir (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [6:0]  channel,
   input  logic        bank,
@@ -90,17 +91,41 @@ module rtt_fir (
   logic signed [11:0] saturated_q;
   logic signed [11:0] result_i;
   logic signed [11:0] result_q;
+  logic               step_load;
+  logic               result_load;
+  logic               step_clock;
+  logic               result_clock;
+  logic               index_clock;
 
   assign busy = (state != IDLE) || done;
   assign final_point = z_valid && (z_index == 8'd255);
+
+  // step parameters
+  assign step_load = start && (state == IDLE);
+
+  rtt_clock_gate u_gate_step (
+    .clk         (clk),
+    .enable      (step_load),
+    .test_enable (scan_en),
+    .gclk        (step_clock)
+  );
+
+  always_ff @(posedge step_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_base <= '0;
+      norm_shift <= '0;
+      prof_bank <= 1'b0;
+    end else begin
+      channel_base <= 9'({channel, 2'b00}) + 9'({channel, 1'b0});
+      norm_shift <= shift;
+      prof_bank <= bank;
+    end
+  end
 
   // sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      channel_base <= '0;
-      norm_shift <= '0;
-      prof_bank <= 1'b0;
       lag <= '0;
       point <= '0;
       slot <= '0;
@@ -111,9 +136,6 @@ module rtt_fir (
         IDLE: begin
           if (start) begin
             state <= DECONVOLVE;
-            channel_base <= 9'({channel, 2'b00}) + 9'({channel, 1'b0});
-            norm_shift <= shift;
-            prof_bank <= bank;
             lag <= 7'sd63;
             slot <= '0;
           end
@@ -240,21 +262,23 @@ module rtt_fir (
   assign slice_i = interp_mode ? select_stage[2] : {select_stage[2][0], 1'b1};
   assign slice_q = {select_stage[2][0], 1'b0};
   assign coefficient_i = cal_rdata[16 * slice_i +: 16];
-  assign coefficient_q = interp_mode ? 16'sd0 : cal_rdata[16 * slice_q +: 16];
+  assign coefficient_q = cal_rdata[16 * slice_q +: 16];
 
   rtt_complex_mac #(
     .FRACTION (14)
   ) u_mac (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .operand_load  (mac_stage[2]),
-    .sum_restart   (first_stage[2]),
-    .sample_i      (sample_i),
-    .sample_q      (sample_q),
-    .coefficient_i (coefficient_i),
-    .coefficient_q (coefficient_q),
-    .scaled_i      (scaled_i),
-    .scaled_q      (scaled_q)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .operand_load     (mac_stage[2]),
+    .coefficient_real (interp_mode),
+    .sum_restart      (first_stage[2]),
+    .sample_i         (sample_i),
+    .sample_q         (sample_q),
+    .coefficient_i    (coefficient_i),
+    .coefficient_q    (coefficient_q),
+    .scaled_i         (scaled_i),
+    .scaled_q         (scaled_q)
   );
 
   // saturate
@@ -264,24 +288,49 @@ module rtt_fir (
   assign saturated_q = !overflow_q ? scaled_q[11:0] : scaled_q[19] ? 12'sh800 : 12'sh7ff;
 
   // output register, shared by profile writes and z points
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign result_load = last_stage[5] || center_stage[2];
+
+  rtt_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gclk        (result_clock)
+  );
+
+  always_ff @(posedge result_clock or negedge rst_n) begin
     if (!rst_n) begin
       result_i <= '0;
       result_q <= '0;
+    end else if (last_stage[5]) begin
+      result_i <= saturated_i;
+      result_q <= saturated_q;
+    end else begin
+      result_i <= sample_i;
+      result_q <= sample_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       z_valid <= 1'b0;
+    end else begin
+      z_valid <= (interp_mode && last_stage[5]) || center_stage[2];
+    end
+  end
+
+  // z index
+  rtt_clock_gate u_gate_index (
+    .clk         (clk),
+    .enable      (z_valid),
+    .test_enable (scan_en),
+    .gclk        (index_clock)
+  );
+
+  always_ff @(posedge index_clock or negedge rst_n) begin
+    if (!rst_n) begin
       z_index <= '0;
     end else begin
-      if (last_stage[5]) begin
-        result_i <= saturated_i;
-        result_q <= saturated_q;
-      end else if (center_stage[2]) begin
-        result_i <= sample_i;
-        result_q <= sample_q;
-      end
-      z_valid <= (interp_mode && last_stage[5]) || center_stage[2];
-      if (z_valid) begin
-        z_index <= z_index + 8'd1;
-      end
+      z_index <= z_index + 8'd1;
     end
   end
 

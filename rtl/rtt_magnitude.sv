@@ -1,6 +1,7 @@
 module rtt_magnitude (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        bank,
   input  logic        acc_add,
@@ -51,9 +52,19 @@ module rtt_magnitude (
   logic               sum_in_window;
   logic [37:0]        power_total;
   logic [37:0]        sum_total;
+  logic               power_update;
+  logic               sum_update;
+  logic               point_clock;
+  logic               square_clock;
+  logic               power_clock;
+  logic               raw_clock;
+  logic               write_clock;
+  logic               power_total_clock;
+  logic               sum_total_clock;
 
   // busy covers only the points in the pipeline, so the clock stops between them
   // the gate enable adds z_valid to load the first stage
+  // each stage's data registers have a gate of their own, opened by the valid that loads them
   assign busy = point_valid || square_valid || mag_wen || raw_valid || acc_wen || done;
   assign read_mode = start ? acc_add : add_mode;
 
@@ -82,20 +93,31 @@ module rtt_magnitude (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       point_valid <= 1'b0;
-      point_index <= '0;
-      point_i <= '0;
-      point_q <= '0;
       acc_ren <= 1'b0;
-      acc_raddr <= '0;
     end else begin
       point_valid <= z_valid;
       acc_ren <= z_valid && read_mode;
-      if (z_valid) begin
-        point_index <= z_index;
-        point_i <= z_i[11:0];
-        point_q <= z_q[11:0];
-      end
-      if (z_valid && read_mode) begin
+    end
+  end
+
+  rtt_clock_gate u_gate_point (
+    .clk         (clk),
+    .enable      (z_valid),
+    .test_enable (scan_en),
+    .gclk        (point_clock)
+  );
+
+  always_ff @(posedge point_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      point_index <= '0;
+      point_i <= '0;
+      point_q <= '0;
+      acc_raddr <= '0;
+    end else begin
+      point_index <= z_index;
+      point_i <= z_i[11:0];
+      point_q <= z_q[11:0];
+      if (read_mode) begin
         acc_raddr <= z_index;
       end
     end
@@ -105,16 +127,27 @@ module rtt_magnitude (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       square_valid <= 1'b0;
+    end else begin
+      square_valid <= point_valid;
+    end
+  end
+
+  rtt_clock_gate u_gate_square (
+    .clk         (clk),
+    .enable      (point_valid),
+    .test_enable (scan_en),
+    .gclk        (square_clock)
+  );
+
+  always_ff @(posedge square_clock or negedge rst_n) begin
+    if (!rst_n) begin
       square_index <= '0;
       square_i <= '0;
       square_q <= '0;
     end else begin
-      square_valid <= point_valid;
-      if (point_valid) begin
-        square_index <= point_index;
-        square_i <= point_i * point_i;
-        square_q <= point_q * point_q;
-      end
+      square_index <= point_index;
+      square_i <= point_i * point_i;
+      square_q <= point_q * point_q;
     end
   end
 
@@ -123,14 +156,25 @@ module rtt_magnitude (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mag_wen <= 1'b0;
+    end else begin
+      mag_wen <= square_valid;
+    end
+  end
+
+  rtt_clock_gate u_gate_power (
+    .clk         (clk),
+    .enable      (square_valid),
+    .test_enable (scan_en),
+    .gclk        (power_clock)
+  );
+
+  always_ff @(posedge power_clock or negedge rst_n) begin
+    if (!rst_n) begin
       mag_waddr <= '0;
       mag_wdata <= '0;
     end else begin
-      mag_wen <= square_valid;
-      if (square_valid) begin
-        mag_waddr <= square_index;
-        mag_wdata <= {{1'b0, square_i} + {1'b0, square_q}, 8'd0};
-      end
+      mag_waddr <= square_index;
+      mag_wdata <= {{1'b0, square_i} + {1'b0, square_q}, 8'd0};
     end
   end
 
@@ -143,37 +187,62 @@ module rtt_magnitude (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       raw_valid <= 1'b0;
+      acc_wen <= 1'b0;
+    end else begin
+      raw_valid <= mag_wen;
+      acc_wen <= raw_valid;
+    end
+  end
+
+  rtt_clock_gate u_gate_raw (
+    .clk         (clk),
+    .enable      (mag_wen),
+    .test_enable (scan_en),
+    .gclk        (raw_clock)
+  );
+
+  always_ff @(posedge raw_clock or negedge rst_n) begin
+    if (!rst_n) begin
       raw_index <= '0;
       raw_sum <= '0;
       raw_in_window <= 1'b0;
     end else begin
-      raw_valid <= mag_wen;
-      if (mag_wen) begin
-        raw_index <= mag_waddr;
-        raw_sum <= {1'b0, mag_wdata} + {1'b0, add_mode ? acc_rdata : 32'd0};
-        raw_in_window <= power_in_window;
-      end
+      raw_index <= mag_waddr;
+      raw_sum <= {1'b0, mag_wdata} + {1'b0, add_mode ? acc_rdata : 32'd0};
+      raw_in_window <= power_in_window;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rtt_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (raw_valid),
+    .test_enable (scan_en),
+    .gclk        (write_clock)
+  );
+
+  always_ff @(posedge write_clock or negedge rst_n) begin
     if (!rst_n) begin
-      acc_wen <= 1'b0;
       acc_waddr <= '0;
       acc_wdata <= '0;
       sum_in_window <= 1'b0;
     end else begin
-      acc_wen <= raw_valid;
-      if (raw_valid) begin
-        acc_waddr <= raw_index;
-        acc_wdata <= saturated_sum;
-        sum_in_window <= raw_in_window;
-      end
+      acc_waddr <= raw_index;
+      acc_wdata <= saturated_sum;
+      sum_in_window <= raw_in_window;
     end
   end
 
   // noise floor and peak of the step
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign power_update = start || mag_wen;
+
+  rtt_clock_gate u_gate_power_total (
+    .clk         (clk),
+    .enable      (power_update),
+    .test_enable (scan_en),
+    .gclk        (power_total_clock)
+  );
+
+  always_ff @(posedge power_total_clock or negedge rst_n) begin
     if (!rst_n) begin
       power_total <= '0;
       peak <= '0;
@@ -182,7 +251,7 @@ module rtt_magnitude (
       power_total <= '0;
       peak <= '0;
       peak_index <= '0;
-    end else if (mag_wen) begin
+    end else begin
       if (power_in_window) begin
         power_total <= power_total + 38'(mag_wdata);
       end
@@ -194,7 +263,16 @@ module rtt_magnitude (
   end
 
   // noise floor and peak of the sum
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign sum_update = start || acc_wen;
+
+  rtt_clock_gate u_gate_sum_total (
+    .clk         (clk),
+    .enable      (sum_update),
+    .test_enable (scan_en),
+    .gclk        (sum_total_clock)
+  );
+
+  always_ff @(posedge sum_total_clock or negedge rst_n) begin
     if (!rst_n) begin
       sum_total <= '0;
       acc_peak <= '0;
@@ -203,7 +281,7 @@ module rtt_magnitude (
       sum_total <= '0;
       acc_peak <= '0;
       acc_peak_index <= '0;
-    end else if (acc_wen) begin
+    end else begin
       if (sum_in_window) begin
         sum_total <= sum_total + 38'(acc_wdata);
       end
