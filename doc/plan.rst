@@ -515,6 +515,12 @@ The control keeps its descriptor buffer and the step parameters of each stage be
 that open when a step enters, and the TAP's 173-bit data register has its own gate on ``tck``
 that runs only in Capture-DR and Shift-DR.
 
+Below the FIR's and the magnitude unit's gates, register groups that load less often than their
+unit runs have gates of their own, opened by the group's load condition: the MAC's operand,
+product and sum stages, the FIR's output register, point index and step parameters, and each
+stage of the magnitude pipeline. The MAC's q coefficient and its two q products keep their clock
+stopped through a run of real coefficients, since they hold zero until the next complex one.
+
 Floorplan
 ---------
 
