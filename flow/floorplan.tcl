@@ -37,18 +37,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core area is (cells + macros) / utilization, with a die of aspect_ratio to 1 around fixed margins
-# that keep the core on the site and row grid.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set a $aspect_ratio
-set b [expr {-(2.0 * $a * $core_margin_y + 2.0 * $core_margin_x)}]
-set c [expr {4.0 * $core_margin_x * $core_margin_y - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-set core_width [expr {ceil(($a * $die_height - 2.0 * $core_margin_x) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $core_margin_x}]
-set core_height [expr {ceil($core_target / $core_width / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2.0 * $core_margin_y}]
+# The outline is the one of the RTL freeze: (cells + macros) / utilization of that netlist, 3:2,
+# around fixed margins that keep the core on the site and row grid. Later netlists keep it, so that
+# the supply taps stay where the chip expects them.
+set die_width 1905.60
+set die_height 1270.08
+set core_width [expr {$die_width - 2.0 * $core_margin_x}]
+set core_height [expr {$die_height - 2.0 * $core_margin_y}]
 
 set x0 $core_margin_x
 set y0 $core_margin_y
