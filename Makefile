@@ -74,7 +74,7 @@ $(BUILD)/placed.sig: $(BUILD)/grid.odb $(SDC_ALL) flow/config.tcl flow/load.tcl 
 $(BUILD)/placed.odb: $(BUILD)/placed.sig
 	$(call run_stage,place,$(OPENROAD) -no_init -exit flow/place.tcl)
 
-$(BUILD)/cts.sig: $(BUILD)/placed.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/wire_rc.tcl flow/corners.tcl flow/scan.tcl flow/cts.tcl flow/cts_repair.tcl FORCE
+$(BUILD)/cts.sig: $(BUILD)/placed.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/wire_rc.tcl flow/corners.tcl flow/routing.tcl flow/scan.tcl flow/cts.tcl flow/cts_repair.tcl FORCE
 	$(signature)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sig

@@ -42,8 +42,16 @@ proc tree_input {inst} {
   return [$inst findITerm A]
 }
 
+# Arrivals are read once a round and kept. A net that is changed loses its parasitics until the
+# next estimate, so the sinks below it would read early for the rest of the round. On the build of
+# 0ba9a67 that made the balancing delay whole branches by up to 0.3 ns too much.
+set arrivals [dict create]
 proc arrival {iterm} {
-  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {![dict exists $::arrivals $name]} {
+    dict set ::arrivals $name [get_property [get_pins $name] arrival_max_rise]
+  }
+  dict get $::arrivals $name
 }
 
 proc net_driver {net} {
@@ -151,13 +159,14 @@ proc move_loads {iterms net} {
   }
 }
 
+# A macro's origin can lie hundreds of microns from its clock pin, so pins are placed by their shapes.
 proc centre {iterms} {
   set sum_x 0
   set sum_y 0
   foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+    set box [$iterm getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
 }
@@ -244,19 +253,10 @@ move_loads $port_loads $root_net
 set root_gate [$block findInst u_gate_root.u_cell]
 move_loads [list [$root_gate findITerm CLK]] $root_net
 
-# first buffers of the gated trees next to their gate
-# A gate drives up to 140 um of wire to the root of its tree otherwise, at 0.3 ns.
-set corr_gate [$block findInst u_gate_corr.u_cell]
-foreach gate [list $root_gate $corr_gate] {
-  lassign [$gate getLocation] x y
-  foreach iterm [net_loads [[$gate findITerm GCLK] getNet]] {
-    place_at [$iterm getInst] $x $y
-  }
-}
-
 # correlator gate from the top of the root gate's tree
 # The lanes sit below three gates, the deepest branch of the tree, so their unit gate skips the two
 # lower levels of the root gate's tree.
+set corr_gate [$block findInst u_gate_corr.u_cell]
 set top_net [[[$block findInst clkbuf_0_gclk_root] findITerm X] getNet]
 move_loads [list [$corr_gate findITerm CLK]] $top_net
 
@@ -285,6 +285,25 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $removed delay buffers removed"
+
+# first buffers of the gated trees next to their gate
+# A gate drives up to 140 um of wire to the root of its tree otherwise, at 0.3 ns. Every gate of
+# clk_core is included, once the delay buffers are gone. With only the root and correlator gates
+# moved, the root gate and the memories' BIST gates, which also drive a register tree 7 to 113 um
+# away, took 0.32 to 0.42 ns on global routes, and the other gates 0.20 to 0.25 ns.
+set core_nets [tree_nets $root_net]
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]
+      || ![dict exists $core_nets [[[$gate findITerm CLK] getNet] getName]]} {
+    continue
+  }
+  lassign [$gate getLocation] x y
+  foreach iterm [net_loads [[$gate findITerm GCLK] getNet]] {
+    if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+      place_at [$iterm getInst] $x $y
+    }
+  }
+}
 
 # buffers of the clk_core tree that drive sinks alone
 proc leaf_drivers {root_net} {
@@ -415,13 +434,35 @@ foreach net [$block getNets] {
 puts "cts: $added buffers added to split clock fanout"
 estimate_parasitics -placement
 
+# global routes of the tree
+# The tree is balanced on global routes, because routes around the macro strips and through their
+# channels run longer than the placement estimate. On the tree of 0ba9a67 global routes gave each
+# sink's routed and extracted arrival to 0.07 ns (one standard deviation) with no offset, where the
+# placement estimate read 0.10 ns early on average and up to 0.35 ns early on the branches that
+# cross the profile strip. Metal4 over the strip is blocked for these routes as at global route.
+source flow/routing.tcl
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set strip_obstructions {}
+foreach name $macro_profile {
+  set box [[$block findInst $name] getBBox]
+  lappend strip_obstructions [odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set_routing_layers -signal $route_layers -clock $route_layers
+foreach {layer adjustment} $groute_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+detailed_placement
+global_route -congestion_iterations 50 -allow_congestion
+estimate_parasitics -global_routing
+
 # balance
 # Every branch is delayed to the latest sink of the unbalanced tree, with the delay inserted where
 # the branch splits off. Delay cells cost a fraction of the buffers' power for the same delay.
 # Each step is taken at 80% of the remaining gap, and a few rounds close it, because a cell's delay
 # depends on the load that it drives.
+set arrivals [dict create]
 set target [lindex [sink_range $root_net] 1]
-puts "cts: unbalanced sinks [sink_range $root_net] ns"
+puts "cts: unbalanced sinks [sink_range $root_net] ns on global routes"
 set delay_cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd1_1 0.32 sg13g2_buf_1 0.12}
 set delay_count 0
 
@@ -429,17 +470,23 @@ set delay_count 0
 proc insert_delay {iterms amount driver} {
   global delay_cells delay_count
   set cells {}
+  if {$driver ne ""} {
+    if {$amount < 0.1} {
+      return 0
+    }
+    set amount [expr {$amount - 0.1}]
+  }
   foreach {cell step} $delay_cells {
     while {$amount >= $step} {
       lappend cells $cell
       set amount [expr {$amount - $step}]
     }
   }
-  if {![llength $cells]} {
-    return 0
-  }
   if {$driver ne ""} {
     lappend cells $driver
+  }
+  if {![llength $cells]} {
+    return 0
   }
   set net [[lindex $iterms 0] getNet]
   lassign [centre $iterms] x y
@@ -455,13 +502,11 @@ proc insert_delay {iterms amount driver} {
 proc pad {net target tolerance} {
   set count 0
   set early {}
-  set latest 0.0
   foreach iterm [net_loads $net] {
     set output [tree_output [$iterm getInst]]
     if {$output eq "NULL"} {
       if {[is_sink $iterm] && [arrival $iterm] < $target - $tolerance} {
-        lappend early $iterm
-        set latest [expr {max($latest, [arrival $iterm])}]
+        lappend early [list [arrival $iterm] $iterm]
       }
       continue
     }
@@ -481,55 +526,110 @@ proc pad {net target tolerance} {
       incr count [pad [$output getNet] $target $tolerance]
     }
   }
+  # Early sinks get a driver of their own, about 0.1 ns, and delay cells in front of it. Only sinks
+  # within 0.1 ns of the earliest share it, and the rest wait for the next round.
   if {[llength $early]} {
-    incr count [insert_delay $early [expr {0.8 * ($target - $latest) - 0.1}] sg13g2_buf_4]
+    set early [lsort -real -index 0 $early]
+    set group {}
+    foreach entry $early {
+      lassign $entry time iterm
+      if {$time > [lindex $early 0 0] + 0.1} {
+        break
+      }
+      lappend group $iterm
+      set latest $time
+    }
+    incr count [insert_delay $group [expr {0.8 * ($target - $latest)}] sg13g2_buf_4]
   }
   return $count
 }
 
-proc pad_rounds {root_net target tolerance rounds} {
-  for {set round 0} {$round < $rounds} {incr round} {
-    set count [pad $root_net $target $tolerance]
-    estimate_parasitics -placement
-    puts "cts: $count delay cells added, sinks [sink_range $root_net] ns"
-    if {!$count} {
-      break
-    }
-  }
-}
-
-# delay chains that overshoot, shortened from the top
-proc trim_from_top {root_net limit} {
+# delay cells taken out where sinks are late
+# Cells are taken from a chain only as far as its earliest sink can afford, so that a chain in
+# front of a branch with a wide spread does not pull that branch's early sinks further ahead. The
+# late sinks of such a branch are left to the chains below it. A chain below one that was trimmed
+# waits for the next round, when its arrivals have been measured again.
+proc trim {root_net limit floor} {
   set trimmed 0
+  set touched [dict create]
   foreach entry [lsort -real -index 0 [lmap chain [delay_chains clkdly_*] {list [arrival [tree_input [lindex $chain 0]]] $chain}]] {
     set chain [lindex $entry 1]
-    while {[llength $chain]} {
-      set tail [lindex $chain end]
-      set excess [expr {[lindex [sink_range [[tree_output $tail] getNet]] 1] - $limit}]
-      if {$excess <= 0} {
+    if {[dict exists $touched [[[tree_input [lindex $chain 0]] getNet] getName]]} {
+      continue
+    }
+    set below [[tree_output [lindex $chain end]] getNet]
+    lassign [sink_range $below] lo hi
+    set excess [expr {$hi - $limit}]
+    set budget [expr {$lo - $floor}]
+    if {$excess <= 0 || $budget <= 0} {
+      continue
+    }
+    set cells [lsort -real -index 0 [lmap inst $chain {list [expr {[arrival [tree_output $inst]] - [arrival [tree_input $inst]]}] $inst}]]
+    set removal {}
+    foreach cell $cells {
+      if {[lindex $cell 0] >= $excess && [lindex $cell 0] <= $budget} {
+        set removal [list [lindex $cell 1]]
         break
       }
-      set stage [expr {([arrival [tree_output $tail]] - [arrival [tree_input [lindex $chain 0]]]) / [llength $chain]}]
-      set count [expr {min([llength $chain], int(ceil($excess / $stage)))}]
-      foreach inst [lrange $chain 0 [expr {$count - 1}]] {
-        remove_buffer $inst
-        incr trimmed
+    }
+    if {![llength $removal]} {
+      set removed 0.0
+      foreach cell [lreverse $cells] {
+        lassign $cell delay inst
+        if {$removed + $delay <= $budget} {
+          lappend removal $inst
+          set removed [expr {$removed + $delay}]
+        }
+        if {$removed >= $excess} {
+          break
+        }
       }
-      set chain [lrange $chain $count end]
-      estimate_parasitics -placement
+    }
+    if {![llength $removal]} {
+      continue
+    }
+    set touched [dict merge $touched [tree_nets $below]]
+    foreach inst $removal {
+      remove_buffer $inst
+      incr trimmed
     }
   }
-  puts "cts: $trimmed delay cells removed, sinks [sink_range $root_net] ns"
+  return $trimmed
 }
 
-pad_rounds $root_net $target 0.06 6
-trim_from_top $root_net [expr {$target + 0.02}]
-pad_rounds $root_net $target 0.04 3
-# The delay cells' wires slow the branches that they split from, so the last rounds overshoot the
-# target again, and the overshoot is trimmed once more.
-trim_from_top $root_net [expr {$target + 0.02}]
+# parasitics after legalization
+# Delay cells are inserted at the pins that they drive and spread out by legalization, which
+# moved the latest sinks of 0ba9a67 0.1 ns later after the last trim. Each round is therefore
+# measured on legal positions, with the changed nets routed again.
+proc measure {} {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  set ::arrivals [dict create]
+}
 
-detailed_placement
+proc balance_round {root_net target tolerance floor} {
+  global_route -start_incremental
+  set added [pad $root_net $target $tolerance]
+  measure
+  global_route -start_incremental
+  set trimmed [trim $root_net [expr {$target + 0.02}] $floor]
+  measure
+  puts "cts: $added delay cells added, $trimmed removed, sinks [sink_range $root_net] ns"
+  expr {$added + $trimmed}
+}
+
+foreach tolerance {0.06 0.06 0.06 0.06 0.04 0.04 0.04 0.04} {
+  if {![balance_round $root_net $target $tolerance [expr {$target - 0.12}]]} {
+    break
+  }
+}
+puts "cts: clk_core sinks [sink_range $root_net] ns on global routes"
+foreach obstruction $strip_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+
 estimate_parasitics -placement
+set arrivals [dict create]
 puts "cts: clk_core sinks [sink_range $root_net] ns after placement"
 write_db $build_dir/tree.odb
