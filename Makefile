@@ -93,7 +93,7 @@ $(BUILD)/routed.sig: $(BUILD)/groute.odb $(SDC_ALL) flow/implementation.sdc flow
 $(BUILD)/routed.odb: $(BUILD)/routed.sig
 	$(call run_stage,route,$(OPENROAD) -no_init -exit flow/route.tcl)
 
-$(BUILD)/eco.sig: $(BUILD)/routed.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/wire_rc.tcl flow/corners.tcl flow/routing.tcl flow/eco.tcl flow/eco_ripup.tcl flow/eco_fix.tcl flow/eco_check.tcl FORCE
+$(BUILD)/eco.sig: $(BUILD)/routed.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/wire_rc.tcl flow/corners.tcl flow/routing.tcl flow/eco.tcl flow/eco_extract.tcl flow/eco_ripup.tcl flow/eco_fix.tcl flow/eco_check.tcl FORCE
 	$(signature)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.sig
@@ -131,9 +131,9 @@ SIGNOFF_JOBS ?= 8
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures (commit the file after)
 SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-check fourstate-check clock-check power gating memduty floorplan-check
-# The final stage extracts one SPEF at the rules' nominal corner, which both clock corners read.
-final_checks := SIM_NETLIST=$(BUILD)/final.v CLOCK_ODB=$(BUILD)/final.odb CLOCK_SPEF_SLOW=$(BUILD)/final.spef \
-  CLOCK_SPEF_FAST=$(BUILD)/final.spef MEASURE_ODB=$(BUILD)/final.odb MEASURE_SPEF=$(BUILD)/final.spef \
+# The clock check reads the final stage's SPEF of each corner, power the nominal one.
+final_checks := SIM_NETLIST=$(BUILD)/final.v CLOCK_ODB=$(BUILD)/final.odb CLOCK_SPEF_SLOW=$(BUILD)/final_slow.spef \
+  CLOCK_SPEF_FAST=$(BUILD)/final_fast.spef MEASURE_ODB=$(BUILD)/final.odb MEASURE_SPEF=$(BUILD)/final.spef \
   MEMDUTY_NETLIST=$(BUILD)/final.v MEASURE_DIR=$(BUILD)/measure_final CHECK_ODB=$(BUILD)/final.odb
 
 signoff: gds views

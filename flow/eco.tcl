@@ -10,7 +10,20 @@ set_propagated_clock [all_clocks]
 set_estimate_rc
 set_timing_derate -early [expr {1.0 - $derate}]
 set_timing_derate -late [expr {1.0 + $derate}]
-read_spef $build_dir/routed.spef
+
+# parasitics at the sign-off corners
+# Sign-off extracts at the rules' nominal corner and times the slow corner with the capacitance
+# raised by 12% and the fast corner with it lowered by 12%. The repair reads the same figures,
+# because on nominal parasitics the flow read the worst setup path of 0ba9a67 at -0.009 ns where
+# sign-off read -0.385 ns. Extraction runs in a session of its own, since it leaves the router's
+# patches as wires that the router then refuses (DRT-1010).
+set capacitance_factors {slow 1.12 fast 0.88}
+exec env CAPACITANCE_FACTORS=$capacitance_factors openroad -no_init -exit flow/eco_extract.tcl >@stdout 2>@1
+foreach {corner factor} $capacitance_factors {
+  read_spef -corner $corner $build_dir/eco_$corner.spef
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 set_routing_layers -signal $route_layers -clock $route_layers
 foreach {layer adjustment} $groute_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -32,8 +45,10 @@ foreach inst [$block getInsts] {
 
 # repair
 global_route -start_incremental
-repair_design
-repair_timing -setup -skip_last_gasp -repair_tns 100
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin 0.03
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 detailed_placement
 foreach inst $locked {

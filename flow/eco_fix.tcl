@@ -28,12 +28,42 @@ proc read_markers {report} {
 # the wires that cross it are routed again.
 set report $build_dir/eco_drc.rpt
 set clean 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set markers [read_markers $report]
   puts "eco fix: round $round, [llength $markers] router violations"
   # A wire can touch another pin of its driver with no router violation, and extraction then stops
   # on it (ODB-0390). A clean route is therefore extracted in a session of its own, which prints the
   # point, and that point is a marker.
+  if {![llength $markers]} {
+    set antennas [check_antennas -report_file $build_dir/eco_antenna_$round.rpt]
+    if {![string is integer -strict $antennas]} {
+      error "eco fix: check_antennas gave no count"
+    }
+    puts "eco fix: round $round, $antennas antenna violations"
+  }
+  # Diodes go in with the cells in place locked, and their nets are routed again.
+  if {![llength $markers] && $antennas > 0} {
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    filler_placement $fill_cells
+    global_connect
+    set_thread_count 8
+    set report $build_dir/eco_fix_drc_$round.rpt
+    detailed_route -output_drc $report -droute_end_iter 12 -verbose 1
+    set_thread_count $threads
+    continue
+  }
   if {![llength $markers]} {
     write_db $build_dir/eco_check.odb
     set failed [catch {exec openroad -no_init -exit flow/eco_check.tcl 2>@1} message]

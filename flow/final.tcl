@@ -12,8 +12,14 @@ write_verilog $build_dir/final.v
 write_verilog -include_pwr_gnd $build_dir/final_pg.v
 write_abstract_lef -bloat_occupied_layers $build_dir/final.lef
 
-# parasitics at the extraction rules' nominal corner
+# parasitics at the extraction rules' nominal corner, and at the clock check's corners with the
+# capacitance scaled as sign-off scales it
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  extract_parasitics -ext_model_file $rcx_rules
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+  write_spef $build_dir/final_$corner.spef
+}
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef
 # The timer sees the extracted parasitics only once the SPEF is read back.

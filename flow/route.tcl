@@ -19,14 +19,15 @@ detailed_route -output_drc $build_dir/route_drc.rpt -save_guide_updates -verbose
 
 write_db $build_dir/routed.odb
 
-# Antenna repair reroutes the nets that it touches, so it is repeated until the check is clean.
-for {set round 0} {$round < 3} {incr round} {
+# Antenna repair reroutes the nets that it touches, so it is repeated until the check is clean. The
+# last round only checks, and what it finds is left to the ECO.
+for {set round 0} {$round < 4} {incr round} {
   set violations [check_antennas -report_file $build_dir/route_antenna_$round.rpt]
   puts "route: antenna check round $round: $violations"
   if {![string is integer -strict $violations]} {
     error "route: check_antennas gave no count"
   }
-  if {$violations == 0} {
+  if {$violations == 0 || $round == 3} {
     break
   }
   remove_fillers
