@@ -1183,6 +1183,38 @@ module rtt_engine_tb;
     join_none
   endtask
 
+  // Only the ready outputs, desc_ready and res_valid fall at once. The result queue belongs to the
+  // core logic, which is reset one edge after the memory enables drop at the second clk_core edge,
+  // so with res_ready low res_data keeps the waiting result through the first two edges.
+  task automatic core_reset_with_results(input int steps);
+    logic [63:0] waiting;
+    real reset_time;
+    result_hold = 1'b1;
+    issue_range("partial32", 0, steps - 1);
+    while (!res_valid) @(negedge clk_core);
+    wait_cycles(longint'($urandom_range(0, (steps - 1) * FULL_LOAD_INTERVAL)));
+    @(posedge clk_core);
+    #(core_period * (0.25 + real'($urandom_range(0, 500)) / 1000.0));
+    waiting = res_data;
+    if (!res_valid || expected_queue.size() == 0) fail("bench error: no result waiting at the core reset");
+    else if (waiting != step_expected[expected_queue[0]])
+      fail($sformatf("waiting result %s, expected %s", describe(waiting), describe(step_expected[expected_queue[0]])));
+    reset_time = $realtime;
+    assert_core_reset();
+    #(0.01);
+    if (res_data != waiting) fail($sformatf("res_data changed from %016h to %016h at once when rst_core_n fell", waiting, res_data));
+    for (int edge_count = 1; edge_count <= 2; edge_count++) begin
+      @(posedge clk_core);
+      #(core_period * 0.1);
+      if (res_data != waiting)
+        fail($sformatf("res_data changed from %016h to %016h by clk_core edge %0d of a core reset", waiting, res_data, edge_count));
+    end
+    #(CORE_RESET_MIN - ($realtime - reset_time));
+    rst_core_n = 1'b1;
+    result_hold = 1'b0;
+    wait_descriptor_ready(5000.0, "after a core reset with results waiting");
+  endtask
+
   task automatic run_reset_core();
     int restart [$];
     longint offset;
@@ -1210,6 +1242,9 @@ module rtt_engine_tb;
       wait_cycles(400);
     end
     wait_drained();
+
+    // results waiting in the queue
+    for (int steps = 1; steps <= 4; steps++) core_reset_with_results(steps);
 
     // every channel, and the table itself
     issue_range("partial32", 0, 3);
