@@ -20,11 +20,12 @@ no router violation, and the kit's main DRC decks find no marker. Sign-off passe
 macros, grid, LVS, parasitics, IR drop, power, routing, corners, crossings, equivalence, the bench,
 coverage, the gate-level runs and the constraint checks. It is open on setup and hold slack (func
 setup -0.385 ns at 7 endpoints, hold -0.104 ns at the fast corner), on electrical limits (15 slew
-and 10 capacitance pins), on mutants (25 of 30 in the all draw), and it fails on one antenna net,
+and 10 capacitance pins) and on mutants (25 of 30 in the all draw), and it fails on one antenna net,
 on `runs/signoff.csv` having no recorded row, and on the pending rows of DRC and clock slew, under
 which nothing failed any more (both rows are now removed). The own checks fail on `clk_core` skew
 (0.791 ns against 0.6 ns) and on the power ratios. Open items with their figures are listed in
-`signoff/pending`.
+`signoff/pending`. The mutants check has since passed with 26 of 30 in the all draw, after the bench
+of `8f4a386` began to check `res_data` through the first edges of a core reset.
 
 The kit's extra DRC rules are left out (`[decks] extra_rules = false`), as a release leaves them
 out for a block of over 10,000 cells, because the latch-up deck had not ended after close to three
@@ -57,7 +58,7 @@ row says otherwise. Power figures are estimates (typical corner).
 | bench on RTL | all pass | 17 of 17 | signoff `bench`, clean-4 |
 | gate-level bench, synthesized and final netlists | all pass | 24 of 24 | signoff `gatesim`, clean-4 |
 | line and branch coverage | 90% | pass | signoff `coverage`, clean-4 |
-| mutants caught | 26 of 30, 14 of 20 | 25 of 30 (open), 14 of 20 | signoff `mutants`, clean-4 |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | signoff `mutants`, bench of `8f4a386` |
 | global route overflow | 0 | 0 | clean-4 |
 | router violations after detailed route | 0 | 0 | signoff `routing`, clean-4 |
 | LVS, IR drop, macros, grid | pass | pass | signoff, clean-4 |
