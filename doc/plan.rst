@@ -432,7 +432,8 @@ Each clock has an active-low reset.
    The reset is sampled by a two-stage synchronizer. Every memory enable drops at the second
    ``clk_core`` edge after the reset is asserted, and the core logic is reset one edge later, so
    that no flop feeding an SRAM pin changes during an access. The stream ready
-   outputs, ``desc_ready`` and ``res_valid`` fall at once, asynchronously. Release passes through a
+   outputs, ``desc_ready`` and ``res_valid`` fall at once, asynchronously, and every other output,
+   ``res_data`` included, keeps its value until the core logic is reset. Release passes through a
    synchronizer. A core reset clears every step in flight, the result queue and the sum state,
    aborts a BIST run and keeps the calibration table. After release the core loads the
    configuration and then raises ``desc_ready``. The minimum length is 160 ns with ``clk_core`` and
