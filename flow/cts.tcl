@@ -434,6 +434,55 @@ foreach net [$block getNets] {
 puts "cts: $added buffers added to split clock fanout"
 estimate_parasitics -placement
 
+# strip crossings
+# A clock net whose loads lie on both sides of the profile strip is routed through one of its
+# channels, on a detour that the estimates before routing see only in part, and that changed by up
+# to 0.13 ns between the global routes of one tree before and after the repair. The loads across
+# the strip get a buffer of the driver's size at the far mouth of the nearest channel, so that the
+# detour is a wire to that buffer, whose length the estimates see.
+set strip_west [[$block findInst [lindex $macro_profile 0]] getBBox]
+set strip_east [[$block findInst [lindex $macro_profile 1]] getBBox]
+set column_edge 0
+foreach name $macro_column {
+  set column_edge [expr {max($column_edge, [[[$block findInst $name] getBBox] xMax])}]
+}
+set channels [list [expr {($column_edge + [$strip_west xMin]) / 2}] \
+  [expr {([$strip_west xMax] + [$strip_east xMin]) / 2}] \
+  [expr {([$strip_east xMax] + [[$block getCoreArea] xMax]) / 2}]]
+proc strip_side {iterm} {
+  set y [lindex [centre [list $iterm]] 1]
+  expr {$y < $::strip_low ? "south" : ($y > $::strip_high ? "north" : "")}
+}
+set crossings 0
+foreach name [dict keys [tree_nets $root_net]] {
+  set net [$block findNet $name]
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set side [strip_side $driver]
+  set far {}
+  foreach iterm [net_loads $net] {
+    set load_side [strip_side $iterm]
+    if {$side ne "" && $load_side ne "" && $load_side ne $side} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set driver_x [lindex [centre [list $driver]] 0]
+  lassign [centre $far] far_x
+  set channel [lindex [lsort -integer -index 1 [lmap x $channels {list $x [expr {abs($driver_x - $x) + abs($x - $far_x)}]}]] 0 0]
+  set y [expr {$side eq "north" ? $strip_low - 6000 : $strip_high + 6000}]
+  set master [[$driver getInst] getMaster]
+  set master [expr {[string match sg13g2_buf* [$master getName]] ? [$master getName] : "sg13g2_buf_16"}]
+  set buffer [new_buffer "clkbuf_cross_[incr crossings]" $master $net $channel $y]
+  move_loads $far [[$buffer findITerm X] getNet]
+}
+puts "cts: $crossings strip crossings buffered"
+estimate_parasitics -placement
+
 # global routes of the tree
 # The tree is balanced on global routes, because routes around the macro strips and through their
 # channels run longer than the placement estimate. On the tree of 0ba9a67 global routes gave each
