@@ -41,8 +41,9 @@ for {set round 0} {$round < 6} {incr round} {
     }
     puts "eco fix: round $round, $antennas antenna violations"
   }
-  # Diodes go in with the cells in place locked, and their nets are routed again.
-  if {![llength $markers] && $antennas > 0} {
+  # Diodes go in with the cells in place locked, and their nets are routed again. Three rounds of
+  # diodes are tried, and what is left then is reported and left to sign-off's antenna check.
+  if {![llength $markers] && $antennas > 0 && $round < 3} {
     remove_fillers
     set locked {}
     foreach inst [$block getInsts] {
