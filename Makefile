@@ -27,10 +27,8 @@ final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(BUILD)/views/rtt_engine_slow.lib $(BUILD)/views/rtt_engine_fast.lib $(BUILD)/views/rtt_engine.sdc
 
-# the final database is the routed one, or the ECO's with FINAL_SOURCE=eco
-# The ECO's detailed route leaves shorts at the pins of the cells that it adds, which extraction
-# refuses (runs/11_clean_rebuild.rst), so the repair runs at global route and the ECO is optional.
-FINAL_SOURCE ?= routed
+# the final database is the ECO's, or the routed one with FINAL_SOURCE=routed
+FINAL_SOURCE ?= eco
 SRAM_MACROS := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
   RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 PYTHON_EXE ?= python3

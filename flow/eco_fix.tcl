@@ -33,7 +33,8 @@ for {set round 0} {$round < 6} {incr round} {
   puts "eco fix: round $round, [llength $markers] router violations"
   # A wire can touch another pin of its driver with no router violation, and extraction then stops
   # on it (ODB-0390). A clean route is therefore extracted in a session of its own, which prints the
-  # point, and that point is a marker.
+  # point, and that point is a marker. The same session lists pins that the route left unconnected
+  # without a violation, and the cells of those pins are markers too.
   if {![llength $markers]} {
     set antennas [check_antennas -report_file $build_dir/eco_antenna_$round.rpt]
     if {![string is integer -strict $antennas]} {
@@ -73,11 +74,18 @@ for {set round 0} {$round < 6} {incr round} {
       set clean 1
       break
     }
-    if {![regexp {ODB-0390.*at wire point \((-?[0-9]+) (-?[0-9]+)\)} $message -> x y]} {
+    set markers {}
+    foreach {-> x y} [regexp -all -inline {eco check: open pin \S+ at \((-?[0-9]+) (-?[0-9]+)\)} $message] {
+      puts "eco fix: round $round, open pin at ($x $y)"
+      lappend markers [list [expr {$x - $dbu}] [expr {$y - $dbu}] [expr {$x + $dbu}] [expr {$y + $dbu}]]
+    }
+    if {[regexp {ODB-0390.*at wire point \((-?[0-9]+) (-?[0-9]+)\)} $message -> x y]} {
+      puts "eco fix: round $round, extraction stopped at ($x $y)"
+      lappend markers [list [expr {$x - $dbu}] [expr {$y - $dbu}] [expr {$x + $dbu}] [expr {$y + $dbu}]]
+    }
+    if {![llength $markers]} {
       error "eco fix: extraction failed: [string range $message end-2000 end]"
     }
-    puts "eco fix: round $round, extraction stopped at ($x $y)"
-    set markers [list [list [expr {$x - $dbu}] [expr {$y - $dbu}] [expr {$x + $dbu}] [expr {$y + $dbu}]]]
   }
 
   remove_fillers
