@@ -210,3 +210,23 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - 0 router violations; DRC and LVS not finished
      - --
      - 13_halo_floorplan_pass.rst
+   * - clean-5
+     - make signoff on a clean clone of ``1175b28`` (the flow and RTL of clean-4), full sign-off
+       verdict; every figure equal to clean-4's
+     - -0.385 (sign-off)
+     - -0.958 (sign-off, func)
+     - -0.104 (fast corner)
+     - 0
+     - 0 router violations, 0 deck markers (extra rules left out)
+     - 1,347,280 um2 with macros
+     - 14_signoff_corners_eco.rst
+   * - eco-2
+     - ECO at the sign-off corners on the routed database of clean-5, with the diode rounds
+     - -0.086 (sign-off, partial run)
+     - -0.086 (sign-off, func)
+     - +0.051
+     - --
+     - 0 router violations, 0 antenna nets, one open pin (found and fixed since ``e0a0517``); DRC
+       and LVS not run
+     - --
+     - 14_signoff_corners_eco.rst

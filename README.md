@@ -43,10 +43,13 @@ and delay mapping that the design continues from (runs/01_first_synthesis.rst); 
 synthesizes to 38,143 cells. At 52% starting utilization the 3:2 outline is 1905.60 x 1270.08 um.
 The supply taps are TopMetal1 pins on the north and south edges at 1/10, 3/10, 1/2, 7/10 and 9/10
 of the die width: VDD at 190.6, 571.7, 952.8, 1333.9 and 1715.0 um, and VSS 20 um east of each.
-Two RTL changes were made after the freeze, each for a reason from a report: the BIST busy status
-comes from a flop (`aa54a65`, the sign-off crossings check, design review E7), and assertions
-were added for the rules that the surviving mutants break (the mutants report); the assertions
-change no logic. From the freeze on, CI also runs coverage.
+Three RTL changes were made after the freeze, each for a reason from a report: the BIST busy
+status comes from a flop (`aa54a65`, the sign-off crossings check, design review E7), assertions
+were added for the rules that the surviving mutants break (the mutants report; they change no
+logic), and register groups of the FIR and the magnitude unit load behind gates of their own
+(`54204dc`, the power report of the partial load, runs/14_signoff_corners_eco.rst). The last one
+brings the synthesized netlist to 37,336 cells, and the outline stays at the freeze's (`6348779`).
+From the freeze on, CI also runs coverage.
 
 Figures come from the runs named, all on commit `0ba9a67` (clean-4: `make signoff` on a clean
 clone, final from the routed database, and the own checks on its final netlist and SPEF) unless a
