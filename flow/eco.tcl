@@ -50,7 +50,17 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin 0.03
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+# A resized cell keeps its place and its lock and grows over its neighbours, so it is released for
+# legalization with the added cells. Locked, the make signoff of 52ab131 left 13 overlaps, which
+# sign-off's DRC and LVS found as device markers and shorts.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name] && [lindex [dict get $before $name] 0] ne [$inst getMaster]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
+check_placement -verbose
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

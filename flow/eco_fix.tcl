@@ -152,4 +152,5 @@ for {set round 0} {$round < 6} {incr round} {
 if {!$clean} {
   error "eco fix: violations remain after $round rounds"
 }
+check_placement -verbose
 write_db $build_dir/eco.odb
