@@ -35,9 +35,13 @@ result. Results are recorded in ``runs/`` and summarized in the README.
      - The profile is normalized by one shift a step and the FIR's operand registers are held
        between MACs. On the first synthesized netlist 16-bit samples still left the fixed stages at
        33% and partial load at 59%, so the samples became 12-bit and the magnitude unit's clock
-       runs only around its points.
-     - power script on the first synthesized netlist with the three workloads, each unit's share
-     - partial load 48.4%, fixed stages 19.3% of full load (estimate, synthesized netlist of ``19b9c6c``)
+       runs only around its points. Register groups of the FIR and the magnitude unit that load
+       less often than their unit runs have gates of their own (``54204dc``).
+     - power script on the first synthesized netlist with the three workloads, each unit's share,
+       and on the final netlist with its extracted SPEF
+     - partial load 48.4%, fixed stages 19.3% of full load (estimate, synthesized netlist of
+       ``19b9c6c``); on the final netlist of ``52ab131`` partial load 50.1% (over the 50% limit by
+       0.1 point) and fixed stages 18.7% (estimates, runs/14_signoff_corners_eco.rst), open
 
    * - R3
      - A BIST start arrives while the correlator reads a capture bank, so accesses happen in the
@@ -125,9 +129,10 @@ result. Results are recorded in ``runs/`` and summarized in the README.
      - ``clk_core`` enters on the south edge near the middle channel, and a trial tree is built on
        the first placed floorplan.
      - insertion and skew script on the trial tree, over flops and macro clock pins
-     - 2.127 to 2.917 ns at the slow corner on the final database of ``0ba9a67`` with extracted
-       parasitics, so the insertion cap is met, but the skew of 0.791 ns fails the 0.6 ns limit
-       (runs/13_halo_floorplan_pass.rst), open
+     - 2.675 to 3.068 ns at the slow corner on the final database of ``1d150a3`` with the
+       extracted capacitance scaled as sign-off scales it, so the skew of 0.393 ns meets the 0.6 ns
+       limit, but the insertion misses the 3.0 ns cap at CALIBRATION's read-data registers
+       (runs/14_signoff_corners_eco.rst; ``0ba9a67`` had 2.127 to 2.917 ns, skew 0.791 ns), open
 
    * - E1
      - An illegal descriptor with a legal length leaves its beats in the streams, so every later

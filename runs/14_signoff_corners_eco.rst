@@ -205,3 +205,99 @@ their routes. The clock check on that netlist (slow corner, every mode alike):
 On the netlist of ``54204dc`` the same script's unbalanced tree reached 2.996 ns on global routes,
 and its rounds ended at 2.833 to 3.160 ns, so the latest sinks moved 0.16 ns later while early
 ones were padded. The tree of ``41c8a88`` alone had ended at 2.752 to 2.986 ns on that netlist.
+
+``make signoff`` of ``52ab131`` on a clean clone
+------------------------------------------------
+
+The clone was built to the routed database at ``5f10d6a`` and ``ee8a92b`` (the later commits up to
+``52ab131`` change only the ECO, the Makefile's final source, the pending list and documents, so
+no stage up to the route ran again), then ``make signoff SIGNOFF_ARGS=--record`` ran the ECO, the
+final stage, the sign-off command and the own checks. Stage times: synthesis 29 s, floorplan 48 s,
+grid 15 s, placement 379 s (WNS -0.003 ns), tree 283 s, tree repair 84 s, global route 241 s (no
+overflow; setup -0.374 ns on scan enable budget paths and -0.121 ns on the MAC's product
+registers, hold +0.016 ns after repair), detailed route 2,125 s (no violation; antenna 38, 4, 0),
+ECO 700 s and 621 s, final 107 s.
+
+The ECO's extraction at the sign-off corners read setup at -0.912 ns and hold at -0.025 ns. It
+inserted 31 buffers for electrical limits, sized up 23 cells and inserted 79 hold buffers, and its
+second stage ended in three rounds::
+
+    eco fix: round 0, 2 router violations
+    eco fix: round 1, 8 antenna violations
+    eco fix: round 2, 0 router violations
+    eco fix: round 2, 0 antenna violations
+
+The verdict::
+
+    SIGNOFF FAIL rtt_engine (not signed off): 23 passed; failed: placement, routing, drc, lvs, slack;
+    open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup and hold were met in every mode and corner (setup +0.040 ns, hold +0.063 ns), and the slack
+check failed only on its pending row. Antenna, mutants (26 of 30 and the control draw), coverage,
+the gate-level runs, crossings, IR drop, grid, power and the constraint checks passed. Placement,
+routing, DRC and LVS failed on one cause: the ECO had kept the cells that it resized locked at
+their old places, so 13 of them overlapped their neighbours::
+
+    fail legal: check_placement: overlap (13): u_core_config.status_hold[9]$_DFF_PN0_ (sg13g2_sdfrbpq_1) overlaps fanout5675 (sg13g2_buf_16), ...
+    fail shorts: 21 shorts: net4946 to net6730 on Metal1 at 233.012 160.855 um, ...
+    fail rule/Cnt.b: 208 of '5.14. Cnt.b : Min. Cont space: 0.18 µm' ...
+    fail shorts: 2 shorts: VDD [fanout1064/VDD (996.24, 376.11)] with VSS [fanout1064/VSS (996.24, 376.11)] ...
+
+``e05a641`` releases the resized cells for legalization and checks the placement in both ECO
+stages.
+
+The clock check on this run's final database, with the SPEFs of the sign-off corners, gave
+``clk_core`` 2.676 to 3.072 ns at the slow corner in every mode: the skew of 0.397 ns meets its
+limit, and the insertion misses 3.0 ns by 0.072 ns. The latest sinks are CALIBRATION's read-data
+registers in the north-east corner (2.94 to 3.07 ns) and PROFILE B's BIST clock pin (3.05 ns). The
+tree stage had already ended at 2.833 to 3.160 ns on global routes.
+
+``make signoff`` of ``1d150a3``
+-------------------------------
+
+A second clean clone took the build folder of ``52ab131`` up to the routed database, whose inputs
+are the same at ``1d150a3``, and ``make signoff SIGNOFF_ARGS=--record`` ran the ECO of ``e05a641``
+and everything after it. The repair was the same as above (31 buffers, 23 cells sized up, 79 hold
+buffers), legalization moved the resized cells, and the second stage ended clean in three rounds
+(0 router violations, 10 antenna violations, then 2, then 0).
+
+The verdict::
+
+    SIGNOFF OPEN rtt_engine (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Routed database of ``1175b28`` (clean-5)
+     - ECO database of ``1d150a3`` (clean-7)
+   * - func setup, slow corner
+     - -0.385 ns, 7 endpoints
+     - +0.019 ns (every mode)
+   * - hold, every mode and corner
+     - -0.104 ns, 39 endpoints
+     - +0.065 ns
+   * - antenna
+     - 1 net
+     - 0
+   * - placement, routing, DRC (main decks), LVS
+     - pass
+     - pass
+   * - slew and capacitance pins over the limit, slow corner
+     - 15 and 10
+     - 10 and 9
+   * - mutants, all draw
+     - 25 of 30
+     - 26 of 30 (15 of 20 in the control draw)
+   * - ``clk_core`` insertion and skew, slow corner
+     - 2.127 to 2.917 ns, 0.791 ns (nominal SPEF)
+     - 2.675 to 3.068 ns, 0.393 ns (capacitance scaled 1.12)
+   * - partial and fixed-stage power over full load
+     - 51.7%, 21.1%
+     - 50.1%, 18.7% (on clean-6's final netlist, estimates)
+
+Still open: the electrical limits (slew at the REF macros' ``A_DIN`` pins, 0.647 ns against
+0.595 ns, on nets that the hold repair drives through delay cells; capacitance at
+``u_control.g360/Y``, 340 fF against 300 fF, and at REF ``A_DOUT`` pins, 67.9 fF against 64 fF at
+the typical corner), the ``clk_core`` insertion delay and the partial-load power. The kit's extra
+DRC rules were not run. The latch-up deck has still not been run on any layout of the design.

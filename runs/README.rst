@@ -218,7 +218,7 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - -0.104 (fast corner)
      - 0
      - 0 router violations, 0 deck markers (extra rules left out)
-     - 1,347,280 um2 with macros
+     - 1,348,346 um2 with macros, 57% (final)
      - 14_signoff_corners_eco.rst
    * - eco-2
      - ECO at the sign-off corners on the routed database of clean-5, with the diode rounds
@@ -229,4 +229,14 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - 0 router violations, 0 antenna nets, one open pin (found and fixed since ``e0a0517``); DRC
        and LVS not run
      - --
+     - 14_signoff_corners_eco.rst
+   * - clean-6
+     - make signoff on a clean clone of ``52ab131``: register-group gates, tree balanced on global
+       routes, ECO at the sign-off corners as the final database
+     - +0.040 (sign-off)
+     - 0 (sign-off)
+     - +0.063
+     - 0
+     - 0 router violations; 13 overlaps of resized cells, 21 shorts, device markers in the decks
+     - 1,356,880 um2 with macros, 58% (final)
      - 14_signoff_corners_eco.rst

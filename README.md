@@ -12,30 +12,33 @@ TAP.
 
 ## Status
 
-The design is **not signed off**. `make signoff` on a clean clone of `0ba9a67` rebuilt every stage
-to GDS and ran the sign-off command in the four modes at the slow, typical and fast corners, then
-the project's own checks (runs/13_halo_floorplan_pass.rst). Its verdict is `SIGNOFF FAIL`. The
-macros stand a 2.5 um halo apart, global route converges with no overflow, detailed route ends with
-no router violation, and the kit's main DRC decks find no marker. Sign-off passes lock, placement,
-macros, grid, LVS, parasitics, IR drop, power, routing, corners, crossings, equivalence, the bench,
-coverage, the gate-level runs and the constraint checks. It is open on setup and hold slack (func
-setup -0.385 ns at 7 endpoints, hold -0.104 ns at the fast corner), on electrical limits (15 slew
-and 10 capacitance pins) and on mutants (25 of 30 in the all draw), and it fails on one antenna net,
-on `runs/signoff.csv` having no recorded row, and on the pending rows of DRC and clock slew, under
-which nothing failed any more (both rows are now removed). The own checks fail on `clk_core` skew
-(0.791 ns against 0.6 ns) and on the power ratios. Open items with their figures are listed in
-`signoff/pending`. The mutants check has since passed with 26 of 30 in the all draw, after the bench
-of `8f4a386` began to check `res_data` through the first edges of a core reset.
+The design is **not signed off**. The latest full run, clean-7, is `make signoff
+SIGNOFF_ARGS=--record` of `1d150a3` on a clean clone, with the stages up to the detailed route taken
+from the clean clone of `52ab131` (clean-6), whose inputs to those stages are the same. It ran the
+ECO on the routed database, which is now the final database, the sign-off command in the four modes
+at the slow, typical and fast corners, and the project's own checks
+(runs/14_signoff_corners_eco.rst). Its verdict is `SIGNOFF OPEN`: 28 checks pass, and the one open
+check, the electrical limits, is on the pending list. Lock, placement, routing, antenna, DRC (the
+kit's main decks), LVS, parasitics, IR drop, grid, macros, setup and hold in every mode and corner,
+clocks, constraints, crossings, equivalence, power, the bench, the gate-level runs, coverage,
+mutants and the RTL checks pass, and `runs/signoff.csv` holds the run's recorded figures. `SIGNOFF
+OPEN` is not `SIGNOFF PASS`.
+
+Since the previous pass the flow repairs against the corners that sign-off times, whose extracted
+capacitance is 1.12 times nominal at the slow corner and 0.88 times at the fast one. The ECO at
+those corners meets setup and hold in every mode and corner (setup +0.019 ns, hold +0.065 ns), its
+diode rounds leave no antenna net, and it now finds and reroutes pins that the router leaves open.
+The bench catches 26 of 30 mutants in the all draw. Register-group clock gates in the FIR and the
+magnitude unit bring the fixed per-step stages to 18.7% of full load, within 20%, and partial load
+to 50.1%, a tenth of a point over its 50% limit. The clock tree balanced on global routes brings
+`clk_core` skew to 0.393 ns, within 0.6 ns, but its insertion delay of 3.068 ns misses the 3.0 ns
+cap. Electrical limits stay open at the REF macros' data pins and a few long nets. Open items with
+their figures are listed in `signoff/pending`.
 
 The kit's extra DRC rules are left out (`[decks] extra_rules = false`), as a release leaves them
 out for a block of over 10,000 cells, because the latch-up deck had not ended after close to three
 hours on the previous clean rebuild (runs/11_clean_rebuild.rst). Five of its six extra decks had
 ended there with no marker. The latch-up rules have not been checked on any layout of this design.
-
-The ECO on the routed database now reaches a route with no router violation and a clean
-extraction (`fa4437e`). In a partial sign-off run of its result hold passed, but setup did not
-improve, 9 nets broke an antenna rule and one net had only part of its parasitics, which points to
-an open, so the final database stays the routed one (`FINAL_SOURCE=eco` takes the ECO's).
 
 **RTL freeze.** The RTL is frozen at commit `8615c93`, the RTL of the layout pass. `LANES` is 8.
 The first synthesis counted 32,121 cells with the default adders and 41,442 with the adder tree
@@ -51,36 +54,36 @@ logic), and register groups of the FIR and the magnitude unit load behind gates 
 brings the synthesized netlist to 37,336 cells, and the outline stays at the freeze's (`6348779`).
 From the freeze on, CI also runs coverage.
 
-Figures come from the runs named, all on commit `0ba9a67` (clean-4: `make signoff` on a clean
-clone, final from the routed database, and the own checks on its final netlist and SPEF) unless a
-row says otherwise. Power figures are estimates (typical corner).
+Figures come from the runs named (runs/README.rst): clean-7 is the `make signoff` of `1d150a3`
+above, and clean-6 the one of `52ab131`, whose netlist is the same and whose ECO layout had
+overlapping cells. Power figures are estimates (typical corner).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| step interval, 96-bit steps at full load | 3,200 cycles | 3,145 cycles | bench `test=workload`, clean-4 |
-| bench on RTL | all pass | 17 of 17 | signoff `bench`, clean-4 |
-| gate-level bench, synthesized and final netlists | all pass | 24 of 24 | signoff `gatesim`, clean-4 |
-| line and branch coverage | 90% | pass | signoff `coverage`, clean-4 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | signoff `mutants`, bench of `8f4a386` |
-| global route overflow | 0 | 0 | clean-4 |
-| router violations after detailed route | 0 | 0 | signoff `routing`, clean-4 |
-| LVS, IR drop, macros, grid | pass | pass | signoff, clean-4 |
-| antenna | no net over the ratio | 1 net, ratio 213.56 of 200 (open) | signoff `antenna`, clean-4 |
-| DRC, the kit's main decks | no marker | 0 markers; extra rules not run | signoff `drc`, clean-4 |
-| setup at the slow corner, sign-off | WNS 0 | func -0.385 ns (7 endpoints), capture -0.166 ns, outputs -0.253 ns (open) | signoff `slack`, clean-4 |
-| hold, worst corner, sign-off | 0 | -0.104 ns at the fast corner, 39 endpoints (open) | signoff `slack`, clean-4 |
-| slew and capacitance limits | no pin over | 15 slew and 10 capacitance pins (open) | signoff `electrical`, clean-4 |
-| clock pins over the clock slew limit | 0 | 0 | signoff `clocks`, clean-4 |
-| clk_core insertion delay, slow corner | at most 3.0 ns | 2.917 ns | `make clock-check`, clean-4 |
-| clk_core skew, slow corner | at most 0.6 ns | 0.791 ns (open) | `make clock-check`, clean-4 |
-| idle power over full load | at most 15% | 7.6% (estimate, extracted parasitics) | `make power`, clean-4 |
-| partial power over full load | at most 50% | 51.7% (estimate, open) | `make power`, clean-4 |
-| fixed per-step stages in full load | at most 20% | 21.1% (estimate, open) | `make power`, clean-4 |
-| flops behind clock gates | at least 95% | 98.4% on the synthesized netlist | `make gating`, clean-4 |
-| SRAM enabled without an access | 0 cycles | 0 in all three workloads, final netlist | `make memduty`, clean-4 |
-| scan chains, shift simulation on the final netlist | every chain returns its pattern | 8 chains, 5,530 bits, pass | `make scan-check`, clean-4 |
-| four-state start on the final netlist | no X on control outputs | none in 2,000 cycles | `make fourstate-check`, clean-4 |
-| outline 3:2 at 52% starting utilization | 3:2, 52% | 1905.60 x 1270.08 um, 52.0% (57% after repair) | `make floorplan-check`, clean-4 |
+| step interval, 96-bit steps at full load | 3,200 cycles | 3,145 cycles | bench `test=workload`, clean-7 |
+| bench on RTL | all pass | 17 of 17 | signoff `bench`, clean-7 |
+| gate-level bench, synthesized and final netlists | all pass | 24 of 24 | signoff `gatesim`, clean-7 |
+| line and branch coverage | 90% | 98.8% of lines, 97.2% of branches | signoff `coverage`, clean-7 |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | signoff `mutants`, clean-7 |
+| global route overflow | 0 | 0 | clean-6 (stages up to route shared with clean-7) |
+| router violations after detailed route and ECO | 0 | 0 | clean-7 |
+| placement, LVS, IR drop, macros, grid | pass | pass | signoff, clean-7 |
+| antenna | no net over the ratio | 0 nets | signoff `antenna`, clean-7 |
+| DRC, the kit's main decks | no marker | 0 markers; extra rules not run | signoff `drc`, clean-7 |
+| setup at the slow corner, sign-off | WNS 0 | +0.019 ns in every mode | signoff `slack`, clean-7 |
+| hold, worst corner, sign-off | 0 | +0.065 ns | signoff `slack`, clean-7 |
+| slew and capacitance limits | no pin over | 10 slew and 9 capacitance pins at the slow corner (open) | signoff `electrical`, clean-7 |
+| clock pins over the clock slew limit | 0 | 0 | signoff `clocks`, clean-7 |
+| clk_core insertion delay, slow corner | at most 3.0 ns | 3.068 ns (open) | `make clock-check`, clean-7 |
+| clk_core skew, slow corner | at most 0.6 ns | 0.393 ns | `make clock-check`, clean-7 |
+| idle power over full load | at most 15% | 7.7% (estimate, extracted parasitics) | `make power`, clean-6 |
+| partial power over full load | at most 50% | 50.1% (estimate, open) | `make power`, clean-6 |
+| fixed per-step stages in full load | at most 20% | 18.7% (estimate) | `make power`, clean-6 |
+| flops behind clock gates | at least 95% | 98.41% on the synthesized netlist | `make gating`, clean-6 |
+| SRAM enabled without an access | 0 cycles | 0 in all three workloads, final netlist | `make memduty`, clean-6 |
+| scan chains, shift simulation on the final netlist | every chain returns its pattern | 8 chains, pass | `make scan-check`, clean-7 |
+| four-state start on the final netlist | no X on control outputs | none in 2,000 cycles | `make fourstate-check`, clean-7 |
+| outline 3:2 at 52% starting utilization | 3:2, 52% | 1905.60 x 1270.08 um, the RTL freeze's outline, 51.8% with the netlist of `54204dc` (58% after the ECO) | `make floorplan-check`, clean-6 |
 
 The design is flat, so there is no separate flat-timing script. The locked limits plan 62,000
 cells, twice the statement's 31,000; the project compares its count with 31,000 in runs/.
@@ -115,8 +118,8 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`, and Python 3 with pytest
     make cts         # clock tree, and setup and hold repair at the slow and fast corners
     make groute      # global route, setup and hold repair on its parasitics, antenna diodes, fill
     make route       # detailed route, antenna repair, extraction
-    make final       # final.odb, DEF, netlist, LEF, SPEF from the routed database
-    make eco         # optional repair on the routed database (FINAL_SOURCE=eco takes it as final)
+    make eco         # repair on the routed database at the sign-off corners (FINAL_SOURCE=routed skips it)
+    make final       # final.odb, DEF, netlist, LEF, SPEFs from the ECO's database
     make gds views   # final.gds, Liberty at the slow and fast corners, the hand-off SDC
     make signoff     # every stage as needed, the signoff command, then the project's own checks
     make power gating memduty clock-check scan-check fourstate-check   # the own checks alone
