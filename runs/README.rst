@@ -240,3 +240,13 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - 0 router violations; 13 overlaps of resized cells, 21 shorts, device markers in the decks
      - 1,356,880 um2 with macros, 58% (final)
      - 14_signoff_corners_eco.rst
+   * - clean-7
+     - make signoff of ``1d150a3``: the ECO with resized cells legalized, stages to the route from
+       clean-6; ``SIGNOFF OPEN`` (electrical only)
+     - +0.019 (sign-off)
+     - 0 (sign-off)
+     - +0.065
+     - 0
+     - 0 router violations, 0 deck markers (extra rules left out), LVS clean
+     - 1,356,918 um2 with macros, 58% (final)
+     - 14_signoff_corners_eco.rst
