@@ -76,10 +76,10 @@ overlapping cells. Power figures are estimates (typical corner).
 | clock pins over the clock slew limit | 0 | 0 | signoff `clocks`, clean-7 |
 | clk_core insertion delay, slow corner | at most 3.0 ns | 3.068 ns (open) | `make clock-check`, clean-7 |
 | clk_core skew, slow corner | at most 0.6 ns | 0.393 ns | `make clock-check`, clean-7 |
-| idle power over full load | at most 15% | 7.7% (estimate, extracted parasitics) | `make power`, clean-6 |
-| partial power over full load | at most 50% | 50.1% (estimate, open) | `make power`, clean-6 |
-| fixed per-step stages in full load | at most 20% | 18.7% (estimate) | `make power`, clean-6 |
-| flops behind clock gates | at least 95% | 98.41% on the synthesized netlist | `make gating`, clean-6 |
+| idle power over full load | at most 15% | 7.7% (estimate, extracted parasitics) | `make power`, clean-7 |
+| partial power over full load | at most 50% | 50.1% (estimate, open) | `make power`, clean-7 |
+| fixed per-step stages in full load | at most 20% | 18.7% (estimate) | `make power`, clean-7 |
+| flops behind clock gates | at least 95% | 98.41% on the synthesized netlist | `make gating`, clean-7 |
 | SRAM enabled without an access | 0 cycles | 0 in all three workloads, final netlist | `make memduty`, clean-6 |
 | scan chains, shift simulation on the final netlist | every chain returns its pattern | 8 chains, pass | `make scan-check`, clean-7 |
 | four-state start on the final netlist | no X on control outputs | none in 2,000 cycles | `make fourstate-check`, clean-7 |
