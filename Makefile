@@ -71,7 +71,7 @@ $(BUILD)/placed.sig: $(BUILD)/grid.odb $(SDC_ALL) flow/config.tcl flow/load.tcl 
 $(BUILD)/placed.odb: $(BUILD)/placed.sig
 	$(call run_stage,place,$(OPENROAD) -no_init -exit flow/place.tcl)
 
-$(BUILD)/cts.sig: $(BUILD)/placed.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/wire_rc.tcl flow/corners.tcl flow/routing.tcl flow/scan.tcl flow/cts.tcl flow/cts_repair.tcl FORCE
+$(BUILD)/cts.sig: $(BUILD)/placed.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/wire_rc.tcl flow/corners.tcl flow/routing.tcl flow/scan.tcl flow/clock_tree.tcl flow/cts.tcl flow/cts_repair.tcl FORCE
 	$(signature)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sig
@@ -90,7 +90,7 @@ $(BUILD)/routed.sig: $(BUILD)/groute.odb $(SDC_ALL) flow/implementation.sdc flow
 $(BUILD)/routed.odb: $(BUILD)/routed.sig
 	$(call run_stage,route,$(OPENROAD) -no_init -exit flow/route.tcl)
 
-$(BUILD)/eco.sig: $(BUILD)/routed.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/wire_rc.tcl flow/corners.tcl flow/routing.tcl flow/eco.tcl flow/extract_corner.tcl flow/eco_ripup.tcl flow/eco_fix.tcl flow/eco_check.tcl flow/eco_electrical.tcl FORCE
+$(BUILD)/eco.sig: $(BUILD)/routed.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/wire_rc.tcl flow/corners.tcl flow/routing.tcl flow/clock_tree.tcl flow/eco_clock.tcl flow/eco.tcl flow/extract_corner.tcl flow/eco_ripup.tcl flow/eco_fix.tcl flow/eco_check.tcl flow/eco_electrical.tcl FORCE
 	$(signature)
 
 # A second ECO round repairs the ECO's own database when its extraction finds pins over a slew or

@@ -532,19 +532,31 @@ south of the strip to a buffer of their own, driven by the gate's first buffer, 
 gates and leaf buffers south of the strip are not reached across the strip and back. The nets
 that still cross the strip get a buffer at the far mouth of the nearest channel. The correlator's
 unit gate hangs from the top of the root gate's tree, because the lanes sit below three gates.
-Trees below the unit gates, and the root gate's own register tree, are left as the builder made
-them, so a branch below a gate north of the strip can still cross it twice.
+Trees below the unit gates are left as the builder made them, so a branch below a gate north of
+the strip can still cross it twice.
+
+The 37 registers on the root gate's own clock (the control's pointers, stage flags, start pulses
+and bank owners, and each memory wrapper's read flag) get no tree of their own. Each is connected
+to the nearest net of the root gate's tree that drives a clock gate or a macro clock pin within
+150 um, or else to the nearest net of that tree, and the builder's register tree is removed. That
+tree reached registers spread over the die and ran in every enabled cycle.
 
 Leaf drivers are ``sg13g2_buf_4``, and the other buffers of the ``clk_core`` tree ``sg13g2_buf_8``,
 each taken one size up where a load sees more than 120 ps of slew at the slow corner. The trees
 above the unit gates run in every enabled cycle at every load, so their buffer sizes count in
 the partial-load ratio.
 
-The builder's own delay buffers and dummy loads are taken out, and each branch is balanced with
-delay cells on global routes, to 0.05 ns under the latest sink and within a band of 0.18 ns below
-that. The tree's cells are held in place while later stages legalize around them. At the slow
-corner, with the sign-off capacitance, the insertion delay must be at most 3.0 ns and the skew at
-most 0.6 ns over every flop and macro clock pin.
+The builder's own delay buffers are taken out, and each branch is balanced with delay cells on
+global routes, to 0.05 ns under the latest sink and within a band of 0.18 ns below that. In the
+trees that run in every enabled cycle (the port's and the root gate's), a branch that reaches a
+clock gate gets its delay below that gate, where it runs only while the gate is open. The tree's
+cells are held in place while later stages legalize around them.
+
+The detailed route moves the latest sinks most, because they sit behind the longest wires. The
+ECO therefore reads the routed tree at the slow corner with the sign-off capacitance and takes
+delay cells out of the chains above sinks later than 2.85 ns, as far as the chain's earliest sink
+stays at 2.40 ns or later. At the slow corner, with the sign-off capacitance, the insertion delay
+must be at most 3.0 ns and the skew at most 0.6 ns over every flop and macro clock pin.
 
 Floorplan
 ---------

@@ -23,178 +23,7 @@ set_propagated_clock [all_clocks]
 unset_timing_derate
 estimate_parasitics -placement
 
-# tree cells and their clock pins
-proc tree_output {inst} {
-  set master [[$inst getMaster] getName]
-  if {[string match sg13g2_slgcp* $master]} {
-    return [$inst findITerm GCLK]
-  }
-  if {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
-    return [$inst findITerm X]
-  }
-  return NULL
-}
-
-proc tree_input {inst} {
-  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-    return [$inst findITerm CLK]
-  }
-  return [$inst findITerm A]
-}
-
-# Arrivals are read once a round and kept. A net that is changed loses its parasitics until the
-# next estimate, so the sinks below it would read early for the rest of the round. On the build of
-# 0ba9a67 that made the balancing delay whole branches by up to 0.3 ns too much.
-set arrivals [dict create]
-proc arrival {iterm} {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  if {![dict exists $::arrivals $name]} {
-    dict set ::arrivals $name [get_property [get_pins $name] arrival_max_rise]
-  }
-  dict get $::arrivals $name
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc is_sink {iterm} {
-  set inst [$iterm getInst]
-  if {[tree_output $inst] ne "NULL"} {
-    return 0
-  }
-  set master [$inst getMaster]
-  expr {[$master isBlock] || [$master isSequential]}
-}
-
-# earliest and latest sink arrival below a net
-proc sink_range {net} {
-  set lo 1e9
-  set hi -1e9
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    foreach iterm [net_loads $net] {
-      set output [tree_output [$iterm getInst]]
-      if {$output ne "NULL"} {
-        if {[$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      } elseif {[is_sink $iterm]} {
-        set time [arrival $iterm]
-        set lo [expr {min($lo, $time)}]
-        set hi [expr {max($hi, $time)}]
-      }
-    }
-  }
-  return [list $lo $hi]
-}
-
-# nets of the tree below a net
-proc tree_nets {net} {
-  set nets [dict create]
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    dict set nets [$net getName] 1
-    foreach iterm [net_loads $net] {
-      set output [tree_output [$iterm getInst]]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend pending [$output getNet]
-      }
-    }
-  }
-  return $nets
-}
-
-proc place_at {inst x y} {
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-}
-
-proc new_buffer {name master input_net x y} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm X] connect $net
-  place_at $inst $x $y
-  return $inst
-}
-
-# a buffer is taken out, and its loads join its input net
-proc remove_buffer {inst} {
-  set input_net [[tree_input $inst] getNet]
-  set output_net [[tree_output $inst] getNet]
-  foreach iterm [net_loads $output_net] {
-    $iterm disconnect
-    $iterm connect $input_net
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
-}
-
-proc move_loads {iterms net} {
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-
-# A macro's origin can lie hundreds of microns from its clock pin, so pins are placed by their shapes.
-proc centre {iterms} {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    set box [$iterm getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-}
-
-# chains of fanout one of the named cells, head first
-proc delay_chains {pattern} {
-  set chains {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match $pattern [$inst getName]]} {
-      continue
-    }
-    set input_net [[tree_input $inst] getNet]
-    set driver [net_driver $input_net]
-    if {$driver ne "NULL" && [string match $pattern [[$driver getInst] getName]] && [llength [net_loads $input_net]] == 1} {
-      continue
-    }
-    set chain [list $inst]
-    while {1} {
-      set loads [net_loads [[tree_output [lindex $chain end]] getNet]]
-      if {[llength $loads] != 1 || ![string match $pattern [[[lindex $loads 0] getInst] getName]]} {
-        break
-      }
-      lappend chain [[lindex $loads 0] getInst]
-    }
-    lappend chains $chain
-  }
-  return $chains
-}
+source flow/clock_tree.tcl
 
 proc split_fanout {net limit} {
   set block [ord::get_db_block]
@@ -264,9 +93,12 @@ set corr_gate [$block findInst u_gate_corr.u_cell]
 set top_net [[[$block findInst clkbuf_0_gclk_root] findITerm X] getNet]
 move_loads [list [$corr_gate findITerm CLK]] $top_net
 
-# dummy loads and delay buffers out
-# The builder balances with chains of its largest buffer and with dummy loads. Both are taken out
-# of the clk_core tree, and its branches are balanced again below with delay cells. The trees of
+# delay buffers out
+# The builder balances with chains of its largest buffer and with dummy loads (inverters named
+# clkload). The chains and the buffers that drive nothing are taken out of the clk_core tree, and
+# its branches are balanced again below with delay cells. The dummy loads stay: on a trial of this
+# stage without them, 219 nets that had driven one beside their sinks became leaves with drivers of
+# sg13g2_buf_4, and the latest sink on global routes went from 2.70 to 3.39 ns. The trees of
 # clk_reg and tck keep the builder's balance.
 set core_nets [tree_nets $root_net]
 foreach inst [$block getInsts] {
@@ -289,6 +121,135 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $removed delay buffers removed"
+
+# root gate's registers on its gate tree
+# The builder gives the 37 registers on the root gate's own clock a tree of their own. They are
+# spread over the die next to the control and the macros, and that tree ran in every enabled
+# cycle at every load: on clean-11 it drew 0.67 mW in 46 cells. Each register is moved instead to
+# the nearest net of the root gate's tree that drives a clock gate or a macro clock pin within
+# register_tap_reach, and its balancing delay is added below. Buffers of the register tree that
+# are left with nothing but the builder's dummy loads go, with those loads. A register farther from
+# such a net gets a buffer of its own at the nearest pin of any net of the root gate's tree, which
+# keeps the long wire off that net. On a trial that connected them straight to that net, the
+# latest sink on global routes was 3.47 ns.
+set register_tap_reach 150000
+proc ungated_nets {net} {
+  set nets [dict create]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    dict set nets [$net getName] 1
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      set output [tree_output $inst]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && ![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+set gate_tree [ungated_nets [[$root_gate findITerm GCLK] getNet]]
+set register_nets [dict create]
+foreach name [dict keys $gate_tree] {
+  set driver [net_driver [$block findNet $name]]
+  if {$driver ne "NULL" && [string match clkbuf_regs_* [[$driver getInst] getName]]} {
+    set register_nets [dict merge $register_nets [ungated_nets [$block findNet $name]]]
+  }
+}
+set taps {}
+set branch_points {}
+foreach name [dict keys $gate_tree] {
+  if {[dict exists $register_nets $name]} {
+    continue
+  }
+  set net [$block findNet $name]
+  set points {}
+  foreach iterm [net_loads $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_slgcp* [$master getName]] || [$master isBlock]} {
+      lappend points [centre [list $iterm]]
+    }
+  }
+  if {[llength $points]} {
+    lappend taps [list $net $points]
+  }
+  lappend branch_points [list $net [lmap iterm [$net getITerms] {centre [list $iterm]}]]
+}
+set tapped 0
+set branched 0
+foreach name [dict keys $register_nets] {
+  foreach iterm [net_loads [$block findNet $name]] {
+    if {![is_sink $iterm]} {
+      continue
+    }
+    lassign [centre [list $iterm]] x y
+    set best ""
+    set best_distance $register_tap_reach
+    foreach tap $taps {
+      lassign $tap net points
+      if {[llength [net_loads $net]] >= 8} {
+        continue
+      }
+      foreach point $points {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best ne ""} {
+      move_loads [list $iterm] $best
+      incr tapped
+      continue
+    }
+    set best_distance 1e12
+    foreach tap $branch_points {
+      lassign $tap net points
+      if {[llength [net_loads $net]] >= 8} {
+        continue
+      }
+      foreach point $points {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+          set best_point $point
+        }
+      }
+    }
+    if {$best ne ""} {
+      set buffer [new_buffer "clkbuf_root_register_[incr branched]" sg13g2_buf_4 $best {*}$best_point]
+      move_loads [list $iterm] [[$buffer findITerm X] getNet]
+    }
+  }
+}
+set cleared 0
+set emptied 1
+while {$emptied} {
+  set emptied 0
+  foreach name [dict keys $register_nets] {
+    set net [$block findNet $name]
+    set loads [net_loads $net]
+    if {[llength [lsearch -all -inline -not -glob [lmap iterm $loads {[$iterm getInst] getName}] clkload*]]} {
+      continue
+    }
+    foreach iterm $loads {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} {
+      odb::dbInst_destroy [$driver getInst]
+      incr cleared
+    }
+    odb::dbNet_destroy $net
+    dict unset register_nets $name
+    set emptied 1
+  }
+}
+puts "cts: $tapped registers of the root gate moved to its gate tree and $branched given a buffer on it, $cleared register tree buffers removed"
 
 # first buffers of the gated trees next to their gate
 # A gate drives up to 140 um of wire to the root of its tree otherwise, at 0.3 ns. Every gate of
@@ -633,6 +594,39 @@ proc insert_delay {iterms amount driver} {
   return [llength $cells]
 }
 
+# Delay cells go below the clock gates. Above them, in the tree of the port and of the root gate,
+# which runs in every cycle, they drew 0.47 mW at every load on clean-11, a fixed cost that the
+# partial-load ratio cannot carry. A branch of that tree that reaches a gate is padded below it.
+set always_on [dict create]
+set gated_below [dict create]
+proc is_gate {inst} {
+  expr {[string match sg13g2_slgcp* [[$inst getMaster] getName]] && [$inst getName] ne "u_gate_root.u_cell"}
+}
+
+proc mark_gated {net} {
+  dict set ::always_on [$net getName] 1
+  set gated 0
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    set output [tree_output $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    if {[is_gate $inst] || [mark_gated [$output getNet]]} {
+      set gated 1
+    }
+  }
+  if {$gated} {
+    dict set ::gated_below [$net getName] 1
+  }
+  return $gated
+}
+
+proc padded_above_gate {net iterm} {
+  set inst [$iterm getInst]
+  expr {[dict exists $::always_on [$net getName]] && ([is_gate $inst] || [dict exists $::gated_below [[[tree_output $inst] getNet] getName]])}
+}
+
 proc pad {net target tolerance} {
   set count 0
   set early {}
@@ -652,7 +646,7 @@ proc pad {net target tolerance} {
       continue
     }
     set inserted 0
-    if {$hi < $target - $tolerance} {
+    if {$hi < $target - $tolerance && ![padded_above_gate $net $iterm]} {
       set inserted [insert_delay [list $iterm] [expr {0.8 * ($target - $hi)}] ""]
       incr count $inserted
     }
@@ -759,6 +753,7 @@ proc balance_round {root_net target tolerance floor} {
   expr {$added + $trimmed}
 }
 
+mark_gated $root_net
 foreach tolerance {0.06 0.06 0.06 0.06 0.04 0.04 0.04 0.04} {
   if {![balance_round $root_net $target $tolerance [expr {$target - 0.18}]]} {
     break

@@ -52,6 +52,9 @@ foreach inst [$block getInsts] {
 
 # repair
 global_route -start_incremental
+if {$eco_input eq "routed"} {
+  source flow/eco_clock.tcl
+}
 unset_case_analysis [get_ports test_mode]
 
 # strong drivers on long nets over the slew or capacitance limit
