@@ -535,12 +535,6 @@ unit gate hangs from the top of the root gate's tree, because the lanes sit belo
 Trees below the unit gates are left as the builder made them, so a branch below a gate north of
 the strip can still cross it twice.
 
-The 37 registers on the root gate's own clock (the control's pointers, stage flags, start pulses
-and bank owners, and each memory wrapper's read flag) get no tree of their own. Each is connected
-to the nearest net of the root gate's tree that drives a clock gate or a macro clock pin within
-150 um, or else to the nearest net of that tree, and the builder's register tree is removed. That
-tree reached registers spread over the die and ran in every enabled cycle.
-
 Leaf drivers are ``sg13g2_buf_4``, and the other buffers of the ``clk_core`` tree ``sg13g2_buf_8``,
 each taken one size up where a load sees more than 120 ps of slew at the slow corner. The trees
 above the unit gates run in every enabled cycle at every load, so their buffer sizes count in
