@@ -8,7 +8,11 @@ case, its severity, the fix that the design carries, the test or run that covers
 result. Results are recorded in ``runs/`` and summarized in the README. The rows P1 to P8 come from
 a review of the physical plan's change in ``ba22dbe`` (read-data registers beside their macros,
 macro input drivers, and the root of the ``clk_core`` tree at the clock pin), made on that change's
-trial up to global route, before any of its runs were signed off.
+trial up to global route, before any of its runs were signed off. The rows P9 to P14 come from a
+review of the clock-tree change in ``d56426e`` (the root gate's registers on its gate tree, delay
+cells below the clock gates, and the ECO's removal of delay cells above late routed sinks), made
+on that change's tree stage, on the ECO step applied to clean-11's routed database (t4) and on the
+logs of rel1, before any run of it was signed off.
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +217,9 @@ trial up to global route, before any of its runs were signed off.
        by the side of each load's sinks, was tried and gave an unbalanced latest sink of 2.97 to
        2.98 ns against 2.89 ns, and was taken out (runs/16_clock_insertion.rst).
      - clock check on the final database with the slow SPEF (capacitance 1.12)
-     - open: on clean-11 the 23 sinks over 2.98 ns are MBIST result registers on such a branch
-       (3.031 ns); the plan now says that a branch below a gate north of the strip can still cross
+     - closed by the ECO's clock step (``d56426e``): on release 1.0 the latest sink is at 2.861 ns;
+       on clean-11 the 23 sinks over 2.98 ns had been MBIST result registers on such a branch
+       (3.031 ns), and the plan says that a branch below a gate north of the strip can still cross
        it twice
    * - P2
      - The buffer in front of a macro input costs setup on the search loop: ACC's ``B_MEN`` fell
@@ -223,7 +228,8 @@ trial up to global route, before any of its runs were signed off.
      - medium
      - The enables get ``sg13g2_buf_4`` at insertion (``7ab3a82``).
      - sign-off setup in every mode at the slow corner
-     - pass, +0.105 ns on clean-11
+     - pass, +0.016 ns on release 1.0 (+0.105 ns on clean-11); the path is the design's worst
+       setup path and failed by 0.060 ns on trial t7
    * - P3
      - Skew and insertion margins after routing are thin: the trial's tree spread from 0.29 ns at
        the tree stage to 0.43 ns at global route, 280 tree cells having moved in later
@@ -232,7 +238,8 @@ trial up to global route, before any of its runs were signed off.
      - The tree's cells are held in place while later stages legalize, the balancing band is
        0.18 ns, and trunk buffers are ``sg13g2_buf_8`` where their slew allows (``1433bab``).
      - clock check on the final database
-     - open: 3.031 ns and 0.604 ns on clean-11 (3.076 and 0.655 ns on clean-9)
+     - pass: 2.861 ns and 0.395 ns on release 1.0, with the ECO's clock step (3.031 and 0.604 ns on
+       clean-11)
    * - P4
      - The plan gave the macros' 0.85 ns input hold at the fast corner. The Liberty gives it at the
        slow corner (0.34 ns at the fast one), falling as the pin's slew rises, and the buffer's
@@ -268,8 +275,63 @@ trial up to global route, before any of its runs were signed off.
      - The balancing cells draw about 1.53 mW of about 7.0 mW of clock power with every gate open,
        in trees that run at every load.
      - low
-     - Trunk buffers one size smaller (``1433bab``); the balancing cells are unchanged.
+     - Trunk buffers one size smaller (``1433bab``), and balancing delay below the clock gates in
+       the trees that run in every cycle (``d56426e``).
      - power script with the three workloads on the final netlist
-     - open: partial load 50.3% on clean-11, whose trunk sizes cut the correlator's trees more
-       than the fixed ones (runs/17_partial_power.rst)
-
+     - open: partial load 50.2% on release 1.0 (50.3% on clean-11, whose trunk sizes cut the
+       correlator's trees more than the fixed ones; runs/17_partial_power.rst,
+       runs/20_clock_eco_and_gate_delay.rst)
+   * - P9
+     - Moving the root gate's 37 registers onto its gate tree saves nothing: the gate clock pins
+       arrive up to 1.48 ns earlier once delay goes below the gates, so each tapped register needs
+       about 1.5 ns of delay that runs in every cycle. The cells serving those registers went from
+       52 to 117, and the 12 registers without a tap within 150 um got buffers 70 to 665 um away,
+       some across the profile strip.
+     - high
+     - The registers stay on the builder's register tree (``78a964c``).
+     - power script on the tree stage (placement estimates) of clean-11's placement
+     - reverted: partial over full load 49.90% with the change against 49.88% without it and
+       49.81% with delay below the gates alone (runs/20_clock_eco_and_gate_delay.rst)
+   * - P10
+     - The ECO times the clock nets that its clock step merges on the parasitics of the nets
+       before the merge. Replayed on clean-11's routed database, the MBIST signature registers
+       read 0.23 ns later in the ECO's session than in the final extraction (0.325 pF on the merged
+       net against 0.171 pF routed), so the ECO's setup and hold repair see those clocks late.
+     - medium
+     - None. The fix is the clock step in a session of its own that routes the merged nets before
+       the ECO extracts and repairs.
+     - sign-off setup and hold in every mode and corner
+     - open as a weakness; sign-off timing passes on the release run (runs/20_clock_eco_and_gate_delay.rst)
+   * - P11
+     - A second ECO round on setup or hold under 0.02 ns reads the flow's own constraints, on which
+       clean-11's final database reads -0.009 ns where sign-off read +0.105 ns, so it would run on
+       nearly every build. The setup miss of t4 (-0.0047 ns) came from a repair choice
+       (``u_mbist.g326`` left at ``sg13g2_nor2_1``), not from the merged nets.
+     - medium
+     - The trigger was taken out (``9fd776e``).
+     - sign-off setup on the release run
+     - fixed
+   * - P12
+     - The global route of rel1 (``d56426e``) ended at -0.955 ns setup against -0.350 ns on
+       clean-11, on a path from a register that the change had given its own buffer, through
+       ``u_correlator.g1154`` driving 0.244 pF at 4.31 ns of slew across the profile strip. The
+       cause was not found.
+     - medium
+     - The change that produced it was reverted (``78a964c``).
+     - global-route report of the release run
+     - closed with P9; the release run's global route reads -0.084 ns
+   * - P13
+     - The plan's text and the code differed on what the change did with registers far from a
+       tap and on what was removed, and the plan did not describe the ECO's further round.
+     - low
+     - Plan text follows the code after ``78a964c`` and ``9fd776e``.
+     - review of the plan against the code
+     - fixed
+   * - P14
+     - The ECO's clock step checks the fanout of a net above a whole chain before any removal,
+       so two whole chains on one net are each checked alone. Every chain ends on one load today,
+       so it cannot fail yet.
+     - low
+     - None.
+     - sign-off's electrical check (fanout) on the final database
+     - open as a weakness

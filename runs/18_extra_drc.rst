@@ -38,5 +38,8 @@ Sign-off counted 862 KLayout rules over the three decks. The SRAM macros are the
 checked as black boxes, and density was not checked, as in every sign-off run.
 
 The result belongs to the layout of ``1d150a3``. The layouts of the later runs in runs/README.rst
-differ in placement, clock tree and routing, and the extra rules have not been run on them; a run
-takes three hours on this machine.
+differ in placement, clock tree and routing; a run takes three hours on this machine.
+
+The same command, with the same scratch settings, was started on the final GDS of release 1.0
+(xdrc-2) while that run's sign-off went on. It had not ended when release 1.0 was recorded, so
+the extra rules have no result on the release's layout.

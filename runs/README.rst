@@ -326,3 +326,84 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - --
      - --
      - 19_mutant_survivors.rst
+   * - t4
+     - clean-11's routed database through the ECO with its new clock step (``d56426e``'s ECO) and
+       the final stage; clock check 2.393 to 2.908 ns, skew 0.514 ns; sign-off slack check alone
+       -0.0047 ns on one setup path
+     - -0.0047 (sign-off)
+     - --
+     - +0.072
+     - --
+     - --
+     - --
+     - 20_clock_eco_and_gate_delay.rst
+   * - cts-5
+     - tree-stage trials on clean-11's placement, judged by the power script on placement
+       estimates: clean-11's tree 49.88%, delay below the clock gates 49.81%, and with the root
+       gate's registers on its gate tree 49.90%; removing the builder's dummy loads (latest sink
+       3.39 ns) and connecting far registers straight to the gate tree (3.47 ns) not kept
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 20_clock_eco_and_gate_delay.rst
+   * - rel1
+     - make signoff of ``d56426e`` from an empty build; global route -0.955 ns setup after repair,
+       with slew misses on a path from a register that the change had given its own buffer;
+       stopped in detailed route, and the register change taken out
+     - -0.955 (global routes)
+     - -2.356
+     - +0.046 (global routes)
+     - 0
+     - --
+     - --
+     - 20_clock_eco_and_gate_delay.rst
+   * - t5
+     - ``78a964c``'s flow (delay below the gates, the ECO's clock step) from clean-11's placement
+       to the final database; clock 2.466 to 2.861 ns, skew 0.395 ns; partial power 50.2%;
+       sign-off's parasitics, electrical, slack and corners checks pass
+     - +0.016 (sign-off)
+     - 0 (sign-off)
+     - +0.069
+     - 0
+     - --
+     - --
+     - 20_clock_eco_and_gate_delay.rst
+   * - t7
+     - t5's flow with the always-running trunk back to ``sg13g2_buf_16`` only over 200 ps of slew
+       and the ``clk_reg`` and ``tck`` trees sized as ``clk_core``'s, from clean-11's placement;
+       partial power 49.8%, clock 2.802 ns and 0.435 ns; sign-off slack check fails one setup path
+       (ACC ``B_MEN``); not in the flow
+     - -0.060 (sign-off)
+     - -0.060 (sign-off)
+     - +0.072
+     - 0
+     - --
+     - --
+     - 20_clock_eco_and_gate_delay.rst
+   * - release-1.0
+     - release 1.0: make signoff with an empty build on a clean clone of main begun at ``78a964c``
+       and brought to ``9fd776e`` (a change to the ECO's extraction check only) while detailed route
+       ran, so the ECO and all after it ran with ``9fd776e``; its tree stage and figures repeat
+       t5's. ``SIGNOFF PASS``, 29 checks; own checks on a copy of its build: partial power 50.2%
+       fails, the other seven pass (clock 2.861 ns, skew 0.395 ns)
+     - +0.016 (sign-off)
+     - 0 (sign-off)
+     - +0.069
+     - 0
+     - 0 router violations, 0 deck markers (extra rules left out), LVS clean
+     - 1,347,702 um2 with macros, 57% (final)
+     - 20_clock_eco_and_gate_delay.rst
+   * - xdrc-2
+     - the kit's extra DRC rules on the final GDS of release 1.0, through the sign-off command with
+       a scratch configuration, as xdrc-1; started during the release run's sign-off and not ended
+       at the commit that records release 1.0
+     - --
+     - --
+     - --
+     - --
+     - not ended
+     - --
+     - 18_extra_drc.rst

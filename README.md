@@ -8,41 +8,50 @@ threshold scaled from the noise floor. It is one flat block with ten SRAM macros
 on its own clock, full scan, three levels of clock gating and a memory BIST run from an IEEE 1149.1
 TAP.
 
-![final routed layout of clean-11](runs/img/clean11_final.png)
+![final routed layout of release 1.0](runs/img/release1_final.png)
 
 ## Status
 
-The design is **not signed off**. The sign-off command passes, and two of the statement's targets,
-which the project's own checks measure, are still missed.
+**Release 1.0** is run release-1.0, the `make signoff SIGNOFF_ARGS=--record` of commit `9fd776e`
+from an empty build folder (runs/README.rst, runs/20_clock_eco_and_gate_delay.rst). The design is
+**not signed off**: the sign-off command gives **`SIGNOFF PASS`** at `rtt_engine`, with all 29 of
+its checks passing, and every own check passes but one. Partial-load power is 50.2% of full load
+against 50%. Three attempts have missed it, and it stays in `signoff/pending` with its figure and
+cause.
 
-The latest run, clean-11, is `make signoff SIGNOFF_ARGS=--record` on a clean clone of main
-(runs/README.rst). It built every stage from an empty build folder at `b550c92`; the clone was then
-brought to `860165d`, whose changes touch only the ECO stage, the pending list and documents, and
-the same `make signoff` ran again from the ECO on. Its verdict is **`SIGNOFF PASS`** at
-`rtt_engine`: all 29 checks pass (lock, design, bench, coverage, mutants, gate-level runs, size,
+The run began on a clean clone of main at `78a964c`. While its detailed route ran, the clone was
+brought to `9fd776e`, which changes only `flow/eco_electrical.tcl`, an input of the ECO stage
+alone. Every stage ran once from the empty build, and the ECO and all that follows it ran with
+`9fd776e`'s scripts, so the run is the `make signoff` of `9fd776e`. Its sign-off verdict is
+`SIGNOFF PASS` at `rtt_engine`: lock, design, bench, coverage, mutants, gate-level runs, size,
 equivalence, RTL, structure, crossings, placement, macros, grid, routing, antenna, power, IR drop,
 DRC with the kit's main decks, LVS, corners, parasitics, setup and hold in every mode and corner,
-clocks, electrical limits, constraints, exceptions, SDC and goals). `runs/signoff.csv` holds its
+clocks, electrical limits, constraints, exceptions, SDC and goals. `runs/signoff.csv` holds its
 recorded figures.
 
-The project's own checks were run on a copy of clean-11's build with the commands of `make
-signoff`; those of the run itself gave the same scan, four-state and clock results, and its other
-own checks had not ended when these figures were taken. Six pass (scan shift, four-state start, gated-flop share on the final netlist,
-memory-enable duty, floorplan and IR drop at 1.25 times full load), and two fail, both listed in
-`signoff/pending`:
+The project's own checks were run on a copy of the run's build, with the commands of `make
+signoff` and the same final database, while the sign-off command ran. Seven pass (scan shift,
+four-state start, `clk_core` insertion and skew, gated-flop share on the final netlist,
+memory-enable duty, floorplan, and IR drop at 1.25 times full load), and one fails:
 
-- `clk_core` insertion delay 3.031 ns and skew 0.604 ns at the slow corner, against 3.0 ns and
-  0.6 ns. The 23 sinks over 2.98 ns are MBIST result registers on a branch that crosses the
-  profile strip (runs/16_clock_insertion.rst).
-- partial-load power 50.3% of full load, against 50%. About 10 mW at partial load does not shrink
-  with the load (runs/17_partial_power.rst).
+- partial-load power 50.2% of full load (19.874 of 39.600 mW), against 50%. About 0.15 mW of
+  power that does not shrink with the load is still to be cut. The attempts were the register-group
+  gates of `54204dc` (50.1%), the trunk sizes of `1433bab` (50.3%), and balancing delay below the
+  clock gates with the root gate's registers on its gate tree (`d56426e`, the register part taken
+  out again in `78a964c`, 50.2%). A fourth, smaller trunk buffers in the trees that run in every
+  cycle and in the `clk_reg` and `tck` trees, gave 49.8% on trial t7 but failed sign-off setup by
+  0.060 ns at ACC's `B_MEN`, and is not in the flow (runs/17_partial_power.rst,
+  runs/20_clock_eco_and_gate_delay.rst).
 
-Closed since clean-7: the electrical limits (read-data registers beside their macros, a buffer at
-every macro input with hold delay in front of it, repeaters on long wires, and an ECO that checks
-its own extraction, runs/15_electrical_limits.rst), the kit's extra DRC rules (run once on the
-layout of `1d150a3` with no marker, runs/18_extra_drc.rst), the hand-off views with their
-read-back check (`make views`), the integration notes (doc/integration.rst) and the IR-drop check
-at 1.25 times full load (`make ir`). Release 1.0 has not been made.
+Closed in this release: the `clk_core` insertion delay and skew, 2.861 ns and 0.395 ns against
+3.0 ns and 0.6 ns (3.031 and 0.604 ns on clean-11), by an ECO step that takes delay cells out
+above the latest routed sinks and by balancing delay below the clock gates
+(runs/20_clock_eco_and_gate_delay.rst). Closed before it: the electrical limits
+(runs/15_electrical_limits.rst), the hand-off views with their read-back check (`make views`),
+the integration notes (doc/integration.rst) and the IR-drop check at 1.25 times full load (`make
+ir`). The kit's extra DRC rules ran once, on the layout of `1d150a3`, with no marker
+(runs/18_extra_drc.rst); their run on the release's layout was started and had not ended at this
+commit.
 
 **RTL freeze.** The RTL is frozen at commit `8615c93`, the RTL of the layout pass. `LANES` is 8.
 The first synthesis counted 32,121 cells with the default adders and 41,442 with the adder tree
@@ -57,46 +66,47 @@ logic), and register groups of the FIR and the magnitude unit load behind gates 
 (`54204dc`, the power report of the partial load, runs/14_signoff_corners_eco.rst). The last one
 brings the synthesized netlist to 37,336 cells, and the outline stays at the freeze's (`6348779`).
 A fourth change, gates for the 37 registers on the root gate's own clock, was prototyped for
-partial-load power and not taken (runs/17_partial_power.rst). From the freeze on, CI also runs
+partial-load power and not taken (runs/17_partial_power.rst). Release 1.0 has the frozen RTL with
+these three changes. From the freeze on, CI also runs
 coverage.
 
 ## Targets and figures
 
-Figures come from clean-11 (runs/README.rst): the sign-off command's at `860165d`, and the own
-checks' on the same final database. Power and IR-drop figures are estimates on the typical
-corner's Liberty and zero-delay activity.
+Figures come from release 1.0 (run release-1.0, runs/README.rst): the sign-off command's at
+`9fd776e`, and the own checks' on the same final database. Power and IR-drop figures are
+estimates on the typical corner's Liberty and zero-delay activity.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| step interval, 96-bit steps at full load | 3,200 cycles | 3,145 cycles | bench `test=workload`, clean-11 |
-| bench on RTL | all pass | 17 of 17 | signoff `bench`, clean-11 |
-| gate-level bench, synthesized and final netlists | all pass | 24 of 24 | signoff `gatesim`, clean-11 |
-| memory BIST on the final netlist | expected signatures and fail flags | pass: `final/test=mbist`, and `final/test=mbist_fault` with a stuck bit in CAP A, PROFILE A, MAGNITUDE B, ACC and CALIBRATION and a core reset in mid-run | signoff `gatesim`, clean-11 |
-| line and branch coverage | 90% | 98.8% of lines, 97.2% of branches | signoff `coverage`, clean-11 |
-| mutants caught | 85% and 70% | 26 of 30, 15 of 20 | signoff `mutants`, clean-11 |
-| die area and aspect | 2,415,000 to 2,425,000 um2, 1.49 to 1.51 | 2,420,264 um2, 1.500 | signoff `goals`, clean-11 |
-| global route overflow | 0 | 0 | clean-11 |
-| router violations after detailed route and ECO | 0 | 0 | signoff `routing`, clean-11 |
-| placement, LVS, macros, grid, antenna | pass | pass | signoff, clean-11 |
-| DRC, the kit's main decks | no marker | 0 | signoff `drc`, clean-11 |
-| DRC, the kit's extra rules (latch-up included) | no marker | 0 on the layout of `1d150a3`, not run on clean-11 | xdrc-1 |
-| setup at the slow corner | WNS 0 | +0.105 ns in every mode | signoff `slack`, clean-11 |
-| hold, worst mode and corner | 0 | +0.072 ns | signoff `slack`, clean-11 |
-| slew, capacitance and fanout limits | no pin over | 0 pins over at every corner (worst capacitance 298.5 of 300 fF, fanout 8 of 8) | signoff `electrical`, clean-11 |
-| clk_core insertion delay, slow corner | at most 3.0 ns | 3.031 ns (open) | `make clock-check`, clean-11 |
-| clk_core skew, slow corner | at most 0.6 ns | 0.604 ns (open) | `make clock-check`, clean-11 |
-| idle power over full load | at most 15% | 7.8% (3.112 of 39.791 mW) | `make power`, clean-11 |
-| partial power over full load | at most 50% | 50.3% (20.014 of 39.791 mW, open) | `make power`, clean-11 |
-| fixed per-step stages in full load | at most 20% | 18.6% | `make power`, clean-11 |
-| flops behind clock gates, final netlist | at least 95% | 98.41% | `make gating` on `final.v`, clean-11 |
-| SRAM enabled without an access | 0 cycles | 0 in all three workloads, final netlist | `make memduty`, clean-11 |
-| static IR drop at full load (44.6 mW with macros) | -- | VDD 0.496%, VSS 0.786% | `make ir`, clean-11 |
-| static IR drop at 1.25 times full load | at most 2% | VDD 0.620%, VSS 0.983% | `make ir`, clean-11 |
-| static IR drop, sign-off's own workload | at most 1.6% | VDD 0.393%, VSS 0.654% | signoff `ir`, clean-11 |
-| scan chains, shift simulation on the final netlist | every chain returns its pattern | 8 chains, 5,528 bits, pass | `make scan-check`, clean-11 |
-| four-state start on the final netlist | no X on control outputs | pass | `make fourstate-check`, clean-11 |
-| read-data register beside its macro | at most 60 um | at most 24.1 um | `make floorplan-check`, clean-11 |
-| outline 3:2 at 52% starting utilization | 3:2, 52% | 1905.60 x 1270.08 um, 57% after the ECO | `make floorplan-check`, clean-11 |
+| step interval, 96-bit steps at full load | 3,200 cycles | 3,145 cycles | bench `test=workload`, release-1.0 |
+| bench on RTL | all pass | 17 of 17 | signoff `bench`, release-1.0 |
+| gate-level bench, synthesized and final netlists | all pass | 24 of 24 | signoff `gatesim`, release-1.0 |
+| memory BIST on the final netlist | expected signatures and fail flags | pass: `final/test=mbist`, and `final/test=mbist_fault` with a stuck bit in CAP A, PROFILE A, MAGNITUDE B, ACC and CALIBRATION and a core reset in mid-run | signoff `gatesim`, release-1.0 |
+| line and branch coverage | 90% | 98.8% of lines, 97.2% of branches | signoff `coverage`, release-1.0 |
+| mutants caught | 85% and 70% | 26 of 30, 15 of 20 | signoff `mutants`, release-1.0 |
+| die area and aspect | 2,415,000 to 2,425,000 um2, 1.49 to 1.51 | 2,420,264 um2, 1.500 | signoff `goals`, release-1.0 |
+| global route overflow | 0 | 0 | release-1.0 |
+| router violations after detailed route and ECO | 0 | 0 | signoff `routing`, release-1.0 |
+| placement, LVS, macros, grid, antenna | pass | pass | signoff, release-1.0 |
+| DRC, the kit's main decks | no marker | 0 | signoff `drc`, release-1.0 |
+| DRC, the kit's extra rules (latch-up included) | no marker | 0 on the layout of `1d150a3`; the run on the release's layout had not ended | xdrc-1, xdrc-2 |
+| setup at the slow corner | WNS 0 | +0.016 ns in every mode | signoff `slack`, release-1.0 |
+| hold, worst mode and corner | 0 | +0.069 ns | signoff `slack`, release-1.0 |
+| slew, capacitance and fanout limits | no pin over | 0 pins over at every corner (worst slew 2.409 of 2.507 ns, capacitance 270.5 of 300 fF, fanout 4 of 8) | signoff `electrical`, release-1.0 |
+| clk_core insertion delay, slow corner | at most 3.0 ns | 2.861 ns | `make clock-check`, release-1.0 |
+| clk_core skew, slow corner | at most 0.6 ns | 0.395 ns | `make clock-check`, release-1.0 |
+| idle power over full load | at most 15% | 7.5% (2.980 of 39.600 mW) | `make power`, release-1.0 |
+| partial power over full load | at most 50% | 50.2% (19.874 of 39.600 mW, open) | `make power`, release-1.0 |
+| fixed per-step stages in full load | at most 20% | 18.4% | `make power`, release-1.0 |
+| flops behind clock gates, final netlist | at least 95% | 98.41% | `make gating` on `final.v`, release-1.0 |
+| SRAM enabled without an access | 0 cycles | 0 in all three workloads, final netlist | `make memduty`, release-1.0 |
+| static IR drop at full load (44.4 mW with macros) | -- | VDD 0.497%, VSS 0.847% | `make ir`, release-1.0 |
+| static IR drop at 1.25 times full load | at most 2% | VDD 0.622%, VSS 1.058% | `make ir`, release-1.0 |
+| static IR drop, sign-off's own workload | at most 1.6% | VDD 0.394%, VSS 0.702% | signoff `ir`, release-1.0 |
+| scan chains, shift simulation on the final netlist | every chain returns its pattern | 8 chains, 5,528 bits, pass | `make scan-check`, release-1.0 |
+| four-state start on the final netlist | no X on control outputs | pass | `make fourstate-check`, release-1.0 |
+| read-data register beside its macro | at most 60 um | at most 24.1 um | `make floorplan-check`, release-1.0 |
+| outline 3:2 at 52% starting utilization | 3:2, 52% | 1905.60 x 1270.08 um, 57% after the ECO | `make floorplan-check`, release-1.0 |
 
 The design is flat, so there is no separate flat-timing script. The locked limits plan 62,000
 cells, twice the statement's 31,000; the project compares its count with 31,000 in runs/.
