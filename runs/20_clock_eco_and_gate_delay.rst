@@ -203,6 +203,20 @@ Power script on the final netlist with its extracted SPEF::
     idle                 2.980      1.766      1.204     0.0101      0.002
     partial over full load                  50.2%      50%  FAIL
 
+Read-back of the hand-off views (``make views``, logs in ``build/rtt_engine/views/check``)::
+
+    pins VSS TopMetal1 south: 5
+    obstructed whole: Metal1, Metal2, Metal3, Metal4, Metal5
+    signal pins: 262
+    VIEW PASS lef
+    TopMetal2 134/0: 0 shapes
+    VIEW PASS gds
+    timed paths through the model: 481
+    VIEW PASS liberty slow func            (and the fast corner, and the shift, capture and mbist modes)
+    timing func slow max: worst slack -0.156 ns at u_memories.u_acc.u_macro/B_MEN
+    VIEW PASS netlist rtt_engine_physical.v slow func   (on rtt_engine_slow.spef and rtt_engine_func.sdc)
+    VIEW PASS netlist rtt_engine.v slow func, not timed without parasitics
+
 Not checked here: the cause of the -0.156 ns that the views' read-back session gives at the same
 ACC ``B_MEN`` pin (doc/integration.rst), and the flow's own reports of the trees of ``clk_reg``
 and ``tck``, which have no limit.

@@ -13,7 +13,8 @@ TAP.
 ## Status
 
 **Release 1.0** is run release-1.0, the `make signoff SIGNOFF_ARGS=--record` of commit `9fd776e`
-from an empty build folder (runs/README.rst, runs/20_clock_eco_and_gate_delay.rst). The design is
+from an empty build folder, tagged `release-1.0` (runs/README.rst,
+runs/20_clock_eco_and_gate_delay.rst). The design is
 **not signed off**: the sign-off command gives **`SIGNOFF PASS`** at `rtt_engine`, with all 29 of
 its checks passing, and every own check passes but one. Partial-load power is 50.2% of full load
 against 50%. Three attempts have missed it, and it stays in `signoff/pending` with its figure and
