@@ -39,9 +39,9 @@ memory-enable duty, floorplan, and IR drop at 1.25 times full load), and one fai
   power that does not shrink with the load is still to be cut. The attempts were the register-group
   gates of `54204dc` (50.1%), the trunk sizes of `1433bab` (50.3%), and balancing delay below the
   clock gates with the root gate's registers on its gate tree (`d56426e`, the register part taken
-  out again in `78a964c`, 50.2%). A fourth, smaller trunk buffers in the trees that run in every
-  cycle and in the `clk_reg` and `tck` trees, gave 49.8% on trial t7 but failed sign-off setup by
-  0.060 ns at ACC's `B_MEN`, and is not in the flow (runs/17_partial_power.rst,
+  out again in `78a964c`, 50.2%). A fourth attempt, smaller trunk buffers in the trees that run
+  in every cycle and in the `clk_reg` and `tck` trees, gave 49.8% on trial t7 but failed sign-off
+  setup by 0.060 ns at ACC's `B_MEN`, and is not in the flow (runs/17_partial_power.rst,
   runs/20_clock_eco_and_gate_delay.rst).
 
 Closed in this release: the `clk_core` insertion delay and skew, 2.861 ns and 0.395 ns against
@@ -53,6 +53,13 @@ the integration notes (doc/integration.rst) and the IR-drop check at 1.25 times 
 ir`). The kit's extra DRC rules ran once, on the layout of `1d150a3`, with no marker
 (runs/18_extra_drc.rst); their run on the release's layout was started and had not ended at this
 commit.
+
+Open weaknesses, each a row of doc/design_review.rst: the ECO times the clock nets that its clock
+step merges on their parasitics from before the merge (P10), nets kept from repair would not be
+repaired over a limit (P5), 33 long scan hops touch moved read-data registers (P6), `scan_en` to
+the root gate's test enable is timed by no sign-off mode (P7), and the ECO's fanout guard is
+latent (P14). The views' read-back session times the worst setup path at -0.156 ns where sign-off
+reads +0.016 ns, and the difference was not traced (doc/integration.rst).
 
 **RTL freeze.** The RTL is frozen at commit `8615c93`, the RTL of the layout pass. `LANES` is 8.
 The first synthesis counted 32,121 cells with the default adders and 41,442 with the adder tree
