@@ -31,7 +31,8 @@ clocks, electrical limits, constraints, exceptions, SDC and goals. `runs/signoff
 recorded figures.
 
 The project's own checks were run on a copy of the run's build, with the commands of `make
-signoff` and the same final database, while the sign-off command ran. Seven pass (scan shift,
+signoff` and the same final database, while the sign-off command ran; `make signoff`'s own run of
+them, which ended later, gave the same results (`make signoff: 1 failed`). Seven pass (scan shift,
 four-state start, `clk_core` insertion and skew, gated-flop share on the final netlist,
 memory-enable duty, floorplan, and IR drop at 1.25 times full load), and one fails:
 
