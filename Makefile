@@ -135,9 +135,12 @@ $(VIEW_DIR)/rtt_engine_%.spef: $(BUILD)/final.odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/$(if $(filter typ,$*),final.spef,final_$*.spef) $@
 
-$(VIEW_DIR)/rtt_engine.lef $(VIEW_DIR)/rtt_engine.v $(VIEW_DIR)/rtt_engine_physical.v &: $(BUILD)/final.odb flow/config.tcl flow/views_abstract.tcl
+# The abstract's signal pins then get the gate and diffusion area on their nets.
+$(VIEW_DIR)/rtt_engine.lef $(VIEW_DIR)/rtt_engine.v $(VIEW_DIR)/rtt_engine_physical.v &: $(BUILD)/final.odb flow/config.tcl flow/views_abstract.tcl \
+  scripts/views/abstract_antenna.py scripts/views/antenna.py
 	@mkdir -p $(@D)
 	$(call run_stage,views_abstract,$(OPENROAD) -no_init -exit flow/views_abstract.tcl)
+	$(call run_stage,views_antenna,$(OPENROAD) -python -no_init -exit scripts/views/abstract_antenna.py $(BUILD)/final.odb $(VIEW_DIR)/rtt_engine.lef)
 
 # one session a mode and corner for the clock arrivals; the func sessions also write the Liberty
 VIEW_SESSIONS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/sessions/$(mode)_$(corner).arrival))
@@ -156,18 +159,21 @@ $(VIEW_DIR)/rtt_engine_%.sdc: $(VIEW_DIR)/sessions/%_slow.arrival $(VIEW_DIR)/se
 	tclsh flow/views_sdc.tcl $* $(VIEW_DIR)/sessions $(BUILD)/final.odb $@
 
 # Each view is read back by the tool that takes it. The views are no prerequisite of views-check,
-# so that it never starts the flow, and a missing view fails it.
+# so that it never starts the flow, and a missing view fails it. The abstract's antenna data is
+# compared with the final database.
 VIEW_CHECK_DIR ?= $(VIEW_DIR)
 VIEW_CHECK_LOGS ?= $(VIEW_DIR)/check
+VIEW_CHECK_ODB ?= $(BUILD)/final.odb
 
 .PHONY: views-check
 views-check:
 	@mkdir -p $(VIEW_CHECK_LOGS)
-	VIEW_DIR=$(VIEW_CHECK_DIR) VIEW_LOGS=$(VIEW_CHECK_LOGS) OPENROAD=$(OPENROAD) PYTHON_EXE=$(PYTHON_EXE) \
-	  bash scripts/views/check_views.sh
+	VIEW_DIR=$(VIEW_CHECK_DIR) VIEW_LOGS=$(VIEW_CHECK_LOGS) VIEW_ODB=$(VIEW_CHECK_ODB) OPENROAD=$(OPENROAD) \
+	  PYTHON_EXE=$(PYTHON_EXE) bash scripts/views/check_views.sh
 
-$(VIEW_DIR)/check/views.log: $(VIEWS) scripts/views/check_views.sh scripts/views/check_abstract.tcl \
-  scripts/views/check_liberty.tcl scripts/views/check_netlist.tcl scripts/views/check_gds.py
+$(VIEW_DIR)/check/views.log: $(VIEWS) $(BUILD)/final.odb scripts/views/check_views.sh scripts/views/check_abstract.tcl \
+  scripts/views/check_antenna.py scripts/views/antenna.py scripts/views/check_liberty.tcl scripts/views/check_netlist.tcl \
+  scripts/views/check_gds.py
 	@$(MAKE) --no-print-directory views-check VIEW_CHECK_DIR=$(VIEW_DIR) VIEW_CHECK_LOGS=$(VIEW_DIR)/check
 
 # pin, tap and clock tables of doc/integration.rst, from the final database and its clock check

@@ -28,7 +28,8 @@ and then reads each of them back (``make views-check``, logs in ``views/check``)
      - layout with the kit's cell and SRAM layouts merged
      - KLayout
    * - ``rtt_engine.lef``
-     - abstract: signal pins on the edges, supply taps on TopMetal1, obstructions
+     - abstract: signal pins on the edges with the antenna data of their nets, supply taps on
+       TopMetal1, obstructions
      - OpenROAD
    * - ``rtt_engine_slow.lib``, ``rtt_engine_fast.lib``
      - timing models of the func mode at 1.08 V, 125 C and at 1.32 V, -40 C
@@ -46,6 +47,39 @@ and then reads each of them back (``make views-check``, logs in ``views/check``)
    * - ``rtt_engine_func.sdc``, ``_shift``, ``_capture``, ``_mbist``
      - constraints of each mode, self-contained
      - OpenSTA
+
+Every signal pin of the abstract carries the antenna data of its net inside the block, summed
+from the antenna models in the kit's cell and SRAM LEFs. An input carries ``ANTENNAGATEAREA``, the
+gate area of every cell and macro input on its net. An output carries ``ANTENNADIFFAREA``, the
+diffusion area of its driver, and a net that also has an antenna diode or a gate load carries both.
+The areas are in um2 with five decimals, under ``ANTENNAMODEL OXIDE1`` and without a layer, so they
+apply at every routing layer of the chip. Note that a gate counts even where the block reaches it
+only through a higher metal, and that the block's own metal on the net is not given (there is no
+``ANTENNAPARTIALMETALAREA``). The inputs that no cell reads carry no gate area. The views step
+fails if a cell pin on one of these nets has no antenna model in its LEF, and the read-back
+compares the areas that OpenROAD reads from the abstract with the final database to 0.00001 um2.
+
+Release 1.1's abstract was written before the antenna data was added. The figures below are
+from a build of ``2f33679``, whose flow differs from release 1.1's in comments and a warning only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Antenna data (um2)
+   * - inputs
+     - 133
+     - gate 0.1092 to 1.4508 (``clk_core``, ``clk_reg``, ``tck``, ``scan_in[6]``)
+   * - inputs with an antenna diode (``reg_wdata[2]``, ``res_ready``, ``rst_core_n``, ``tms``)
+     - 4
+     - gate 0.2132, diffusion 2.0154
+   * - inputs that no cell reads (``desc_data`` bits 7, 10, 11 and 14 to 23, ``reg_addr[1:0]``)
+     - 15
+     - none
+   * - outputs
+     - 110
+     - diffusion 0.7068 to 5.6544 (``scan_out`` bits 2, 3, 4, 6 and 7)
 
 Each timing model was written in a session that loaded only its own corner, with the
 corner's SPEF, and the supplies are ``pg_pin`` entries (``VDD``, ``VSS``). The models contain
@@ -396,6 +430,14 @@ What was not checked
 
 * The views and their read-back are those of release 1.1. Its partial-load power meets its
   target by 0.2 of a point (49.8% against 50%), an estimate.
+* In sign-off's equivalence check, 366 of the 15,466 compare points between the RTL and the
+  netlist (the product bits of the correlator lanes) rest on 20,000 random cycles. The check
+  compares the two with ``scan_en`` and ``test_mode`` low only.
+* Sign-off's crossings check lists two reset crossings as other crossings, each with a written
+  reason, and does not verify them. They are ``trst_n``, which resets the TAP without a release
+  synchronizer, and ``rst_core_n`` with the other resets in the shift and capture modes, where
+  ``test_mode`` bypasses the synchronizers.
+* Glitch power is left out of the power figures.
 * The Liberty views, the SPEF views' read-back and sign-off all time the standard cells with the
   kit's Liberty (revision 0.1.4). Timed on ``rtt_engine_slow.spef`` with the func constraints in
   the views' read-back session, the final database of release 1.1 has a worst setup slack of
@@ -406,8 +448,11 @@ What was not checked
 * On clean-7 ``rtt_engine_fast.spef`` carried 0.786 times the nominal capacitance instead of
   0.88, because the final stage extracted both corners in one session. From ``9e2dfd0`` each corner
   is extracted in a session of its own (0.880 on the database of clean-7).
-* The timing models have no power data, and the abstract has no antenna data on its pins, so
-  the chip's antenna check cannot see the gates behind them.
+* The timing models have no power data.
+* The abstract's antenna data was read back on a build of ``2f33679``, not on release 1.1. The
+  views' read-back as a whole (``make views-check``) has not run on that build.
+* DRC does not check density. DRC and LVS take the SRAM macros as black boxes, so the macros'
+  own layouts are checked by neither.
 * The kit's extra DRC rules, latch-up included, ran on the layout of clean-7 with no marker, and
   on the layout of release 1.0 with no marker (runs/18_extra_drc.rst). Their run on the layout
   of release 1.1 (xdrc-4) had not ended when these notes were written.

@@ -247,8 +247,8 @@ What is left
   every cycle (87 cells, 0.285 mW on release 1.0, many of them ``sg13g2_buf_1`` steps, where an
   ``sg13g2_dlygate4sd3_1`` gives more delay per microwatt) and the delay chain above
   the registers on ``clk_core`` directly. Neither was tried.
-* The views' read-back and sign-off now agree on setup and hold. Release 1.0 stays tagged with its
-  sign-off on the platform's Liberty; on the kit's it misses setup by about 0.16 ns.
+* The views' read-back and sign-off now agree on setup and hold. Release 1.0 (``9fd776e``) keeps
+  its sign-off on the platform's Liberty, and on the kit's it misses setup by about 0.16 ns.
 
 Extra DRC
 ---------

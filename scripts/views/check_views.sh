@@ -3,9 +3,10 @@ set -uo pipefail
 
 views=${VIEW_DIR:?}
 logs=${VIEW_LOGS:?}
+database=${VIEW_ODB:?}
 openroad=${OPENROAD:-openroad}
 python=${PYTHON_EXE:-python3}
-export VIEW_DIR VIEW_LOGS QT_QPA_PLATFORM=offscreen TMPDIR=/tmp
+export VIEW_DIR VIEW_LOGS VIEW_ODB QT_QPA_PLATFORM=offscreen TMPDIR=/tmp
 mkdir -p "$logs"
 rm -f "$logs"/*.log "$logs"/ports_*.txt
 
@@ -24,6 +25,7 @@ for view in rtt_engine.gds rtt_engine.lef rtt_engine.v rtt_engine_physical.v rtt
     rtt_engine_func.sdc rtt_engine_shift.sdc rtt_engine_capture.sdc rtt_engine_mbist.sdc; do
   [ -s "$views/$view" ] || fail "view $views/$view missing or empty"
 done
+[ -s "$database" ] || fail "database $database missing or empty"
 
 # One read-back a log, three at a time. Each must end on its own pass line.
 pids=()
@@ -57,6 +59,7 @@ finish() {
 }
 
 start abstract "$openroad" -no_init -exit scripts/views/check_abstract.tcl
+start antenna "$openroad" -python -no_init -exit scripts/views/check_antenna.py
 start gds "$python" scripts/views/check_gds.py
 for corner in slow fast; do
   for mode in func shift capture mbist; do
@@ -82,7 +85,7 @@ done
   echo "ports: $(wc -l < "$logs/ports_lef.txt") signal ports alike in the abstract, both Liberty views and both netlists"
   for log in "$logs"/*.log; do
     [ "$log" = "$logs/views.log" ] && continue
-    grep -hE '^(VIEW PASS|macro|pins |obstructed|signal pins|top cells|bounding|Metal|TopMetal|cells |Found|timing |worst slack|timed paths|cell rtt_engine)' "$log"
+    grep -hE '^(VIEW PASS|macro|pins |antenna|obstructed|signal pins|top cells|bounding|Metal|TopMetal|cells |Found|timing |worst slack|timed paths|cell rtt_engine)' "$log"
   done
 } > "$logs/views.log.new"
 mv "$logs/views.log.new" "$logs/views.log"

@@ -10,10 +10,33 @@ TAP.
 
 ![final routed layout of release 1.1](runs/img/release11_final.png)
 
+## Releases
+
+A release is named by its commit, and is the `make signoff SIGNOFF_ARGS=--record` of that commit
+from an empty build folder on a clean clone. Setup slack is sign-off's at the slow corner, hold
+slack its worst over every mode and corner, and the power is sign-off's figure. The partial-load
+ratio and the `clk_core` tree (slow corner) come from the project's own checks on the same final
+database.
+
+| Release | Commit | Verdict | Setup slack | Hold slack | Sign-off power | Partial over full load | `clk_core` insertion, skew |
+|---|---|---|---|---|---|---|---|
+| 1.0 | `9fd776e` | `SIGNOFF PASS` (29 checks), not signed off because partial-load power fails its own check | +0.016 ns | +0.069 ns | 34.24 mW | 50.2% (limit 50%) | 2.861 ns, 0.395 ns |
+| 1.1 | `0343ae2` | `SIGNOFF PASS` (29 checks) and all eight own checks pass, signed off | +0.068 ns | +0.045 ns | 34.56 mW | 49.8% | 2.803 ns, 0.436 ns |
+| 1.2 | | in progress | | | | | |
+
+Release 1.0 was timed on the flow platform's copy of the standard-cell Liberty (revision 0.1.3),
+and on the kit's it misses setup by about 0.16 ns (runs/21_power_closure_and_kit_liberty.rst).
+Release 1.1 is timed on the kit's (revision 0.1.4). It is built from its commit with
+
+    git checkout 0343ae2
+    make signoff
+
+in a checkout whose `build/` is empty. The run takes hours.
+
 ## Status
 
 **Release 1.1** is run release-1.1, the `make signoff SIGNOFF_ARGS=--record` of commit `0343ae2`
-from an empty build folder on a clean clone, tagged `release-1.1` (runs/README.rst,
+from an empty build folder on a clean clone (runs/README.rst,
 runs/21_power_closure_and_kit_liberty.rst). The run began at `d63329c`; while its detailed route
 ran, the clone was brought to `0343ae2`, which changes only a comment in `flow/eco.tcl`, so every
 stage ran once and the ECO and all after it ran with `0343ae2`'s scripts. The design is
@@ -137,7 +160,7 @@ stimulus of every pin, and CI runs it.
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tests/cases/` | generated test inputs and expected results |
 | `flow/` | synthesis, floorplan, grid, scan, placement, clock tree, routing, ECO, final, GDS and hand-off view scripts; constraints by mode |
-| `scripts/` | the project's own checks: power ratios, gated flops, memory-enable duty, clock tree, scan shift and four-state simulations, static IR drop at 1.25 times full load, and the read-back of the hand-off views |
+| `scripts/` | the project's own checks: power ratios, gated flops, memory-enable duty, clock tree, scan shift and four-state simulations, static IR drop at 1.25 times full load, the abstract's antenna data and the read-back of the hand-off views |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table and records |
 
