@@ -170,3 +170,70 @@ proc delay_chains {pattern} {
   }
   return $chains
 }
+
+# worst slew at the loads of a net, rise or fall
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [net_loads $net] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+# clock drivers over a slew bound
+# Buffers go up one size a round. Delay cells and clock gates come in one size, so a load of
+# theirs over the bound is only reported.
+set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+proc clock_slew_repair {bound rounds update} {
+  global clock_buffer_sizes
+  set block [ord::get_db_block]
+  set resized 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set over {}
+    set fixed {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![llength [net_loads $net]] || [load_slew $net] <= $bound} {
+        continue
+      }
+      set inst [$driver getInst]
+      set index [lsearch -exact $clock_buffer_sizes [[$inst getMaster] getName]]
+      if {$index < 0 || $index == [llength $clock_buffer_sizes] - 1} {
+        lappend fixed [format "%s %s %.3f" [$inst getName] [[$inst getMaster] getName] [load_slew $net]]
+        continue
+      }
+      lappend over $inst
+    }
+    foreach inst $over {
+      set index [lsearch -exact $clock_buffer_sizes [[$inst getMaster] getName]]
+      $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffer_sizes [expr {$index + 1}]]]
+    }
+    incr resized [llength $over]
+    eval $update
+    if {![llength $over]} {
+      break
+    }
+  }
+  foreach line $fixed {
+    puts "clock slew over $bound ns, driver not resized: $line"
+  }
+  return $resized
+}
+
+# the driver of a net if it drives sinks alone
+proc leaf_drivers_of {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![llength [net_loads $net]]} {
+    return {}
+  }
+  foreach iterm [net_loads $net] {
+    if {![is_sink $iterm]} {
+      return {}
+    }
+  }
+  return [list [$driver getInst]]
+}

@@ -78,6 +78,18 @@ set root_buffer [new_buffer clkbuf_port_clk_core sg13g2_buf_16 $port_net [$pin_b
 set root_net [[$root_buffer findITerm X] getNet]
 move_loads $port_loads $root_net
 
+# tck buffer at its pin
+# The builder's first tck buffer stands at the centre of the TAP's registers, and on release 1.1 the
+# port's wire to it reached 0.52 ns of slew at the slow corner, over the clock limit of 0.25 ns.
+set tck_pin [$block findBTerm tck]
+set tck_box [lindex [[lindex [$tck_pin getBPins] 0] getBoxes] 0]
+set core_box [$block getCoreArea]
+set tck_x [expr {min(max(([$tck_box xMin] + [$tck_box xMax]) / 2, [$core_box xMin] + 12000), [$core_box xMax] - 12000)}]
+set tck_y [expr {min(max(([$tck_box yMin] + [$tck_box yMax]) / 2, [$core_box yMin] + 12000), [$core_box yMax] - 12000)}]
+set tck_loads [net_loads [$tck_pin getNet]]
+set tck_buffer [new_buffer clkbuf_port_tck sg13g2_buf_8 [$tck_pin getNet] $tck_x $tck_y]
+move_loads $tck_loads [[$tck_buffer findITerm X] getNet]
+
 # root gate straight from the root buffer
 # The gate stands beside the root buffer, south of the profile strip, and its first buffer follows it
 # below. The strip is then crossed after the gate rather than before it, and the units south of the
@@ -96,10 +108,8 @@ move_loads [list [$corr_gate findITerm CLK]] $top_net
 # delay buffers out
 # The builder balances with chains of its largest buffer and with dummy loads (inverters named
 # clkload). The chains and the buffers that drive nothing are taken out of the clk_core tree, and
-# its branches are balanced again below with delay cells. The dummy loads stay: on a trial of this
-# stage without them, 219 nets that had driven one beside their sinks became leaves with drivers of
-# sg13g2_buf_4, and the latest sink on global routes went from 2.70 to 3.39 ns. The trees of
-# clk_reg and tck keep the builder's balance.
+# its branches are balanced again below with delay cells. The dummy loads are taken out after the
+# sizing, below. The trees of clk_reg and tck keep the builder's balance.
 set core_nets [tree_nets $root_net]
 foreach inst [$block getInsts] {
   set output [tree_output $inst]
@@ -359,6 +369,41 @@ foreach port {clk_reg tck} {
   estimate_parasitics -placement
 }
 
+# dummy loads out
+# The builder's dummy loads (inverters named clkload) balance its own tree, and clk_core's is
+# balanced again below with delay cells. On the tree of release 1.1, 277 of them hung on the part
+# of clk_core that runs in every enabled cycle. They go only now, once every driver has its size:
+# taken out before the sizing, the nets that had driven one beside their sinks became leaves with
+# sg13g2_buf_4 drivers, and the latest sink on global routes went from 2.70 to 3.39 ns.
+set dummies 0
+set core_nets [tree_nets [[$block findBTerm clk_core] getNet]]
+foreach inst [$block getInsts] {
+  if {[string match clkload* [$inst getName]] && [dict exists $core_nets [[[$inst findITerm A] getNet] getName]]} {
+    odb::dbInst_destroy $inst
+    incr dummies
+  }
+}
+puts "cts: $dummies dummy loads removed"
+
+# Drivers whose nets now reach only sinks are sized as leaves.
+set new_leaves {}
+foreach leaf [leaf_drivers $root_net] {
+  if {[lsearch -exact $leaves $leaf] < 0 && [[$leaf getMaster] getName] ne "sg13g2_buf_4"} {
+    $leaf swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+    lappend new_leaves $leaf
+  }
+}
+estimate_parasitics -placement
+set resized 0
+foreach leaf $new_leaves {
+  if {[load_slew [[$leaf findITerm X] getNet]] > 0.12} {
+    $leaf swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    incr resized
+  }
+}
+estimate_parasitics -placement
+puts "cts: [llength $new_leaves] drivers of former dummy loads sized as leaves, $resized of them at sg13g2_buf_8"
+
 # fanout of the clock nets
 # The builder leaves the root buffer of a small gated tree driving up to 32 leaf buffers, over
 # Liberty's fanout limit, so those loads are split among added buffers of the driver's size, each
@@ -484,6 +529,64 @@ detailed_placement
 global_route -congestion_iterations 50 -allow_congestion
 estimate_parasitics -global_routing
 
+# clock slews on global routes
+# Every clock pin must stay under the constraints' 0.25 ns at the slow corner on the routed tree.
+# Drivers are sized here to 0.21 ns on global routes, before the balancing reads the arrivals, and
+# the ECO sizes them again on the routed tree at the sign-off capacitance.
+set clock_slew_bound 0.21
+global_route -start_incremental
+puts "cts: [clock_slew_repair $clock_slew_bound 3 {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing; global_route -start_incremental}] clock drivers upsized for slew on global routes"
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# trunk buffers of early branches
+# A branch whose latest sink comes well before the tree's latest is padded with delay cells during
+# the balancing, so its trunk buffers can be slower. They go down to sg13g2_buf_4 wherever every
+# load stays under 0.15 ns of slew, which costs their branch less padding as well as less power.
+# This is judged on global routes: on placement estimates the same choice put the latest sink at
+# 3.03 ns on global routes, against 2.65 ns estimated.
+set arrivals [dict create]
+set tree_latest [lindex [sink_range $root_net] 1]
+set early_trunk {}
+foreach name [dict keys [tree_nets $root_net]] {
+  set net [$block findNet $name]
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {$inst eq $root_buffer || $master ni {sg13g2_buf_8 sg13g2_buf_16} || [llength [leaf_drivers_of $net]]} {
+    continue
+  }
+  if {[lindex [sink_range $net] 1] > $tree_latest - 0.4} {
+    continue
+  }
+  lappend early_trunk [list $inst $master]
+}
+global_route -start_incremental
+foreach entry $early_trunk {
+  [lindex $entry 0] swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+set restored 0
+foreach entry $early_trunk {
+  lassign $entry inst master
+  if {[load_slew [[$inst findITerm X] getNet]] > 0.15} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+set arrivals [dict create]
+puts "cts: [expr {[llength $early_trunk] - $restored}] trunk buffers of early branches to sg13g2_buf_4, latest sink [format %.3f $tree_latest] ns before, [format %.3f [lindex [sink_range $root_net] 1]] ns after, on global routes"
+set arrivals [dict create]
+
 # balance
 # Every branch is delayed to the latest sink of the unbalanced tree, with the delay inserted where
 # the branch splits off. Delay cells cost a fraction of the buffers' power for the same delay.
@@ -593,14 +696,21 @@ proc pad {net target tolerance} {
     }
   }
   # Early sinks get a driver of their own, about 0.1 ns, and delay cells in front of it. Only sinks
-  # within 0.1 ns of the earliest share it, and the rest wait for the next round.
+  # within 0.1 ns of the earliest and 100 um of it share it, and the rest wait for the next round.
+  # Grouped by time alone, one driver of the first trial with clock slew limits took two macro
+  # clock pins 530 um apart, at 0.28 ns of slew as an sg13g2_buf_16.
   if {[llength $early]} {
     set early [lsort -real -index 0 $early]
+    lassign [centre [list [lindex $early 0 1]]] first_x first_y
     set group {}
     foreach entry $early {
       lassign $entry time iterm
       if {$time > [lindex $early 0 0] + 0.1} {
         break
+      }
+      lassign [centre [list $iterm]] x y
+      if {abs($x - $first_x) + abs($y - $first_y) > 100000} {
+        continue
       }
       lappend group $iterm
       set latest $time
@@ -697,6 +807,9 @@ foreach tolerance {0.06 0.06 0.06 0.06 0.04 0.04 0.04 0.04} {
     break
   }
 }
+global_route -start_incremental
+puts "cts: [clock_slew_repair $clock_slew_bound 3 {measure; global_route -start_incremental}] clock drivers upsized for slew after balancing"
+measure
 puts "cts: clk_core sinks [sink_range $root_net] ns on global routes"
 foreach obstruction $strip_obstructions {
   odb::dbObstruction_destroy $obstruction

@@ -52,6 +52,12 @@ foreach inst [$block getInsts] {
 
 # repair
 global_route -start_incremental
+
+# clock slews at the sign-off capacitance
+# Every clock pin is held to the constraints' 0.25 ns. Drivers over 0.24 ns go up a size while
+# every clock net still has its extracted wire, before the clock step takes delay cells out.
+source flow/clock_tree.tcl
+puts "eco: [clock_slew_repair 0.24 3 {}] clock drivers upsized for slew"
 if {$eco_input eq "routed"} {
   source flow/eco_clock.tcl
 }

@@ -1,6 +1,13 @@
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# transition limits
+# Data pins stay under a fifth of the core period, well inside the Liberty's 2.507 ns at the slow
+# corner. Clock pins take sign-off's 0.15 ns at the typical corner carried to the slow one, where
+# the cells' output slews are 1.54 (rise) to 1.64 (fall) times as long.
+set_max_transition 1.6 [current_design]
+set_max_transition -clock_path 0.25 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
