@@ -553,8 +553,16 @@ cells are held in place while later stages legalize around them.
 The detailed route moves the latest sinks most, because they sit behind the longest wires. The
 ECO therefore reads the routed tree at the slow corner with the sign-off capacitance and takes
 delay cells out of the chains above sinks later than 2.85 ns, as far as the chain's earliest sink
-stays at 2.40 ns or later. At the slow corner, with the sign-off capacitance, the insertion delay
-must be at most 3.0 ns and the skew at most 0.6 ns over every flop and macro clock pin.
+stays at 2.40 ns or later.
+
+The sinks of a tree are its flop and macro clock pins, the macros' BIST clocks included. The
+insertion delay is the latest late arrival at a sink with the mode's derates, and it must be at
+most 3.0 ns at the slow corner with the sign-off capacitance. The skew of two sinks is the late
+arrival at one less the early arrival at the other, less the difference between late and early
+arrival at the last pin that their clock paths share, which is the pessimism that the timer
+removes between two registers. The largest skew over every pair of sinks must be at most 0.6 ns.
+Both limits apply to ``clk_core`` in every mode at the slow and the fast corner, and the figures
+without derates are reported beside them but not judged.
 
 Floorplan
 ---------

@@ -64,7 +64,6 @@ proc set_max_transition {args} {
 if {[catch {read_sdc $sdc} message]} {
   fail "$mode constraints do not load: $message"
 }
-unset_timing_derate
 set_propagated_clock [all_clocks]
 
 # parasitics
@@ -105,6 +104,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Clock pins whose instance passes the clock on (gates, buffers, muxes) are tree pins, the rest sinks.
+# Each pin's parent is the pin that drives it, and the source ports hang from an empty root. The
+# polarity is 1 where the pin's edge is the opposite of the port's (the TAP's inverter, the builder's
+# dummy loads).
 proc clock_names {pin} {
   lmap clock [get_property $pin clocks] {get_name $clock}
 }
@@ -112,19 +114,29 @@ proc clock_names {pin} {
 proc trace_tree {clock} {
   set name [get_name $clock]
   set block [ord::get_db_block]
+  set tree {}
   set nets {}
+  set drivers {}
+  set parents {}
+  set polarity {}
   foreach source [get_property $clock sources] {
+    lappend tree $source
+    dict set parents [get_full_name $source] ""
+    dict set polarity [get_full_name $source] 0
     lappend nets [[[$block findBTerm [get_full_name $source]] getNet] getName]
+    lappend drivers [get_full_name $source]
   }
-  set tree [get_property $clock sources]
   set sinks {}
   set seen {}
   for {set index 0} {$index < [llength $nets]} {incr index} {
+    set driver [lindex $drivers $index]
     foreach pin [get_pins -quiet -of_objects [get_nets [lindex $nets $index]] -filter "direction == input"] {
       if {$name ni [clock_names $pin]} {
         continue
       }
       lappend tree $pin
+      dict set parents [get_full_name $pin] $driver
+      dict set polarity [get_full_name $pin] [dict get $polarity $driver]
       set outputs {}
       foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
         if {$name in [clock_names $output]} {
@@ -136,16 +148,30 @@ proc trace_tree {clock} {
       }
       foreach output $outputs {
         set net [get_nets -quiet -of_objects $output]
-        if {$net in {"" NULL} || [dict exists $seen [get_full_name $net]]} {
+        if {$net in {"" NULL}} {
           continue
         }
+        if {[dict exists $seen [get_full_name $net]]} {
+          fail "$name reaches [get_full_name $net] twice, so the tree has no single common path"
+        }
         dict set seen [get_full_name $net] 1
+        set flip 0
+        foreach edge [get_timing_edges -from $pin -to $output] {
+          switch -- [$edge sense] {
+            positive_unate {}
+            negative_unate { set flip 1 }
+            default { fail "$name passes [get_full_name $pin] to [get_full_name $output] by a [$edge sense] arc" }
+          }
+        }
         lappend tree $output
+        dict set parents [get_full_name $output] [get_full_name $pin]
+        dict set polarity [get_full_name $output] [expr {[dict get $polarity [get_full_name $pin]] ^ $flip}]
         lappend nets [get_full_name $net]
+        lappend drivers [get_full_name $output]
       }
     }
   }
-  return [list $tree $sinks]
+  return [list $tree $sinks $parents $polarity]
 }
 
 # The edge that clocks a sink is the one its checks and clock-to-output arcs start from.
@@ -167,18 +193,20 @@ proc active_edge {pin} {
   return $active_edges($key)
 }
 
-# latency of the clock at a pin in ns, early or late
-proc latency {pin clock side} {
+# latency in ns of one edge of the clock at a pin, early or late
+proc latency {pin clock edge port_edge side} {
   set name [get_name $clock]
   set found ""
-  set paths [[lindex [$pin vertices] 0] path_iterator [active_edge $pin] $side]
+  set paths [[lindex [$pin vertices] 0] path_iterator $edge $side]
   while {[$paths has_next]} {
     set path [$paths next]
     if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop} [$path tag] -> path_clock mark] || $path_clock ne $name} {
       continue
     }
-    set edge_time [$clock time [expr {$mark eq "^" ? "rise" : "fall"}]]
-    set time [expr {1e9 * ([$path arrival] - $edge_time)}]
+    if {($mark eq "^") != ($port_edge eq "rise")} {
+      continue
+    }
+    set time [expr {1e9 * ([$path arrival] - [$clock time $port_edge])}]
     if {$found eq ""} {
       set found $time
     } else {
@@ -189,13 +217,14 @@ proc latency {pin clock side} {
   return $found
 }
 
-# arrivals and slews by clock
+# trees and the pins they pass through
 set results [open $out_file.tmp w]
 puts $results "session\t$mode\t$corner\t$parasitics"
-set sink_list [open $out_file.sinks w]
+set trees {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  lassign [trace_tree $clock] tree sinks
+  dict set trees $name [trace_tree $clock]
+  lassign [dict get $trees $name] tree sinks
 
   foreach pin $tree {
     if {[dict exists $unannotated [get_full_name $pin]]} {
@@ -211,53 +240,181 @@ foreach clock [all_clocks] {
     }
   }
 
-  set earliest ""
-  set latest ""
-  set earliest_late ""
-  foreach sink $sinks {
-    set early [latency $sink $clock min]
-    set late [latency $sink $clock max]
-    if {$early eq "" || $late eq ""} {
-      fail "$name reaches [get_full_name $sink] but no arrival was found there"
-    }
-    puts $sink_list [format "%s\t%s\t%.4f\t%.4f" $name [get_full_name $sink] $early $late]
-    if {$earliest eq "" || $early < [lindex $earliest 0]} {
-      set earliest [list $early [get_full_name $sink]]
-    }
-    if {$latest eq "" || $late > [lindex $latest 0]} {
-      set latest [list $late [get_full_name $sink]]
-    }
-    if {$earliest_late eq "" || $late < $earliest_late} {
-      set earliest_late $late
+  set kinds {}
+  foreach pin $tree {
+    if {[[ord::get_db_block] findBTerm [get_full_name $pin]] ne "NULL"} {
+      dict incr kinds port
+    } else {
+      dict incr kinds [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
     }
   }
-  if {$sinks eq ""} {
-    set earliest {0 -}
-    set latest {0 -}
-    set earliest_late 0
+  dict for {kind count} $kinds {
+    puts $results "pins\t$name\t$kind\t$count"
   }
-  puts $results [format "clock\t%s\t%d\t%d\t%.4f\t%.4f\t%s\t%s\t%.4f" $name [llength $sinks] [llength $tree] \
-    [lindex $earliest 0] [lindex $latest 0] [lindex $earliest 1] [lindex $latest 1] $earliest_late]
+}
 
-  if {![dict exists $slew_limits $name]} {
-    continue
+# slew at every tree pin, against the clock-path limits where the constraints set them
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set limits {}
+  if {[dict exists $slew_limits $name]} {
+    set limits [dict get $slew_limits $name]
   }
-  set worst {0 -}
+  set tree [lindex [dict get $trees $name] 0]
+  set worst {0 - -}
   set over 0
   foreach pin $tree {
-    dict for {transition limit} [dict get $slew_limits $name] {
+    set pin_over 0
+    foreach transition {rise fall} {
       set slew [get_property $pin slew_max_$transition]
       if {$slew > [lindex $worst 0]} {
-        set worst [list $slew [get_full_name $pin]]
+        set worst [list $slew [get_full_name $pin] $transition]
       }
-      if {$slew > $limit} {
-        incr over
-        puts $results [format "slew_over\t%s\t%s\t%s\t%.4f\t%.4f" $name [get_full_name $pin] $transition $slew $limit]
+      if {[dict exists $limits $transition] && $slew > [dict get $limits $transition]} {
+        set pin_over 1
+        puts $results [format "slew_over\t%s\t%s\t%s\t%.4f\t%.4f" $name [get_full_name $pin] $transition $slew \
+          [dict get $limits $transition]]
       }
     }
+    incr over $pin_over
   }
-  puts $results [format "slew\t%s\t%d\t%.4f\t%s\t%s\t%d" $name [llength $tree] [lindex $worst 0] [lindex $worst 1] \
-    [dict get $slew_limits $name] $over]
+  puts $results [format "slew\t%s\t%d\t%.4f\t%s\t%s\t%s\t%d" $name [llength $tree] {*}$worst \
+    [expr {$limits eq "" ? "-" : $limits}] $over]
+}
+
+# insertion delay and skew, with the mode's derates and then without
+# A pair's skew is the late arrival at one sink less the early arrival at the other, less the
+# pessimism at the last pin that their paths share. As in the timer's pessimism removal, that is
+# late less early arrival there, the smaller of the two where the sinks take opposite port edges.
+# Every branching pin pairs the latest and earliest sinks of two different branches below it.
+set opposite {rise fall fall rise}
+set sink_list [open $out_file.sinks w]
+foreach derates {ocv none} {
+  if {$derates eq "none"} {
+    unset_timing_derate
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+  }
+
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    lassign [dict get $trees $name] tree sinks parents polarity
+
+    set port_edges {}
+    foreach sink $sinks {
+      set edge [active_edge $sink]
+      if {[dict get $polarity [get_full_name $sink]]} {
+        set edge [dict get $opposite $edge]
+      }
+      dict set port_edges [get_full_name $sink] $edge
+    }
+    set used [lsort -unique [dict values $port_edges]]
+
+    set arrivals {}
+    foreach pin $tree {
+      set full_name [get_full_name $pin]
+      foreach port_edge $used {
+        set edge [expr {[dict get $polarity $full_name] ? [dict get $opposite $port_edge] : $port_edge}]
+        set early [latency $pin $clock $edge $port_edge min]
+        set late [latency $pin $clock $edge $port_edge max]
+        if {$early eq "" || $late eq ""} {
+          fail "$name reaches [get_full_name $pin] but no arrival was found there"
+        }
+        dict set arrivals $full_name $port_edge [list $early $late]
+      }
+    }
+
+    set earliest {0 -}
+    set latest {0 -}
+    set extremes {}
+    dict for {pin port_edge} $port_edges {
+      lassign [dict get $arrivals $pin $port_edge] early late
+      puts $sink_list [format "%s\t%s\t%s\t%s\t%.4f\t%.4f" $name $derates $pin $port_edge $early $late]
+      if {[lindex $earliest 1] eq "-" || $early < [lindex $earliest 0]} {
+        set earliest [list $early $pin]
+      }
+      if {[lindex $latest 1] eq "-" || $late > [lindex $latest 0]} {
+        set latest [list $late $pin]
+      }
+      dict set extremes $pin $port_edge [list $late $pin $early $pin]
+    }
+
+    set children {}
+    dict for {pin parent} $parents {
+      dict lappend children $parent $pin
+    }
+    set worst {0 - - -}
+    foreach pin [lreverse [concat [list ""] [dict keys $parents]]] {
+      if {![dict exists $children $pin]} {
+        continue
+      }
+      set branches {}
+      foreach child [dict get $children $pin] {
+        if {[dict exists $extremes $child]} {
+          lappend branches $child [dict get $extremes $child]
+        }
+      }
+      foreach port_edge $used {
+        set late_side {}
+        set early_side {}
+        dict for {child values} $branches {
+          if {[dict exists $values $port_edge]} {
+            lassign [dict get $values $port_edge] late late_pin early early_pin
+            lappend late_side [list $late $late_pin $child]
+            lappend early_side [list $early $early_pin $child]
+          }
+        }
+        if {$late_side ne ""} {
+          set late_best [lindex [lsort -real -decreasing -index 0 $late_side] 0]
+          set early_best [lindex [lsort -real -increasing -index 0 $early_side] 0]
+          dict set extremes $pin $port_edge [concat [lrange $late_best 0 1] [lrange $early_best 0 1]]
+        }
+        dict set late_sides $port_edge [lrange [lsort -real -decreasing -index 0 $late_side] 0 1]
+        dict set early_sides $port_edge [lrange [lsort -real -increasing -index 0 $early_side] 0 1]
+      }
+      if {[dict size $branches] < 2} {
+        continue
+      }
+
+      foreach late_edge $used {
+        foreach early_edge $used {
+          lassign [dict get $late_sides $late_edge] late_first late_second
+          lassign [dict get $early_sides $early_edge] early_first early_second
+          if {$late_first eq "" || $early_first eq ""} {
+            continue
+          }
+          set pairs {}
+          if {[lindex $late_first 2] ne [lindex $early_first 2]} {
+            lappend pairs [list $late_first $early_first]
+          } else {
+            if {$early_second ne ""} {
+              lappend pairs [list $late_first $early_second]
+            }
+            if {$late_second ne ""} {
+              lappend pairs [list $late_second $early_first]
+            }
+          }
+          set pessimism 0.0
+          if {$pin ne ""} {
+            lassign [dict get $arrivals $pin $late_edge] early late
+            set pessimism [expr {$late - $early}]
+            lassign [dict get $arrivals $pin $early_edge] early late
+            set pessimism [expr {min($pessimism, $late - $early)}]
+          }
+          foreach pair $pairs {
+            lassign $pair high low
+            set skew [expr {[lindex $high 0] - [lindex $low 0] - $pessimism}]
+            if {[lindex $worst 1] eq "-" || $skew > [lindex $worst 0]} {
+              set worst [list $skew [lindex $high 1] [lindex $low 1] [expr {$pin eq "" ? "root" : $pin}]]
+            }
+          }
+        }
+      }
+    }
+
+    puts $results [format "clock\t%s\t%s\t%d\t%d\t%.4f\t%.4f\t%s\t%s\t%.4f\t%s\t%s\t%s" $name $derates \
+      [llength $sinks] [llength $tree] [lindex $earliest 0] [lindex $latest 0] [lindex $earliest 1] [lindex $latest 1] {*}$worst]
+  }
 }
 
 # clock pins that no clock reaches

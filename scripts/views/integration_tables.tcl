@@ -82,12 +82,12 @@ set text [read $channel]
 close $channel
 set channel [open $output_dir/clocks.rst w]
 puts $channel $note
-puts $channel ".. list-table:: Clock trees in the func mode, run $run (the other modes give the same figures)"
+puts $channel ".. list-table:: Clock trees in the func mode with the derates, run $run (the other modes give the same figures)"
 puts $channel "   :header-rows: 1\n"
 puts $channel "   * - Clock\n     - Corner\n     - Sinks\n     - Earliest (ns)\n     - Latest (ns)\n     - Skew (ns)"
 set found 0
 foreach line [split $text \n] {
-  if {[regexp {^func\s+(slow|fast)\s+(\S+)\s+(\d+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)} $line -> corner clock sinks earliest latest skew]} {
+  if {[regexp {^func\s+(slow|fast)\s+(\S+)\s+ocv\s+(\d+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)} $line -> corner clock sinks earliest latest skew]} {
     puts $channel "   * - ``$clock``\n     - $corner\n     - $sinks\n     - $earliest\n     - $latest\n     - $skew"
     incr found
   }
