@@ -536,13 +536,17 @@ Trees below the unit gates are left as the builder made them, so a branch below 
 the strip can still cross it twice.
 
 Leaf drivers are ``sg13g2_buf_4``, and the other buffers of the ``clk_core`` tree ``sg13g2_buf_8``,
-each taken one size up where a load sees more than 120 ps of slew at the slow corner. The trees
-above the unit gates run in every enabled cycle at every load, so their buffer sizes count in
-the partial-load ratio, and there a buffer goes up only where a load sees more than 200 ps. The
-``clk_reg`` and ``tck`` trees, whose parts above their gates run in every cycle of their clocks,
-are sized with the 120 ps bound, their delay buffers included. The bounds are applied on
-placement estimates at the tree stage. The routed tree is not held to them, and on release 1.1
-eleven loads of the always-running part of ``clk_core`` read over 200 ps at the slow corner.
+each taken one size up where a load sees more than 120 ps of slew at the slow corner on placement
+estimates, or more than 200 ps in the trees above the unit gates. The ``clk_reg`` and ``tck`` trees
+are sized with the 120 ps bound, and ``tck`` gets a buffer at its pin, since the builder puts its
+first buffer at the centre of the TAP's registers. The builder's dummy loads are then taken out of
+the ``clk_core`` tree, and the drivers that are left with only sinks are sized as leaves.
+
+Once the tree is routed globally, the trunk buffers of branches whose latest sink comes 0.4 ns or
+more before the tree's latest go down to ``sg13g2_buf_4`` wherever every load stays under 150 ps.
+Such a branch is padded with delay cells anyway, so a slower buffer costs it less padding as well
+as less power. Every clock driver is then taken up a size until its loads see at most 210 ps on
+global routes, so that the routed tree meets the clock transition limit of 250 ps.
 
 The builder's own delay buffers are taken out, and each branch is balanced with delay cells on
 global routes, to 0.05 ns under the latest sink and within a band of 0.18 ns below that. In the
@@ -550,10 +554,16 @@ trees that run in every enabled cycle (the port's and the root gate's), a branch
 clock gate gets its delay below that gate, where it runs only while the gate is open. The tree's
 cells are held in place while later stages legalize around them.
 
-The detailed route moves the latest sinks most, because they sit behind the longest wires. The
-ECO therefore reads the routed tree at the slow corner with the sign-off capacitance and takes
-delay cells out of the chains above sinks later than 2.85 ns, as far as the chain's earliest sink
-stays at 2.40 ns or later.
+The detailed route moves sinks by up to 0.17 ns from their global-route arrivals, more than the
+skew limit with derates can absorb, so the ECO corrects the routed tree before any other change.
+It reads the tree at the slow corner with the sign-off capacitance and without derates. Clock
+drivers whose loads see more than 240 ps go up a size. Buffers between a sink later than 2.79 ns
+and its clock gate go up a size, delay cells are taken out of chains above sinks later than
+2.79 ns, and branches whose earliest sink comes before 2.54 ns get ``sg13g2_buf_1`` delay cells at
+their top. With the 5% derates a sink's late arrival is 1.05 times the figure read here, and an
+early one 0.95 times its early arrival, which the Liberty's pin capacitance ranges put about
+0.055 ns under the late one. The band of 2.54 to 2.79 ns then gives an insertion delay of 2.93 ns
+and a skew of 0.58 ns.
 
 The sinks of a tree are its flop and macro clock pins, the macros' BIST clocks included. The
 insertion delay is the latest late arrival at a sink with the mode's derates, and it must be at
@@ -563,6 +573,33 @@ arrival at the last pin that their clock paths share, which is the pessimism tha
 removes between two registers. The largest skew over every pair of sinks must be at most 0.6 ns.
 Both limits apply to ``clk_core`` in every mode at the slow and the fast corner, and the figures
 without derates are reported beside them but not judged.
+
+Transition limits
+-----------------
+
+The constraints that every mode and the implementation read set two transition limits, which
+sign-off's electrical check holds at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Limit (ns)
+     - Reason
+   * - Data
+     - 1.6
+     - A fifth of the core period. The Liberty allows 2.507 ns at the slow corner, where its delay
+       tables end, and a net near that edge is timed by extrapolation.
+   * - Clock tree (buffers, delay cells, gates, register and macro clock pins)
+     - 0.25
+     - Sign-off holds register clock pins to 0.15 ns at the typical corner. The kit's buffers,
+       delay cells and clock gates give 1.54 (rise) to 1.64 (fall) times their typical output
+       slew at the slow corner, which carries 0.15 ns to 0.25 ns. The macros' clock pins are
+       characterized up to 0.595 ns, so they do not bind.
+
+The clock limit is set with ``set_max_transition -clock_path`` on every clock. The clock check
+reads the slew at every pin of every tree in every mode at both corners on the final layout, and
+fails where one is over.
 
 Floorplan
 ---------

@@ -21,6 +21,14 @@ IDLE_LIMIT_PCT = 15.0
 PARTIAL_LIMIT_PCT = 50.0
 FIXED_LIMIT_PCT = 20.0
 
+# release 1.2 goals: a point of margin on each ratio, and full load 5% under release 1.1's 39.188 mW
+GOALS = [
+    ("idle over full load", "idle_over_full_pct", 14.0),
+    ("partial over full load", "partial_over_full_pct", 49.0),
+    ("fixed per-step stages in full load", "fixed_stage_share_pct", 19.0),
+    ("full-load standard-cell power (mW)", "std_cell_power_full_mw", 37.2),
+]
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--spef", default="")
@@ -133,6 +141,9 @@ checks = [
     ("fixed per-step stages in full load", "fixed_stage_share_pct", fixed_pct, FIXED_LIMIT_PCT),
 ]
 misses = [name for name, key, value, limit in checks if value > limit]
+values = {key: value for name, key, value, limit in checks}
+values["std_cell_power_full_mw"] = full
+goal_misses = [name for name, key, goal in GOALS if values[key] > goal]
 
 # report
 lines = []
@@ -174,6 +185,12 @@ lines.append("")
 lines.append(f"{'figure':<36} {'value':>8} {'limit':>8}  result")
 for name, key, value, limit in checks:
     lines.append(f"{name:<36} {value:>7.1f}% {limit:>7.0f}%  {'pass' if value <= limit else 'FAIL'}")
+lines.append("")
+lines.append("Release goals, reported beside the targets and not judged by this check")
+lines.append("")
+lines.append(f"{'figure':<36} {'value':>8} {'goal':>8}  result")
+for name, key, goal in GOALS:
+    lines.append(f"{name:<36} {values[key]:>8.3f} {goal:>8.1f}  {'met' if values[key] <= goal else 'missed'}")
 lines.append("")
 lines.append("The fixed per-step stages are " + ", ".join(FIXED_STAGES) + ".")
 lines.append("Clock buffers outside the units are counted with the gate or clock port that drives them.")
@@ -224,5 +241,7 @@ with open(args.report, "w") as report:
     report.write("\n".join(lines) + "\n")
 for name, key, value, limit in checks:
     print(f"{key} {value:.1f} (at most {limit:.0f})")
+for name, key, goal in GOALS:
+    print(f"goal {key} {values[key]:.3f} ({'met' if values[key] <= goal else 'missed'}, goal {goal:.1f})")
 print(verdict)
 sys.exit(1 if misses else 0)
