@@ -90,7 +90,7 @@ $(BUILD)/routed.sig: $(BUILD)/groute.odb $(SDC_ALL) flow/implementation.sdc flow
 $(BUILD)/routed.odb: $(BUILD)/routed.sig
 	$(call run_stage,route,$(OPENROAD) -no_init -exit flow/route.tcl)
 
-$(BUILD)/eco.sig: $(BUILD)/routed.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/wire_rc.tcl flow/corners.tcl flow/routing.tcl flow/clock_tree.tcl flow/eco_clock.tcl flow/eco.tcl flow/extract_corner.tcl flow/eco_ripup.tcl flow/eco_fix.tcl flow/eco_check.tcl flow/eco_electrical.tcl FORCE
+$(BUILD)/eco.sig: $(BUILD)/routed.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/wire_rc.tcl flow/corners.tcl flow/routing.tcl flow/clock_tree.tcl flow/eco_clock.tcl flow/eco_clock_early.tcl flow/eco.tcl flow/extract_corner.tcl flow/eco_ripup.tcl flow/eco_fix.tcl flow/eco_check.tcl flow/eco_electrical.tcl FORCE
 	$(signature)
 
 # A second ECO round repairs the ECO's own database when its extraction finds pins over a slew or

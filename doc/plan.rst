@@ -557,13 +557,14 @@ cells are held in place while later stages legalize around them.
 The detailed route moves sinks by up to 0.17 ns from their global-route arrivals, more than the
 skew limit with derates can absorb, so the ECO corrects the routed tree before any other change.
 It reads the tree at the slow corner with the sign-off capacitance and without derates. Clock
-drivers whose loads see more than 240 ps go up a size. Buffers between a sink later than 2.79 ns
-and its clock gate go up a size, delay cells are taken out of chains above sinks later than
-2.79 ns, and branches whose earliest sink comes before 2.54 ns get ``sg13g2_buf_1`` delay cells at
-their top. With the 5% derates a sink's late arrival is 1.05 times the figure read here, and an
-early one 0.95 times its early arrival, which the Liberty's pin capacitance ranges put about
-0.055 ns under the late one. The band of 2.54 to 2.79 ns then gives an insertion delay of 2.93 ns
-and a skew of 0.58 ns.
+drivers whose loads see more than 240 ps go up a size. Buffers between a sink whose late arrival
+is after 2.79 ns and its clock gate go up a size, and delay cells are taken out of chains above
+such sinks. Branches whose earliest sink has an early arrival before 2.51 ns then get
+``sg13g2_buf_1`` delay cells at their top, as many as their latest sink leaves room for. With the
+5% derates a sink's late arrival is 1.05 times the late arrival read here, and its early one 0.95
+times the early arrival, which the Liberty's pin capacitance ranges put 0.04 to 0.10 ns under the
+late one. The band then gives an insertion delay of 2.93 ns and a skew of 0.55 ns, less the
+0.02 ns of pessimism removed at the pin's buffer.
 
 The sinks of a tree are its flop and macro clock pins, the macros' BIST clocks included. The
 insertion delay is the latest late arrival at a sink with the mode's derates, and it must be at
@@ -594,8 +595,10 @@ sign-off's electrical check holds at every corner.
      - 0.25
      - Sign-off holds register clock pins to 0.15 ns at the typical corner. The kit's buffers,
        delay cells and clock gates give 1.54 (rise) to 1.64 (fall) times their typical output
-       slew at the slow corner, which carries 0.15 ns to 0.25 ns. The macros' clock pins are
-       characterized up to 0.595 ns, so they do not bind.
+       slew at the slow corner, and with the slow corner's 12% more capacitance a register clock
+       pin reads 1.68 times its typical slew (0.232 against 0.138 ns at
+       ``u_correlator.chain[73]`` on release 1.1), which carries 0.15 ns to 0.25 ns. The macros'
+       clock pins are characterized up to 0.595 ns, so they do not bind.
 
 The clock limit is set with ``set_max_transition -clock_path`` on every clock. The clock check
 reads the slew at every pin of every tree in every mode at both corners on the final layout, and

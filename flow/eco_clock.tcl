@@ -1,18 +1,31 @@
 # clk_core delay cells above late sinks, and above early ones
-# The tree is balanced on global routes, and the detailed route moves its latest sinks most, since
-# they sit behind the longest wires. On clean-11 the tree's balancing ended at 2.57 to 2.79 ns and
-# the routed tree at sign-off's capacitance read 2.43 to 3.03 ns, 33 sinks over 2.9 ns behind the
-# delay cells of two branches. Here the routed tree is read at the slow corner without derates, and
-# delay cells are taken out of the chains above sinks later than eco_clock_latest. Branches whose
-# earliest sink comes before eco_clock_earliest then get delay cells at their top.
+# The tree is balanced on global routes, and the detailed route moves sinks by up to 0.17 ns from
+# their global-route arrivals, its latest sinks most, since they sit behind the longest wires. Here
+# the routed tree is read at the slow corner with the sign-off capacitance and without derates.
+# Buffers above sinks later than eco_clock_latest go up a size, delay cells are taken out of the
+# chains above them, and branches whose earliest sink comes before eco_clock_early_floor get delay
+# cells at their top.
 # The limits are met with the func constraints' 5% derates, under which a sink's late arrival is
-# 1.05 times the one read here and an early one 0.95 times its early arrival, which the Liberty's
-# pin capacitance ranges put about 0.055 ns under its late one. At 2.79 and 2.54 ns the insertion
-# delay is then 2.93 ns and the skew 0.58 ns less the pessimism of the pin's buffer, where release
-# 1.1's routed tree (2.367 to 2.803 ns) read 0.635 ns.
+# 1.05 times its late arrival here and its early one 0.95 times its early arrival here, which the
+# Liberty's pin capacitance ranges put 0.04 to 0.10 ns under the late one. With the sinks between an
+# early arrival of 2.51 ns and a late one of 2.79 ns, the insertion delay is 2.93 ns and the skew
+# 0.55 ns less the 0.02 ns of pessimism at the pin's buffer. Release 1.1's routed tree read 2.437
+# to 2.834 ns here, and 0.635 ns of skew on its final database.
 source flow/clock_tree.tcl
 set eco_clock_latest 2.79
-set eco_clock_earliest 2.54
+set eco_clock_early_floor 2.51
+
+# delay of an sg13g2_buf_1 at the slow corner for the pin capacitance that it drives, with a few
+# fF of wire
+proc delay_cell_delay {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set lib_pin [lindex [get_lib_pins -quiet */[get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]] 0]
+  set capacitance 0.016
+  if {$lib_pin ne ""} {
+    set capacitance [get_property $lib_pin capacitance]
+  }
+  expr {0.115 + 4.6 * ($capacitance + 0.002)}
+}
 
 unset_timing_derate
 set clock_root_net [[[$block findInst u_gate_root.u_cell] findITerm CLK] getNet]
@@ -68,6 +81,50 @@ set arrivals [dict create]
 lassign [sink_range $clock_root_net] clock_earliest clock_latest
 puts "eco clock: [dict size $late_buffers] buffers above late sinks one size up, sinks $clock_earliest $clock_latest ns"
 
+# Early arrivals at the slow corner come from a session of their own, on this database with the
+# buffers above as they are now and its extraction at that corner.
+write_db $build_dir/eco_clock_input.odb
+exec env EARLY_ODB=eco_clock_input EARLY_SPEF=$build_dir/eco_slow.spef EARLY_OUT=$build_dir/eco_clock_early.tsv \
+  openroad -no_init -exit flow/eco_clock_early.tcl >@stdout 2>@1
+set early_arrivals [dict create]
+set channel [open $build_dir/eco_clock_early.tsv]
+foreach line [split [string trim [read $channel]] \n] {
+  lassign [split $line \t] name early late
+  dict set early_arrivals $name $early
+}
+close $channel
+proc early_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set name [get_full_name [get_pins $name]]
+  if {![dict exists $::early_arrivals $name]} {
+    error "eco clock: no early arrival for $name"
+  }
+  dict get $::early_arrivals $name
+}
+
+# earliest early and latest late arrival of the sinks below a net
+proc early_range {net} {
+  set lo 1e9
+  set hi -1e9
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [net_loads $net] {
+      set output [tree_output [$iterm getInst]]
+      if {$output ne "NULL"} {
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[is_sink $iterm]} {
+        set lo [expr {min($lo, [early_arrival $iterm])}]
+        set hi [expr {max($hi, [arrival $iterm])}]
+      }
+    }
+  }
+  return [list $lo $hi]
+}
+
 # Chains are taken from the top. A chain's removal moves every sink below it, and chains further
 # down read their sinks earlier by the same amount.
 set shift [dict create]
@@ -82,7 +139,7 @@ foreach entry [lsort -real -index 0 [lmap chain [delay_chains clkdly_*] {list [a
   }
   lassign [sink_range $below] lo hi
   set excess [expr {$hi - $moved - $eco_clock_latest}]
-  set budget [expr {$lo - $moved - $eco_clock_earliest + 0.1}]
+  set budget [expr {[lindex [early_range $below] 0] - $moved - $eco_clock_early_floor}]
   if {$excess <= 0 || $budget <= 0} {
     continue
   }
@@ -133,15 +190,15 @@ foreach entry [lsort -real -index 0 [lmap chain [delay_chains clkdly_*] {list [a
   lappend removal {*}$taken
 }
 
-# Early branches get sg13g2_buf_1 cells, about 0.11 ns each, at the highest pin whose earliest
-# sink comes before eco_clock_earliest, as many as their latest sink leaves room for under
-# eco_clock_latest. The trim above may take a chain's earliest sink 0.1 ns under the bound, and
-# this puts it back. Clock gates are padded below, and early sinks that share a net with later
-# ones are left as they are and counted.
+# Early branches get sg13g2_buf_1 cells at the highest pin whose earliest sink, by its early
+# arrival, comes before eco_clock_early_floor, as many as their latest sink leaves room for under
+# eco_clock_latest. A cell takes about 0.125 ns in a chain and 0.19 ns in front of an
+# sg13g2_buf_16 at the slow corner. Clock gates are padded below, and early sinks that share a net
+# with later ones are counted.
 set padded 0
 set early_left 0
 proc eco_pad {net offset} {
-  global shift eco_clock_earliest eco_clock_latest padded early_left
+  global shift eco_clock_early_floor eco_clock_latest padded early_left
   set moved 0.0
   if {[dict exists $shift [$net getName]]} {
     set moved [dict get $shift [$net getName]]
@@ -150,7 +207,7 @@ proc eco_pad {net offset} {
     set inst [$iterm getInst]
     set output [tree_output $inst]
     if {$output eq "NULL"} {
-      if {[is_sink $iterm] && [arrival $iterm] - $moved + $offset < $eco_clock_earliest - 0.03} {
+      if {[is_sink $iterm] && [early_arrival $iterm] - $moved + $offset < $eco_clock_early_floor} {
         incr early_left
       }
       continue
@@ -162,14 +219,29 @@ proc eco_pad {net offset} {
     if {[dict exists $shift [[$output getNet] getName]]} {
       set below_moved [dict get $shift [[$output getNet] getName]]
     }
-    lassign [sink_range [$output getNet]] lo hi
-    set lo [expr {$lo - $below_moved + $offset}]
-    set hi [expr {$hi - $below_moved + $offset}]
-    if {$hi < -1e8 || $lo >= $eco_clock_earliest - 0.03} {
+    lassign [early_range [$output getNet]] lo hi
+    if {$hi < -1e8} {
       continue
     }
-    set count [expr {min(round(($eco_clock_earliest + 0.03 - $lo) / 0.11), int(($eco_clock_latest - 0.03 - $hi) / 0.11))}]
-    if {$count >= 1 && ![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    set lo [expr {$lo - $below_moved + $offset}]
+    set hi [expr {$hi - $below_moved + $offset}]
+    if {$lo >= $eco_clock_early_floor} {
+      continue
+    }
+    set count 0
+    set added 0.0
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      set last [delay_cell_delay $iterm]
+      while {$lo + $added < $eco_clock_early_floor} {
+        set step [expr {$count == 0 ? $last : 0.125}]
+        if {$hi + $added + $step > $eco_clock_latest - 0.02} {
+          break
+        }
+        set added [expr {$added + $step}]
+        incr count
+      }
+    }
+    if {$count > 0} {
       lassign [centre [list $iterm]] x y
       set input_net $net
       for {set index 0} {$index < $count} {incr index} {
@@ -177,13 +249,11 @@ proc eco_pad {net offset} {
         set input_net [[$cell findITerm X] getNet]
       }
       move_loads [list $iterm] $input_net
-      if {$lo + 0.11 * $count >= $eco_clock_earliest - 0.03} {
+      if {$lo + $added >= $eco_clock_early_floor} {
         continue
       }
-      eco_pad [$output getNet] [expr {$offset + 0.11 * $count}]
-      continue
     }
-    eco_pad [$output getNet] $offset
+    eco_pad [$output getNet] [expr {$offset + $added}]
   }
 }
 eco_pad $clock_root_net 0.0
