@@ -182,16 +182,17 @@ proc load_slew {net} {
 }
 
 # clock drivers over a slew bound
-# Buffers go up one size a round. Delay cells and clock gates come in one size, so a load of
-# theirs over the bound is only reported.
+# Buffers go up one size a round, and with twins set one at the largest size gets a twin. Delay
+# cells and clock gates come in one size, so a load of theirs over the bound is only reported.
 set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-proc clock_slew_repair {bound rounds update} {
+proc clock_slew_repair {bound rounds update {twins 0}} {
   global clock_buffer_sizes
   set block [ord::get_db_block]
   set resized 0
   for {set round 0} {$round < $rounds} {incr round} {
     set over {}
     set fixed {}
+    set split {}
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -202,6 +203,10 @@ proc clock_slew_repair {bound rounds update} {
       }
       set inst [$driver getInst]
       set index [lsearch -exact $clock_buffer_sizes [[$inst getMaster] getName]]
+      if {$twins && $index == [llength $clock_buffer_sizes] - 1 && [llength [net_loads $net]] > 1} {
+        lappend split $inst
+        continue
+      }
       if {$index < 0 || $index == [llength $clock_buffer_sizes] - 1} {
         lappend fixed [format "%s %s %.3f" [$inst getName] [[$inst getMaster] getName] [load_slew $net]]
         continue
@@ -212,9 +217,39 @@ proc clock_slew_repair {bound rounds update} {
       set index [lsearch -exact $clock_buffer_sizes [[$inst getMaster] getName]]
       $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffer_sizes [expr {$index + 1}]]]
     }
-    incr resized [llength $over]
+    # A driver at the largest size gets a twin of that size for the half of its loads further
+    # from it, if a buffer drives it with fewer than 8 loads. A clock gate would drive the twin's
+    # input too: on a trial with the root gate's first buffer twinned, the gate's output read
+    # 1.15 ns of slew.
+    foreach inst $split {
+      set net [[$inst findITerm X] getNet]
+      set input_net [[$inst findITerm A] getNet]
+      set input_driver [net_driver $input_net]
+      if {[llength [net_loads $input_net]] >= 8 || $input_driver eq "NULL"
+          || ![string match sg13g2_buf* [[[$input_driver getInst] getMaster] getName]]} {
+        lappend fixed [format "%s %s %.3f" [$inst getName] [[$inst getMaster] getName] [load_slew $net]]
+        continue
+      }
+      set loads [lmap iterm [net_loads $net] {list {*}[centre [list $iterm]] $iterm}]
+      set xs [lmap entry $loads {lindex $entry 0}]
+      set ys [lmap entry $loads {lindex $entry 1}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set loads [lsort -integer -index $axis $loads]
+      set half [expr {[llength $loads] / 2}]
+      set low [lmap entry [lrange $loads 0 [expr {$half - 1}]] {lindex $entry 2}]
+      set high [lmap entry [lrange $loads $half end] {lindex $entry 2}]
+      set here [lindex [centre [list [$inst findITerm X]]] $axis]
+      set far [expr {abs([lindex [centre $high] $axis] - $here) >= abs([lindex [centre $low] $axis] - $here) ? $high : $low}]
+      set index 0
+      while {[$block findInst "[$inst getName]_twin$index"] ne "NULL"} {
+        incr index
+      }
+      set twin [new_buffer "[$inst getName]_twin$index" [[$inst getMaster] getName] [[$inst findITerm A] getNet] {*}[centre $far]]
+      move_loads $far [[$twin findITerm X] getNet]
+    }
+    incr resized [expr {[llength $over] + [llength $split]}]
     eval $update
-    if {![llength $over]} {
+    if {![llength $over] && ![llength $split]} {
       break
     }
   }
