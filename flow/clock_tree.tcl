@@ -218,15 +218,16 @@ proc clock_slew_repair {bound rounds update {twins 0}} {
       $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffer_sizes [expr {$index + 1}]]]
     }
     # A driver at the largest size gets a twin of that size for the half of its loads further
-    # from it, if a buffer drives it with fewer than 8 loads. A clock gate would drive the twin's
-    # input too: on a trial with the root gate's first buffer twinned, the gate's output read
-    # 1.15 ns of slew.
+    # from it, if an sg13g2_buf_8 or sg13g2_buf_16 drives it with fewer than 8 loads. A weaker
+    # driver would drive the twin's long input wire too: on a trial the root gate's output read
+    # 1.15 ns of slew with its first buffer twinned, and on the ECO of aaf0a8a's tree an
+    # sg13g2_buf_1 delay cell read 1.8 ns.
     foreach inst $split {
       set net [[$inst findITerm X] getNet]
       set input_net [[$inst findITerm A] getNet]
       set input_driver [net_driver $input_net]
       if {[llength [net_loads $input_net]] >= 8 || $input_driver eq "NULL"
-          || ![string match sg13g2_buf* [[[$input_driver getInst] getMaster] getName]]} {
+          || [[[$input_driver getInst] getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16}} {
         lappend fixed [format "%s %s %.3f" [$inst getName] [[$inst getMaster] getName] [load_slew $net]]
         continue
       }

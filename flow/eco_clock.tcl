@@ -36,7 +36,8 @@ lassign [sink_range $clock_root_net] clock_earliest clock_latest
 puts "eco clock: clk_core sinks $clock_earliest $clock_latest ns before"
 
 # Late branches that carry no delay cells to take out are made faster: every buffer between a sink
-# later than eco_clock_latest and its clock gate goes up one size. On release 1.1's routed tree the
+# later than eco_clock_latest and its clock gate goes up one size where a buffer of sg13g2_buf_4 or
+# larger drives it, and drivers over the slew bound after that go up too. On release 1.1's routed tree the
 # latest sinks (MBIST signature registers and the search unit's scale register, at 2.83 ns) sat on
 # branches that the balancing had left without delay cells.
 set late_buffers [dict create]
@@ -66,7 +67,9 @@ while {[llength $pending]} {
       if {[tree_output $inst] eq "NULL" || [string match sg13g2_slgcp* $master]} {
         break
       }
-      if {$master in {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} {
+      set feeder [net_driver [[tree_input $inst] getNet]]
+      if {$master in {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} && $feeder ne "NULL"
+          && [[[$feeder getInst] getMaster] getName] in {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} {
         dict set late_buffers [$inst getName] $inst
       }
       set pin [tree_input $inst]
@@ -77,6 +80,7 @@ dict for {name inst} $late_buffers {
   set index [lsearch -exact $clock_buffer_sizes [[$inst getMaster] getName]]
   $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffer_sizes [expr {$index + 1}]]]
 }
+puts "eco clock: [clock_slew_repair 0.24 2 {}] clock drivers upsized for slew after that"
 set arrivals [dict create]
 lassign [sink_range $clock_root_net] clock_earliest clock_latest
 puts "eco clock: [dict size $late_buffers] buffers above late sinks one size up, sinks $clock_earliest $clock_latest ns"
