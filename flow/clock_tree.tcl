@@ -182,10 +182,10 @@ proc load_slew {net} {
 }
 
 # clock drivers over a slew bound
-# Buffers go up one size a round, and with twins set one at the largest size gets a twin. Delay
-# cells and clock gates come in one size, so a load of theirs over the bound is only reported.
+# Buffers go up one size a round, and with repeaters set one at the largest size gets a repeater.
+# Delay cells and clock gates come in one size, so a load of theirs over the bound is only reported.
 set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-proc clock_slew_repair {bound rounds update {twins 0}} {
+proc clock_slew_repair {bound rounds update {repeaters 0}} {
   global clock_buffer_sizes
   set block [ord::get_db_block]
   set resized 0
@@ -203,7 +203,7 @@ proc clock_slew_repair {bound rounds update {twins 0}} {
       }
       set inst [$driver getInst]
       set index [lsearch -exact $clock_buffer_sizes [[$inst getMaster] getName]]
-      if {$twins && $index == [llength $clock_buffer_sizes] - 1 && [llength [net_loads $net]] > 1} {
+      if {$repeaters && $index == [llength $clock_buffer_sizes] - 1 && [llength [net_loads $net]] > 1} {
         lappend split $inst
         continue
       }
@@ -217,36 +217,30 @@ proc clock_slew_repair {bound rounds update {twins 0}} {
       set index [lsearch -exact $clock_buffer_sizes [[$inst getMaster] getName]]
       $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffer_sizes [expr {$index + 1}]]]
     }
-    # A driver at the largest size gets a twin of that size for the half of its loads further
-    # from it, if an sg13g2_buf_8 or sg13g2_buf_16 drives it with fewer than 8 loads. A weaker
-    # driver would drive the twin's long input wire too: on a trial the root gate's output read
-    # 1.15 ns of slew with its first buffer twinned, and on the ECO of aaf0a8a's tree an
-    # sg13g2_buf_1 delay cell read 1.8 ns.
+    # A driver at the largest size hands the half of its loads further from it to a repeater of
+    # its own size, placed halfway along the wire to them. On the ECO of this tree a twin driven
+    # from the driver's input loaded the sg13g2_buf_1 delay cell there up to 1.8 ns of slew.
     foreach inst $split {
       set net [[$inst findITerm X] getNet]
-      set input_net [[$inst findITerm A] getNet]
-      set input_driver [net_driver $input_net]
-      if {[llength [net_loads $input_net]] >= 8 || $input_driver eq "NULL"
-          || [[[$input_driver getInst] getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16}} {
-        lappend fixed [format "%s %s %.3f" [$inst getName] [[$inst getMaster] getName] [load_slew $net]]
-        continue
-      }
       set loads [lmap iterm [net_loads $net] {list {*}[centre [list $iterm]] $iterm}]
       set xs [lmap entry $loads {lindex $entry 0}]
       set ys [lmap entry $loads {lindex $entry 1}]
       set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
       set loads [lsort -integer -index $axis $loads]
-      set half [expr {[llength $loads] / 2}]
-      set low [lmap entry [lrange $loads 0 [expr {$half - 1}]] {lindex $entry 2}]
-      set high [lmap entry [lrange $loads $half end] {lindex $entry 2}]
-      set here [lindex [centre [list [$inst findITerm X]]] $axis]
-      set far [expr {abs([lindex [centre $high] $axis] - $here) >= abs([lindex [centre $low] $axis] - $here) ? $high : $low}]
+      set half [expr {([llength $loads] + 1) / 2}]
+      set low [lmap entry [lrange $loads 0 [expr {[llength $loads] - $half - 1}]] {lindex $entry 2}]
+      set high [lmap entry [lrange $loads [expr {[llength $loads] - $half}] end] {lindex $entry 2}]
+      lassign [centre [list [$inst findITerm X]]] here_x here_y
+      set here [expr {$axis == 0 ? $here_x : $here_y}]
+      set far [expr {![llength $low] || abs([lindex [centre $high] $axis] - $here) >= abs([lindex [centre $low] $axis] - $here) ? $high : $low}]
+      lassign [centre $far] far_x far_y
       set index 0
-      while {[$block findInst "[$inst getName]_twin$index"] ne "NULL"} {
+      while {[$block findInst "[$inst getName]_repeater$index"] ne "NULL"} {
         incr index
       }
-      set twin [new_buffer "[$inst getName]_twin$index" [[$inst getMaster] getName] [[$inst findITerm A] getNet] {*}[centre $far]]
-      move_loads $far [[$twin findITerm X] getNet]
+      set repeater [new_buffer "[$inst getName]_repeater$index" [[$inst getMaster] getName] $net \
+        [expr {($here_x + $far_x) / 2}] [expr {($here_y + $far_y) / 2}]]
+      move_loads $far [[$repeater findITerm X] getNet]
     }
     incr resized [expr {[llength $over] + [llength $split]}]
     eval $update

@@ -57,7 +57,7 @@ global_route -start_incremental
 # Every clock pin is held to the constraints' 0.25 ns. Drivers over 0.24 ns go up a size while
 # every clock net still has its extracted wire, before the clock step takes delay cells out.
 source flow/clock_tree.tcl
-puts "eco: [clock_slew_repair 0.24 3 {} 1] clock drivers upsized or twinned for slew"
+puts "eco: [clock_slew_repair 0.24 3 {} 1] clock drivers upsized or given a repeater for slew"
 if {$eco_input eq "routed"} {
   source flow/eco_clock.tcl
 }
