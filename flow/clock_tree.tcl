@@ -203,7 +203,7 @@ proc clock_slew_repair {bound rounds update {repeaters 0}} {
       }
       set inst [$driver getInst]
       set index [lsearch -exact $clock_buffer_sizes [[$inst getMaster] getName]]
-      if {$repeaters && $index == [llength $clock_buffer_sizes] - 1 && [llength [net_loads $net]] > 1} {
+      if {$repeaters && $index == [llength $clock_buffer_sizes] - 1} {
         lappend split $inst
         continue
       }
@@ -217,8 +217,8 @@ proc clock_slew_repair {bound rounds update {repeaters 0}} {
       set index [lsearch -exact $clock_buffer_sizes [[$inst getMaster] getName]]
       $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffer_sizes [expr {$index + 1}]]]
     }
-    # A driver at the largest size hands the half of its loads further from it to a repeater of
-    # its own size, placed halfway along the wire to them. On the ECO of this tree a twin driven
+    # A driver at the largest size hands the half of its loads further from it, or its one load,
+    # to a repeater of its own size, placed halfway along the wire to them. On the ECO of this tree a twin driven
     # from the driver's input loaded the sg13g2_buf_1 delay cell there up to 1.8 ns of slew.
     foreach inst $split {
       set net [[$inst findITerm X] getNet]
