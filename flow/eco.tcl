@@ -58,9 +58,7 @@ global_route -start_incremental
 # every clock net still has its extracted wire, before the clock step takes delay cells out.
 source flow/clock_tree.tcl
 puts "eco: [clock_slew_repair 0.24 3 {} 1] clock drivers upsized or given a repeater for slew"
-if {$eco_input eq "routed"} {
-  source flow/eco_clock.tcl
-}
+source flow/eco_clock.tcl
 unset_case_analysis [get_ports test_mode]
 
 # strong drivers on long nets over the slew or capacitance limit

@@ -199,7 +199,9 @@ foreach entry [lsort -real -index 0 [lmap chain [delay_chains clkdly_*] {list [a
 # eco_clock_latest. A cell takes about 0.125 ns in a chain and 0.19 ns in front of an
 # sg13g2_buf_16 at the slow corner. Clock gates are padded below, and early sinks that share a net
 # with later ones are counted.
+# Names continue from an earlier round's cells.
 set padded 0
+set pad_name 1
 set early_left 0
 proc eco_pad {net offset} {
   global shift eco_clock_early_floor eco_clock_latest padded early_left
@@ -249,7 +251,11 @@ proc eco_pad {net offset} {
       lassign [centre [list $iterm]] x y
       set input_net $net
       for {set index 0} {$index < $count} {incr index} {
-        set cell [new_buffer "eco_clkdly_[incr padded]" sg13g2_buf_1 $input_net $x $y]
+        incr padded
+        while {[[ord::get_db_block] findInst "eco_clkdly_$::pad_name"] ne "NULL"} {
+          incr ::pad_name
+        }
+        set cell [new_buffer "eco_clkdly_$::pad_name" sg13g2_buf_1 $input_net $x $y]
         set input_net [[$cell findITerm X] getNet]
       }
       move_loads [list $iterm] $input_net

@@ -26,7 +26,15 @@ foreach test_mode {0 1} {
     }
   }
 }
-puts "eco electrical: [dict size $violators] pins over a limit"
-if {[dict size $violators] > 0} {
+
+# setup and hold at the sign-off corners
+# The ECO's clock step pads and speeds up branches whose new wires its repair cannot time, so a
+# round that leaves a miss gets a further one on its own extraction. On the first candidate of
+# release 1.2 one round left hold at -0.138 ns at REF A's address pins and setup at -0.003 ns.
+set_case_analysis 0 [get_ports test_mode]
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "eco electrical: [dict size $violators] pins over a limit, worst setup %.3f ns, worst hold %.3f ns" $setup $hold]
+if {[dict size $violators] > 0 || $setup < 0 || $hold < 0} {
   exit 3
 }
