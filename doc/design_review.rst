@@ -16,7 +16,11 @@ logs of rel1, before any run of it was signed off. The row P15 is a fault in the
 configuration that the project's own trials found (runs/21_power_closure_and_kit_liberty.rst).
 The rows P16 to P20 come from a review of the change in ``d63329c`` (clock trunk sizes, the
 repeated setup repair and sign-off on the kit's Liberty), made on the data of release 1.1 after
-its sign-off.
+its sign-off. The rows P21 to P26 come from a review of the clock plan's change for release 1.2
+(insertion delay and skew measured with OCV, the transition limits, the tree's sizing on global
+routes and the ECO's band of 2.51 to 2.79 ns), made on the plan and scripts of ``aaf0a8a``, on
+release 1.1's data and on an ECO trial on release 1.1's routed database, before any run of it
+was signed off.
 
 .. list-table::
    :header-rows: 1
@@ -370,17 +374,21 @@ its sign-off.
        ``sg13g2_buf_8``, drives four unit gates at 239 to 255 ps), and a ``tck`` buffer below the
        TAP's gate drives 229 ps against the 120 ps bound.
      - medium
-     - None. Plan and comments say that the bounds hold on placement estimates only.
-     - a slew report per tree on the final database against these bounds (not written)
-     - open as a weakness; setup, hold and the clock targets pass on release 1.1
+     - Clock drivers are sized on global routes to 0.21 ns at the tree stage and on the routed
+       tree at the sign-off capacitance to 0.24 ns in every ECO round, and the clock check reads
+       every tree pin against the constraints' 0.25 ns in every mode at both corners.
+     - the clock check on the final database
+     - closed: on rel-1.2a the worst clock-pin slew is 0.203 ns at the slow corner
    * - P17
      - Sign-off's clock-slew check at the typical corner covers the register clock pins only. Unit
        gate and macro clock pins over 150 ps there are not judged: ``u_gate_search`` reads 169 ps
        and ACC's ``B_BIST_CLK`` 184 ps on release 1.1 (the macro pin was over on release 1.0 too).
      - low
-     - None.
-     - a clock-pin slew report at the typical corner (not written)
-     - open as a weakness
+     - The clock check reads gate, buffer, delay-cell, register and macro clock pins, the BIST
+       clocks included, against 0.25 ns at the slow corner, the figure carried from sign-off's
+       150 ps at typical (P24).
+     - the clock check on the final database
+     - closed: no clock pin over 0.25 ns on rel-1.2a (worst 0.203 ns)
    * - P18
      - The ``clk_reg`` and ``tck`` trees' delay buffers are downsized with the rest and not
        balanced again, so the ``tck`` tree's skew at the slow corner rose from 0.384 to 0.465 ns.
@@ -408,7 +416,68 @@ its sign-off.
        the builder's root buffer stands far from the pin. Both were there on release 1.0 (2.409 ns
        and 508 ps).
      - low
-     - None.
+     - The constraints hold data pins to 1.6 ns, and ``tck`` has a buffer at its pin.
      - sign-off's electrical check
-     - open as a weakness; no pin is over a limit
-
+     - closed: on rel-1.2a the worst data-pin slew is 1.505 ns of 1.6 ns (``wire1649/A``), and no
+       clock pin reads over 0.203 ns
+   * - P21
+     - The ECO padded a branch only while its latest late arrival stayed 0.03 ns under 2.54 ns, and
+       the plan took early arrivals as 0.055 ns under late ones. On release 1.1 that gap runs from
+       0.038 to 0.098 ns (0.098 ns at the ``u_correlator.g_lane[7]`` registers), so a sink at
+       2.51 ns late and one at 2.79 ns that share only the pin's buffer read
+       1.05 x 2.79 - 0.95 x (2.51 - 0.098) - 0.021 = 0.617 ns of skew.
+     - high
+     - A session of its own reads each sink's early and late arrival at the slow corner alone, and
+       branches are padded until their earliest early arrival reaches 2.51 ns, with no tolerance
+       (``ad4e32f``).
+     - the clock check with OCV on the final database
+     - on rel-1.2a the skew with OCV is 0.654 ns, its two earliest sinks below a repeater that the
+       ECO added before this step, whose wires the step did not see. A second ECO round on the
+       first one's extraction (``6c96943``) reads them routed: 0.585 ns on trial e9
+   * - P22
+     - Padding counted each ``sg13g2_buf_1`` at 0.11 ns, where one takes 0.13 ns in a chain and
+       0.19 to 0.21 ns in front of an ``sg13g2_buf_16`` input, so a branch at 2.65 ns could land at
+       2.86 ns. Nothing times the tree again after the ECO's clock step, and the second ECO round
+       does not run it.
+     - medium
+     - Each cell is counted at its Liberty delay for the pin capacitance it drives (``ad4e32f``).
+       The final database is measured by the clock check only.
+     - the clock check with OCV on the final database
+     - rel-1.2a's insertion delay is 2.952 ns with OCV, under 3.0 ns. A round that leaves a setup
+       or hold miss gets another with the clock step (``6c96943``); otherwise nothing times the
+       tree after the step
+   * - P23
+     - The chain trim could take a branch's earliest sink 0.1 ns under the band, leaving sinks that
+       share a net with later ones early and only counted.
+     - medium
+     - The trim keeps the branch's earliest early arrival at 2.51 ns (``ad4e32f``). Early sinks
+       left on shared nets are still only counted in the ECO log.
+     - the ECO log and the clock check
+     - rel-1.2a: no chain was trimmed and no early sink was left on a shared net
+   * - P24
+     - The clock limit of 0.25 ns was carried from 0.15 ns by the rise ratio of 1.54, which gives
+       0.231 ns. It holds because the slow corner also carries 12% more capacitance: release 1.1's
+       worst register clock pin reads 0.232 ns at slow and 0.138 ns at typical, a ratio of 1.68.
+     - low
+     - The plan derives the limit from the measured ratio of 1.68.
+     - sign-off's clock-pin slew at the typical corner and the clock check
+     - rel-1.2a: worst clock-pin slew 0.203 ns at the slow corner
+   * - P25
+     - The data limit of 1.6 ns leaves 139 pins over it on release 1.1's layout, which the flow's
+       repairs must clear. The second electrical round of the ECO leaves what remains to sign-off
+       without failing, and sign-off never checks the ``scan_en`` nets, which every mode holds
+       constant.
+     - low
+     - None in the flow. The implementation constraints leave ``scan_en`` free, so the flow's
+       repairs see its nets.
+     - sign-off's electrical check
+     - rel-1.2a: worst data-pin slew 1.505 ns of 1.6 ns in sign-off's electrical check, every
+       mode and corner
+   * - P26
+     - The ECO's comment gave release 1.1's final figures as its input's, the plan cited 0.436 ns
+       without derates where the check reports 0.409 ns with the pessimism removed, and the
+       message of ``e4b9a7c`` gives the band as 2.46 to 2.80 ns.
+     - low
+     - Comment and plan corrected in ``ad4e32f``. A commit message stays as written.
+     - none
+     - fixed in the text

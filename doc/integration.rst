@@ -188,9 +188,14 @@ Clocks
 Every crossing between the clocks is synchronized in the block, so the chip needs no phase
 relation between them. The ``clk_core`` tree is built to balance with the trees of the modem
 and the controller, and its limits are an insertion delay of at most 3.0 ns and a skew of at most
-0.6 ns at the slow corner. Release 1.1 meets both, at 2.803 ns and 0.436 ns. The figures below
-are generated from the clock check of that run and from the views' sessions. A sink's arrival counts from the clock edge at the driver of the port. In the clock
-check the sinks are the flop and macro clock pins and the derates are left out. The mean arrival
+0.6 ns at the slow corner, with the 5% derates, the insertion on the latest late arrival and the
+skew between the latest late and the earliest early arrival less the pessimism of their common
+clock path. Release 1.1 was judged without derates, at 2.803 ns and 0.436 ns. With the derates it
+reads 2.943 ns and 0.635 ns, so its skew is 0.035 ns over the limit (runs/22_clock_ocv_and_transition_limits.rst),
+and a chip tree balanced to it must allow for that. The figures below are generated from release
+1.1's clock check and views' sessions, before the check measured with derates. A sink's arrival
+counts from the clock edge at the driver of the port. In that clock check the sinks are the flop
+and macro clock pins and the derates are left out. The mean arrival
 is the one that the port budgets count from, taken over the flops with the 5% derates, midway
 between the early and the late arrival.
 
@@ -449,13 +454,16 @@ What was not checked
   0.88, because the final stage extracted both corners in one session. From ``9e2dfd0`` each corner
   is extracted in a session of its own (0.880 on the database of clean-7).
 * The timing models have no power data.
-* The abstract's antenna data was read back on a build of ``2f33679``, not on release 1.1. The
-  views' read-back as a whole (``make views-check``) has not run on that build.
+* Release 1.1's abstract has no antenna data. The data was read back on a build of ``2f33679``,
+  and the views' read-back as a whole (``make views-check``), antenna data included, passed on the
+  views of rel-1.2a, the first candidate of release 1.2 (262 signal pins, 137 with gate area and
+  115 with diffusion area), which is not a release.
 * DRC does not check density. DRC and LVS take the SRAM macros as black boxes, so the macros'
   own layouts are checked by neither.
 * The kit's extra DRC rules, latch-up included, ran on the layout of clean-7 with no marker, and
   on the layout of release 1.0 with no marker (runs/18_extra_drc.rst). Their run on the layout
-  of release 1.1 (xdrc-4) had not ended when these notes were written.
+  of release 1.1 (xdrc-4) had not ended when its session stopped, and its log was lost, so that
+  layout has no result under them.
 * No netlist with supply connections is among the views. LVS of the chip must take the block's
   supply connections from ``build/rtt_engine/final_pg.v`` or from the layout.
 * The constraints have not been read by any timer other than OpenSTA.

@@ -61,4 +61,5 @@ The SRAM macros were black boxes and density was not checked, as before. Release
 no marker under the extra rules.
 
 The same command was started on the final GDS of release 1.1 (xdrc-4) after that run's sign-off,
-and had not ended when release 1.1 was recorded.
+and had not ended when release 1.1 was recorded. Its output folder and log did not survive the end
+of that session, so release 1.1's layout has no result under the extra rules.

@@ -460,6 +460,65 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - --
      - --
      - --
-     - not ended
+     - not ended; its log did not survive the session's end, so there is no result
      - --
      - 18_extra_drc.rst
+   * - t1 to t5
+     - tree-stage attempts on release 1.1's placement for the clock power of release 1.2: clock
+       slew sizing on global routes, dummy loads out, leaf clusters of 100 um, former dummy-load
+       drivers as leaves and early trunk buffers at ``sg13g2_buf_4`` (t4 is the release's tree);
+       power estimated on release 1.1's activity windows
+     - --
+     - --
+     - --
+     - --
+     - --
+     - t4: 36.853 mW full load, 49.42% (estimate, against 38.385 mW and 49.45%)
+     - 22_clock_ocv_and_transition_limits.rst
+   * - e2 to e6
+     - the ECO's clock step on release 1.1's routed database and on the release's, as scripted
+       stages without routing (e4 to e6) or through the ECO (e2, e3): early branches padded, late
+       branches sped up, a twin and then a repeater for drivers at the largest size
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 22_clock_ocv_and_transition_limits.rst
+   * - pre-1.2
+     - main at ``8966e4d`` and ``aaf0a8a`` in a worktree, the release's placement, tree and route
+       byte for byte; its ECO ran ``aaf0a8a``'s clock step, whose twin on a delay cell's net read
+       1.8 ns of slew, and was stopped in its second round
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 22_clock_ocv_and_transition_limits.rst
+   * - rel-1.2a
+     - first candidate of release 1.2: make signoff with an empty build on a clean clone of main
+       begun at ``aaf0a8a`` and brought to ``983b96a`` before its ECO, which ran three times (ECO
+       inputs only); fails sign-off slack, the clock skew with OCV (0.654 ns) and partial-load
+       power (50.1%); no pin over a transition limit
+     - -0.003 (sign-off)
+     - -0.003 (sign-off)
+     - -0.138 (sign-off)
+     - 0
+     - @REL12DRC
+     - @REL12AREA
+     - 22_clock_ocv_and_transition_limits.rst
+   * - e7, e8, e9
+     - the ECO with a second round on setup and hold misses and the clock step in every round, from
+       rel-1.2a's routed database: e7 stopped in the second round's clock step (two cells of one
+       name), e8 ran that step alone with the names continued, e9 is the whole ECO with them
+       (``6c96943``); on e9 sign-off's timing group and the clock check pass (skew 0.585 ns and
+       insertion 2.938 ns with OCV)
+     - +0.104 (e9, sign-off)
+     - 0 (e9, sign-off)
+     - +0.033 (e9, sign-off)
+     - --
+     - --
+     - --
+     - 22_clock_ocv_and_transition_limits.rst

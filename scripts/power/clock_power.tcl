@@ -66,6 +66,9 @@ proc cell_class {cell} {
   if {[string match sg13g2_mux* $master]} {
     return muxes
   }
+  if {[string match eco_clkdly_* $name]} {
+    return "balancing delay of the ECO"
+  }
   if {[string match sg13g2_dlygate* $master] || [string match clkdly_* $name] || [string match delaybuf_* $name]} {
     return "balancing delay"
   }
