@@ -564,7 +564,9 @@ such sinks. Branches whose earliest sink has an early arrival before 2.51 ns the
 5% derates a sink's late arrival is 1.05 times the late arrival read here, and its early one 0.95
 times the early arrival, which the Liberty's pin capacitance ranges put 0.04 to 0.10 ns under the
 late one. The band then gives an insertion delay of 2.93 ns and a skew of 0.55 ns, less the
-0.02 ns of pessimism removed at the pin's buffer.
+0.02 ns of pessimism removed at the pin's buffer. The step times its new cells and repeaters
+without wires, so a round that leaves a setup or hold miss at the sign-off corners gets another
+on its own extraction, with the clock step again.
 
 The sinks of a tree are its flop and macro clock pins, the macros' BIST clocks included. The
 insertion delay is the latest late arrival at a sink with the mode's derates, and it must be at
