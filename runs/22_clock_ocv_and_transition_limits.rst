@@ -325,8 +325,14 @@ The third ECO, with ``983b96a``'s scripts, ran once::
     eco: setup repair pass 1, worst slack 0.121 ns
     eco electrical: 0 pins over a limit
 
-Sign-off's timing group on its final database (``signoff run --only
-corners,parasitics,slack,electrical`` on a copy)::
+The run's sign-off command gives ``SIGNOFF FAIL``: 28 of its 29 checks pass, DRC on the main
+decks, LVS, the mutants, coverage, the gate-level runs, equivalence, crossings, IR drop, sign-off's
+clock checks and power (34.03 mW) among them, and slack fails::
+
+    SIGNOFF FAIL rtt_engine (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Its timing group, run on a copy while the command went on (``signoff run --only
+corners,parasitics,slack,electrical``)::
 
     FAIL  slack        70 of 78 items passed
       fail setup/func/slow_1p08V_125C: -0.002508 ns, u_control.own_acc_search$_DFF_PN0_/Q to u_memories.u_mag_a.u_macro/A_MEN
@@ -408,7 +414,8 @@ Main's flow is e9's from ``6c96943``. Its placement, tree and route are the cand
 ``make signoff`` of that commit should give e9's final database. That run, with the rest of
 sign-off, the power check and the other own checks on e9's layout, has not been made.
 
-@E9POWER
+The power check on e9's final database had not ended at the commit of this record, so e9's
+power ratios are not known. Its second round added 26 delay cells to rel-1.2a's tree.
 
 What failed and what is open
 ----------------------------

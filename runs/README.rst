@@ -506,8 +506,9 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - -0.003 (sign-off)
      - -0.138 (sign-off)
      - 0
-     - @REL12DRC
-     - @REL12AREA
+     - ``SIGNOFF FAIL``, 28 of 29 checks pass (slack fails); 0 router violations, 0 deck markers
+       (extra rules left out), LVS clean
+     - 713,710 um2 of cells (sign-off)
      - 22_clock_ocv_and_transition_limits.rst
    * - e7, e8, e9
      - the ECO with a second round on setup and hold misses and the clock step in every round, from

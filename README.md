@@ -23,7 +23,7 @@ func constraints' 5% derates, as the targets are stated, release 1.1 reads 2.943
 |---|---|---|---|---|---|---|---|
 | 1.0 | `9fd776e` | `SIGNOFF PASS` (29 checks), not signed off because partial-load power fails its own check | +0.016 ns | +0.069 ns | 34.24 mW | 50.2% (limit 50%) | 2.861 ns, 0.395 ns without derates |
 | 1.1 | `0343ae2` | `SIGNOFF PASS` (29 checks) and all eight own checks passed as then measured; with OCV its skew misses 0.6 ns | +0.068 ns | +0.045 ns | 34.56 mW | 49.8% | 2.803 ns, 0.436 ns without derates; 2.943 ns, **0.635 ns** with OCV |
-| 1.2 | | not released: its first candidate, at `983b96a`, fails sign-off slack, the clock skew with OCV and partial-load power | **-0.003 ns** | **-0.138 ns** | @C_POWER | **50.1%** (limit 50%) | 2.952 ns, **0.654 ns** with OCV |
+| 1.2 | | not released: its first candidate, at `983b96a`, fails sign-off slack, the clock skew with OCV and partial-load power | **-0.003 ns** | **-0.138 ns** | 34.03 mW | **50.1%** (limit 50%) | 2.952 ns, **0.654 ns** with OCV |
 
 Release 1.0 was timed on the flow platform's copy of the standard-cell Liberty (revision 0.1.3),
 and on the kit's it misses setup by about 0.16 ns (runs/21_power_closure_and_kit_liberty.rst).
@@ -47,8 +47,10 @@ clock pins and 139 data pins over the transition limits that the constraints now
 **Release 1.2 is not signed off.** Its first candidate, run rel-1.2a, is the `make signoff
 SIGNOFF_ARGS=--record` of a clean clone of main begun at `aaf0a8a` and brought to `983b96a` before
 its ECO, which was stopped twice while the ECO's clock step was corrected and ran to its end the
-third time (runs/README.rst, runs/22_clock_ocv_and_transition_limits.rst). Sign-off's timing group on its final database fails setup by 0.003 ns (MAG A's `A_MEN`) and
-hold by 0.138 ns (REF A's address pins), with no pin over an electrical or transition limit (worst
+third time (runs/README.rst, runs/22_clock_ocv_and_transition_limits.rst). The sign-off command
+gives `SIGNOFF FAIL`: 28 of its 29 checks pass (DRC on the main decks and LVS among them, sign-off
+power 34.03 mW), and slack fails, by 0.003 ns in setup (MAG A's `A_MEN`) and 0.138 ns in hold
+(REF A's address pins), with no pin over an electrical or transition limit (worst
 data slew 1.505 of 1.6 ns, worst clock-pin slew 0.203 ns). The clock check fails on skew with
 OCV, 0.654 ns, with the insertion delay at 2.952 ns. The power check fails: partial load is
 50.1% of full load (19.289 of 38.481 mW), over the statement's 50% that release 1.1 met, and
@@ -61,8 +63,9 @@ first leaves a setup or hold miss, with the clock step in every round (`6c96943`
 that ECO from the candidate's routed database: sign-off's timing group passes (setup +0.104 ns,
 hold +0.033 ns, no pin over a limit) and so does the clock check (insertion 2.938 ns and skew
 0.585 ns with OCV, worst clock-pin slew 0.204 ns). A `make signoff` of main, which would be the
-next candidate, has not been run, and no change made so far brings the partial-load ratio back
-under 50% (@E9P).
+next candidate, has not been run. Its partial-load ratio is not known: the power check on e9's
+final database had not ended at this commit, and no change made so far is expected to bring the
+ratio back under 50%.
 
 Changed for release 1.2, in main:
 
@@ -116,8 +119,9 @@ frozen RTL with these three changes. From the freeze on, CI also runs coverage.
 Figures come from release 1.1 (run release-1.1, runs/README.rst): the sign-off command's at
 `0343ae2`, and the own checks' on the same final database, its clock figures with OCV from the
 clock check of `8966e4d` on that database. The last column is the first candidate of release 1.2
-(run rel-1.2a at `983b96a`, runs/22_clock_ocv_and_transition_limits.rst): sign-off's timing group
-and the own checks on a copy of its build. A bold figure misses its target. Timing is on the kit's standard-cell
+(run rel-1.2a at `983b96a`, runs/22_clock_ocv_and_transition_limits.rst): its sign-off command
+(`SIGNOFF FAIL`, 28 of 29 checks pass, slack fails) and the own checks on a copy of its build. A
+bold figure misses its target. Timing is on the kit's standard-cell
 Liberty. Power and IR-drop figures are estimates on the typical corner's Liberty and zero-delay
 activity.
 
