@@ -568,10 +568,12 @@ activity at partial load. The ECO takes each ``sg13g2_buf_4``, ``sg13g2_buf_8`` 
 ``sg13g2_buf_16`` outside the correlator's and capture unit's trees one size down where its loads
 stay under 200 ps and the latest sink below it at 2.76 ns or earlier. A buffer whose latest sink
 is already after 2.73 ns is not tried. Leaf drivers go first, then each level above them, and a
-buffer that breaks either bound goes back to its size. The step runs in every ECO round, so a
-buffer can go down one size in each, and a second round can take back a size that the first
-round's late-branch step added. The correlator and capture trees keep their sizes, since there a
-smaller buffer saves full-load power but raises the partial-load figure.
+buffer that breaks either bound goes back to its size. The step runs in the ECO's first round
+only, so no buffer goes down more than one size and no later round takes back a size that the
+first round's late-branch step added. The correlator and capture trees keep their sizes, since
+there a smaller buffer saves full-load power but raises the partial-load figure. Their two gates
+are found by instance name, and the step stops with an error unless its walk of the tree reaches
+both.
 
 Buffers between a sink whose late arrival
 is after 2.79 ns and its clock gate go up a size, and delay cells are taken out of chains above
@@ -582,7 +584,9 @@ times the early arrival, which the Liberty's pin capacitance ranges put 0.04 to 
 late one. The band then gives an insertion delay of 2.93 ns and a skew of 0.55 ns, less the
 0.02 ns of pessimism removed at the pin's buffer. The step times its new cells and repeaters
 without wires, so a round that leaves a setup or hold miss at the sign-off corners gets another
-on its own extraction, with the clock step again.
+on its own extraction. That round sizes late branches, trims chains and pads early branches
+again, and leaves the sizes of the trees that run alike at every load as the first round set
+them.
 
 The sinks of a tree are its flop and macro clock pins, the macros' BIST clocks included. The
 insertion delay is the latest late arrival at a sink with the mode's derates, and it must be at

@@ -37,25 +37,31 @@ puts "eco clock: clk_core sinks $clock_earliest $clock_latest ns before"
 
 # Buffers of the trees that run alike at every load go down a size where they have room.
 # The partial-load figure is partial over full load, and only power that does not follow the load
-# lowers it. The gates of the correlator and of the capture unit run with the load (100% and 34% of
-# cycles at full and partial load on rel-1.2a); every other part of the clk_core tree runs alike at
-# both loads: the port's tree and the root gate's in every cycle, the FIR, magnitude, search,
-# queue and memory trees at the step rate. On the ECO of trial e9 those trees' buffers drew 3.2 mW
-# at both loads, as much at partial load as at full. A buffer in them goes one size down, to
-# sg13g2_buf_2 at the smallest, where its loads stay under fixed_tree_slew at the slow corner with
-# the sign-off capacitance and the latest sink below it stays eco_clock_latest less 0.03 ns or
-# earlier. Leaves are taken first, then the buffers above them. The trees of the correlator and
-# capture gates keep their sizes: there a smaller buffer saves full-load power but raises the
-# partial-load figure.
+# lowers it. The gates of the correlator and of the capture unit run with the load (in 100% and 34%
+# of cycles at full and partial load for the correlator on rel-1.2a, 14.3% and 6.1% for the capture
+# unit). Every other part of the clk_core tree runs alike at both loads: the port's tree and the
+# root gate's in every cycle, the FIR, magnitude, search, queue and memory trees at the step rate.
+# On the ECO of trial e9 those trees' buffers drew 3.2 mW at both loads, as much at partial load as
+# at full. A buffer in them goes one size down, to sg13g2_buf_2 at the smallest, where its loads
+# stay under fixed_tree_slew at the slow corner with the sign-off capacitance and the latest sink
+# below it stays eco_clock_latest less 0.03 ns or earlier. Leaves are taken first, then the buffers
+# above them. The trees of the correlator and capture gates keep their sizes: there a smaller
+# buffer saves full-load power but raises the partial-load figure.
+# The step runs in the first round only. On trial p1 a second round took 59 buffers down again,
+# 43 of them a second size, and undid five of the first round's late-branch upsizings. The walk
+# must reach both stops, since a renamed gate would otherwise let the step take its tree down.
 set fixed_tree_slew 0.20
 set fixed_tree_stops {u_gate_corr.u_cell u_gate_capture.u_cell}
 # height of a tree cell: 0 where it drives sinks alone, else one more than the highest cell below it
 set fixed_tree_height [dict create]
 proc fixed_tree_walk {net} {
-  global fixed_tree_height fixed_tree_stops
+  global fixed_tree_height fixed_tree_stops fixed_tree_reached
   set height -1
   foreach iterm [net_loads $net] {
     set inst [$iterm getInst]
+    if {[$inst getName] in $fixed_tree_stops} {
+      dict set fixed_tree_reached [$inst getName] 1
+    }
     set output [tree_output $inst]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
       continue
@@ -72,37 +78,56 @@ proc fixed_tree_walk {net} {
   }
   return [expr {max($height, 0)}]
 }
-fixed_tree_walk $clock_root_net
-# Each height is taken in one batch, timed once, and a buffer whose loads or latest sink break the
-# bounds goes back to its size.
 set downsized 0
 set fixed_tree_count 0
 set saved_sizes [dict create]
-foreach height [lsort -integer [dict keys $fixed_tree_height]] {
-  set trial {}
-  foreach inst [dict get $fixed_tree_height $height] {
-    incr fixed_tree_count
-    set net [[tree_output $inst] getNet]
-    if {[lindex [sink_range $net] 1] > $eco_clock_latest - 0.06} {
-      continue
-    }
-    set master [$inst getMaster]
-    set index [lsearch -exact $clock_buffer_sizes [$master getName]]
-    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffer_sizes [expr {$index - 1}]]]
-    lappend trial [list $inst $master]
-  }
-  set arrivals [dict create]
-  foreach entry $trial {
-    lassign $entry inst master
-    set net [[tree_output $inst] getNet]
-    if {[load_slew $net] > $fixed_tree_slew || [lindex [sink_range $net] 1] > $eco_clock_latest - 0.03} {
-      $inst swapMaster $master
-    } else {
-      incr downsized
-      dict incr saved_sizes [$master getName]
+if {$eco_input ni {routed eco}} {
+  error "eco clock: ECO input $eco_input is neither routed nor eco"
+}
+if {$eco_input eq "routed"} {
+  foreach stop $fixed_tree_stops {
+    if {[$block findInst $stop] eq "NULL"} {
+      error "eco clock: stop $stop is not in the design"
     }
   }
-  set arrivals [dict create]
+  set fixed_tree_reached [dict create]
+  fixed_tree_walk $clock_root_net
+  foreach stop $fixed_tree_stops {
+    if {![dict exists $fixed_tree_reached $stop]} {
+      error "eco clock: the walk of the clk_core tree did not reach $stop"
+    }
+  }
+  puts "eco clock: walk of the clk_core tree reached [join $fixed_tree_stops {, }]"
+  # Each height is taken in one batch, timed once, and a buffer whose loads or latest sink break the
+  # bounds goes back to its size.
+  foreach height [lsort -integer [dict keys $fixed_tree_height]] {
+    set trial {}
+    foreach inst [dict get $fixed_tree_height $height] {
+      incr fixed_tree_count
+      set net [[tree_output $inst] getNet]
+      if {[lindex [sink_range $net] 1] > $eco_clock_latest - 0.06} {
+        continue
+      }
+      set master [$inst getMaster]
+      set index [lsearch -exact $clock_buffer_sizes [$master getName]]
+      $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffer_sizes [expr {$index - 1}]]]
+      lappend trial [list $inst $master]
+    }
+    set arrivals [dict create]
+    foreach entry $trial {
+      lassign $entry inst master
+      set net [[tree_output $inst] getNet]
+      if {[load_slew $net] > $fixed_tree_slew || [lindex [sink_range $net] 1] > $eco_clock_latest - 0.03} {
+        $inst swapMaster $master
+      } else {
+        incr downsized
+        dict incr saved_sizes [$master getName]
+      }
+    }
+    set arrivals [dict create]
+  }
+} else {
+  puts "eco clock: buffers of the trees that run alike at every load keep their sizes after the first round"
 }
 lassign [sink_range $clock_root_net] clock_earliest clock_latest
 puts "eco clock: $downsized of $fixed_tree_count buffers of the trees that run alike at every load one size down ($saved_sizes), sinks $clock_earliest $clock_latest ns"

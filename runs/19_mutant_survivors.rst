@@ -33,6 +33,9 @@ survivors:
        with ``test_mode`` or ``scan_en`` raised; the MISR is cleared at each run's start.
    * - ``u_control.stage2_bank`` never reset
      - It is loaded when a step enters stage 2, before any read.
+   * - ``u_cap_a.bist_read_first`` stuck at 1 in ``u_cap_a.bist_enable`` (release 1.2 only)
+     - Proved equivalent on release 1.1's run. On release 1.2's the same proof ended at its time
+       limit (below).
 
 The bench's ``test=mbist_fault`` run (``2a074ce``) now places its stuck bit in a macro of every
 wrapper type (CAP A, PROFILE A, MAGNITUDE B, ACC and CALIBRATION), checks that exactly those
@@ -43,3 +46,17 @@ bench does not expect (``signature of u_ref_b is 5919 ... expected c63f``, 6 err
 RTL copy whose BIST state is not reset (12 errors). It catches no survivor of this draw. The stuck
 bit is stuck at 0 only; a stuck-at-1 case needs a second fault setting in the SRAM model or a
 thirteenth bench run, over the twelve that the sign-off command allows.
+
+Control mutants on releases 1.1 and 1.2
+---------------------------------------
+
+The control draw reads 15 of 20 on release 1.1 and 14 of 20 on rel-1.2a and release 1.2, with the
+RTL, the bench and the sign-off command's version unchanged. The two draws differ in one mutant,
+as their ``mutants.csv`` files show. Mutant 99 (``u_memories.u_cap_a.bist_read_first`` stuck at 1
+in ``bist_en | bist_misr_clear | bist_read_first``, the logic of ``u_cap_a.bist_enable``) was
+proved equivalent on release 1.1, where its sequential proof (``proofs/spread99.log``) ended
+``Property proved`` after 9.74 s under a CPU limit of 15 s, and the draw took mutant 114 in its
+place, which the bench catches. On release 1.2 the same proof's log stops at 10.77 s with no
+result, so the mutant counts as a survivor and no other was drawn. By release 1.1's proof no bench
+can catch it, so it stands in the table above without a new test. The 14 of 20 rests on a proof
+that ended close to its time limit on one run and past it on the next.
