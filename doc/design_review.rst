@@ -23,7 +23,10 @@ release 1.1's data and on an ECO trial on release 1.1's routed database, before 
 was signed off. The rows P27 to P32 come from a review of the ECO's step in ``a1a4e2f`` that takes
 the buffers of the trees that run alike at every load a size down, made on its plan text and
 script, on trial p1 (that ECO from rel-1.2a's routed database) and on trial e9, after the
-release candidate's ECO had begun.
+release candidate's ECO had begun. The row P33 and the changed results of P27 and P29 to P32 come
+from a review of ``30cd08f``, which runs that step in the first round only and checks its stops,
+made on its plan text and script and on trial q1 (that ECO from release 1.2's routed database)
+beside trial p1.
 
 .. list-table::
    :header-rows: 1
@@ -488,15 +491,16 @@ release candidate's ECO had begun.
      - The step runs again in the ECO's second round. On trial p1 the first round ended at -0.029 ns
        setup and -0.151 ns hold, so a second ran, and it took 59 of 224 buffers down again, 43 of
        them a second size (39 ``sg13g2_buf_8`` to ``sg13g2_buf_2``), and undid five of the first
-       round's late-branch upsizings. It then needed 51 delay cells and 53 hold buffers (e9: 26 and
-       25), and its setup repair stopped at 0.079 ns of its 0.12 ns aim. The skew with OCV ends
-       16 ps under its limit.
+       round's late-branch upsizings. The skew with OCV, 16 ps under its limit, and the second
+       round's delay cells, hold buffers and setup repair stopping at 0.079 ns were first laid to
+       this as well, but trial q1 without it has the same worst skew pair and 0.584 ns, 46 delay
+       cells, 45 hold buffers and the same 0.079 ns.
      - medium
-     - Open. Taking buffers down in the first round only, or never below a size that an earlier
-       round chose, is the fix. It is not in release 1.2, whose ECO had begun with the step as it
-       is. The plan says that the step runs in every round.
-     - clock check, sign-off slack
-     - trial p1: insertion 2.921 ns, skew 0.584 ns with OCV, setup +0.108 ns, hold +0.038 ns
+     - The step runs in the first round only (``30cd08f``). Release 1.2 keeps the step in every
+       round. The change costs 0.07 mW at full and at partial load.
+     - clock check, sign-off slack, power check
+     - trial q1: second round 0 buffers down, insertion 2.917 ns, skew 0.584 ns with OCV,
+       setup +0.105 ns, hold +0.038 ns, full load 38.069 mW, partial 49.58%; closed on main
    * - P28
      - The data gates of CAP A, CAP B, REF A and REF B run at 0.36 to 0.38 of their full-load
        activity at partial load (57 cells, 0.160 mW at full and 0.058 mW at partial load on e9),
@@ -516,24 +520,25 @@ release candidate's ECO had begun.
      - low
      - None in the step. The run record gives the reason for the negative reading.
      - sign-off slack
-     - trial p1: sign-off setup +0.108 ns
+     - trial p1: sign-off setup +0.108 ns. Trial q1: the flow's own check reads +0.105 ns
    * - P30
      - Buffers whose latest sink is already after 2.73 ns are never tried, the code comment gives
        the correlator's gate activity (100% and 34%) as if it were the capture unit's as well
        (14.3% and 6.1%), and the plan paragraph was not committed with the script.
      - low
-     - Plan corrected and committed. The comment stays as it is until the step next changes, so
-       that main's ECO inputs stay those of release 1.2.
+     - Plan corrected and committed, and the comment corrected with the step's next change
+       (``30cd08f``).
      - none
-     - plan fixed, comment open
+     - fixed in the text
    * - P31
      - The two stops are found by instance name and nothing checks that the walk reached them. A
        renamed correlator gate would let the step take the correlator's tree down, which raises
        the partial-load figure (runs/17_partial_power.rst).
      - low
-     - Open. The step should fail unless both stops are visited.
-     - none
-     - open
+     - The step stops with an error unless each stop is an instance of the design and its walk
+       reached both (``30cd08f``).
+     - a harness on release 1.2's routed database (runs/24_eco_first_round_sizing.rst)
+     - a misspelt stop and a stop off the tree stop the step; trial q1 walks on
    * - P32
      - The step alone does not reach the 49.0% goal, which needs 0.895 mW of load-independent
        power removed. With p1's final sizes applied to e9's layout and activity the estimate is
@@ -542,4 +547,18 @@ release candidate's ECO had begun.
      - low
      - None in this change. The goal stays open with its figure.
      - power check
-     - release-1.2: 49.5% and 37.995 mW, both goals missed
+     - release-1.2: 49.5% and 37.995 mW, both goals missed. Trial q1 (``30cd08f``): 49.58% and
+       38.069 mW
+   * - P33
+     - The second round printed ``0 of 0 buffers`` as though the step had run, a stop whose output
+       had no net would be reported as not reached, a stop name missing from the design gave the
+       same message as one off the tree, and an ECO input other than ``routed`` would skip the
+       step without a word. The harness caught each error in Tcl, so it did not show the flow's
+       exit path.
+     - low
+     - A later round prints that the sizes are kept, a stop is recorded before its output is read,
+       each stop must be in the design, and any input but ``routed`` or ``eco`` stops the step
+       (``30cd08f``). An error in the step ends the ``openroad`` session with a non-zero status.
+     - the harness's runs with a misspelt stop, a stop off the tree and the input ``final``
+     - each stopped with its own message; the input guard and the two log lines ran after trial q1
+       and in no full ECO

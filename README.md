@@ -81,15 +81,19 @@ Open:
   standard-cell power (37.2 mW, release 1.2 reads 37.995 mW) are missed after the attempts in
   runs/22_clock_ocv_and_transition_limits.rst and runs/23_release_1_2.rst, and stand in
   `signoff/pending`. The idle (7.2%) and fixed-stage (17.4%) goals are met.
-- The ECO's size-down step runs again in its second round and can take a buffer two sizes down,
-  and the skew with OCV ends 16 ps under its limit (P27). Its two stops are found by name, and
-  nothing checks that they were reached (P31).
+- In release 1.2 the ECO's size-down step runs again in its second round and can take a buffer
+  two sizes down (P27), and its two stops are found by name with no check that they were reached
+  (P31). Main fixes both after the release (`30cd08f`): on trial q1 from release 1.2's routed
+  database the second round takes no buffer down, sign-off timing gives +0.105/+0.038 ns and the
+  clock check 2.917/0.584 ns with OCV, and full load reads 38.069 mW and partial load 49.58%
+  (runs/24_eco_first_round_sizing.rst). That change has not been through a `make signoff`.
 - The ECO's clock step times its new cells and the repeater's branch without wires (P21 to P23),
   and the ECO's electrical round does not see clock slews, since OpenSTA's `report_check_types`
   there holds clock pins to the data limit.
 - Sign-off's mutants check passes at exactly its 70% for control mutants (14 of 20, as on rel-1.2a,
-  against 15 of 20 on release 1.1, with the RTL and the bench unchanged). Why its draw or outcome moved was
-  not traced.
+  against 15 of 20 on release 1.1, with the RTL and the bench unchanged). One mutant's equivalence
+  proof ended at 9.74 s of its 15 s limit on release 1.1 and at the limit on release 1.2, which
+  counts it as a survivor (runs/19_mutant_survivors.rst).
 - The older weaknesses P5, P6, P7, P10, P14, P18 and P19 of doc/design_review.rst. P16, P17 and
   P20 are closed by the clock check and the transition limits.
 - The kit's extra DRC rules on release 1.2's GDS (xdrc-5) had not ended at this commit. On
