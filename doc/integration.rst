@@ -463,8 +463,7 @@ What was not checked
 * The kit's extra DRC rules, latch-up included, ran on the layout of clean-7 with no marker, and
   on the layout of release 1.0 with no marker (runs/18_extra_drc.rst). Their run on the layout
   of release 1.1 (xdrc-4) had not ended when its session stopped, and its log was lost, so that
-  layout has no result under them. Their run on the layout of release 1.2 (xdrc-5) had not ended
-  when these notes were written.
+  layout has no result under them. On the layout of release 1.2 they gave no marker (xdrc-5).
 * No netlist with supply connections is among the views. LVS of the chip must take the block's
   supply connections from ``build/rtt_engine/final_pg.v`` or from the layout.
 * The constraints have not been read by any timer other than OpenSTA.

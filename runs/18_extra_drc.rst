@@ -65,4 +65,20 @@ and had not ended when release 1.1 was recorded. Its output folder and log did n
 of that session, so release 1.1's layout has no result under the extra rules.
 
 It was started on the final GDS of release 1.2 (xdrc-5, the file's checksum equal to the release
-run's) during that run's sign-off. It had not ended when release 1.2 was recorded.
+run's) during that run's sign-off. It had not ended when release 1.2 was recorded, and it stopped
+with its session.
+
+It was started again on the same GDS, from a scratch copy of the release checkout with the same
+two settings, with ``-j 8`` in place of ``-j 2``. With eight jobs the command splits the extra
+rules over six KLayout runs, which ended between 393 s and 7,863 s, the latter holding ``LU.c``
+and ``LU.c1``. The whole check took 8,326 s::
+
+    Rule LU.c: 0 error(s)
+    Rule LU.c1: 0 error(s)
+    Number of DRC errors for maximum rule set: 0
+    KLayout DRC run for maximum ruleSet completed in 7862.52 seconds
+    PASS  drc          3 of 3 items passed, 8326 s
+
+All 292 extra rules in the six logs read 0 errors, and sign-off counted 862 KLayout rules over the
+decks. The SRAM macros were black boxes and density was not checked, as before. Release 1.2's
+layout has no marker under the extra rules.

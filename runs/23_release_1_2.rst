@@ -309,7 +309,9 @@ Extra DRC rules
 
 The kit's extra rules (latch-up included) were started on release 1.2's GDS in a copy of the
 release checkout with ``extra_rules = true`` and a patience of 40 (``signoff run --only drc -j 2``,
-run xdrc-5), during the release's sign-off. The run had not ended at the commit of this record.
+run xdrc-5), during the release's sign-off. The run had not ended at the commit of this record
+and stopped with its session. Run again on the same GDS with ``-j 8``, it passed after 8,326 s
+with no marker under any of the 292 extra rules (runs/18_extra_drc.rst).
 
 What failed and what is open
 ----------------------------

@@ -561,13 +561,13 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - --
      - 24_eco_first_round_sizing.rst
    * - xdrc-5
-     - the kit's extra DRC rules on the final GDS of release 1.2, as xdrc-1, started during that
-       run's sign-off
+     - the kit's extra DRC rules on the final GDS of release 1.2, as xdrc-1; started during that
+       run's sign-off, stopped with its session, and run again on the same GDS with ``-j 8``
      - --
      - --
      - --
      - --
-     - not ended at the commit that recorded release 1.2
+     - ``PASS drc``, 0 markers under the 292 extra rules, 8,326 s
      - --
      - 18_extra_drc.rst
 
