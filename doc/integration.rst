@@ -460,10 +460,10 @@ What was not checked
   area and 116 with diffusion area).
 * DRC does not check density. DRC and LVS take the SRAM macros as black boxes, so the macros'
   own layouts are checked by neither.
-* The kit's extra DRC rules, latch-up included, ran on the layout of clean-7 with no marker, and
-  on the layout of release 1.0 with no marker (runs/18_extra_drc.rst). Their run on the layout
-  of release 1.1 (xdrc-4) had not ended when its session stopped, and its log was lost, so that
-  layout has no result under them. On the layout of release 1.2 they gave no marker (xdrc-5).
+* The sign-off command leaves the kit's extra DRC rules out of a release run for a block of this
+  size. Run apart, latch-up included, they gave no marker on the layouts of clean-7, release 1.0,
+  release 1.1 (xdrc-6, after the first run's log was lost) and release 1.2 (xdrc-5)
+  (runs/18_extra_drc.rst).
 * No netlist with supply connections is among the views. LVS of the chip must take the block's
   supply connections from ``build/rtt_engine/final_pg.v`` or from the layout.
 * The constraints have not been read by any timer other than OpenSTA.

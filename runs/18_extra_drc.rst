@@ -82,3 +82,16 @@ and ``LU.c1``. The whole check took 8,326 s::
 All 292 extra rules in the six logs read 0 errors, and sign-off counted 862 KLayout rules over the
 decks. The SRAM macros were black boxes and density was not checked, as before. Release 1.2's
 layout has no marker under the extra rules.
+
+Release 1.1's final GDS survived in its release run's build folder, its SHA-256 equal to the one
+that its sign-off report lists. The same command with ``-j 8`` ran on it (xdrc-6) from a scratch
+copy of ``0343ae2`` with the same two settings, and passed after 8,553 s with every one of the
+292 extra rules at 0 errors::
+
+    Rule LU.c: 0 error(s)
+    Rule LU.c1: 0 error(s)
+    KLayout DRC run for maximum ruleSet completed in 8077.34 seconds
+    PASS  drc          3 of 3 items passed, 8553 s
+
+Release 1.1's layout has no marker under the extra rules either. xdrc-4's log stays lost, and
+xdrc-6 stands in for it.

@@ -570,4 +570,14 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - ``PASS drc``, 0 markers under the 292 extra rules, 8,326 s
      - --
      - 18_extra_drc.rst
+   * - xdrc-6
+     - the kit's extra DRC rules on the final GDS of release 1.1 (its checksum equal to the one in
+       that run's sign-off report), as xdrc-5, from a scratch copy of ``0343ae2``
+     - --
+     - --
+     - --
+     - --
+     - ``PASS drc``, 0 markers under the 292 extra rules, 8,553 s
+     - --
+     - 18_extra_drc.rst
 

@@ -96,8 +96,6 @@ Open:
   counts it as a survivor (runs/19_mutant_survivors.rst).
 - The older weaknesses P5, P6, P7, P10, P14, P18 and P19 of doc/design_review.rst. P16, P17 and
   P20 are closed by the clock check and the transition limits.
-- On release 1.1's layout the kit's extra DRC rules have no result, since xdrc-4's log was lost.
-  On release 1.2's they pass with no marker (xdrc-5, runs/18_extra_drc.rst).
 
 **RTL freeze.** The RTL is frozen at commit `8615c93`, the RTL of the layout pass. `LANES` is 8.
 The first synthesis counted 32,121 cells with the default adders and 41,442 with the adder tree
@@ -137,7 +135,7 @@ Liberty and zero-delay activity.
 | router violations after detailed route and ECO | 0 | 0 | 0 | signoff `routing` |
 | placement, LVS, macros, grid, antenna | pass | pass | pass | signoff |
 | DRC, the kit's main decks | no marker | 0 | 0 | signoff `drc` |
-| DRC, the kit's extra rules (latch-up included) | no marker | 0 (xdrc-5) | no result (xdrc-4's log was lost) | xdrc-5, runs/18_extra_drc.rst |
+| DRC, the kit's extra rules (latch-up included) | no marker | 0 (xdrc-5) | 0 (xdrc-6; xdrc-4's log was lost) | xdrc-5, xdrc-6, runs/18_extra_drc.rst |
 | setup at the slow corner | WNS 0 | +0.108 ns | +0.068 ns | signoff `slack` |
 | hold, worst mode and corner | 0 | +0.038 ns | +0.045 ns | signoff `slack` |
 | slew, capacitance and fanout limits | no pin over | 0 pins over at every corner (worst slew 1.479 of 1.6 ns, fanout 8 of 8) | 0 pins over (worst slew 2.463 of 2.507 ns) | signoff `electrical` |
