@@ -500,7 +500,8 @@ beside trial p1.
        round. The change costs 0.07 mW at full and at partial load.
      - clock check, sign-off slack, power check
      - trial q1: second round 0 buffers down, insertion 2.917 ns, skew 0.584 ns with OCV,
-       setup +0.105 ns, hold +0.038 ns, full load 38.069 mW, partial 49.58%; closed on main
+       setup +0.105 ns, hold +0.038 ns, full load 38.069 mW, partial 49.58%; ``make signoff`` on
+       its final database: ``SIGNOFF PASS``, no own check failed; closed on main
    * - P28
      - The data gates of CAP A, CAP B, REF A and REF B run at 0.36 to 0.38 of their full-load
        activity at partial load (57 cells, 0.160 mW at full and 0.058 mW at partial load on e9),

@@ -98,6 +98,20 @@ The skew with OCV does not move. Its worst pair is the same on both trials, from
 port's buffer as the last shared pin, so the 16 ps left under the limit come from the first
 round's tree and not from the second round, as P27 had taken them to.
 
-Not run on q1: DRC, LVS, the gate-level runs, equivalence and the IR, scan, gating and
-floorplan checks. Main now differs from release 1.2 in this step, and the release figures in the
-README remain release 1.2's. The layout picture of q1 is ``runs/img/trial_q1_final.png``.
+After those checks ``make signoff`` ran in q1's clone on its final database (GDS, views, the
+sign-off command with ``-j 8`` and the eight own checks)::
+
+    PASS  drc          3 of 3 items passed, 4781 s
+    PASS  lvs          14 of 14 items passed, 4776 s
+    PASS  mutants      2 of 2 items passed, 4956 s
+    figures: ... cell_area_um2=7.0873e+05 ... power_mw=33.676 period_ns=8.333 setup_slack_ns=0.10535 hold_slack_ns=0.038429 ...
+    SIGNOFF PASS rtt_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    make signoff: 0 failed
+
+Mutants read 26 of 30 and 14 of 20, as on release 1.2, gated flops 98.41%, and the IR check at
+1.25 times the power 0.606% on VDD and 0.938% on VSS. It is not a release: the stages up to
+the routed database were copied from release 1.2's build, not rebuilt from an empty folder, and
+the clone's step lacks the input guard, the check that each stop is in the design and the two
+log lines of ``30cd08f``. The kit's extra DRC rules were not run on q1's GDS. Main now differs
+from release 1.2 in this step, and the release figures in the README remain release 1.2's. The
+layout picture of q1 is ``runs/img/trial_q1_final.png``.

@@ -552,13 +552,14 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - the ECO with the sizing of ``30cd08f`` from release 1.2's routed database: the size-down
        step in the first round only (0 buffers down in the second, p1: 59); sign-off's timing
        group, the clock check (2.917 ns, 0.584 ns with OCV) and the power check (49.58%,
-       38.069 mW) pass
+       38.069 mW) pass; then ``make signoff`` on its final database: ``SIGNOFF PASS`` (30 checks)
+       and 0 own checks failed
      - +0.105 (sign-off)
      - 0 (sign-off)
      - +0.038 (sign-off)
      - --
-     - 0 router violations after the ECO's fix rounds
-     - --
+     - 0 router violations, 0 deck markers (extra rules left out), LVS clean
+     - 708,726 um2 of cells (sign-off)
      - 24_eco_first_round_sizing.rst
    * - xdrc-5
      - the kit's extra DRC rules on the final GDS of release 1.2, as xdrc-1; started during that

@@ -86,13 +86,16 @@ Open:
   (P31). Main fixes both after the release (`30cd08f`): on trial q1 from release 1.2's routed
   database the second round takes no buffer down, sign-off timing gives +0.105/+0.038 ns and the
   clock check 2.917/0.584 ns with OCV, and full load reads 38.069 mW and partial load 49.58%
-  (runs/24_eco_first_round_sizing.rst). That change has not been through a `make signoff`.
+  (runs/24_eco_first_round_sizing.rst). `make signoff` on q1's final database gives `SIGNOFF PASS`
+  (30 checks) and no own check fails, but q1 is not a release: its stages up to routing are
+  release 1.2's, and its step lacks the input guard and the check that each stop is in the
+  design, which that commit adds.
 - The ECO's clock step times its new cells and the repeater's branch without wires (P21 to P23),
   and the ECO's electrical round does not see clock slews, since OpenSTA's `report_check_types`
   there holds clock pins to the data limit.
 - Sign-off's mutants check passes at exactly its 70% for control mutants (14 of 20, as on rel-1.2a,
   against 15 of 20 on release 1.1, with the RTL and the bench unchanged). One mutant's equivalence
-  proof ended at 9.74 s of its 15 s limit on release 1.1 and at the limit on release 1.2, which
+  proof ended at 9.74 s under its 15 s CPU limit on release 1.1 and gave no result on release 1.2, which
   counts it as a survivor (runs/19_mutant_survivors.rst).
 - The older weaknesses P5, P6, P7, P10, P14, P18 and P19 of doc/design_review.rst. P16, P17 and
   P20 are closed by the clock check and the transition limits.
