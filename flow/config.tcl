@@ -1,7 +1,15 @@
 # design
 set design rtt_engine
 set build_dir build/$design
-set rtl_files [lsort [glob rtl/*.sv]]
+set rtl_dir rtl
+# an ECO builds in a folder of its own, and synthesizes its patched copy of the RTL
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
+if {[info exists ::env(RTL_DIR)]} {
+  set rtl_dir $::env(RTL_DIR)
+}
+set rtl_files [lsort [glob $rtl_dir/*.sv]]
 set threads 4
 
 set sdc_file flow/constraints/func.sdc
@@ -120,6 +128,26 @@ set cell_padding 0
 # routes those of sg13g2_buf_1 drove 0.15 to 0.26 pF at 1.0 to 1.6 ns slew on the worst paths.
 set resizer_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_buf_1}
 set derate 0.05
+
+# spare cells
+# The reach is the pitch less 40 um, half a group's length and some legalization, so that every
+# row point has a spare of each kind within the pitch (doc/plan.rst, Spare cells).
+set spare_group {
+  inv sg13g2_inv_1 2
+  nand2 sg13g2_nand2_1 3
+  nor2 sg13g2_nor2_1 3
+  aoi21 sg13g2_a21oi_1 1
+  oai21 sg13g2_o21ai_1 1
+  mux2 sg13g2_mux2_1 1
+  xor2 sg13g2_xor2_1 1
+  buffer sg13g2_buf_2 1
+  delay sg13g2_dlygate4sd3_1 1
+  flop sg13g2_sdfrbpq_1 1
+}
+set spare_pitch 200.0
+set spare_reach 160.0
+set spare_sample 20.0
+set spare_tie_fanout 7
 
 # scan
 set scan_chains_core 7

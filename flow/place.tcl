@@ -156,6 +156,9 @@ foreach tie [list $tie_low $tie_high] {
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
   repair_tie_fanout -separation 5 $library/$cell/$port
 }
+
+# spares, after the tie repair so that their own tie cells keep their loads
+source flow/spares.tcl
 estimate_parasitics -placement
 repair_design_all
 
