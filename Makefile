@@ -6,6 +6,8 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 
 export SDC_FILE
+# the flow's scripts build in the folder that BUILD names (an ECO's, say)
+export BUILD_DIR = $(BUILD)
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
@@ -65,7 +67,7 @@ $(BUILD)/grid.sig: $(BUILD)/floorplan.odb $(SDC_ALL) flow/config.tcl flow/load.t
 $(BUILD)/grid.odb: $(BUILD)/grid.sig
 	$(call run_stage,pdn,$(OPENROAD) -no_init -exit flow/pdn.tcl)
 
-$(BUILD)/placed.sig: $(BUILD)/grid.odb $(SDC_ALL) flow/config.tcl flow/load.tcl flow/wire_rc.tcl flow/scan.tcl flow/pins.tcl flow/place.tcl FORCE
+$(BUILD)/placed.sig: $(BUILD)/grid.odb $(SDC_ALL) flow/config.tcl flow/load.tcl flow/wire_rc.tcl flow/scan.tcl flow/pins.tcl flow/place.tcl flow/spares.tcl FORCE
 	$(signature)
 
 $(BUILD)/placed.odb: $(BUILD)/placed.sig
@@ -207,16 +209,56 @@ final_checks := SIM_NETLIST=$(BUILD)/final.v CLOCK_ODB=$(BUILD)/final.odb CLOCK_
   MEMDUTY_NETLIST=$(BUILD)/final.v MEASURE_NETLIST=$(BUILD)/final.v MEASURE_DIR=$(BUILD)/measure_final \
   CHECK_ODB=$(BUILD)/final.odb
 
+# The base's sign-off and own checks run beside ECO 1's flow, which starts from the base's final
+# database, and ECO 1's follow (scripts/signoff.sh).
+SIGNOFF_ECO1_ARGS ?=
 signoff: gds views
-	@failed=0; \
-	signoff run signoff/rtt_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
-	for check in $(OWN_CHECKS); do \
-	  echo "== $$check"; \
-	  if $(MAKE) --no-print-directory $$check $(final_checks); then echo "-- $$check: pass"; \
-	  else failed=$$((failed + 1)); echo "-- $$check: FAIL"; fi; \
-	done; \
-	echo "make signoff: $$failed failed"; \
-	[ $$failed -eq 0 ]
+	BUILD=$(BUILD) ECO1=$(ECO1) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
+	  SIGNOFF_ECO1_ARGS="$(SIGNOFF_ECO1_ARGS)" OWN_CHECKS="$(OWN_CHECKS)" MAKE="$(MAKE)" bash scripts/signoff.sh
+
+# ECO 1: a metal-only change on the base's final database
+# Its RTL is synthesized from the patched copy for the equivalence check. The patch takes spares
+# and cuts the changed nets' wires, the router routes those nets alone, and the final stage, the
+# GDS and the views run on the result as on the base's (BUILD=$(ECO1) FINAL_SOURCE=metal).
+ECO1 := build/rtt_engine_eco1
+
+define run_eco1
+@echo "eco1 $(1): $(2) > $(ECO1)/$(1).log"
+@mkdir -p $(ECO1)
+@start=$$(date +%s); $(2) > $(ECO1)/$(1).log 2>&1 || { tail -n 20 $(ECO1)/$(1).log; exit 1; }; \
+  echo "eco1 $(1): $$(( $$(date +%s) - start )) s" | tee $(ECO1)/$(1).time
+endef
+
+ifeq ($(BUILD),build/$(DESIGN))
+.PHONY: eco1
+eco1: $(ECO1)/synth.v $(ECO1)/metal.odb
+	$(MAKE) --no-print-directory BUILD=$(ECO1) FINAL_SOURCE=metal $(ECO1)/final.gds views
+	$(call run_eco1,report,env BUILD_DIR=$(ECO1) $(OPENROAD) -no_init -exit eco/eco1/report.tcl)
+
+$(ECO1)/synth.sig: eco1-sources flow/config.tcl flow/synth.tcl flow/abc.script FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO1)/src/rtl/*.sv flow/config.tcl flow/synth.tcl flow/abc.script > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1)/synth.v: $(ECO1)/synth.sig
+	$(call run_eco1,synth,env RTL_DIR=$(ECO1)/src/rtl BUILD_DIR=$(ECO1) $(YOSYS) -c flow/synth.tcl)
+
+$(ECO1)/patch.sig: $(BUILD)/final.odb flow/config.tcl eco/eco1/patch.tcl FORCE
+	$(signature)
+
+$(ECO1)/patched.def: $(ECO1)/patch.sig
+	$(call run_eco1,patch,env ECO_BASE=$(BUILD)/final.odb ECO_DIR=$(ECO1) $(OPENROAD) -no_init -exit eco/eco1/patch.tcl)
+
+$(ECO1)/metal.sig: $(ECO1)/patched.def flow/config.tcl flow/routing.tcl eco/eco1/route.py eco/eco1/splice.py \
+  eco/eco1/merge.tcl FORCE
+	$(signature)
+
+$(ECO1)/metal.odb: $(ECO1)/metal.sig
+	$(call run_eco1,route,env ECO_DIR=$(ECO1) $(OPENROAD) -python -no_init -exit eco/eco1/route.py)
+	$(call run_eco1,splice,$(PYTHON_EXE) eco/eco1/splice.py $(ECO1)/patched.def $(ECO1)/changed_routed.def \
+	  $(ECO1)/changed_nets.txt $(ECO1)/spliced.def)
+	$(call run_eco1,merge,env ECO_DIR=$(ECO1) $(OPENROAD) -no_init -exit eco/eco1/merge.tcl)
+endif
 
 # per-layer wire resistance and capacitance fitted to the extracted final database
 # The fit runs in openroad -python, whose interpreter has the database module. The database is

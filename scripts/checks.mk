@@ -1,6 +1,8 @@
 # checks run by CI on the placed design and the committed test inputs
 
 CHECK_ODB ?= $(BUILD)/placed.odb
+CHECK_DIR ?= $(BUILD)/check
+CHECK_START_ODB ?= $(BUILD)/floorplan.odb
 CHECK_MODES := func shift capture mbist
 
 .PHONY: flow-check floorplan-check cases-check ci
@@ -20,15 +22,15 @@ flow-check: $(CHECK_ODB)
 	done
 
 # floorplan, pins, supply taps and scan chains against the targets
-floorplan-check: $(BUILD)/floorplan.odb $(CHECK_ODB)
-	@mkdir -p $(BUILD)/check
-	CHECK_ODB=$(BUILD)/floorplan.odb CHECK_STAGE=floorplan CHECK_REPORT=$(BUILD)/check/floorplan_start.txt \
-	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/check/floorplan_start.log 2>&1 \
-	  || { grep -E '^FAIL|check' $(BUILD)/check/floorplan_start.log; exit 1; }
-	CHECK_ODB=$(CHECK_ODB) CHECK_STAGE=placed CHECK_REPORT=$(BUILD)/check/floorplan_placed.txt \
-	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/check/floorplan_placed.log 2>&1 \
-	  || { grep -E '^FAIL|check' $(BUILD)/check/floorplan_placed.log; exit 1; }
-	@grep -c '^ok' $(BUILD)/check/floorplan_start.txt $(BUILD)/check/floorplan_placed.txt
+floorplan-check: $(CHECK_START_ODB) $(CHECK_ODB)
+	@mkdir -p $(CHECK_DIR)
+	CHECK_ODB=$(CHECK_START_ODB) CHECK_STAGE=floorplan CHECK_REPORT=$(CHECK_DIR)/floorplan_start.txt \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_start.log 2>&1 \
+	  || { grep -E '^FAIL|check' $(CHECK_DIR)/floorplan_start.log; exit 1; }
+	CHECK_ODB=$(CHECK_ODB) CHECK_STAGE=placed CHECK_REPORT=$(CHECK_DIR)/floorplan_placed.txt \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_placed.log 2>&1 \
+	  || { grep -E '^FAIL|check' $(CHECK_DIR)/floorplan_placed.log; exit 1; }
+	@grep -c '^ok' $(CHECK_DIR)/floorplan_start.txt $(CHECK_DIR)/floorplan_placed.txt
 
 # the committed test inputs are what the model's generator writes
 cases-check:

@@ -14,8 +14,10 @@ measure_sram_models := $(measure_kit)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_beh
   $(measure_kit)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(foreach macro,$(measure_macros),$(measure_kit)/sg13g2_sram/verilog/$(macro).v)
 measure_runs := workload partial idle
-measure_bench := tb/rtt_engine_tb.sv scripts/bench_run.sv
-measure_cases := $(wildcard tests/cases/*.hex)
+MEASURE_BENCH ?= tb/rtt_engine_tb.sv
+MEASURE_CASES ?= tests/cases
+measure_bench := $(MEASURE_BENCH) scripts/bench_run.sv
+measure_cases := $(wildcard $(MEASURE_CASES)/*.hex)
 measure_verilator := verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL \
   -Wno-fatal -Wno-lint -Wno-style --build-jobs $(MEASURE_JOBS) \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
