@@ -712,3 +712,124 @@ strap 20 um from the other's. The supply pins are TopMetal1 taps on the north an
 1/10, 3/10, 1/2, 7/10 and 9/10 of the die width: VDD at 190.6, 571.7, 952.8, 1333.9 and 1715.0 um,
 and VSS 20 um east of each. Each macro's supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``, upright
 on Metal4) are crossed by Metal5 straps of their own net.
+
+Spare cells
+-----------
+
+The layout carries groups of spare cells, so that a late functional change can be made in the
+metal layers alone. A group holds the cells that such a change most often needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 2
+     - polarity, and a constant 1 from a tied input
+   * - NAND2, NOR2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 3 each
+     - decodes and gating terms
+   * - AOI21, OAI21
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an added term in a sum of products
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - 1
+     - a select, or an AND with one input inverted when one data input stays tied
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - 1
+     - a conditional inversion, a compare bit
+   * - buffer
+     - ``sg13g2_buf_2``
+     - 1
+     - drive on a long ECO net
+   * - delay
+     - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold on a new short path
+   * - scan flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a new state bit
+   * - tie low
+     - ``sg13g2_tielo``
+     - 5
+     - the group's 32 inputs, at most seven to a tie cell
+
+Every input of a spare, the flop's clock, scan and reset pins included, is tied low, and its
+outputs are left unconnected. The spare flop therefore holds 0, lies off every clock tree and
+adds no sink to ``clk_core``, whose skew has 16 ps of margin with OCV, and no clock power. A flop
+on the tree would cost about 5 to 7 uW at 120 MHz at every load, and the partial-load ratio had
+about 0.3 mW of margin on the last release. The spare flops are on no scan chain. A change that
+takes one joins it to its clock and to a chain by the same metal-only edit.
+
+The groups are placed by ``flow/spares.tcl`` after global placement, ahead of repair, tree, routing
+and fill, and are held from repair and removal (``dont_touch``). Their anchors are the row points
+nearest to a lattice whose diamonds of the reach (160 um) cover the die, and then the row points
+still farther than the reach from any anchor, farthest first, so that the narrow row regions
+between the macro strips get groups of their own. The reach is the pitch of 200 um less half a
+group's length (30 um) and 10 um of legalization, so that every row point has a spare of each kind
+within 200 um, measured from the pin of the nearest one. The floorplan check holds that distance
+for each kind, and the number of each kind, on the placed and the final database.
+
+The pitch follows from the wire that a connection to a spare may add at the slow corner. A route of
+200 um in Manhattan distance runs about 240 um, or 43 fF with the slow corner's 12% over the
+extracted 0.16 fF/um, and 49 fF with two gate loads. An ``sg13g2_nand2_1`` drives that with a
+fall transition of 0.46 ns and a delay of 0.46 ns at the slow corner, under a third of the 1.6 ns
+transition limit and about 6% of the ``clk_core`` period. A spare buffer takes a longer net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - groups
+     - 75 (46 on the lattice, 29 in the row regions between macro strips)
+   * - cells
+     - 1,500 (1,125 logic and flops, 375 tie cells)
+   * - area
+     - 17,282 um2, 2.4% of the cell area of the last release (708,726 um2)
+   * - leakage
+     - 0.22 uW at the typical corner (estimate, from Liberty)
+
+The count is larger than the 1% that a block of open rows would need, because 29 of the groups
+only serve the channels between the macro strips, each less than a group's reach wide.
+
+An antenna violation on an ECO net is repaired without a new cell: the router's repair inserts
+jumpers to a higher layer (``repair_antennas -jumper_only``), which changes only metal. A net that
+still breaks the rule is split by a spare buffer.
+
+Metal-only ECOs
+---------------
+
+A functional change after sign-off is made on the final database as a metal-only ECO, and the
+base's RTL, flow scripts and database stay as they are. Its RTL, model, testbench and test-input
+changes are patches in ``eco/NAME/`` that make applies to a copy under ``build/rtt_engine_NAME/src``,
+and the patched RTL is synthesized there for the equivalence check. The ECO script
+(``eco/NAME/patch.tcl``) then takes free spares, a spare being free while every input is on its
+group's tie net, and connects them by name to the nets of the base. Each gate of the patch takes the
+free spare of its cell nearest to the pins that it joins. A function is taken over at the net that
+its logic gate drives, ahead of any repair buffer: the gate is moved to a new net, and the patch's
+last spare drives the old one, so that every load sees the new function. Gates that no longer drive
+anything stay in place with their outputs left open. No cell is added, removed, resized or moved.
+
+Only the changed nets are routed. The router otherwise moves wires of other nets, clock trunks
+among them, and nothing could then repair the skew without touching the base layers. In a scratch
+session read from DEF (``eco/NAME/route.py``), every other net is made special, with its wires as
+special wires, so that it is only an obstruction. The changed nets are routed globally and in
+detail there, with antenna jumpers, and their wiring is spliced into the patched DEF
+(``eco/NAME/splice.py``). The final stage, the GDS and the views then run on the result as on the
+base's, and the ECO has its own sign-off configuration with the base's limits and a ``[frozen]``
+table that holds the base layers, pins, outline, clock tree and top metal to the base's final
+database.
+
+``make signoff`` builds the base, then ECO 1 from the base's final database, and runs the
+sign-off command and every own check on both. The two ECO 1 steps are ``eco1`` (flow) and the
+ECO's sign-off configuration ``signoff/rtt_engine_eco1.toml``.
