@@ -272,3 +272,4 @@ wire-rc:
 	$(OPENROAD) -python -exit scripts/rc/fit_wire_rc.py --odb $(WIRE_RC_ODB) --spef $(WIRE_RC_SPEF) \
 	  --output flow/wire_rc.tcl > $(BUILD)/wire_rc.log 2>&1 || { tail -n 20 $(BUILD)/wire_rc.log; exit 1; }
 	@sed -n '/^nets:/,$$p' $(BUILD)/wire_rc.log
+include scripts/eco.mk

@@ -1,0 +1,69 @@
+# ECO 1: reserved channel indices are illegal, and ID reads 0x52545402
+ECO1 := build/rtt_engine_eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/cases.patch
+ECO1_RESERVED := 0 1 23 24 25 77 78
+eco1_inputs := $(RTL) $(wildcard model/*.py) $(wildcard tb/*.sv tb/sram/*.sv) $(wildcard tests/cases/*)
+eco1_patch := patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch
+
+.PHONY: eco1-sources eco1-model-test eco1-cases-check eco1-cases-patch
+
+eco1-sources: $(ECO1_SRC)/sources.done
+
+$(ECO1)/sources.sig: $(eco1_inputs) $(ECO1_PATCHES) FORCE
+	$(signature)
+
+# patched copy of rtl/, model/, tb/ and tests/cases/
+$(ECO1_SRC)/sources.done: $(ECO1)/sources.sig
+	@rm -rf $(ECO1_SRC) $(ECO1)/src.new
+	@mkdir -p $(ECO1)/src.new/model $(ECO1)/src.new/tests
+	cp -r rtl tb $(ECO1)/src.new/
+	cp model/*.py $(ECO1)/src.new/model/
+	cp -r tests/cases $(ECO1)/src.new/tests/
+	@for file in $(ECO1_PATCHES); do \
+	  echo "$(eco1_patch) < $$file"; \
+	  (cd $(ECO1)/src.new && $(eco1_patch)) < $$file || { echo "eco1-sources: $$file does not apply"; exit 1; }; \
+	done
+	@if find $(ECO1)/src.new -name '*.rej' -o -name '*.orig' | grep .; then echo "eco1-sources: rejected hunks"; exit 1; fi
+	mv $(ECO1)/src.new $(ECO1_SRC)
+	@touch $@
+
+eco1-model-test: $(ECO1_SRC)/sources.done
+	python3 -m pytest -q -p no:cacheprovider $(ECO1_SRC)/model
+
+# The generator in the copy must write exactly the copy's cases, and only the illegal and reserved
+# sequences may place a descriptor on a reserved channel.
+eco1-cases-check: $(ECO1_SRC)/sources.done
+	@rm -rf $(ECO1)/cases
+	@mkdir -p $(ECO1)/cases
+	python3 $(ECO1_SRC)/model/gen_cases.py --output $(ECO1)/cases
+	diff -r $(ECO1_SRC)/tests/cases $(ECO1)/cases
+	@found=0; \
+	for file in $(ECO1_SRC)/tests/cases/*.desc.hex; do \
+	  case $$file in */illegal.desc.hex|*/reserved.desc.hex) continue ;; esac; \
+	  step=0; \
+	  for word in $$(grep -v '^//' $$file); do \
+	    channel=$$(( 0x$$word & 0x7F )); \
+	    for reserved in $(ECO1_RESERVED); do \
+	      if [ $$channel -eq $$reserved ]; then \
+	        echo "$$file: step $$step ($$word) is on reserved channel $$channel"; found=$$((found + 1)); \
+	      fi; \
+	    done; \
+	    step=$$((step + 1)); \
+	  done; \
+	done; \
+	[ $$found -eq 0 ] || { echo "eco1-cases-check: $$found steps on reserved channels"; exit 1; }
+	@echo "eco1-cases-check: generated cases equal the patched copy, no reserved channel outside illegal and reserved"
+
+# eco/eco1/cases.patch is generated: the base's cases against the output of the generator patched
+# by eco/eco1/model.patch
+eco1-cases-patch:
+	@rm -rf $(ECO1)/cases-patch
+	@mkdir -p $(ECO1)/cases-patch/model $(ECO1)/cases-patch/a/tests $(ECO1)/cases-patch/b/tests/cases
+	cp model/*.py $(ECO1)/cases-patch/model/
+	(cd $(ECO1)/cases-patch && $(eco1_patch)) < eco/eco1/model.patch
+	cp -r tests/cases $(ECO1)/cases-patch/a/tests/
+	python3 $(ECO1)/cases-patch/model/gen_cases.py --output $(ECO1)/cases-patch/b/tests/cases
+	(cd $(ECO1)/cases-patch && diff -ruN a/tests/cases b/tests/cases > cases.diff; test $$? -le 1)
+	sed -E -e '/^diff /d' -e 's/^((---|\+\+\+) [^\t]*)\t.*/\1/' $(ECO1)/cases-patch/cases.diff > eco/eco1/cases.patch
+	@grep -c '^+++ ' eco/eco1/cases.patch
