@@ -1,7 +1,7 @@
 # ECO 1: reserved channel indices are illegal, and ID reads 0x52545402
 ECO1 := build/rtt_engine_eco1
 ECO1_SRC := $(ECO1)/src
-ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/cases.patch
+ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/tb.patch eco/eco1/cases.patch
 ECO1_RESERVED := 0 1 23 24 25 77 78
 eco1_inputs := $(RTL) $(wildcard model/*.py) $(wildcard tb/*.sv tb/sram/*.sv) $(wildcard tests/cases/*)
 eco1_patch := patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch

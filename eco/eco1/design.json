@@ -1,0 +1,115 @@
+{
+  "top": "rtt_engine",
+  "files": [
+    "build/rtt_engine_eco1/src/rtl/rtt_clock_gate.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_sync.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_reset_sync.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_core_reset.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_misr.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_sram_512x16.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_sram_64x64.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_sram_256x32.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_sram_2p_256x32.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_sram_512x64.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_memories.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_regs.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_core_config.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_control.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_capture.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_corr_lane.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_correlator.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_complex_mac.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_fir.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_magnitude.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_search.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_result_queue.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_tap.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_mbist.sv",
+    "build/rtt_engine_eco1/src/rtl/rtt_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rtt_engine_tb",
+    "files": [
+      "build/rtt_engine_eco1/src/tb/rtt_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/rtt_engine_eco1/src/tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=partial",
+      "+test=idle",
+      "+test=boundary",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_all",
+      "+test=regs",
+      "+test=mbist",
+      "+test=mbist_fault +sram_fault=u_cap_a,u_prof_a,u_mag_b,u_acc,u_cal +sram_fault_word=42 +sram_fault_bit=13",
+      "+test=stream",
+      "+test=illegal,edge,reserved"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/rtt_engine_eco1/src/model/rtt_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x16_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_step_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
