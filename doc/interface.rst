@@ -148,8 +148,8 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x52545401
-     - block identifier
+     - by version
+     - block identifier (Versions, below)
    * - 0x04
      - ``CTRL``
      - RW
@@ -316,3 +316,27 @@ to 16 bits by exclusive-OR of its 16-bit slices. With the uniform backgrounds of
 slices of a good 32-bit or 64-bit word cancel, so those macros give signature 0, and a single
 faulty bit still changes it. The fail bits compare every read with its expected background and
 are the pass criterion. ``tdo`` changes on the falling edge of ``tck``.
+
+Versions
+--------
+
+The block exists in two versions, which differ only in the descriptor legality rule and the
+``ID`` value. ECO 1 makes the channel indices that the Bluetooth Core Specification (version 6.0,
+Vol 6, Part H) reserves for channel sounding illegal, which leaves 72 legal channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - ``ID``
+     - A descriptor is legal when
+   * - base
+     - 0x52545401
+     - ``CHANNEL`` is at most 78 and ``LENGTH`` is not 3
+   * - ECO 1
+     - 0x52545402
+     - ``CHANNEL`` is 2 to 22 or 26 to 76 and ``LENGTH`` is not 3
+
+On ECO 1 a descriptor on channel 0, 1, 23, 24, 25, 77 or 78 is handled as every other illegal
+descriptor. The calibration words of those channels stay in the table and can be written and
+read, but no step uses them.
