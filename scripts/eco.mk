@@ -66,4 +66,4 @@ eco1-cases-patch:
 	python3 $(ECO1)/cases-patch/model/gen_cases.py --output $(ECO1)/cases-patch/b/tests/cases
 	(cd $(ECO1)/cases-patch && diff -ruN a/tests/cases b/tests/cases > cases.diff; test $$? -le 1)
 	sed -E -e '/^diff /d' -e 's/^((---|\+\+\+) [^\t]*)\t.*/\1/' $(ECO1)/cases-patch/cases.diff > eco/eco1/cases.patch
-	@grep -c '^+++ ' eco/eco1/cases.patch
+	@echo "eco/eco1/cases.patch: $$(grep -c '^+++ ' eco/eco1/cases.patch) files"
