@@ -105,7 +105,8 @@ incr group_width [expr {$tie_count * [$tie_master getWidth]}]
 # Every input, the flop's clock, scan and reset pins included, is tied low, so that the flop
 # stays off the clock tree and out of the scan chains and holds 0. Outputs stay unconnected.
 set group 0
-set spare_cells 0
+set spares {}
+set spare_nets {}
 foreach index $anchors {
   lassign [lindex $points $index] anchor_x anchor_y row_min row_max
   set x [expr {max($row_min, min($anchor_x - $group_width / 2, $row_max - $group_width))}]
@@ -136,16 +137,25 @@ foreach index $anchors {
     lappend cells $inst
   }
 
-  foreach {tie net} $ties {
-    $net setDoNotTouch 1
-  }
   foreach inst $cells {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
     set x [expr {$x + [[$inst getMaster] getWidth]}]
-    incr spare_cells
+    lappend spares $inst
+  }
+  foreach {tie net} $ties {
+    lappend spare_nets $net
   }
   incr group
 }
+
+# Supplies are joined before the spares are held, because global_connect skips a dont_touch cell.
+global_connect
+foreach inst $spares {
+  $inst setDoNotTouch 1
+}
+foreach net $spare_nets {
+  $net setDoNotTouch 1
+}
+set spare_cells [llength $spares]
 puts [format "spares: %d cells, %d inputs a group on %d tie cells" $spare_cells $input_count $tie_count]
