@@ -369,13 +369,25 @@ proc driver_master {net} {
   return ""
 }
 
+proc tied {inst pin} {
+  set iterm [$inst findITerm $pin]
+  return [expr {$iterm ne "NULL" && [driver_master [$iterm getNet]] in [list [lindex $::tie_low 0] [lindex $::tie_high 0]]}]
+}
+
+# A spare flop has its clock and scan enable tied low and belongs to no chain until an ECO takes it
+# into the logic. Once either pin leaves its tie it counts as an ordinary flop and must be stitched.
 set flops_total 0
 set flops_on_chain 0
 set plain_outside_tap {}
 set tap_on_chain 0
+set spares_set_aside 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential] || [string match *lgcp* [$master getName]]} {
+    continue
+  }
+  if {[string match spare_*_flop_* [$inst getName]] && [tied $inst SCE] && [tied $inst CLK]} {
+    incr spares_set_aside
     continue
   }
   set excluded [string match $scan_excluded [$inst getName]]
@@ -399,7 +411,247 @@ foreach inst [$block getInsts] {
 }
 result [expr {$tap_on_chain == 0}] "$tap_on_chain TAP flops replaced by scan flops (0)"
 result [expr {[llength $plain_outside_tap] == 0}] "[llength $plain_outside_tap] plain flops outside the TAP [join [lrange $plain_outside_tap 0 4] { }]"
-result [expr {$flops_total > 0 && $flops_on_chain == $flops_total}] "$flops_on_chain of $flops_total flops outside the TAP on a chain"
+result [expr {$flops_total > 0 && $flops_on_chain == $flops_total}] "$flops_on_chain of $flops_total flops outside the TAP on a chain, $spares_set_aside spare flops with SCE and CLK tied set aside"
+
+# spare groups
+# The flow settings give the make-up of a group, and this one stands in where they do not.
+if {![info exists spare_group]} {
+  set spare_group {
+    {inv sg13g2_inv_1 2} {nand2 sg13g2_nand2_1 2} {nor2 sg13g2_nor2_1 2} {aoi21 sg13g2_a21oi_1 1}
+    {oai21 sg13g2_o21ai_1 1} {mux2 sg13g2_mux2_1 1} {xor2 sg13g2_xor2_1 1} {buffer sg13g2_buf_2 1}
+    {delay sg13g2_dlygate4sd3_1 1} {flop sg13g2_sdfrbpq_1 1}
+  }
+}
+set spare_kinds [lmap entry $spare_group {lindex $entry 0}]
+
+set spares [dict create]
+set spare_ties [dict create]
+set groups 0
+set misnamed {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_([a-z0-9]+)_(\d+)$} [$inst getName] -> group kind index]} {
+    continue
+  }
+  set groups [expr {max($groups, $group + 1)}]
+  if {$kind eq "tie"} {
+    dict set spare_ties $inst $group
+  } elseif {$kind in $spare_kinds} {
+    dict set spares $inst [list $group $kind]
+  } else {
+    lappend misnamed [$inst getName]
+  }
+}
+result [expr {$groups > 0}] "$groups spare groups"
+result [expr {[llength $misnamed] == 0}] "[llength $misnamed] spare cells of no known kind [join [lrange $misnamed 0 4] { }]"
+
+# tie cells and their nets
+set tie_nets [dict create]
+set bad_ties {}
+set most_loads 0
+dict for {inst group} $spare_ties {
+  set output [$inst findITerm [lindex $tie_low 1]]
+  set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+  regexp {_(\d+)$} [$inst getName] -> index
+  if {[[$inst getMaster] getName] ne [lindex $tie_low 0] || $net eq "NULL" || [$net getName] ne "spare_${group}_low_$index"} {
+    lappend bad_ties [$inst getName]
+    continue
+  }
+  dict set tie_nets $net $group
+  set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+  set most_loads [expr {max($most_loads, $loads)}]
+}
+result [expr {[llength $bad_ties] == 0}] "[dict size $spare_ties] spare tie cells, each a [lindex $tie_low 0] on its spare_<group>_low_<index> net [join [lrange $bad_ties 0 4] { }]"
+result [expr {$most_loads <= 8}] "spare tie nets carry at most $most_loads loads (at most 8)"
+
+# inputs on their own group's ties
+# A spare with an input on a logic net has been taken into the design by an ECO. Its other inputs
+# may stay on their ties, and it keeps its name. A spare flop on a clock net must be on a chain.
+proc clock_net {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] in {clk_core clk_reg tck}}]
+    }
+    set input ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *lgcp* $master]} {
+          set input [$inst findITerm CLK]
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+          set input [$inst findITerm A]
+        }
+      }
+    }
+    if {$input eq ""} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+set taken {}
+set bad_inputs {}
+set tied_inputs 0
+set logic_inputs 0
+set busy_outputs {}
+set spare_flops 0
+set clocked_flops 0
+set unchained_flops {}
+dict for {inst entry} $spares {
+  lassign $entry group kind
+  set on_logic 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {$net eq "NULL"} {
+      lappend bad_inputs "$pin open"
+    } elseif {[dict exists $tie_nets $net]} {
+      if {[dict get $tie_nets $net] == $group} {
+        incr tied_inputs
+      } else {
+        lappend bad_inputs "$pin on [$net getName]"
+      }
+    } elseif {[driver_master $net] in [list "" [lindex $tie_low 0] [lindex $tie_high 0]]} {
+      lappend bad_inputs "$pin on [$net getName], [expr {[driver_master $net] eq "" ? "undriven" : "a tie of the design"}]"
+    } else {
+      incr logic_inputs
+      set on_logic 1
+    }
+  }
+  if {$kind eq "flop"} {
+    incr spare_flops
+    if {[clock_net [[$inst findITerm CLK] getNet]]} {
+      incr clocked_flops
+      if {[tied $inst SCD]} {
+        lappend unchained_flops [$inst getName]
+      }
+    }
+  }
+  if {$on_logic} {
+    lappend taken [$inst getName]
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend busy_outputs "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result [expr {[llength $bad_inputs] == 0}] "$tied_inputs spare inputs on their group's tie nets, $logic_inputs on logic nets, [llength $bad_inputs] elsewhere [join [lrange $bad_inputs 0 4] {, }]"
+puts $report "note [llength $taken] spares taken into the logic [join $taken { }]"
+puts "note [llength $taken] spares taken into the logic [join $taken { }]"
+result [expr {[llength $busy_outputs] == 0}] "[llength $busy_outputs] outputs of untaken spares drive a load or a scan chain [join [lrange $busy_outputs 0 4] { }]"
+result [expr {[llength $unchained_flops] == 0}] "$clocked_flops of $spare_flops spare flops with CLK on a clock net, [llength $unchained_flops] of them on no scan chain [join [lrange $unchained_flops 0 4] { }]"
+
+# count and spread of each kind
+# Groups stand on a square grid at the pitch, so a point of a row lies within half a pitch of a
+# group in x and in y, which bounds the Manhattan distance by one pitch. Rows are sampled every
+# 5 um, which can read the largest distance up to 2.5 um short.
+set sample_step 5.0
+if {![info exists spare_pitch]} {
+  result 0 "flow settings give no spare_pitch"
+  set spare_pitch 0.0
+}
+set row_points [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {0.5 * [microns [expr {[$box yMin] + [$box yMax]}]]}]
+  set x0 [microns [$box xMin]]
+  set x1 [microns [$box xMax]]
+  set xs {}
+  for {set x $x0} {$x < $x1} {set x [expr {$x + $sample_step}]} {
+    lappend xs $x
+  }
+  lappend xs $x1
+  dict lappend row_points $y {*}$xs
+}
+
+proc farthest_point {places row_points} {
+  set places [lsort -real -index 0 $places]
+  set farthest 0.0
+  dict for {y xs} $row_points {
+    set left {}
+    set best Inf
+    foreach place $places {
+      lassign $place px py
+      set best [expr {min($best, abs($y - $py) - $px)}]
+      lappend left $best
+    }
+    set right {}
+    set best Inf
+    foreach place [lreverse $places] {
+      lassign $place px py
+      set best [expr {min($best, abs($y - $py) + $px)}]
+      lappend right $best
+    }
+    set right [lreverse $right]
+    set count [llength $places]
+    set index 0
+    foreach x [lsort -real $xs] {
+      while {$index < $count && [lindex $places $index 0] <= $x} {
+        incr index
+      }
+      set distance Inf
+      if {$index > 0} {
+        set distance [expr {[lindex $left [expr {$index - 1}]] + $x}]
+      }
+      if {$index < $count} {
+        set distance [expr {min($distance, [lindex $right $index] - $x)}]
+      }
+      set farthest [expr {max($farthest, $distance)}]
+    }
+  }
+  return $farthest
+}
+
+set line [format "%-6s %-20s %5s %8s %5s %13s" kind master count expected taken "farthest (um)"]
+puts $report "     $line"
+puts "     $line"
+foreach entry $spare_group {
+  lassign $entry kind master count
+  set found 0
+  set places {}
+  set wrong_master 0
+  set per_group [dict create]
+  dict for {inst spare} $spares {
+    if {[lindex $spare 1] ne $kind} {
+      continue
+    }
+    incr found
+    dict incr per_group [lindex $spare 0]
+    if {[[$inst getMaster] getName] ne $master} {
+      incr wrong_master
+    }
+    set box [$inst getBBox]
+    lappend places [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  set short 0
+  for {set group 0} {$group < $groups} {incr group} {
+    if {![dict exists $per_group $group] || [dict get $per_group $group] != $count} {
+      incr short
+    }
+  }
+  set farthest [expr {[llength $places] ? [farthest_point $places $row_points] : Inf}]
+  set taken_count [llength [lsearch -all -glob $taken spare_*_${kind}_*]]
+  set ok [expr {$groups > 0 && $short == 0 && $wrong_master == 0 && $farthest <= $spare_pitch}]
+  set text [format "%-6s %-20s %5d %8d %5d %13.1f" $kind $master $found [expr {$groups * $count}] $taken_count $farthest]
+  if {$short} {
+    append text ", short in $short of $groups groups"
+  }
+  if {$wrong_master} {
+    append text ", $wrong_master of another master"
+  }
+  result $ok "$text (at most $spare_pitch)"
+}
 
 close $report
 if {$failures > 0} {
