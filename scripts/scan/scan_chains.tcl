@@ -178,11 +178,26 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 
 # scan flops that no chain passes through
+# Spare flops are placed for metal-only ECOs with SCE and CLK tied low, so they are set aside while
+# both pins still come from a tie cell. An ECO that takes a spare flop into the logic must stitch
+# it into a chain, because it is then checked like any other scan flop.
+proc tied {pin} {
+  return [expr {[lindex [source_port $pin] 0] in {sg13g2_tielo sg13g2_tiehi}}]
+}
 set unchained {}
+set set_aside 0
 dict for {cell_name chain} $scan_flops {
-  if {$chain eq ""} {
-    lappend unchained $cell_name
+  if {$chain ne ""} {
+    continue
   }
+  if {[string match spare_*_flop_* $cell_name]} {
+    set cell [get_cells $cell_name]
+    if {[tied [pin_of $cell SCE]] && [tied [pin_of $cell CLK]]} {
+      incr set_aside
+      continue
+    }
+  }
+  lappend unchained $cell_name
 }
 if {[llength $unchained] > 0} {
   lappend failures "[llength $unchained] scan flops on no chain, first [lindex $unchained 0]"
@@ -190,7 +205,7 @@ if {[llength $unchained] > 0} {
 
 set report [open $report_file w]
 puts $report "netlist $netlist"
-puts $report "scan flops [dict size $scan_flops], on chains [expr {[dict size $scan_flops] - [llength $unchained]}]"
+puts $report "scan flops [dict size $scan_flops], on chains [expr {[dict size $scan_flops] - [llength $unchained] - $set_aside}], spare flops with SCE and CLK tied set aside $set_aside"
 puts $report ""
 puts $report [format "%-5s %-8s %6s %-8s %s" chain clock length inverted "first flop ... last flop"]
 foreach line $lines {
@@ -211,4 +226,4 @@ if {[llength $failures] > 0} {
   }
   exit 1
 }
-puts "scan chains: $chain_count traced"
+puts "scan chains: $chain_count traced, $set_aside spare flops with SCE and CLK tied set aside"
