@@ -28,13 +28,14 @@ if {$sessions eq ""} {
 }
 
 # session results
-set field_counts {clock 13 pins 4 slew 8 slew_over 6 unclocked 2}
+set field_counts {clock 13 pins 4 slew 8 slew_over 6 unclocked 2 spare 2}
 set rows {}
 set parasitics {}
 set pin_counts {}
 set slew_rows {}
 set slew_overs {}
 set unclocked {}
+set spare_pins {}
 set misses {}
 foreach file $sessions {
   if {![file exists $file]} {
@@ -98,6 +99,9 @@ foreach file $sessions {
       }
       unclocked {
         lappend unclocked [list $mode $corner [lindex $fields 1]]
+      }
+      spare {
+        dict set spare_pins "$mode $corner" [lindex $fields 1]
       }
     }
   }
@@ -199,6 +203,14 @@ foreach key [lrange [dict keys $overs] 0 49] {
 }
 if {[dict size $overs] > 50} {
   lappend lines "over: [expr {[dict size $overs] - 50}] more"
+}
+
+lappend lines ""
+set values [lsort -unique [dict values $spare_pins]]
+if {[dict size $spare_pins] == [llength $sessions] && [llength $values] == 1} {
+  lappend lines "Spare flops with CLK on a tie cell, not counted as unclocked: $values"
+} else {
+  lappend lines "Spare flops with CLK on a tie cell, not counted as unclocked: [join [dict values [dict map {session count} $spare_pins {format "%s %s" $session $count}]] {, }]"
 }
 
 if {$unclocked ne ""} {

@@ -418,11 +418,23 @@ foreach derates {ocv none} {
 }
 
 # clock pins that no clock reaches
+# Spare flops (spare_*_flop_*) stand off the clock with CLK on a tie cell until an ECO takes them,
+# so their clock pins are counted apart rather than failed.
+set spare_pins 0
 foreach pin [get_pins -hierarchical -filter "is_clock == 1" *] {
-  if {[get_property $pin clocks] eq ""} {
-    puts $results "unclocked\t[get_full_name $pin]"
+  if {[get_property $pin clocks] ne ""} {
+    continue
   }
+  if {[string match spare_*_flop_*/CLK [get_full_name $pin]]} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {$driver ne "" && [get_property [get_cells -of_objects $driver] ref_name] in [list [lindex $tie_low 0] [lindex $tie_high 0]]} {
+      incr spare_pins
+      continue
+    }
+  }
+  puts $results "unclocked\t[get_full_name $pin]"
 }
+puts $results "spare\t$spare_pins"
 close $sink_list
 close $results
 file rename -force $out_file.tmp $out_file
