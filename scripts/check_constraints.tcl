@@ -12,9 +12,33 @@ read_sdc flow/constraints/$mode.sdc
 set failures 0
 
 # every endpoint constrained, every clock defined, no loop
+# Spare flops (spare_*_flop_*) keep CLK on a tie cell until an ECO takes them, so register clock
+# pins without a clock are listed here rather than by check_setup, with those flops counted apart.
 puts "check_setup $mode begin"
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -no_input_delay -loops -generated_clocks
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_input_delay -loops -generated_clocks
+set unclocked {}
+set spare_pins 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin clocks] ne ""} {
+    continue
+  }
+  if {[string match spare_*_flop_*/CLK [get_full_name $pin]]} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {$driver ne "" && [get_property [get_cells -of_objects $driver] ref_name] in [list [lindex $tie_low 0] [lindex $tie_high 0]]} {
+      incr spare_pins
+      continue
+    }
+  }
+  lappend unclocked [get_full_name $pin]
+}
+if {[llength $unclocked] > 0} {
+  puts "Warning: [llength $unclocked] register clock pins without a clock"
+  foreach pin $unclocked {
+    puts "  $pin"
+  }
+}
 puts "check_setup $mode end"
+puts "spare flops with CLK on a tie cell, not counted as unclocked: $spare_pins"
 
 # macros placed, inside the die, apart
 set block [ord::get_db_block]
