@@ -422,7 +422,10 @@ if {![info exists spare_group]} {
     {delay sg13g2_dlygate4sd3_1 1} {flop sg13g2_sdfrbpq_1 1}
   }
 }
-set spare_kinds [lmap entry $spare_group {lindex $entry 0}]
+set spare_kinds {}
+foreach {kind master count} [concat {*}$spare_group] {
+  lappend spare_kinds $kind
+}
 
 set spares [dict create]
 set spare_ties [dict create]
@@ -553,9 +556,9 @@ result [expr {[llength $busy_outputs] == 0}] "[llength $busy_outputs] outputs of
 result [expr {[llength $unchained_flops] == 0}] "$clocked_flops of $spare_flops spare flops with CLK on a clock net, [llength $unchained_flops] of them on no scan chain [join [lrange $unchained_flops 0 4] { }]"
 
 # count and spread of each kind
-# Groups stand on a square grid at the pitch, so a point of a row lies within half a pitch of a
-# group in x and in y, which bounds the Manhattan distance by one pitch. Rows are sampled every
-# 5 um, which can read the largest distance up to 2.5 um short.
+# Every row point must have a spare of each kind within the pitch, the bound from which the flow
+# derives its group spacing. Rows are sampled every 5 um, so the largest distance can read up to
+# 2.5 um short.
 set sample_step 5.0
 if {![info exists spare_pitch]} {
   result 0 "flow settings give no spare_pitch"
@@ -616,8 +619,7 @@ proc farthest_point {places row_points} {
 set line [format "%-6s %-20s %5s %8s %5s %13s" kind master count expected taken "farthest (um)"]
 puts $report "     $line"
 puts "     $line"
-foreach entry $spare_group {
-  lassign $entry kind master count
+foreach {kind master count} [concat {*}$spare_group] {
   set found 0
   set places {}
   set wrong_master 0
