@@ -463,7 +463,9 @@ Test
 ----
 
 Every flop outside the TAP is a scan flop on one of eight chains, seven on ``clk_core`` and one on
-``clk_reg``. The TAP's own state is left out, because it selects the test mode. ``test_mode`` bypasses
+``clk_reg``. The TAP's own state is left out, because it selects the test mode. Spare flops
+(``spare_*_flop_*``) are also left out while their clock and scan enable stay tied low, and an ECO
+that takes one into the logic stitches it into a chain. ``test_mode`` bypasses
 the reset synchronizers and holds ``BIST_EN``, ``MEN`` and ``BIST_MEN`` of every macro low.
 ``scan_en`` opens every clock gate and holds every memory enable low.
 
@@ -521,6 +523,9 @@ unit runs have gates of their own, opened by the group's load condition: the MAC
 product and sum stages, the FIR's output register, point index and step parameters, and each
 stage of the magnitude pipeline. The MAC's q coefficient and its two q products keep their clock
 stopped through a run of real coefficients, since they hold zero until the next complex one.
+
+The gated-flop share counts every flop, so the spare flops, whose clock is tied low, count as
+ungated.
 
 Clock tree
 ----------
