@@ -558,7 +558,7 @@ result [expr {[llength $unchained_flops] == 0}] "$clocked_flops of $spare_flops 
 # count and spread of each kind
 # Every row point must have a spare of each kind within the pitch, the bound from which the flow
 # derives its group spacing. Rows are sampled every 5 um, so the largest distance can read up to
-# 2.5 um short.
+# 2.5 um short. Taken spares still count, so that an ECO database is held to its base layout.
 set sample_step 5.0
 if {![info exists spare_pitch]} {
   result 0 "flow settings give no spare_pitch"
