@@ -254,9 +254,16 @@ $(ECO1)/metal.sig: $(ECO1)/patched.def flow/config.tcl flow/routing.tcl eco/eco1
 	$(signature)
 
 $(ECO1)/metal.odb: $(ECO1)/metal.sig
-	$(call run_eco1,route,env ECO_DIR=$(ECO1) $(OPENROAD) -python -no_init -exit eco/eco1/route.py)
+	@rm -f $(ECO1)/freed_nets.txt
+	@for attempt in 1 2 3 4; do \
+	  echo "eco1 route, attempt $$attempt: $(ECO1)/route_$$attempt.log"; \
+	  env ECO_DIR=$(ECO1) $(OPENROAD) -python -no_init -exit eco/eco1/route.py > $(ECO1)/route_$$attempt.log 2>&1; status=$$?; \
+	  grep '^eco1 route' $(ECO1)/route_$$attempt.log; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ] || [ $$attempt -eq 4 ]; then tail -n 20 $(ECO1)/route_$$attempt.log; exit 1; fi; \
+	done
 	$(call run_eco1,splice,$(PYTHON_EXE) eco/eco1/splice.py $(ECO1)/patched.def $(ECO1)/changed_routed.def \
-	  $(ECO1)/changed_nets.txt $(ECO1)/spliced.def)
+	  $(ECO1)/rerouted_nets.txt $(ECO1)/spliced.def)
 	$(call run_eco1,merge,env ECO_DIR=$(ECO1) $(OPENROAD) -no_init -exit eco/eco1/merge.tcl)
 endif
 

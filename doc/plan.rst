@@ -786,9 +786,10 @@ for each kind, and the number of each kind, on the placed and the final database
 
 The pitch follows from the wire that a connection to a spare may add at the slow corner. A route of
 200 um in Manhattan distance runs about 240 um, or 43 fF with the slow corner's 12% over the
-extracted 0.16 fF/um, and 49 fF with two gate loads. An ``sg13g2_nand2_1`` drives that with a
-fall transition of 0.46 ns and a delay of 0.46 ns at the slow corner, under a third of the 1.6 ns
-transition limit and about 6% of the ``clk_core`` period. A spare buffer takes a longer net.
+extracted 0.16 fF/um, and 49 fF with two gate loads. The weakest spare, ``sg13g2_o21ai_1``, drives
+that with a rising transition of 0.77 ns and a delay of 0.65 ns at the slow corner, under half
+the 1.6 ns transition limit and about 8% of the ``clk_core`` period (``sg13g2_nand2_1``: 0.46 and
+0.46 ns). A spare buffer takes a longer net.
 
 .. list-table::
    :header-rows: 1
@@ -808,14 +809,20 @@ The count is larger than the 1% that a block of open rows would need, because 29
 only serve the channels between the macro strips, each less than a group's reach wide.
 
 An antenna violation on an ECO net is repaired without a new cell: the router's repair inserts
-jumpers to a higher layer (``repair_antennas -jumper_only``), which changes only metal. A net that
-still breaks the rule is split by a spare buffer.
+jumpers to a higher layer (``repair_antennas -jumper_only``), which changes only metal. The ECO
+stops if a violation remains, and such a net is then split by a spare buffer in the patch.
+
+Taking a spare flop joins its clock pin to a leaf net of a clock tree, so that leaf net is
+rerouted, the tree gains a sink, and the clock check's skew must be measured again. Such an ECO
+lists that net and sink as exceptions to its frozen clock tree, with the skew as the reason. The
+flop also joins its reset net and, by the same edit, a scan chain.
 
 Metal-only ECOs
 ---------------
 
 A functional change after sign-off is made on the final database as a metal-only ECO, and the
-base's RTL, flow scripts and database stay as they are. Its RTL, model, testbench and test-input
+base's RTL, flow scripts and database stay as they are. The base is the layout with spare cells,
+signed off on its own, so its masks below the metal stay in use. Its RTL, model, testbench and test-input
 changes are patches in ``eco/NAME/`` that make applies to a copy under ``build/rtt_engine_NAME/src``,
 and the patched RTL is synthesized there for the equivalence check. The ECO script
 (``eco/NAME/patch.tcl``) then takes free spares, a spare being free while every input is on its
@@ -829,8 +836,11 @@ Only the changed nets are routed. The router otherwise moves wires of other nets
 among them, and nothing could then repair the skew without touching the base layers. In a scratch
 session read from DEF (``eco/NAME/route.py``), every other net is made special, with its wires as
 special wires, so that it is only an obstruction. The changed nets are routed globally and in
-detail there, with antenna jumpers, and their wiring is spliced into the patched DEF
-(``eco/NAME/splice.py``). The final stage, the GDS and the views then run on the result as on the
+detail there, with antenna jumpers. The base router has laid wires of other nets over the open
+output pins of spares, and such a wire can leave a pin no access. The signal nets that the
+router's markers name are then freed, their wires cut, and the session runs again with them, up
+to four times. A clock net is never freed, and the ECO stops instead. The wiring of every routed
+net is spliced into the patched DEF (``eco/NAME/splice.py``). The final stage, the GDS and the views then run on the result as on the
 base's, and the ECO has its own sign-off configuration with the base's limits and a ``[frozen]``
 table that holds the base layers, pins, outline, clock tree and top metal to the base's final
 database.

@@ -145,7 +145,7 @@ set spare_group {
   flop sg13g2_sdfrbpq_1 1
 }
 set spare_pitch 200.0
-set spare_reach 160.0
+set spare_reach [expr {$spare_pitch - 40.0}]
 set spare_sample 20.0
 set spare_tie_fanout 7
 

@@ -37,7 +37,7 @@ puts [exec cat $report]
 
 # changed nets and the clock
 set clock_nets 0
-set stream [open $build_dir/changed_nets.txt]
+set stream [open $build_dir/rerouted_nets.txt]
 set changed [split [string trim [read $stream]] \n]
 close $stream
 foreach name $changed {

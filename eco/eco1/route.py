@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 import odb
@@ -20,9 +21,20 @@ block = openroad.get_db_block()
 
 with open(f"{out_dir}/changed_nets.txt") as names:
     changed = set(names.read().split())
-missing = [name for name in changed if block.findNet(name) is None]
+freed = set()
+if os.path.exists(f"{out_dir}/freed_nets.txt"):
+    with open(f"{out_dir}/freed_nets.txt") as names:
+        freed = set(names.read().split()) - changed
+rerouted = changed | freed
+missing = [name for name in rerouted if block.findNet(name) is None]
 if missing:
-    sys.exit(f"eco1 route: {len(missing)} changed nets not in the patched layout, first {missing[0]}")
+    sys.exit(f"eco1 route: {len(missing)} nets to route not in the patched layout, first {missing[0]}")
+for name in sorted(freed):
+    net = block.findNet(name)
+    if net.getSigType() == "CLOCK":
+        sys.exit(f"eco1 route: clock net {name} listed as freed")
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
 
 # held nets
 # The router moves wires of nets that it was not asked to route, clock trunks too. Every net but
@@ -32,7 +44,7 @@ if missing:
 held = 0
 shapes = 0
 for net in block.getNets():
-    if net.getName() in changed or net.isSpecial():
+    if net.getName() in rerouted or net.isSpecial():
         continue
     wire = net.getWire()
     if wire is not None:
@@ -54,23 +66,59 @@ for net in block.getNets():
         odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
-print(f"eco1 route: {held} nets held with {shapes} shapes, {len(changed)} to route")
+print(f"eco1 route: {held} nets held with {shapes} shapes, {len(rerouted)} to route, {len(freed)} of them freed")
 
 # global and detailed route of the changed nets
 # Jumpers repair antenna ratios without a new cell, since the base layers stay as they are.
 tcl("set_routing_layers -signal $route_layers -clock $route_layers")
 tcl("foreach {layer adjustment} $groute_adjustment { set_global_routing_layer_adjustment $layer $adjustment }")
-tcl(f"global_route -congestion_report_file {out_dir}/route_congestion.rpt -verbose")
-for round in range(3):
+
+
+def route(name):
+    tcl(f"global_route -congestion_report_file {out_dir}/{name}_congestion.rpt -verbose")
     tcl("repair_antennas -jumper_only -iterations 5 -ratio_margin 10")
-    tcl(f"detailed_route -output_drc {out_dir}/route_drc.rpt -verbose 1")
+    tcl(f"detailed_route -output_drc {out_dir}/{name}_drc.rpt -droute_end_iter 10 -verbose 1")
+    with open(f"{out_dir}/{name}_drc.rpt") as report:
+        return report.read()
+
+
+# A held wire can cover the only access to a spare's pin, or stand too close to a pin that a
+# changed net must reach. The signal nets that the router's markers name besides the ones routed
+# here are then freed, and make runs this session again with them (exit status 3). A clock net is
+# never freed.
+markers = route("route")
+count = markers.count("violation type")
+print(f"eco1 route: {count} routing markers")
+if count:
+    neighbours = set()
+    for name in re.findall(r"net:(\S+)", markers):
+        net = block.findNet(name)
+        if net is None or name in rerouted or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        if net.getSigType() == "CLOCK":
+            sys.exit(f"eco1 route: clock net {name} stands in the way of a changed net")
+        neighbours.add(name)
+    if not neighbours:
+        sys.exit("eco1 route: the changed nets are not routed clean")
+    with open(f"{out_dir}/freed_nets.txt", "a") as names:
+        names.write("\n".join(sorted(neighbours)) + "\n")
+    print(f"eco1 route: {len(neighbours)} neighbouring nets to free: {' '.join(sorted(neighbours))}")
+    sys.exit(3)
+
+for round in range(3):
     violations = int(tcl(f"check_antennas -report_file {out_dir}/route_antenna_{round}.rpt"))
     print(f"eco1 route: antenna round {round}: {violations} nets over the ratio")
     if violations == 0:
         break
-with open(f"{out_dir}/route_drc.rpt") as report:
-    markers = report.read().count("violation type")
-print(f"eco1 route: {markers} routing markers")
-if violations or markers:
-    sys.exit("eco1 route: the changed nets are not routed clean")
+    tcl("repair_antennas -jumper_only -iterations 5 -ratio_margin 10")
+    tcl(f"detailed_route -output_drc {out_dir}/route_antenna_drc.rpt -verbose 1")
+    with open(f"{out_dir}/route_antenna_drc.rpt") as report:
+        if "violation type" in report.read():
+            sys.exit("eco1 route: the antenna repair left routing markers")
+if violations:
+    sys.exit("eco1 route: antenna violations remain")
+
+with open(f"{out_dir}/rerouted_nets.txt", "w") as names:
+    names.write("\n".join(sorted(rerouted)) + "\n")
+print(f"eco1 route: {len(rerouted)} nets rerouted, {len(freed)} of them neighbours")
 tcl(f"write_def {out_dir}/changed_routed.def")
