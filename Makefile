@@ -280,3 +280,18 @@ wire-rc:
 	  --output flow/wire_rc.tcl > $(BUILD)/wire_rc.log 2>&1 || { tail -n 20 $(BUILD)/wire_rc.log; exit 1; }
 	@sed -n '/^nets:/,$$p' $(BUILD)/wire_rc.log
 include scripts/eco.mk
+
+# metal that ECO 1 added (and removed, on datatype 99) against the base, for the run record
+.PHONY: eco1-picture
+eco1-picture:
+	$(PYTHON_EXE) scripts/eco/eco_picture.py $(BUILD)/final.gds $(ECO1)/final.gds $(ECO1)/eco_changed.png \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+# spare tables of doc/integration.rst, from the hand-off database (ECO 1's)
+SPARE_ODB ?= $(ECO1)/final.odb
+
+.PHONY: spare-tables
+spare-tables:
+	@test -n "$(INTEGRATION_RUN)" || { echo "name the run: make spare-tables INTEGRATION_RUN=NAME"; exit 1; }
+	INTEGRATION_RUN=$(INTEGRATION_RUN) SPARE_ODB=$(SPARE_ODB) $(OPENROAD) -no_init -exit scripts/views/spare_tables.tcl \
+	  > $(BUILD)/spare_tables.log 2>&1 || { tail -n 20 $(BUILD)/spare_tables.log; exit 1; }

@@ -26,7 +26,10 @@ script, on trial p1 (that ECO from rel-1.2a's routed database) and on trial e9, 
 release candidate's ECO had begun. The row P33 and the changed results of P27 and P29 to P32 come
 from a review of ``30cd08f``, which runs that step in the first round only and checks its stops,
 made on its plan text and script and on trial q1 (that ECO from release 1.2's routed database)
-beside trial p1.
+beside trial p1. The rows S1 to S5 are faults that a review of the plan for spare cells and ECO 1
+found before its work began, and the rows S6 to S14 come from a review of the spare-cell plan and
+the ECO's method, made on the plan text and scripts of ``e1c4ce1`` and on trial S1 (the base with
+spare cells) up to its final database, before ECO 1's trial was routed.
 
 .. list-table::
    :header-rows: 1
@@ -563,3 +566,122 @@ beside trial p1.
      - the harness's runs with a misspelt stop, a stop off the tree and the input ``final``
      - each stopped with its own message; the input guard and the two log lines ran after trial q1
        and in no full ECO
+   * - S1
+     - A reserved descriptor with ``FIRST`` or ``LAST`` must close the sum as any illegal descriptor
+       does, and one with neither flag must leave it as it is. A rule that only drops the step
+       would keep an open sum open across it.
+     - high
+     - The patched model handles a reserved channel exactly as any illegal descriptor, and the
+       RTL patch only widens the legality rule that the sum logic already reads.
+     - the test ``reserved`` against the patched model, in the run ``illegal,edge,reserved``
+     - ECO 1's bench passes its 12 runs (``--only lock,design,bench``); see the ECO 1 trial
+   * - S2
+     - The base's cases put steps on channels that become reserved: partial32's step 1 on
+       channel 23 (the partial-load workload), edge and mixed on 0 and 78, faint on 24 and 25, and
+       the memory BIST start in mid-step waits on partial32's step 1. Run as they are, those tests
+       and the power workload would lose steps on ECO 1.
+     - high
+     - The patch of the case generator moves each of them to a legal channel that keeps the step's
+       purpose (the new extremes 2 and 76 for edge and mixed).
+     - ``make eco1-cases-check``: the generator's output equals the patched cases, and no reserved
+       channel appears outside ``illegal`` and ``reserved``
+     - pass
+   * - S3
+     - The ECO's reroute could move clock wires, clock trunks included, where nothing may repair
+       the skew, which has 16 ps of margin with OCV.
+     - high
+     - Every net but the changed ones is made special in the routing session and kept as it was.
+       A clock net is never freed; the ECO stops instead.
+     - ``eco/eco1/report.tcl``'s count of rerouted clock nets, the frozen check's clock tree,
+       and the clock check on ECO 1
+     - trial S1: 86 nets rerouted, none a clock net; frozen passes; clock check passes
+   * - S4
+     - Spare flops on the clock tree cost about 5 to 7 uW each at every load against a
+       partial-load margin of about 0.3 mW, and add sinks to a tree with 16 ps of skew margin.
+     - medium
+     - Spare flops have their clock pin tied low, off every tree; the checks that look for
+       unclocked registers set them aside by name while their clock and scan enable stay tied.
+     - the power check and clock check on the base with spares
+     - see the spare-cell base trial in runs/25_spare_cells_and_eco1.rst
+   * - S5
+     - A thirteenth bench run for the new test exceeds the twelve that sign-off takes.
+     - medium
+     - The test ``reserved`` joins the run ``illegal,edge``.
+     - ECO 1's design check in CI
+     - pass: 14 of 14 design items, 12 runs
+   * - S6
+     - ECO 1 could not be built at the reviewed commit: ``eco1-sources``, the bench, model and case
+       patches and ECO 1's sign-off configuration were not there yet.
+     - high
+     - They landed with the ECO's bench work (``scripts/eco.mk``, ``eco/eco1/*.patch``,
+       ``signoff/rtt_engine_eco1.toml`` with its ``[frozen]`` table).
+     - ``make eco1`` and ``signoff run signoff/rtt_engine_eco1.toml``
+     - trial S1's ECO 1 built through GDS and views
+   * - S7
+     - On trial S1's final database the changed nets did not route clean: 14 Metal2 markers, nine
+       of them where held wires of other nets cover the open output pins of taken spares, and the
+       rest at pins of rerouted base nets.
+     - high
+     - The routing session frees the signal nets that the markers name and routes again, never a
+       clock net. A better fix, not made, keeps Metal2 off the spares' output pins in the base's
+       own routing, so that no neighbour needs to move.
+     - ECO 1 on trial S1
+     - 10 and then 1 neighbours freed, 0 markers, 0 antenna violations; 86 nets rerouted against
+       75 changed
+   * - S8
+     - The spares' supply pins were never connected: ``global_connect`` skips a ``dont_touch``
+       cell (ODB-0383), so all 3,000 supply pins of trial S1's spares had no net, and CI's flow
+       check fails on them.
+     - high
+     - ``flow/spares.tcl`` runs ``global_connect`` before it holds the spares (``7ec371c``).
+     - ``make flow-check`` on the placed database, and sign-off's grid and LVS
+     - trial S2 (the fixed flow); trial S1 had its spares joined by script on its ECO database
+   * - S9
+     - The tied spare flops fail three checks: the constraint check's ``check_setup -no_clock``,
+       the scan check (75 scan flops on no chain) and the clock check (75 clock pins without a
+       clock).
+     - high
+     - Each check sets aside exactly the spare flops whose clock and scan enable come from a tie
+       cell, prints their number, and fails on any other.
+     - the three checks on trial S1, and each on a bad input (a design flop moved off its clock,
+       a spare flop's scan enable moved to ``scan_en``)
+     - pass on trial S1; each bad input fails
+   * - S10
+     - Taking a spare flop joins its clock pin to a leaf clock net, which reroutes that net, adds a
+       sink to the frozen clock tree and breaks the rule that no clock net is rerouted.
+     - medium
+     - The plan states that such an ECO lists the leaf net and sink as exceptions of its frozen
+       clock tree and measures the skew again. ECO 1 takes no flop.
+     - none yet; a later ECO that takes a flop
+     - open
+   * - S11
+     - The plan named a floorplan check of the spares that did not exist yet.
+     - medium
+     - The floorplan check holds the count of each kind, the ties, and the distance from every
+       row point to each kind against the pitch.
+     - ``make floorplan-check``, and a copy with one group removed and one with a smaller pitch
+     - pass on trial S1 (largest 192.8 um for the inverters, limit 200 um); both bad inputs fail
+   * - S12
+     - ECO 1 starts from a newly placed and routed base with spares, not from release 1.2, whose
+       layout has none.
+     - medium
+     - The plan states that the base with spares is signed off on its own and is the ECO's
+       frozen start.
+     - the base's own sign-off run
+     - see runs/25_spare_cells_and_eco1.rst
+   * - S13
+     - The pitch derivation quoted the strongest gate in the mix. At 49 fF ``sg13g2_o21ai_1``
+       rises in 0.77 ns with 0.65 ns of delay at the slow corner, not 0.46 ns.
+     - low
+     - The plan quotes the weakest kind. The limit of 1.6 ns still holds.
+     - recomputed from the Liberty
+     - closed
+   * - S14
+     - The routing session set 4 threads, the antenna fallback (a spare buffer) is not in the
+       script, and the reach was typed in apart from the pitch.
+     - low
+     - The reach is derived from the pitch, and the plan says the ECO stops on an antenna
+       violation, for a buffer to be added to the patch. The thread count is the flow's pinned
+       count for routing.
+     - reading
+     - closed

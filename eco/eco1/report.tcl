@@ -20,7 +20,7 @@ close $stream
 # worst paths through each taken spare
 set report $build_dir/eco_timing.txt
 set stream [open $report w]
-puts $stream [format "%-22s %-16s %9s %9s %7s %8s" spare cell setup hold slew "net um"]
+puts $stream [format "%-22s %-16s %9s %9s %7s %8s" spare cell setup hold slew "HPWL um"]
 foreach name $taken {
   set inst [$block findInst $name]
   set output [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "X"}]
@@ -29,7 +29,8 @@ foreach name $taken {
   set hold [get_property [lindex [find_timing_paths -through $pin -path_delay min -corner fast] 0] slack]
   set slew [get_property $pin slew_max]
   set net [[$inst findITerm $output] getNet]
-  set length [expr {[$net getWire] eq "NULL" ? 0.0 : double([[$net getWire] getLength]) / [$block getDbUnitsPerMicron]}]
+  set box [$net getTermBBox]
+  set length [expr {double([$box dx] + [$box dy]) / [$block getDbUnitsPerMicron]}]
   puts $stream [format "%-22s %-16s %9.3f %9.3f %7.3f %8.1f" $name [[$inst getMaster] getName] $setup $hold $slew $length]
 }
 close $stream
@@ -68,6 +69,6 @@ foreach name $changed {
 }
 set dbu [$block getDbUnitsPerMicron]
 set margin [expr {60 * $dbu}]
-save_image -resolution 0.5 -area [list [expr {($x_min - $margin) / double($dbu)}] [expr {($y_min - $margin) / double($dbu)}] \
+save_image -resolution 0.5 -display_option {{Nets/Signal} false} -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} -display_option {{Nets/Clock} false} -area [list [expr {($x_min - $margin) / double($dbu)}] [expr {($y_min - $margin) / double($dbu)}] \
   [expr {($x_max + $margin) / double($dbu)}] [expr {($y_max + $margin) / double($dbu)}]] $build_dir/eco_region.png
 save_image -resolution 1.5 $build_dir/eco_die.png
