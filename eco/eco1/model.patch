@@ -34,7 +34,7 @@
 +        (32, 2, 1, 0), (None, 77, 1, 1), (32, 26, 0, 0), (None, 22, 0, 0), (96, 78, 0, 0),
 +        (32, 76, 0, 1), (None, 0, 0, 1),
 +        (64, 0, 0, 0), (None, 1, 1, 0), (32, 23, 0, 0), (None, 24, 0, 0), (32, 25, 0, 0),
-+        (None, 77, 0, 1), (32, 78, 1, 0), (32, 22, 0, 1),
++        (32, 77, 0, 1), (32, 78, 1, 0), (32, 22, 0, 1),
 +        (32, 2, 1, 0), (32, 0, 0, 0), (None, 78, 0, 0), (32, 26, 0, 0), (32, 24, 0, 1),
 +        (32, 22, 0, 0), (None, 1, 1, 0), (32, 76, 0, 1),
 +    ]
@@ -175,7 +175,7 @@
  
      height = (127 * 127) >> 3
      phases = gen_cases.interp_phases()
-@@ -123,20 +124,91 @@
+@@ -123,20 +124,97 @@
  def test_sum_state():
      samples, references = impulse_step(12)
      engine = model.RttEngine(unit_calibration(), 0xC040, 1)
@@ -250,6 +250,7 @@
 +    results, records = model.run_case(case, keep)
 +    assert results == case["results"]
 +    channels = set()
++    with_beats = set()
 +    sum_open = False
 +    for number, descriptor in enumerate(case["descriptors"]):
 +        fields = model.decode_descriptor(descriptor)
@@ -257,6 +258,8 @@
 +        reserved = fields["channel"] in model.RESERVED_CHANNELS
 +        legal = not reserved and fields["length"] != 3
 +        channels.add(fields["channel"])
++        if fields["length"] != 3:
++            with_beats.add(fields["channel"])
 +        assert model.unpack_result(results[number])["err"] == (not legal)
 +        assert model.unpack_result(results[number])["tag"] == fields["tag"]
 +        if legal:
@@ -266,6 +269,9 @@
 +            sum_open = False
 +    assert not sum_open
 +    assert channels == model.RESERVED_CHANNELS | {2, 22, 26, 76}
++
++    # each channel has a descriptor with a legal LENGTH, on which the channel alone decides
++    assert with_beats == channels
 +
 +
  # generated cases
