@@ -6,4 +6,9 @@ foreach lef $sram_lefs {
   read_lef $lef
 }
 read_def $out_dir/spliced.def
+set stream [open $out_dir/sequential_masters.txt]
+foreach name [split [string trim [read $stream]] \n] {
+  [[ord::get_db] findMaster $name] setSequential 1
+}
+close $stream
 write_db $out_dir/metal.odb

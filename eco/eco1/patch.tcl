@@ -257,5 +257,16 @@ close $record
 puts "eco1: [llength $taken] spares taken, [dict size $changed] nets changed"
 puts [exec cat $out_dir/spares_taken.txt]
 
+# DEF carries no master's sequential flag, which the checks read, so the merge sets it again
+set record [open $out_dir/sequential_masters.txt w]
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master isSequential]} {
+      puts $record [$master getName]
+    }
+  }
+}
+close $record
+
 write_db $out_dir/patched.odb
 write_def $out_dir/patched.def

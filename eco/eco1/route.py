@@ -66,7 +66,28 @@ for net in block.getNets():
         odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
-print(f"eco1 route: {held} nets held with {shapes} shapes, {len(rerouted)} to route, {len(freed)} of them freed")
+# The router's patches (RECT in the DEF) are not among a wire's path shapes, so they are read
+# from the DEF text and held too. Missed, they let new wires pass within the Metal2 spacing of a
+# patch (trial S1: five M2.b markers in sign-off's DRC).
+with open(f"{out_dir}/patched.def") as text:
+    nets_text = text.read().split("\nNETS ", 1)[1].split("\nEND NETS", 1)[0]
+patch = re.compile(r"(?:ROUTED|NEW) (\S+) \( (\d+) (\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+patches = 0
+for entry in nets_text.split("\n    - ")[1:]:
+    name = entry.split(None, 1)[0]
+    if name in rerouted or "RECT" not in entry:
+        continue
+    net = block.findNet(name)
+    swire = net.getFirstSWire() if net is not None else None
+    if swire is None:
+        sys.exit(f"eco1 route: the router's patch of {name} has no held wire to join")
+    for layer_name, x, y, dx1, dy1, dx2, dy2 in patch.findall(entry):
+        layer = openroad.get_db_tech().findLayer(layer_name)
+        x, y = int(x), int(y)
+        odb.dbSBox_create(swire, layer, x + int(dx1), y + int(dy1), x + int(dx2), y + int(dy2), "NONE")
+        patches += 1
+print(f"eco1 route: {held} nets held with {shapes} shapes and {patches} patches, {len(rerouted)} to route, "
+      f"{len(freed)} of them freed")
 
 # global and detailed route of the changed nets
 # Jumpers repair antenna ratios without a new cell, since the base layers stay as they are.
