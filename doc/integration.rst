@@ -431,6 +431,36 @@ passed on the final netlist of clean-11 and of releases 1.0, 1.1 and 1.2.
 The wider macros give 0, because the 16-bit slices of a good word of a uniform background cancel
 when they are folded.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+From the layout with spare cells on, the block carries 75 groups of spare cells over every region
+of standard-cell rows, between the macro strips too, so that a later change of its function can be
+made in the metal layers alone (doc/plan.rst, Spare cells). Every spare input is tied low through
+the group's own ``sg13g2_tielo`` cells, and every output is open. The spare flops are off the
+clock trees and the scan chains. A chip-level ECO on the block is made by the block's own flow, so
+the chip sees a new GDS, netlist and timing views with the same outline, pins and clock tree.
+
+ECO 1 makes the channel indices 0, 1, 23 to 25, 77 and 78 illegal and changes ``ID`` to
+0x52545402 (doc/interface.rst). On trial S2, which is not a release, it takes 31 spares, 15 for
+the legality rule beside the descriptor buffer and 16 for the ID beside the register port, and
+rewires 75 nets, with 10 neighbouring nets rerouted. The tables below are generated from trial S2's ECO 1 final database and give the
+spares by kind, with what ECO 1 took and what is left, and every group by place.
+
+.. include:: integration/spares.rst
+
+A later metal-only ECO is run as ECO 1 is:
+
+#. Put its RTL, model, testbench and test-input changes as patches in ``eco/NAME/`` and have
+   ``scripts/eco.mk`` apply them to a copy (``make eco1-sources`` is the model).
+#. List the gates of the change in ``eco/NAME/patch.tcl`` by cell and by the names of the nets
+   of the base that they join. The script takes the nearest free spare of each cell and stops if
+   none is left.
+#. Give the ECO a sign-off configuration with the base's limits, its patched RTL's synthesis as
+   ``files.synth`` and a ``[frozen]`` table that starts from the base's final database.
+#. Run ``make signoff``: the ECO's routing touches only the changed nets and the signal nets that
+   its router frees beside them, never a clock net.
+
 What was not checked
 --------------------
 

@@ -789,7 +789,8 @@ The pitch follows from the wire that a connection to a spare may add at the slow
 extracted 0.16 fF/um, and 49 fF with two gate loads. The weakest spare, ``sg13g2_o21ai_1``, drives
 that with a rising transition of 0.77 ns and a delay of 0.65 ns at the slow corner, under half
 the 1.6 ns transition limit and about 8% of the ``clk_core`` period (``sg13g2_nand2_1``: 0.46 and
-0.46 ns). A spare buffer takes a longer net.
+0.46 ns). A spare buffer takes a longer net. The placement of trial S2 gives these figures
+(runs/25_spare_cells_and_eco1.rst):
 
 .. list-table::
    :header-rows: 1
@@ -845,6 +846,6 @@ base's, and the ECO has its own sign-off configuration with the base's limits an
 table that holds the base layers, pins, outline, clock tree and top metal to the base's final
 database.
 
-``make signoff`` builds the base, then ECO 1 from the base's final database, and runs the
-sign-off command and every own check on both. The two ECO 1 steps are ``eco1`` (flow) and the
-ECO's sign-off configuration ``signoff/rtt_engine_eco1.toml``.
+``make signoff`` builds the base, then ECO 1 (``make eco1``) from the base's final database, and
+runs the sign-off command and every own check on both, ECO 1's with ``signoff/rtt_engine_eco1.toml``
+and its patched bench and workloads. The base's sign-off and own checks run beside ECO 1's flow.
