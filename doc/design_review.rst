@@ -574,7 +574,8 @@ spare cells) up to its final database, before ECO 1's trial was routed.
      - The patched model handles a reserved channel exactly as any illegal descriptor, and the
        RTL patch only widens the legality rule that the sum logic already reads.
      - the test ``reserved`` against the patched model, in the run ``illegal,edge,reserved``
-     - ECO 1's bench passes its 12 runs (``--only lock,design,bench``); see the ECO 1 trial
+     - ECO 1's bench passes 17 of 17 items on RTL and its gate-level runs 24 of 24 on trial S2; an
+       RTL copy that reads channel 77 as legal fails it
    * - S2
      - The base's cases put steps on channels that become reserved: partial32's step 1 on
        channel 23 (the partial-load workload), edge and mixed on 0 and 78, faint on 24 and 25, and
@@ -594,7 +595,8 @@ spare cells) up to its final database, before ECO 1's trial was routed.
        A clock net is never freed; the ECO stops instead.
      - ``eco/eco1/report.tcl``'s count of rerouted clock nets, the frozen check's clock tree,
        and the clock check on ECO 1
-     - trial S1: 86 nets rerouted, none a clock net; frozen passes; clock check passes
+     - trial S2: 84 nets rerouted (frozen check), none a clock net; the frozen clock tree has 0
+       changes; ECO 1's clock check reads the base's 2.926 and 0.524 ns with OCV
    * - S4
      - Spare flops on the clock tree cost about 5 to 7 uW each at every load against a
        partial-load margin of about 0.3 mW, and add sinks to a tree with 16 ps of skew margin.
@@ -602,7 +604,8 @@ spare cells) up to its final database, before ECO 1's trial was routed.
      - Spare flops have their clock pin tied low, off every tree; the checks that look for
        unclocked registers set them aside by name while their clock and scan enable stay tied.
      - the power check and clock check on the base with spares
-     - see the spare-cell base trial in runs/25_spare_cells_and_eco1.rst
+     - trial S2: partial load 49.7% (18.800 of 37.823 mW), skew 0.524 ns with OCV, gated flops
+       96.80%
    * - S5
      - A thirteenth bench run for the new test exceeds the twelve that sign-off takes.
      - medium
@@ -626,8 +629,9 @@ spare cells) up to its final database, before ECO 1's trial was routed.
        clock net. A better fix, not made, keeps Metal2 off the spares' output pins in the base's
        own routing, so that no neighbour needs to move.
      - ECO 1 on trial S1
-     - 10 and then 1 neighbours freed, 0 markers, 0 antenna violations; 86 nets rerouted against
-       75 changed
+     - trial S1: 11 neighbours freed, then five Metal2 markers at sign-off beside router patches
+       of held nets, which the session did not hold; with the patches held (``7a7b3dd``), trial
+       S2: 10 freed, 0 router and 0 DRC markers at sign-off, 0 antenna violations
    * - S8
      - The spares' supply pins were never connected: ``global_connect`` skips a ``dont_touch``
        cell (ODB-0383), so all 3,000 supply pins of trial S1's spares had no net, and CI's flow
@@ -635,7 +639,8 @@ spare cells) up to its final database, before ECO 1's trial was routed.
      - high
      - ``flow/spares.tcl`` runs ``global_connect`` before it holds the spares (``7ec371c``).
      - ``make flow-check`` on the placed database, and sign-off's grid and LVS
-     - trial S2 (the fixed flow); trial S1 had its spares joined by script on its ECO database
+     - trial S2: 3,000 of 3,000 spare supply pins on their nets, the flow check passes on its
+       placed database, and sign-off's grid and LVS pass
    * - S9
      - The tied spare flops fail three checks: the constraint check's ``check_setup -no_clock``,
        the scan check (75 scan flops on no chain) and the clock check (75 clock pins without a
@@ -668,7 +673,8 @@ spare cells) up to its final database, before ECO 1's trial was routed.
      - The plan states that the base with spares is signed off on its own and is the ECO's
        frozen start.
      - the base's own sign-off run
-     - see runs/25_spare_cells_and_eco1.rst
+     - trial S2's base: ``SIGNOFF PASS`` (29 checks) and all eight own checks pass; not yet a
+       release
    * - S13
      - The pitch derivation quoted the strongest gate in the mix. At 49 fF ``sg13g2_o21ai_1``
        rises in 0.77 ns with 0.65 ns of delay at the slow corner, not 0.46 ns.

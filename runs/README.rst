@@ -582,3 +582,47 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - --
      - 18_extra_drc.rst
 
+   * - s1
+     - the base with 75 spare groups from placement on, stages to the grid copied from release
+       1.2's build; all 3,000 spare supply pins were found open and joined by script on its ECO
+       database before its final stage ran again; ``SIGNOFF PASS`` (29 checks)
+     - +0.041 (sign-off)
+     - 0 (sign-off)
+     - +0.033 (sign-off)
+     - --
+     - 0 router violations, 0 deck markers, LVS clean
+     - 725,687 um2 of cells (sign-off)
+     - 25_spare_cells_and_eco1.rst
+   * - s1-eco1
+     - ECO 1 on s1's final database: 31 spares, 75 nets; routing freed 11 neighbours (86 nets);
+       sign-off passed frozen, equivalence, LVS, timing and bench, and failed routing and DRC
+       with five Metal2 spacing markers beside router patches of held nets; stopped before its
+       mutants
+     - --
+     - --
+     - --
+     - --
+     - 5 router violations, 5 M2.b markers
+     - --
+     - 25_spare_cells_and_eco1.rst
+   * - s2
+     - the base with spares from the committed flow of ``7ec371c`` (spares joined to the supplies),
+       judged at ``74d45e2``; same layout as s1; ``SIGNOFF PASS`` (29 checks) and all eight own
+       checks pass
+     - +0.041 (sign-off)
+     - 0 (sign-off)
+     - +0.033 (sign-off)
+     - --
+     - 0 router violations, 0 deck markers, LVS clean
+     - 725,687 um2 of cells (sign-off)
+     - 25_spare_cells_and_eco1.rst
+   * - s2-eco1
+     - ECO 1 on s2's final database with the router's patches held: 31 spares, 85 nets rerouted
+       (10 freed neighbours, no clock net); ``SIGNOFF PASS`` (30 checks, frozen among them: 0 cells added, removed, resized or moved, 84 nets rerouted) and all eight own checks pass
+     - +0.041 (sign-off)
+     - 0 (sign-off)
+     - +0.033 (sign-off)
+     - --
+     - 0 router violations, 0 deck markers, LVS clean
+     - 725,687 um2 of cells (sign-off)
+     - 25_spare_cells_and_eco1.rst

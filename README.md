@@ -38,6 +38,30 @@ takes about four hours.
 
 ## Status
 
+**Main after release 1.2: spare cells and ECO 1** (trials S1 and S2, runs/25_spare_cells_and_eco1.rst;
+not a release). The base layout now carries 75 groups of spare cells (1,500 cells, 17,282 um2,
+2.4% of the cell area), and ECO 1 (reserved channel indices 0, 1, 23 to 25, 77 and 78 illegal,
+`ID` 0x52545402) is made on them as a metal-only change in its own sign-off configuration,
+`signoff/rtt_engine_eco1.toml`. Trial S2 ran the committed flow of `7ec371c` from release 1.2's
+grid database, and ran and judged both configurations with the flow, ECO and sign-off files of
+`7a7b3dd` (the figures below):
+
+| Configuration | Verdict | Setup slack | Hold slack | Sign-off power | Partial over full load | `clk_core` insertion, skew with OCV | Own checks |
+|---|---|---|---|---|---|---|---|
+| base with spares, `rtt_engine` | `SIGNOFF PASS` (29 checks) | +0.041 ns | +0.033 ns | 33.48 mW | 49.7% (18.800 of 37.823 mW) | 2.926 ns, 0.524 ns | all eight pass |
+| ECO 1, `rtt_engine_eco1` | `SIGNOFF PASS` (30 checks, frozen among them) | +0.041 ns | +0.033 ns | 33.48 mW | 49.7% on its patched workloads | 2.926 ns, 0.524 ns | all eight pass |
+
+ECO 1's frozen check counts 0 cells added, removed, resized or moved and 84 nets rerouted. Its
+mutants read 26 of 30 and 15 of 20 on its own RTL, and its bench passes 17 of 17 items with the
+new test `reserved` in the run `illegal,edge,reserved`. The base's setup slack is 0.067 ns below
+release 1.2's, since placement, tree and repair ran again with the spares in the rows.
+
+The ECO takes 31 spares and changes 75 nets. Its routing holds every other net, and frees the
+signal nets whose wires block a taken spare's pin: 10 on S2, none of them a clock net, so 85 nets
+are routed, of which the frozen check counts 84 as rerouted. `runs/signoff.csv` holds trial S2's
+figures for both configurations. Release 1.3, one `make signoff` from an empty build that builds
+both configurations at one commit, has not been run.
+
 **Release 1.2** (`a1a4e2f`, run release-1.2, runs/23_release_1_2.rst) is signed off. Its `make
 signoff SIGNOFF_ARGS=--record` on a clean clone with an empty build gives `SIGNOFF PASS` at
 `rtt_engine` (29 checks) and every own check passes on its final database. The clone began at
@@ -77,6 +101,17 @@ Changed for release 1.2:
 
 Open:
 
+- Release 1.3 is not made: neither the base with spares nor ECO 1 has been built by a clean `make
+  signoff` at one commit. Trial S2 copied the stages up to the grid from release 1.2's build.
+- ECO 1 reroutes 10 signal nets that it does not change, because the base router lays Metal2 over
+  the spares' open output pins. Keeping Metal2 off those pins in the base's routing would avoid
+  it (design review S7).
+- A spare flop can be taken only with a reroute of a leaf clock net, listed as an exception of the
+  frozen clock tree (S10). ECO 1 takes none.
+- CI now also builds ECO 1's patched copy and runs its model tests, cases check and
+  `--only lock,design,bench` (about 20 more minutes, most of it the bench's build). ECO 1's
+  mutants and coverage run in `make signoff`, not in CI. The ECO has no placement stage of its
+  own, so the base's early check in CI stands for both.
 - The release goals for partial load (49.0%, release 1.2 reads 49.5%) and full-load
   standard-cell power (37.2 mW, release 1.2 reads 37.995 mW) are missed after the attempts in
   runs/22_clock_ocv_and_transition_limits.rst and runs/23_release_1_2.rst, and stand in
@@ -179,7 +214,8 @@ stimulus of every pin, and CI runs it.
 | `tests/cases/` | generated test inputs and expected results |
 | `flow/` | synthesis, floorplan, grid, scan, placement, clock tree, routing, ECO, final, GDS and hand-off view scripts; constraints by mode |
 | `scripts/` | the project's own checks: power ratios, gated flops, memory-enable duty, clock tree, scan shift and four-state simulations, static IR drop at 1.25 times full load, the abstract's antenna data and the read-back of the hand-off views |
-| `signoff/` | sign-off configuration and the locked limits |
+| `eco/` | ECO 1: patches of the RTL, model, testbench and test inputs, applied by make to a copy, and the ECO's scripts |
+| `signoff/` | sign-off configurations of the base and of ECO 1, and the locked limits |
 | `runs/` | run table and records |
 
 ## Tools
@@ -198,7 +234,11 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`, and Python 3 with pytest
     make eco         # repair on the routed database at the sign-off corners (FINAL_SOURCE=routed skips it)
     make final       # final.odb, DEF, netlist, LEF, SPEFs from the ECO's database
     make gds views   # final.gds and the hand-off views in build/rtt_engine/views, read back by make views-check
-    make signoff     # every stage as needed, the signoff command, then the project's own checks
+    make eco1        # ECO 1 from the final database: patch, routing, final, GDS and views in build/rtt_engine_eco1
+    make signoff     # every stage as needed, ECO 1, the signoff command and the own checks on both
+    make eco1-sources eco1-model-test eco1-cases-check   # ECO 1's patched copy and its checks
+    make spare-tables INTEGRATION_RUN=NAME   # doc/integration/spares.rst from ECO 1's final database
+    make eco1-picture   # the metal that ECO 1 changed against the base, from both GDS files
     make power gating memduty clock-check scan-check fourstate-check ir   # the own checks alone
     make flow-check floorplan-check cases-check sram-model-check
     make wire-rc     # refit flow/wire_rc.tcl to the final database and its SPEF
