@@ -221,6 +221,9 @@ Not checked or open
   synthesis, floorplan and grid databases and was stopped in placement. Neither final database
   was touched (their dates are the final stage's), but S1's own base checks after the clock
   check did not run, and S2's base power ran from a checkout with ``-o`` on the base's files.
+* ``make signoff`` as a whole (``scripts/signoff.sh``) has not completed a run. On S2's checkout
+  its ECO 1 step started the base flow again for the reason above and was stopped, and its parts
+  were then run one by one with the same commands.
 * ECO 1 reroutes 10 signal nets that it does not change, where a held wire blocks a spare's
   output pin. Keeping Metal2 off the spares' output pins in the base's own routing would avoid
   it, and is not done.

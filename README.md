@@ -102,7 +102,9 @@ Changed for release 1.2:
 Open:
 
 - Release 1.3 is not made: neither the base with spares nor ECO 1 has been built by a clean `make
-  signoff` at one commit. Trial S2 copied the stages up to the grid from release 1.2's build.
+  signoff` at one commit, and `make signoff`'s driver for both (`scripts/signoff.sh`) has not
+  completed a run. Trial S2 copied the stages up to the grid from release 1.2's build, and its
+  parts were run one by one.
 - ECO 1 reroutes 10 signal nets that it does not change, because the base router lays Metal2 over
   the spares' open output pins. Keeping Metal2 off those pins in the base's routing would avoid
   it (design review S7).
@@ -213,7 +215,7 @@ stimulus of every pin, and CI runs it.
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tests/cases/` | generated test inputs and expected results |
 | `flow/` | synthesis, floorplan, grid, scan, placement, clock tree, routing, ECO, final, GDS and hand-off view scripts; constraints by mode |
-| `scripts/` | the project's own checks: power ratios, gated flops, memory-enable duty, clock tree, scan shift and four-state simulations, static IR drop at 1.25 times full load, the abstract's antenna data and the read-back of the hand-off views |
+| `scripts/` | the project's own checks: power ratios, gated flops, memory-enable duty, clock tree, scan shift and four-state simulations, static IR drop at 1.25 times full load, the floorplan with its spare groups, the abstract's antenna data and the read-back of the hand-off views; the spare tables, ECO 1's changed-metal picture and `make signoff`'s driver (`signoff.sh`) |
 | `eco/` | ECO 1: patches of the RTL, model, testbench and test inputs, applied by make to a copy, and the ECO's scripts |
 | `signoff/` | sign-off configurations of the base and of ECO 1, and the locked limits |
 | `runs/` | run table and records |
