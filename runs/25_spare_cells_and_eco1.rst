@@ -223,7 +223,9 @@ Not checked or open
   check did not run, and S2's base power ran from a checkout with ``-o`` on the base's files.
 * ``make signoff`` as a whole (``scripts/signoff.sh``) has not completed a run. On S2's checkout
   its ECO 1 step started the base flow again for the reason above and was stopped, and its parts
-  were then run one by one with the same commands.
+  were then run one by one with the same commands. The driver now holds the base's built files
+  (``make -o``) in the makes that it runs side by side, which also keeps them from racing on the
+  stage signatures' temporary files. That change has not run.
 * ECO 1 reroutes 10 signal nets that it does not change, where a held wire blocks a spare's
   output pin. Keeping Metal2 off the spares' output pins in the base's own routing would avoid
   it, and is not done.

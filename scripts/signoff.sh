@@ -18,13 +18,19 @@ base_checks="SIM_NETLIST=$BUILD/final.v CLOCK_ODB=$BUILD/final.odb CLOCK_SPEF_SL
 CLOCK_SPEF_FAST=$BUILD/final_fast.spef MEASURE_ODB=$BUILD/final.odb MEASURE_SPEF=$BUILD/final.spef \
 MEMDUTY_NETLIST=$BUILD/final.v MEASURE_NETLIST=$BUILD/final.v MEASURE_DIR=$BUILD/measure_final CHECK_ODB=$BUILD/final.odb"
 
+# The base is built by the time this runs. Its files are held (make -o), so that the makes that run
+# side by side never walk its stage signatures at once, which race on their temporary files.
+hold="-o $BUILD/final.odb -o $BUILD/floorplan.odb -o $BUILD/final.v -o $BUILD/final.spef \
+-o $BUILD/final_slow.spef -o $BUILD/final_fast.spef -o $BUILD/final.gds"
+
 own_checks() {
   local name=$1
   shift
   local failed=0
   for check in $OWN_CHECKS; do
     echo "== $name $check"
-    if $MAKE --no-print-directory $check "$@"; then
+    # shellcheck disable=SC2086
+    if $MAKE --no-print-directory $hold $check "$@"; then
       echo "-- $name $check: pass"
     else
       failed=$((failed + 1))
@@ -45,7 +51,7 @@ base_signoff=$!
   status=$?
   # the base on ECO 1's workloads, for comparison in the run record
   echo "== base power on ECO 1's workloads"
-  $MAKE --no-print-directory power $base_checks MEASURE_DIR=$BUILD/measure_eco1_workloads $(eco1_workloads) \
+  $MAKE --no-print-directory $hold power $base_checks MEASURE_DIR=$BUILD/measure_eco1_workloads $(eco1_workloads) \
     || { echo "-- base power on ECO 1's workloads: FAIL"; status=$((status + 1)); }
   exit $status
 ) > "$BUILD/own_checks.log" 2>&1 &
@@ -53,7 +59,8 @@ base_own=$!
 
 # ECO 1 beside it
 failed=0
-if $MAKE --no-print-directory eco1; then
+# shellcheck disable=SC2086
+if $MAKE --no-print-directory $hold eco1; then
   signoff run signoff/rtt_engine_eco1.toml -j "$SIGNOFF_JOBS" $SIGNOFF_ECO1_ARGS > "$ECO1/signoff.log" 2>&1 \
     || failed=$((failed + 1))
   tail -n 1 "$ECO1/signoff.log"
