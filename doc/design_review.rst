@@ -176,8 +176,8 @@ spare cells) up to its final database, before ECO 1's trial was routed.
      - The memory enables drop at a clock edge first, and the core logic that feeds SRAM pins is
        reset one edge later, both synchronously. Only the port outputs fall asynchronously.
      - bench ``test=reset_core`` (core resets at random phases while the FIR reads the table,
-       results checked afterwards, and ``res_data`` still showing a waiting result through the
-       first two ``clk_core`` edges of a reset)
+       results checked afterwards, and ``res_data`` still showing a waiting result with
+       ``res_ready`` low through the first two ``clk_core`` edges of a reset)
      - pass, bench on ``aa54a65``, and the ``res_data`` check on the RTL of ``1175b28``
 
    * - E3

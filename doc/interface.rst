@@ -197,6 +197,8 @@ Registers
      - bit 0 write the word, bit 1 read the word (bit 0 wins if both are set; with neither set the
        write is acknowledged at once and does nothing)
 
+Bits outside the fields read 0 and ignore writes, and ``CAL_CMD`` reads 0.
+
 ``STATUS`` fields:
 
 .. list-table::
@@ -210,7 +212,8 @@ Registers
      - the core holds a complete copy of ``CTRL`` and ``SEARCH``
    * - 1
      - ``BUSY``
-     - a step is in flight or waiting in the descriptor buffer
+     - a step is in flight or waiting in the descriptor buffer (results waiting in the queue do
+       not count)
    * - 2
      - ``BIST_ACTIVE``
      - a memory BIST start is pending or running
@@ -226,10 +229,13 @@ Registers
      - the last calibration command was refused
    * - 15:8
      - ``STEP_COUNT``
-     - results produced since the core reset, modulo 256
+     - results placed in the result queue since the core reset, error results included,
+       modulo 256
 
-Bits 3:0 and 15:8 are a copy taken by the configuration loop and can be up to about 0.5 us old.
-After ``rst_reg_n``, ``STATUS`` reads 0 until the first copy arrives.
+Bits 3:0 and 15:8 are a copy taken by the configuration loop, at most 0.5 us old. After
+``rst_reg_n``, ``STATUS`` reads 0 until the first copy arrives, at most 0.5 us after the release
+with the core running, except ``CORE_RESET``, which shows a core reset from the fourth ``clk_reg``
+edge after ``rst_reg_n`` rises.
 
 Requests that meet
 ------------------
@@ -241,7 +247,8 @@ Calibration access during steps
    step reads its channel's taps while its FIR runs, so a write to the words of a channel whose
    step is in stage 3 takes effect for that step only if it is performed before the FIR starts.
    Software must not write the taps of a channel with a step in flight if it needs a defined
-   result. Writes to other words never affect a step.
+   result. Writes to words 480 to 485 take effect for each step whose FIR starts after them, and
+   writes to the words of other channels never affect a step.
 
 Accumulated memory at a procedure boundary
    The last step of a procedure keeps the accumulated memory until its search of the sum has
@@ -261,14 +268,15 @@ Memory BIST start with traffic
    throughout.
 
 Register access while the core is in reset
-   Every register can be read and written while ``rst_core_n`` is low. ``STATUS.CORE_RESET`` is
-   then 1, and a calibration command completes at once with ``CAL_ERROR``. The register side sees
-   the core again about two ``clk_core`` and three ``clk_reg`` cycles after ``rst_core_n`` rises, so a
-   calibration command in that window also completes with ``CAL_ERROR``. A calibration command
-   that meets the start of a core reset completes with ``CAL_ERROR``, and its write may or may not
-   have been performed. A reset that starts in the last two ``clk_reg`` cycles before ``reg_ack``
-   can go unseen, and the command then completes without ``CAL_ERROR``, with its access performed
-   and ``CAL_RDATA`` valid. Configuration written during a core reset is loaded after it.
+   Every register can be read and written while ``rst_core_n`` is low. ``STATUS.CORE_RESET`` is then
+   1, and a calibration command completes at once with ``CAL_ERROR``. The register side sees the
+   core again within two ``clk_core`` and two ``clk_reg`` cycles after ``rst_core_n`` rises, and a
+   calibration command seen before then also completes with ``CAL_ERROR``. A calibration command
+   that meets the start of a core reset completes with ``CAL_ERROR``. Its write may or may not have
+   been performed, and after a read ``CAL_RDATA`` is undefined. A reset that starts in the last two
+   ``clk_reg`` cycles before ``reg_ack`` can go unseen, and the command then completes without
+   ``CAL_ERROR``, with its access performed and ``CAL_RDATA`` valid. Configuration written during a
+   core reset is loaded after it.
 
 Two resets
    Either reset may be asserted and released in any order and at any time. After both are
@@ -305,10 +313,12 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0b
 fail bit of each macro, 172:13 the 16-bit signature of macro *m* at bits 13 + 16\ *m* upward. Bits
 172:2 read 0 until ``DONE`` is seen. Macros in order: capture A, capture B, reference A,
 reference B, profile A, profile B, magnitude A, magnitude B, accumulated, calibration.
-``DONE`` stays at 1 from the end of a run until the next run starts, so a status read just after
-an ``MBIST_START`` Update-DR can still show the previous run, complete and consistent. Software
-reads again until ``BUSY`` has been seen. A request edge while a run is pending or running is
-ignored, and Test-Logic-Reset clears the request bit. ``MBIST_START`` reads back the request bit.
+``DONE`` is 1 from the end of a run until the next request is taken, so a status read just after an
+``MBIST_START`` Update-DR can still show the previous run, complete and consistent. Software reads
+again until ``BUSY`` has been seen. A core reset clears ``MBIST_STATUS``, so it reads 0 before the
+first run and after a run cut short. A request edge while a run is pending or running is ignored.
+Test-Logic-Reset clears the request bit, and a request bit that it clears less than two ``clk_core``
+cycles after its Update-DR may start no run. ``MBIST_START`` reads back the request bit.
 
 Each signature is a 16-bit MISR with the polynomial x^16 + x^14 + x^13 + x^11 + 1 in Galois
 form, cleared to 0 at the start of a run, that shifts in the read data of every BIST read folded

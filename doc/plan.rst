@@ -66,7 +66,7 @@ A descriptor (``desc_data``) describes one step.
      - Meaning
    * - 6:0
      - ``CHANNEL``
-     - calibration channel, legal from 0 to 78
+     - calibration channel, legal by version (interface specification, Versions)
    * - 9:8
      - ``LENGTH``
      - sounding sequence: 0 = 32 bits, 1 = 64 bits, 2 = 96 bits, 3 is illegal
@@ -85,7 +85,8 @@ A descriptor (``desc_data``) describes one step.
 
 A sequence of 32, 64 or 96 bits gives *N* = 128, 256 or 384 taps (four samples a bit). A step with
 a legal ``LENGTH`` takes *N* + 63 sample beats and *N* / 2 reference beats, in that step's order
-after the descriptor. A descriptor is legal when ``CHANNEL`` is at most 78 and ``LENGTH`` is not 3.
+after the descriptor. A descriptor is legal when its ``CHANNEL`` is legal for the version and
+``LENGTH`` is not 3.
 
 An illegal descriptor produces an error result in order with the others and touches no memory.
 If its ``LENGTH`` is legal, the modem still sends the step's beats, and the engine accepts and
@@ -313,8 +314,8 @@ Configuration
    ``CTRL`` and ``SEARCH`` into a holding register and acknowledges, the core copies the holding
    register into a staging register and drops its request, and the register side drops its
    acknowledge. The staging register becomes the core's shadow copy only if the register domain
-   stayed out of reset from the request until four ``clk_core`` cycles after the acknowledge fell.
-   A write to ``CTRL`` or ``SEARCH`` therefore reaches the core within one loop, about 0.3 us.
+   stayed out of reset from the request until four ``clk_core`` cycles after the acknowledge fell. A
+   write to ``CTRL`` or ``SEARCH`` therefore reaches the core at most 0.4 us after its ``reg_ack``.
    After either reset ends the core holds ``desc_ready`` low until a complete copy has arrived.
 
 Status
@@ -331,8 +332,9 @@ Memory BIST
    The TAP's request bit crosses into the core through a synchronizer whose stages, and the
    previous-value flop of the edge detector, reset to 1. A start is a rising edge, so it needs a
    real low from the TAP followed by a high, and a core reset with the request held at 1 does not
-   start the BIST again. The BIST status is held stable once the run is done and is read by the TAP
-   behind a synchronized done bit.
+   start the BIST again. A request made while the core is in reset, or less than four ``clk_core``
+   cycles after ``rst_core_n`` rises, may start no run. The BIST status is held stable once the run
+   is done and is read by the TAP behind a synchronized done bit.
 
 Each crossing uses one of three schemes. A single level, such as a request, an acknowledge or a
 released reset, goes through a two-stage ``rtt_sync`` whose first stage is driven by exactly one
@@ -431,14 +433,14 @@ Each clock has an active-low reset.
 ``rst_core_n``
    The reset is sampled by a two-stage synchronizer. Every memory enable drops at the second
    ``clk_core`` edge after the reset is asserted, and the core logic is reset one edge later, so
-   that no flop feeding an SRAM pin changes during an access. The stream ready
-   outputs, ``desc_ready`` and ``res_valid`` fall at once, asynchronously, and every other output,
-   ``res_data`` included, keeps its value until the core logic is reset. Release passes through a
-   synchronizer. A core reset clears every step in flight, the result queue and the sum state,
-   aborts a BIST run and keeps the calibration table. After release the core loads the
-   configuration and then raises ``desc_ready``. The minimum length is 160 ns with ``clk_core`` and
-   ``clk_reg`` running, enough for the core's three reset stages and for the register side to see
-   the core in reset and return its handshakes to idle.
+   that no flop feeding an SRAM pin changes during an access. The stream ready outputs,
+   ``desc_ready`` and ``res_valid`` fall at once, asynchronously, and ``res_data`` can still change,
+   with ``res_valid`` low, until it is reset with the core logic. Release passes through a
+   synchronizer. A core reset clears every step in flight, the result queue, the sum state and
+   ``MBIST_STATUS``, aborts a BIST run and keeps the calibration table. After release the core loads
+   the configuration and then raises ``desc_ready``. The minimum length is 160 ns with ``clk_core``
+   and ``clk_reg`` running, enough for the core's three reset stages and for the register side to
+   see the core in reset and return its handshakes to idle.
 
 ``rst_reg_n``
    Resets the register file to its reset values, asynchronously, and releases through a
