@@ -219,8 +219,10 @@ Bits outside the fields read 0 and ignore writes, and ``CAL_CMD`` reads 0.
      - a memory BIST start is pending or running
    * - 3
      - ``BIST_CLEARED``
-     - the BIST has cleared the memories; the calibration table must be written again (cleared by
-       the next calibration write and by a core reset)
+     - a BIST run has written the memories, so the calibration table must be written again. Set
+       from the run's first memory write, also when a core reset cuts the run short and leaves the
+       memories undefined. Cleared by the next calibration write that is performed, and while
+       ``rst_core_n`` and ``rst_reg_n`` are both asserted (as at power-up), but by neither reset alone.
    * - 4
      - ``CORE_RESET``
      - the core is in reset; the other core fields then read 0
@@ -242,13 +244,13 @@ Requests that meet
 
 Calibration access during steps
    The calibration table is a single-port memory shared by the FIR and the register port. A
-   calibration command waits while the FIR is running a step and is performed in the first cycle
-   in which the FIR is idle, so it completes within one step time (under 30 us at full load). A
-   step reads its channel's taps while its FIR runs, so a write to the words of a channel whose
-   step is in stage 3 takes effect for that step only if it is performed before the FIR starts.
-   Software must not write the taps of a channel with a step in flight if it needs a defined
-   result. Writes to words 480 to 485 take effect for each step whose FIR starts after them, and
-   writes to the words of other channels never affect a step.
+   calibration command waits while the FIR is running a step and is performed in a cycle in which
+   the FIR is idle, so it completes within one step time (under 30 us at full load). A step reads
+   its channel's taps while its FIR runs, so a write to the words of a channel whose step is in
+   stage 3 takes effect for that step only if it is performed before the FIR starts. Software must
+   not write the taps of a channel with a step in flight if it needs a defined result. Writes to
+   words 480 to 485 take effect for each step whose FIR starts after them, and writes to the words
+   of other channels never affect a step.
 
 Accumulated memory at a procedure boundary
    The last step of a procedure keeps the accumulated memory until its search of the sum has
@@ -283,7 +285,8 @@ Two resets
    released the core loads the configuration, and only then raises ``desc_ready``. A register reset
    alone with steps in flight lets those steps finish with the configuration they took at their
    descriptor, and sets the core's configuration to the reset values (``ENABLE`` = 0) at the next
-   loop.
+   loop. A calibration command that a register reset meets is either performed exactly as addressed
+   or dropped.
 
 Test access port
 ----------------
@@ -314,11 +317,12 @@ fail bit of each macro, 172:13 the 16-bit signature of macro *m* at bits 13 + 16
 172:2 read 0 until ``DONE`` is seen. Macros in order: capture A, capture B, reference A,
 reference B, profile A, profile B, magnitude A, magnitude B, accumulated, calibration.
 ``DONE`` is 1 from the end of a run until the next request is taken, so a status read just after an
-``MBIST_START`` Update-DR can still show the previous run, complete and consistent. Software reads
-again until ``BUSY`` has been seen. A core reset clears ``MBIST_STATUS``, so it reads 0 before the
-first run and after a run cut short. A request edge while a run is pending or running is ignored.
-Test-Logic-Reset clears the request bit, and a request bit that it clears less than two ``clk_core``
-cycles after its Update-DR may start no run. ``MBIST_START`` reads back the request bit.
+``MBIST_START`` Update-DR can still show the previous run, complete and consistent. ``BUSY`` is
+captured only while ``DONE`` is 0, so no capture shows both at 1. Software reads again until
+``BUSY`` has been seen. A core reset clears ``MBIST_STATUS``, so it reads 0 before the first run and
+after a run cut short. A request edge while a run is pending or running is ignored. Test-Logic-Reset
+clears the request bit, and a request bit that it clears less than two ``clk_core`` cycles after its
+Update-DR may start no run. ``MBIST_START`` reads back the request bit.
 
 Each signature is a 16-bit MISR with the polynomial x^16 + x^14 + x^13 + x^11 + 1 in Galois
 form, cleared to 0 at the start of a run, that shifts in the read data of every BIST read folded

@@ -325,8 +325,12 @@ Status
 Calibration access
    A write to ``CAL_CMD`` starts a four-phase handshake from the register side with the command,
    address and data held stable. The core performs the access in a cycle in which the FIR does not
-   use the table, holds the read data and acknowledges. The ``reg_ack`` of the ``CAL_CMD`` write is
-   given when the handshake has completed.
+   use the table, holds the read data and acknowledges. It performs the access only after its
+   synchronized view of the register domain's reset has stayed released for four ``clk_core`` cycles
+   after it took the command, so no access starts earlier than five ``clk_core`` cycles after the
+   command is taken. A command that a register reset meets is either performed exactly as
+   addressed or dropped. The ``reg_ack`` of the ``CAL_CMD`` write is given when the handshake has
+   completed.
 
 Memory BIST
    The TAP's request bit crosses into the core through a synchronizer whose stages, and the
@@ -437,10 +441,10 @@ Each clock has an active-low reset.
    ``desc_ready`` and ``res_valid`` fall at once, asynchronously, and ``res_data`` can still change,
    with ``res_valid`` low, until it is reset with the core logic. Release passes through a
    synchronizer. A core reset clears every step in flight, the result queue, the sum state and
-   ``MBIST_STATUS``, aborts a BIST run and keeps the calibration table. After release the core loads
-   the configuration and then raises ``desc_ready``. The minimum length is 160 ns with ``clk_core``
-   and ``clk_reg`` running, enough for the core's three reset stages and for the register side to
-   see the core in reset and return its handshakes to idle.
+   ``MBIST_STATUS``, and keeps the calibration table unless it cuts a BIST run short. After release
+   the core loads the configuration and then raises ``desc_ready``. The minimum length is 160 ns
+   with ``clk_core`` and ``clk_reg`` running, enough for the core's three reset stages and for the
+   register side to see the core in reset and return its handshakes to idle.
 
 ``rst_reg_n``
    Resets the register file to its reset values, asynchronously, and releases through a
@@ -477,9 +481,10 @@ macro. Each macro's read data, folded to 16 bits by exclusive-OR of its 16-bit s
 into a 16-bit MISR next to the macro, and each read is also compared with the expected background
 to give a fail bit. A start is accepted only from a drained engine: on a start the engine lowers
 every ready, refuses calibration access and finishes the steps in flight, and then the BIST runs.
-``MEN`` and ``BIST_MEN`` are low for one cycle on each side of every ``BIST_EN`` change. The BIST
-leaves every memory cleared to zero, which ``STATUS.BIST_CLEARED`` reports until the next
-calibration write or core reset.
+``MEN`` and ``BIST_MEN`` are low for one cycle on each side of every ``BIST_EN`` change. A finished
+run leaves every memory cleared to zero, and a run that a core reset cuts short leaves the memories
+undefined. ``STATUS.BIST_CLEARED`` reports either from the run's first memory write until a
+calibration write is performed.
 
 .. list-table:: Modes
    :header-rows: 1
