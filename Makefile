@@ -209,63 +209,11 @@ final_checks := SIM_NETLIST=$(BUILD)/final.v CLOCK_ODB=$(BUILD)/final.odb CLOCK_
   MEMDUTY_NETLIST=$(BUILD)/final.v MEASURE_NETLIST=$(BUILD)/final.v MEASURE_DIR=$(BUILD)/measure_final \
   CHECK_ODB=$(BUILD)/final.odb
 
-# The base's sign-off and own checks run beside ECO 1's flow, which starts from the base's final
-# database, and ECO 1's follow (scripts/signoff.sh).
-SIGNOFF_ECO1_ARGS ?=
+# The command and the own checks run side by side (scripts/signoff.sh).
 signoff: gds views
-	BUILD=$(BUILD) ECO1=$(ECO1) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
-	  SIGNOFF_ECO1_ARGS="$(SIGNOFF_ECO1_ARGS)" OWN_CHECKS="$(OWN_CHECKS)" MAKE="$(MAKE)" bash scripts/signoff.sh
-
-# ECO 1: a metal-only change on the base's final database
-# Its RTL is synthesized from the patched copy for the equivalence check. The patch takes spares
-# and cuts the changed nets' wires, the router routes those nets alone, and the final stage, the
-# GDS and the views run on the result as on the base's (BUILD=$(ECO1) FINAL_SOURCE=metal).
-ECO1 := build/rtt_engine_eco1
-
-define run_eco1
-@echo "eco1 $(1): $(2) > $(ECO1)/$(1).log"
-@mkdir -p $(ECO1)
-@start=$$(date +%s); $(2) > $(ECO1)/$(1).log 2>&1 || { tail -n 20 $(ECO1)/$(1).log; exit 1; }; \
-  echo "eco1 $(1): $$(( $$(date +%s) - start )) s" | tee $(ECO1)/$(1).time
-endef
-
-ifeq ($(BUILD),build/$(DESIGN))
-.PHONY: eco1
-eco1: $(ECO1)/synth.v $(ECO1)/metal.odb
-	$(MAKE) --no-print-directory BUILD=$(ECO1) FINAL_SOURCE=metal $(ECO1)/final.gds views
-	$(call run_eco1,report,env BUILD_DIR=$(ECO1) $(OPENROAD) -no_init -exit eco/eco1/report.tcl)
-
-$(ECO1)/synth.sig: eco1-sources flow/config.tcl flow/synth.tcl flow/abc.script FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(ECO1)/src/rtl/*.sv flow/config.tcl flow/synth.tcl flow/abc.script > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO1)/synth.v: $(ECO1)/synth.sig
-	$(call run_eco1,synth,env RTL_DIR=$(ECO1)/src/rtl BUILD_DIR=$(ECO1) $(YOSYS) -c flow/synth.tcl)
-
-$(ECO1)/patch.sig: $(BUILD)/final.odb flow/config.tcl eco/eco1/patch.tcl FORCE
-	$(signature)
-
-$(ECO1)/patched.def: $(ECO1)/patch.sig
-	$(call run_eco1,patch,env ECO_BASE=$(BUILD)/final.odb ECO_DIR=$(ECO1) $(OPENROAD) -no_init -exit eco/eco1/patch.tcl)
-
-$(ECO1)/metal.sig: $(ECO1)/patched.def flow/config.tcl flow/routing.tcl eco/eco1/route.py eco/eco1/splice.py \
-  eco/eco1/merge.tcl FORCE
-	$(signature)
-
-$(ECO1)/metal.odb: $(ECO1)/metal.sig
-	@rm -f $(ECO1)/freed_nets.txt
-	@for attempt in 1 2 3 4; do \
-	  echo "eco1 route, attempt $$attempt: $(ECO1)/route_$$attempt.log"; \
-	  env ECO_DIR=$(ECO1) $(OPENROAD) -python -no_init -exit eco/eco1/route.py > $(ECO1)/route_$$attempt.log 2>&1; status=$$?; \
-	  grep '^eco1 route' $(ECO1)/route_$$attempt.log; \
-	  if [ $$status -eq 0 ]; then break; fi; \
-	  if [ $$status -ne 3 ] || [ $$attempt -eq 4 ]; then tail -n 20 $(ECO1)/route_$$attempt.log; exit 1; fi; \
-	done
-	$(call run_eco1,splice,$(PYTHON_EXE) eco/eco1/splice.py $(ECO1)/patched.def $(ECO1)/changed_routed.def \
-	  $(ECO1)/rerouted_nets.txt $(ECO1)/spliced.def)
-	$(call run_eco1,merge,env ECO_DIR=$(ECO1) $(OPENROAD) -no_init -exit eco/eco1/merge.tcl)
-endif
+	BUILD=$(BUILD) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" OWN_CHECKS="$(OWN_CHECKS)" \
+	  FINAL_CHECKS="$(final_checks)" \
+	  MAKE="$(MAKE)" bash scripts/signoff.sh
 
 # per-layer wire resistance and capacitance fitted to the extracted final database
 # The fit runs in openroad -python, whose interpreter has the database module. The database is
@@ -279,16 +227,9 @@ wire-rc:
 	$(OPENROAD) -python -exit scripts/rc/fit_wire_rc.py --odb $(WIRE_RC_ODB) --spef $(WIRE_RC_SPEF) \
 	  --output flow/wire_rc.tcl > $(BUILD)/wire_rc.log 2>&1 || { tail -n 20 $(BUILD)/wire_rc.log; exit 1; }
 	@sed -n '/^nets:/,$$p' $(BUILD)/wire_rc.log
-include scripts/eco.mk
 
-# metal that ECO 1 added (and removed, on datatype 99) against the base, for the run record
-.PHONY: eco1-picture
-eco1-picture:
-	$(PYTHON_EXE) scripts/eco/eco_picture.py $(BUILD)/final.gds $(ECO1)/final.gds $(ECO1)/eco_changed.png \
-	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-
-# spare tables of doc/integration.rst, from the hand-off database (ECO 1's)
-SPARE_ODB ?= $(ECO1)/final.odb
+# spare tables of doc/integration.rst, from the hand-off database
+SPARE_ODB ?= $(BUILD)/final.odb
 
 .PHONY: spare-tables
 spare-tables:

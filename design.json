@@ -85,7 +85,7 @@
       "+test=mbist",
       "+test=mbist_fault +sram_fault=u_cap_a,u_prof_a,u_mag_b,u_acc,u_cal +sram_fault_word=42 +sram_fault_bit=13",
       "+test=stream",
-      "+test=illegal,edge"
+      "+test=illegal,edge,reserved"
     ]
   },
   "spec": "doc/plan.rst",

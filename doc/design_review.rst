@@ -101,8 +101,9 @@ spare cells) up to its final database, before ECO 1's trial was routed.
      - Channel 80 reads the interpolation coefficients as taps, 86 wraps, and a 128-bit length
        overruns a capture bank, each with a normal-looking result.
      - medium
-     - Only channels 0 to 78 and lengths of 32, 64 and 96 bits are legal. An illegal descriptor
-       gives an error result in order and touches no memory.
+     - Only the channels of the version's rule (interface specification, Versions) and lengths of
+       32, 64 and 96 bits are legal. An illegal descriptor gives an error result in order and
+       touches no memory.
      - bench ``test=illegal`` (channels 79, 80, 86, 127 and the illegal length code)
      - pass, bench on ``aa54a65``
 

@@ -408,8 +408,9 @@ The BIST runs March C- on all ten macros through their BIST ports at ``clk_core`
 5. The run passed if ``FAIL`` (bit 2) and the ten fail bits (bits 12:3) are 0. The signatures are
    a second check.
 
-The BIST leaves every memory cleared, which ``STATUS.BIST_CLEARED`` reports, so the calibration
-table must be written again before the next step.
+A finished run leaves every memory cleared, and a run cut short by a core reset leaves them
+undefined. ``STATUS.BIST_CLEARED`` reports either, so the calibration table must be written again
+before the next step.
 
 The expected status of a passing run, read in the gate-level bench of the final netlist in run
 clean-7 (``test=mbist``), is 0x18c7f8c7f8c7f8c7e001 (bits 172:0, upper bits 0). The same bench

@@ -335,8 +335,10 @@ Versions
 --------
 
 The block exists in two versions, which differ only in the descriptor legality rule and the
-``ID`` value. ECO 1 makes the channel indices that the Bluetooth Core Specification (version 6.0,
-Vol 6, Part H) reserves for channel sounding illegal, which leaves 72 legal channels.
+``ID`` value. Version 2 makes the channel indices that the Bluetooth Core Specification (version
+6.0, Vol 6, Part H) reserves for channel sounding illegal, which leaves 72 legal channels. Releases
+1.0 to 1.2 are version 1. Version 2 was first made as ECO 1, a metal-only change on version 1's
+spare cells, and the block is now laid out as version 2.
 
 .. list-table::
    :header-rows: 1
@@ -344,13 +346,13 @@ Vol 6, Part H) reserves for channel sounding illegal, which leaves 72 legal chan
    * - Version
      - ``ID``
      - A descriptor is legal when
-   * - base
+   * - 1
      - 0x52545401
      - ``CHANNEL`` is at most 78 and ``LENGTH`` is not 3
-   * - ECO 1
+   * - 2
      - 0x52545402
      - ``CHANNEL`` is 2 to 22 or 26 to 76 and ``LENGTH`` is not 3
 
-On ECO 1 a descriptor on channel 0, 1, 23, 24, 25, 77 or 78 is handled as every other illegal
+On version 2 a descriptor on channel 0, 1, 23, 24, 25, 77 or 78 is handled as every other illegal
 descriptor. The calibration words of those channels stay in the table and can be written and
 read, but no step uses them.

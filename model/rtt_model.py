@@ -8,7 +8,9 @@ LAGS = 64
 POINTS = 256
 CALIBRATION_WORDS = 512
 INTERP_BASE = 480
+# channels 0 to 78 keep their calibration words, but descriptors on the seven reserved ones are illegal
 MAX_CHANNEL = 78
+RESERVED_CHANNELS = frozenset({0, 1, 23, 24, 25, 77, 78})
 SUM_MAX = (1 << 32) - 1
 THRESHOLD_MAX = (1 << 24) - 1
 
@@ -36,8 +38,12 @@ def decode_descriptor(word):
     }
 
 
+def channel_legal(channel):
+    return channel <= MAX_CHANNEL and channel not in RESERVED_CHANNELS
+
+
 def descriptor_legal(fields):
-    return fields["channel"] <= MAX_CHANNEL and fields["length"] != 3
+    return channel_legal(fields["channel"]) and fields["length"] != 3
 
 
 def beats_of(fields):

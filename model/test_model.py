@@ -10,11 +10,12 @@ import gen_cases
 import rtt_model as model
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+UNIT_CHANNEL = 2
 
 
 def unit_calibration():
     table = gen_cases.calibration_table()
-    table[0:6] = [16384 << 16, 0, 0, 0, 0, 0]
+    table[6 * UNIT_CHANNEL:6 * UNIT_CHANNEL + 6] = [16384 << 16, 0, 0, 0, 0, 0]
     return table
 
 
@@ -34,7 +35,7 @@ def test_impulse_edge():
     thr_scale = 128
     samples, references = impulse_step(delay)
     engine = model.RttEngine(unit_calibration(), thr_scale, 1)
-    record = engine.step(0x00001000, samples, references)
+    record = engine.step(0x00001000 | UNIT_CHANNEL, samples, references)
 
     height = (127 * 127) >> 3
     phases = gen_cases.interp_phases()
@@ -123,24 +124,108 @@ def test_result_round_trip():
 def test_sum_state():
     samples, references = impulse_step(12)
     engine = model.RttEngine(unit_calibration(), 0xC040, 1)
-    first = engine.step(0x00001000, samples, references)
-    second = engine.step(0x01000000, samples, references)
+    first = engine.step(0x00001000 | UNIT_CHANNEL, samples, references)
+    second = engine.step(0x01000000 | UNIT_CHANNEL, samples, references)
     assert second["a"] == [2 * m for m in first["m"]]
     assert not second["overwrite"]
 
     illegal = engine.step(0x0200104F, *impulse_step(12))
     assert illegal["result"] == model.error_result(2)
-    third = engine.step(0x03002000, samples, references)
+    third = engine.step(0x03002000 | UNIT_CHANNEL, samples, references)
     assert third["overwrite"] and third["a"] == third["m"]
     assert model.unpack_result(third["result"])["acc"] == 1
-    fourth = engine.step(0x04000000, samples, references)
+    fourth = engine.step(0x04000000 | UNIT_CHANNEL, samples, references)
     assert fourth["overwrite"]
+
+
+# channel rule
+
+def test_channel_rule():
+    for channel in range(128):
+        legal = 2 <= channel <= 22 or 26 <= channel <= 76
+        for length in range(4):
+            fields = model.decode_descriptor(0xA5003000 | length << 8 | channel)
+            assert model.descriptor_legal(fields) == (legal and length != 3), (channel, length)
+    assert sum(model.channel_legal(channel) for channel in range(128)) == 72
+
+
+def test_every_channel_result():
+    samples, references = impulse_step(12)
+    engine = model.RttEngine(gen_cases.calibration_table(), 0xC040, 1)
+    for channel in range(128):
+        record = engine.step(0x5A000000 | channel, samples, references)
+        fields = model.unpack_result(record["result"])
+        assert fields["tag"] == 0x5A
+        assert fields["err"] == (not model.channel_legal(channel)), channel
+        if fields["err"]:
+            assert record["result"] == model.error_result(0x5A)
+
+
+# a reserved descriptor leaves the sum alone without flags and closes it with either flag
+
+@pytest.mark.parametrize("channel", sorted(model.RESERVED_CHANNELS))
+@pytest.mark.parametrize("flags", [0, 1, 2, 3])
+@pytest.mark.parametrize("length", [0, 3])
+def test_reserved_descriptor(channel, flags, length):
+    samples, references = impulse_step(12)
+    engine = model.RttEngine(unit_calibration(), 0xC040, 1)
+    opened = engine.step(0x01001000 | UNIT_CHANNEL, samples, references)
+
+    beats = ([], []) if length == 3 else (samples, references)
+    illegal = engine.step(0x02000000 | flags << 12 | length << 8 | channel, *beats)
+    assert illegal["result"] == model.error_result(0x02)
+    assert engine.accumulated == opened["a"]
+    assert engine.sum_open == (flags == 0)
+
+    closing = engine.step(0x03002000 | UNIT_CHANNEL, samples, references)
+    assert closing["overwrite"] == (flags != 0)
+    assert closing["a"] == (opened["m"] if flags else [2 * m for m in opened["m"]])
+    assert model.unpack_result(closing["result"])["acc"] == 1
+    with pytest.raises(ValueError):
+        engine.step(0x04000000 | length << 8 | channel, samples[:-1], references)
+
+
+def test_reserved_sequence():
+    case = model.load_case(CASES / "reserved")
+    keep = set(range(len(case["descriptors"])))
+    results, records = model.run_case(case, keep)
+    assert results == case["results"]
+    channels = set()
+    with_beats = set()
+    sum_open = False
+    for number, descriptor in enumerate(case["descriptors"]):
+        fields = model.decode_descriptor(descriptor)
+        record = records[number]
+        reserved = fields["channel"] in model.RESERVED_CHANNELS
+        legal = not reserved and fields["length"] != 3
+        channels.add(fields["channel"])
+        if fields["length"] != 3:
+            with_beats.add(fields["channel"])
+        assert model.unpack_result(results[number])["err"] == (not legal)
+        assert model.unpack_result(results[number])["tag"] == fields["tag"]
+        if legal:
+            assert record["overwrite"] == (bool(fields["first"]) or not sum_open)
+            sum_open = not fields["last"]
+        elif fields["first"] or fields["last"]:
+            sum_open = False
+    assert not sum_open
+    assert channels == model.RESERVED_CHANNELS | {2, 22, 26, 76}
+
+    # each channel has a descriptor with a legal LENGTH, on which the channel alone decides
+    assert with_beats == channels
 
 
 # generated cases
 
+# files kept from version 1, which the generator no longer writes
+VERSION_1 = {"README.rst"} | {f"{name}.{kind}.hex" for name in gen_cases.FILE_STEMS
+                              for kind in ("cfg", "desc", "ref", "res", "smp")}
+
+
 def test_cases_match_model():
     for prefix in sorted(CASES.glob("*.desc.hex")):
+        if prefix.name in VERSION_1:
+            continue
         case = model.load_case(CASES / prefix.name[:-len(".desc.hex")])
         results, _ = model.run_case(case)
         assert results == case["results"], prefix.name
@@ -149,7 +234,8 @@ def test_cases_match_model():
 def test_cases_regenerate(tmp_path):
     gen_cases.generate(tmp_path)
     generated = sorted(path.name for path in tmp_path.iterdir())
-    committed = sorted(path.name for path in CASES.iterdir())
+    committed = sorted(path.name for path in CASES.iterdir() if path.name not in VERSION_1)
     assert generated == committed
+    assert VERSION_1 <= {path.name for path in CASES.iterdir()}
     match, mismatch, errors = filecmp.cmpfiles(tmp_path, CASES, generated, shallow=False)
     assert mismatch == [] and errors == []

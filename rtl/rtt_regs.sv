@@ -30,7 +30,7 @@ module rtt_regs (
     CAL_RELEASE
   } cal_state_t;
 
-  localparam logic [31:0] ID_VALUE = 32'h5254_5401;
+  localparam logic [31:0] ID_VALUE = 32'h5254_5402;
   localparam logic [15:0] SEARCH_RESET = 16'hC030;
 
   localparam logic [13:0] WORD_ID = 14'd0;

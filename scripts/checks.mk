@@ -32,12 +32,38 @@ floorplan-check: $(CHECK_START_ODB) $(CHECK_ODB)
 	  || { grep -E '^FAIL|check' $(CHECK_DIR)/floorplan_placed.log; exit 1; }
 	@grep -c '^ok' $(CHECK_DIR)/floorplan_start.txt $(CHECK_DIR)/floorplan_placed.txt
 
-# the committed test inputs are what the model's generator writes
+# The committed test inputs are what the model's generator writes, beside the version 1 files of
+# the sequences that moved, and only the illegal and reserved sequences use a reserved channel.
+CASES_VERSION_1 := README.rst $(foreach name,edge faint mixed partial32,$(foreach kind,cfg desc ref res smp,$(name).$(kind).hex))
+CASES_RESERVED := 0 1 23 24 25 77 78
+
 cases-check:
 	@rm -rf $(BUILD)/cases
 	@mkdir -p $(BUILD)/cases
 	python3 model/gen_cases.py --output $(BUILD)/cases
-	diff -r tests/cases $(BUILD)/cases
+	@status=0; \
+	for file in $(CASES_VERSION_1); do \
+	  [ -f tests/cases/$$file ] || { echo "cases-check: version 1 file $$file is missing"; status=1; }; \
+	  [ ! -e $(BUILD)/cases/$$file ] || { echo "cases-check: the generator writes $$file"; status=1; }; \
+	  cp tests/cases/$$file $(BUILD)/cases/ 2>/dev/null; \
+	done; \
+	diff -r tests/cases $(BUILD)/cases || status=1; \
+	found=0; \
+	for file in $(BUILD)/cases/*.desc.hex; do \
+	  case " $(CASES_VERSION_1) " in *" $${file##*/} "*) continue ;; esac; \
+	  case $$file in */illegal.desc.hex|*/reserved.desc.hex) continue ;; esac; \
+	  step=0; \
+	  for word in $$(grep -v '^//' $$file); do \
+	    channel=$$(( 0x$$word & 0x7F )); \
+	    for reserved in $(CASES_RESERVED); do \
+	      [ $$channel -ne $$reserved ] || { echo "$$file: step $$step ($$word) is on reserved channel $$channel"; found=$$((found + 1)); }; \
+	    done; \
+	    step=$$((step + 1)); \
+	  done; \
+	done; \
+	[ $$found -eq 0 ] || { echo "cases-check: $$found steps on reserved channels"; status=1; }; \
+	[ $$status -eq 0 ] && echo "cases-check: generated cases equal the committed ones, no reserved channel outside illegal and reserved"; \
+	exit $$status
 
 ci:
 	bash .ci/run

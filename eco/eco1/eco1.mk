@@ -1,4 +1,4 @@
-# ECO 1: reserved channel indices are illegal, and ID reads 0x52545402
+# ECO 1 as a metal-only change, as run at 89a098f (there scripts/eco.mk and the Makefile), kept for reference
 ECO1 := build/rtt_engine_eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/tb.patch eco/eco1/cases.patch
@@ -67,3 +67,60 @@ eco1-cases-patch:
 	(cd $(ECO1)/cases-patch && diff -ruN a/tests/cases b/tests/cases > cases.diff; test $$? -le 1)
 	sed -E -e '/^diff /d' -e 's/^((---|\+\+\+) [^\t]*)\t.*/\1/' $(ECO1)/cases-patch/cases.diff > eco/eco1/cases.patch
 	@echo "eco/eco1/cases.patch: $$(grep -c '^+++ ' eco/eco1/cases.patch) files"
+# ECO 1: a metal-only change on the base's final database
+# Its RTL is synthesized from the patched copy for the equivalence check. The patch takes spares
+# and cuts the changed nets' wires, the router routes those nets alone, and the final stage, the
+# GDS and the views run on the result as on the base's (BUILD=$(ECO1) FINAL_SOURCE=metal).
+ECO1 := build/rtt_engine_eco1
+
+define run_eco1
+@echo "eco1 $(1): $(2) > $(ECO1)/$(1).log"
+@mkdir -p $(ECO1)
+@start=$$(date +%s); $(2) > $(ECO1)/$(1).log 2>&1 || { tail -n 20 $(ECO1)/$(1).log; exit 1; }; \
+  echo "eco1 $(1): $$(( $$(date +%s) - start )) s" | tee $(ECO1)/$(1).time
+endef
+
+ifeq ($(BUILD),build/$(DESIGN))
+.PHONY: eco1
+eco1: $(ECO1)/synth.v $(ECO1)/metal.odb
+	$(MAKE) --no-print-directory BUILD=$(ECO1) FINAL_SOURCE=metal $(ECO1)/final.gds views
+	$(call run_eco1,report,env BUILD_DIR=$(ECO1) $(OPENROAD) -no_init -exit eco/eco1/report.tcl)
+
+$(ECO1)/synth.sig: eco1-sources flow/config.tcl flow/synth.tcl flow/abc.script FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO1)/src/rtl/*.sv flow/config.tcl flow/synth.tcl flow/abc.script > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1)/synth.v: $(ECO1)/synth.sig
+	$(call run_eco1,synth,env RTL_DIR=$(ECO1)/src/rtl BUILD_DIR=$(ECO1) $(YOSYS) -c flow/synth.tcl)
+
+$(ECO1)/patch.sig: $(BUILD)/final.odb flow/config.tcl eco/eco1/patch.tcl FORCE
+	$(signature)
+
+$(ECO1)/patched.def: $(ECO1)/patch.sig
+	$(call run_eco1,patch,env ECO_BASE=$(BUILD)/final.odb ECO_DIR=$(ECO1) $(OPENROAD) -no_init -exit eco/eco1/patch.tcl)
+
+$(ECO1)/metal.sig: $(ECO1)/patched.def flow/config.tcl flow/routing.tcl eco/eco1/route.py eco/eco1/splice.py \
+  eco/eco1/merge.tcl FORCE
+	$(signature)
+
+$(ECO1)/metal.odb: $(ECO1)/metal.sig
+	@rm -f $(ECO1)/freed_nets.txt
+	@for attempt in 1 2 3 4; do \
+	  echo "eco1 route, attempt $$attempt: $(ECO1)/route_$$attempt.log"; \
+	  env ECO_DIR=$(ECO1) $(OPENROAD) -python -no_init -exit eco/eco1/route.py > $(ECO1)/route_$$attempt.log 2>&1; status=$$?; \
+	  grep '^eco1 route' $(ECO1)/route_$$attempt.log; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ] || [ $$attempt -eq 4 ]; then tail -n 20 $(ECO1)/route_$$attempt.log; exit 1; fi; \
+	done
+	$(call run_eco1,splice,$(PYTHON_EXE) eco/eco1/splice.py $(ECO1)/patched.def $(ECO1)/changed_routed.def \
+	  $(ECO1)/rerouted_nets.txt $(ECO1)/spliced.def)
+	$(call run_eco1,merge,env ECO_DIR=$(ECO1) $(OPENROAD) -no_init -exit eco/eco1/merge.tcl)
+endif
+
+# metal that ECO 1 added (and removed, on datatype 99) against the base, for the run record
+.PHONY: eco1-picture
+eco1-picture:
+	$(PYTHON_EXE) scripts/eco/eco_picture.py $(BUILD)/final.gds $(ECO1)/final.gds $(ECO1)/eco_changed.png \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
