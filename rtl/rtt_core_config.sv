@@ -22,7 +22,7 @@ module rtt_core_config (
   input  logic [7:0]  step_count,
   input  logic        bist_pending,
   input  logic        bist_active,
-  input  logic        bist_finished,
+  input  logic        bist_wen,
   input  logic        fir_busy,
   input  logic        fir_start,
   output logic        cal_pending,
@@ -77,6 +77,8 @@ module rtt_core_config (
   logic        command_write;
   logic        write_done;
   logic        bist_cleared;
+  logic        bist_flag_enable;
+  logic        bist_flag_rst_n;
   logic        handshake_enable;
 
   logic        gclk_handshake;
@@ -86,6 +88,7 @@ module rtt_core_config (
   logic        gclk_command;
   logic        gclk_wdata;
   logic        gclk_rdata;
+  logic        gclk_bist_flag;
 
   // crossings from the register domain
   rtt_sync u_reg_alive_sync (
@@ -237,7 +240,7 @@ module rtt_core_config (
   assign cal_pending = cal_state != CAL_IDLE;
 
   // without a request the handshake holds still in CAL_IDLE, where cal_ren and cal_wen are low
-  assign handshake_enable = cal_req_sync | cal_pending | bist_finished;
+  assign handshake_enable = cal_req_sync | cal_pending;
 
   rtt_clock_gate u_gate_handshake (
     .clk         (clk),
@@ -322,6 +325,31 @@ module rtt_core_config (
     end
   end
 
+  // memory bist flag
+  // the clear needs both resets, so that either reset alone keeps the flag, and the register reset
+  // can release at any time because the core reset then holds the set and clear low
+  assign bist_flag_rst_n = rst_n | reg_alive;
+  assign bist_flag_enable = bist_wen | write_done;
+
+  rtt_clock_gate u_gate_bist_flag (
+    .clk         (clk),
+    .enable      (bist_flag_enable),
+    .test_enable (scan_en),
+    .gclk        (gclk_bist_flag)
+  );
+
+  always_ff @(posedge gclk_bist_flag or negedge bist_flag_rst_n) begin
+    if (!bist_flag_rst_n) begin
+      bist_cleared <= 1'b0;
+    end else begin
+      if (bist_wen) begin
+        bist_cleared <= 1'b1;
+      end else if (write_done) begin
+        bist_cleared <= 1'b0;
+      end
+    end
+  end
+
   // command registers, driving the macro pins
   rtt_clock_gate u_gate_command (
     .clk         (clk),
@@ -368,19 +396,6 @@ module rtt_core_config (
       cal_rdata_hold <= 64'd0;
     end else begin
       cal_rdata_hold <= cal_mem_rdata;
-    end
-  end
-
-  // memory bist flag
-  always_ff @(posedge gclk_handshake or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_cleared <= 1'b0;
-    end else begin
-      if (bist_finished) begin
-        bist_cleared <= 1'b1;
-      end else if (write_done) begin
-        bist_cleared <= 1'b0;
-      end
     end
   end
 

@@ -92,7 +92,6 @@ module rtt_engine #(
   logic       engine_drained;
   logic       bist_pending;
   logic       bist_active;
-  logic       bist_finished;
   logic       desc_ready_int;
 
   // stage 1
@@ -341,7 +340,7 @@ module rtt_engine #(
     .step_count     (step_count),
     .bist_pending   (bist_pending),
     .bist_active    (bist_active),
-    .bist_finished  (bist_finished),
+    .bist_wen       (mbist_wen),
     .fir_busy       (fir_busy),
     .fir_start      (fir_start),
     .cal_pending    (cal_pending),
@@ -643,7 +642,6 @@ module rtt_engine #(
     .bist_pending    (bist_pending),
     .engine_drained  (engine_drained),
     .bist_active     (bist_active),
-    .bist_finished   (bist_finished),
     .bist_done       (bist_done),
     .bist_status     (bist_status),
     .mem_bist_en     (mbist_en),

@@ -7,7 +7,6 @@ module rtt_mbist (
   output logic         bist_pending,
   input  logic         engine_drained,
   output logic         bist_active,
-  output logic         bist_finished,
   output logic         bist_done,
   output logic [172:0] bist_status,
   output logic         mem_bist_en,
@@ -52,7 +51,6 @@ module rtt_mbist (
   logic         element_down;
   logic         two_operations;
   logic         address_end;
-  logic         finished;
   logic [159:0] signature_hold;
   logic [9:0]   fail_hold;
 
@@ -78,7 +76,7 @@ module rtt_mbist (
   assign request_rise = request_sync & ~request_previous & ~test_mode;
 
   // engine clock
-  assign engine_enable = request_rise | (state != IDLE) | finished;
+  assign engine_enable = request_rise | (state != IDLE);
 
   rtt_clock_gate u_gate_engine (
     .clk         (clk),
@@ -124,14 +122,12 @@ module rtt_mbist (
       mem_bist_en <= 1'b0;
       mem_port_b <= 1'b0;
       bist_done <= 1'b0;
-      finished <= 1'b0;
     end else begin
       if (bist_active && !test_mode && !scan_en) begin
         assert (engine_drained)
           else $error("memory bist active while the engine is not drained");
       end
 
-      finished <= 1'b0;
       case (state)
         IDLE: begin
           if (request_rise) begin
@@ -180,7 +176,6 @@ module rtt_mbist (
         EXIT: begin
           state <= IDLE;
           bist_done <= 1'b1;
-          finished <= 1'b1;
         end
         default: begin
           state <= IDLE;
@@ -209,7 +204,6 @@ module rtt_mbist (
 
   assign bist_pending = state == PENDING;
   assign bist_active = (state != IDLE) & (state != PENDING);
-  assign bist_finished = finished;
   // The busy bit crosses to tck, so it comes straight from a flop and not from the state decode,
   // which can glitch when several state bits change together.
   always_ff @(posedge clk or negedge rst_n) begin

@@ -109,6 +109,12 @@ reason = "scan flops and chains are inserted in layout; the ports are declared i
 
 # crossings from the register domain
 [[crossing]]
+scheme = "other"
+from = ["u_reg_reset.second_stage"]
+to = ["u_core_config.bist_cleared"]
+reason = "The BIST flag is cleared only while the register reset and the core reset are both asserted. While the core is in reset the logic that sets or clears the flag is held, so the asynchronous release of the register reset can't change it, and the core reset releases on clk_core."
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.cfg_ack", "u_regs.cal_req", "u_reg_reset.second_stage"]
 stages = 2
