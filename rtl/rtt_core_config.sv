@@ -51,6 +51,7 @@ module rtt_core_config (
 
   localparam logic [16:0] CFG_RESET = {16'hC030, 1'b0};
   localparam logic [1:0] SETTLE_CYCLES = 2'd3;
+  localparam logic [2:0] COMMAND_SETTLE_CYCLES = 3'd4;
 
   logic        reg_alive_sync;
   logic        cfg_ack_sync;
@@ -76,6 +77,9 @@ module rtt_core_config (
   logic        rdata_load;
   logic        command_write;
   logic        write_done;
+  logic [2:0]  command_settle;
+  logic        command_clean;
+  logic        command_settled;
   logic        bist_cleared;
   logic        bist_flag_enable;
   logic        bist_flag_rst_n;
@@ -232,7 +236,8 @@ module rtt_core_config (
   assign table_free = !fir_busy & !fir_start;
   assign cal_accept = (cal_state == CAL_IDLE) & cal_req_sync & !bist_busy;
   assign cal_refuse = ((cal_state == CAL_IDLE) | (cal_state == CAL_WAIT)) & cal_req_sync & bist_busy;
-  assign cal_issue = ((cal_state == CAL_IDLE) | (cal_state == CAL_WAIT)) & cal_req_sync & !bist_busy & table_free;
+  assign command_settled = (command_settle == 3'd0) & command_clean & reg_alive_sync;
+  assign cal_issue = (cal_state == CAL_WAIT) & cal_req_sync & !bist_busy & table_free & command_settled;
   assign command_load = cal_accept;
   assign wdata_load = cal_accept & cal_write;
   assign rdata_load = cal_state == CAL_READ_CAPTURE;
@@ -267,11 +272,6 @@ module rtt_core_config (
             cal_state <= CAL_ACK;
             cal_ack <= 1'b1;
             cal_refused <= 1'b1;
-          end else if (cal_issue) begin
-            cal_state <= CAL_ACCESS;
-            cal_ren <= !cal_write;
-            cal_wen <= cal_write;
-            cal_refused <= 1'b0;
           end else if (cal_accept) begin
             cal_state <= CAL_WAIT;
             cal_refused <= 1'b0;
@@ -322,6 +322,27 @@ module rtt_core_config (
           cal_ack <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // a register reset clears the held command asynchronously, possibly inside the accept edge, so the
+  // access waits until reg_alive_sync has stayed high for four cycles after the accept, and a command
+  // that saw it low is dropped without an acknowledge
+  always_ff @(posedge gclk_handshake or negedge rst_n) begin
+    if (!rst_n) begin
+      command_settle <= 3'd0;
+      command_clean <= 1'b0;
+    end else begin
+      if (cal_accept) begin
+        command_settle <= COMMAND_SETTLE_CYCLES;
+      end else if ((cal_state == CAL_WAIT) && (command_settle != 3'd0)) begin
+        command_settle <= command_settle - 3'd1;
+      end
+      if (!reg_alive_sync) begin
+        command_clean <= 1'b0;
+      end else if (cal_accept) begin
+        command_clean <= 1'b1;
+      end
     end
   end
 

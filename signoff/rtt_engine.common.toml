@@ -129,7 +129,7 @@ reason = "The holding register is loaded in the clk_reg edge that raises cfg_ack
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.cal_write", "u_regs.cal_addr", "u_regs.cal_wdata_low", "u_regs.cal_wdata_high"]
-reason = "The command, address and write data are held while cal_req is high, because the register port withholds reg_ack of the CAL_CMD write until the handshake is complete. The core loads them only when the synchronized request is high."
+reason = "The command, address and write data are held while cal_req is high, because the register port withholds reg_ack of the CAL_CMD write until the handshake is complete, and are cleared asynchronously by the register reset. The core loads them only when the synchronized request is high, and performs the access only after the synchronized register-alive level has stayed high for four cycles after the accept, so a command loaded across the clear is dropped."
 
 # crossings from the core to the register domain
 [[crossing]]
@@ -188,7 +188,7 @@ reason = "The core reset asserts the port reset synchronizer asynchronously and 
 scheme = "reset"
 from = ["rst_reg_n"]
 modes = ["func", "mbist"]
-reason = "The register reset asserts asynchronously and is released through a two-stage reset synchronizer on clk_reg."
+reason = "The register reset asserts asynchronously and is released through a two-stage reset synchronizer on clk_reg. Its assertion clears the held calibration command asynchronously, and the core performs a command's access only after the synchronized register-alive level has stayed high for four cycles after the accept, so a command loaded across the clear is dropped."
 
 [[crossing]]
 scheme = "reset"
