@@ -119,6 +119,8 @@ module rtt_tap (
   );
 
   // data registers
+  // busy is masked while done is set, because the two synchronizers can take a run's end in
+  // different tck cycles
   // status bits 172:2 are sampled without synchronizers, because they hold still while done is high
   always_comb begin
     data_capture = '0;
@@ -127,7 +129,7 @@ module rtt_tap (
     else if (select_start)
       data_capture[0] = bist_req;
     else if (select_status)
-      data_capture = {done_sync ? bist_status[172:2] : 171'd0, busy_sync, done_sync};
+      data_capture = {done_sync ? bist_status[172:2] : 171'd0, busy_sync & ~done_sync, done_sync};
   end
 
   // one register serves every instruction, with tdi entering at the top of the selected length
