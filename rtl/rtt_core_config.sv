@@ -22,7 +22,7 @@ module rtt_core_config (
   input  logic [7:0]  step_count,
   input  logic        bist_pending,
   input  logic        bist_active,
-  input  logic        bist_finished,
+  input  logic        bist_wen,
   input  logic        fir_busy,
   input  logic        fir_start,
   output logic        cal_pending,
@@ -51,6 +51,7 @@ module rtt_core_config (
 
   localparam logic [16:0] CFG_RESET = {16'hC030, 1'b0};
   localparam logic [1:0] SETTLE_CYCLES = 2'd3;
+  localparam logic [2:0] COMMAND_SETTLE_CYCLES = 3'd4;
 
   logic        reg_alive_sync;
   logic        cfg_ack_sync;
@@ -76,7 +77,12 @@ module rtt_core_config (
   logic        rdata_load;
   logic        command_write;
   logic        write_done;
+  logic [2:0]  command_settle;
+  logic        command_clean;
+  logic        command_settled;
   logic        bist_cleared;
+  logic        bist_flag_enable;
+  logic        bist_flag_rst_n;
   logic        handshake_enable;
 
   logic        gclk_handshake;
@@ -86,6 +92,7 @@ module rtt_core_config (
   logic        gclk_command;
   logic        gclk_wdata;
   logic        gclk_rdata;
+  logic        gclk_bist_flag;
 
   // crossings from the register domain
   rtt_sync u_reg_alive_sync (
@@ -229,7 +236,8 @@ module rtt_core_config (
   assign table_free = !fir_busy & !fir_start;
   assign cal_accept = (cal_state == CAL_IDLE) & cal_req_sync & !bist_busy;
   assign cal_refuse = ((cal_state == CAL_IDLE) | (cal_state == CAL_WAIT)) & cal_req_sync & bist_busy;
-  assign cal_issue = ((cal_state == CAL_IDLE) | (cal_state == CAL_WAIT)) & cal_req_sync & !bist_busy & table_free;
+  assign command_settled = (command_settle == 3'd0) & command_clean & reg_alive_sync;
+  assign cal_issue = (cal_state == CAL_WAIT) & cal_req_sync & !bist_busy & table_free & command_settled;
   assign command_load = cal_accept;
   assign wdata_load = cal_accept & cal_write;
   assign rdata_load = cal_state == CAL_READ_CAPTURE;
@@ -237,7 +245,7 @@ module rtt_core_config (
   assign cal_pending = cal_state != CAL_IDLE;
 
   // without a request the handshake holds still in CAL_IDLE, where cal_ren and cal_wen are low
-  assign handshake_enable = cal_req_sync | cal_pending | bist_finished;
+  assign handshake_enable = cal_req_sync | cal_pending;
 
   rtt_clock_gate u_gate_handshake (
     .clk         (clk),
@@ -264,11 +272,6 @@ module rtt_core_config (
             cal_state <= CAL_ACK;
             cal_ack <= 1'b1;
             cal_refused <= 1'b1;
-          end else if (cal_issue) begin
-            cal_state <= CAL_ACCESS;
-            cal_ren <= !cal_write;
-            cal_wen <= cal_write;
-            cal_refused <= 1'b0;
           end else if (cal_accept) begin
             cal_state <= CAL_WAIT;
             cal_refused <= 1'b0;
@@ -322,6 +325,52 @@ module rtt_core_config (
     end
   end
 
+  // a register reset clears the held command asynchronously, possibly inside the accept edge, so the
+  // access waits until reg_alive_sync has stayed high for four cycles after the accept, and a command
+  // that saw it low is dropped without an acknowledge
+  always_ff @(posedge gclk_handshake or negedge rst_n) begin
+    if (!rst_n) begin
+      command_settle <= 3'd0;
+      command_clean <= 1'b0;
+    end else begin
+      if (cal_accept) begin
+        command_settle <= COMMAND_SETTLE_CYCLES;
+      end else if ((cal_state == CAL_WAIT) && (command_settle != 3'd0)) begin
+        command_settle <= command_settle - 3'd1;
+      end
+      if (!reg_alive_sync) begin
+        command_clean <= 1'b0;
+      end else if (cal_accept) begin
+        command_clean <= 1'b1;
+      end
+    end
+  end
+
+  // memory bist flag
+  // the clear needs both resets, so that either reset alone keeps the flag, and the register reset
+  // can release at any time because the core reset then holds the set and clear low
+  assign bist_flag_rst_n = rst_n | reg_alive;
+  assign bist_flag_enable = bist_wen | write_done;
+
+  rtt_clock_gate u_gate_bist_flag (
+    .clk         (clk),
+    .enable      (bist_flag_enable),
+    .test_enable (scan_en),
+    .gclk        (gclk_bist_flag)
+  );
+
+  always_ff @(posedge gclk_bist_flag or negedge bist_flag_rst_n) begin
+    if (!bist_flag_rst_n) begin
+      bist_cleared <= 1'b0;
+    end else begin
+      if (bist_wen) begin
+        bist_cleared <= 1'b1;
+      end else if (write_done) begin
+        bist_cleared <= 1'b0;
+      end
+    end
+  end
+
   // command registers, driving the macro pins
   rtt_clock_gate u_gate_command (
     .clk         (clk),
@@ -368,19 +417,6 @@ module rtt_core_config (
       cal_rdata_hold <= 64'd0;
     end else begin
       cal_rdata_hold <= cal_mem_rdata;
-    end
-  end
-
-  // memory bist flag
-  always_ff @(posedge gclk_handshake or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_cleared <= 1'b0;
-    end else begin
-      if (bist_finished) begin
-        bist_cleared <= 1'b1;
-      end else if (write_done) begin
-        bist_cleared <= 1'b0;
-      end
     end
   end
 
