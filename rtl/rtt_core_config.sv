@@ -420,4 +420,33 @@ module rtt_core_config (
     end
   end
 
+  // calibration command check
+  // A register reset clears the held command asynchronously. The core may take no access from a
+  // command whose held inputs moved while its request was open and before the core took it.
+  logic [73:0] check_held;
+  logic        check_request;
+  logic [1:0]  check_quiet;
+  logic        check_disturbed;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && (cal_ren || cal_wen)) begin
+      assert (!check_disturbed)
+        else $error("calibration access from a command whose held inputs changed before it was taken");
+    end
+
+    check_held <= {cal_write, cal_addr, cal_wdata};
+    check_request <= cal_req;
+    if (cal_req || cal_req_sync || cal_state != CAL_IDLE) begin
+      check_quiet <= 2'd0;
+    end else if (check_quiet != 2'd3) begin
+      check_quiet <= check_quiet + 2'd1;
+    end
+    if (!rst_n || check_quiet == 2'd3) begin
+      check_disturbed <= 1'b0;
+    end else if ((check_request || cal_req_sync) && cal_state == CAL_IDLE
+                 && {cal_write, cal_addr, cal_wdata} != check_held) begin
+      check_disturbed <= 1'b1;
+    end
+  end
+
 endmodule
