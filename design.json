@@ -76,11 +76,11 @@
     "plusargs": [
       "+test=workload",
       "+test=partial",
-      "+test=idle",
+      "+test=idle,bist_capture",
       "+test=boundary",
       "+test=reset_core",
-      "+test=reset_reg",
-      "+test=reset_all",
+      "+test=reset_reg,cal_reset",
+      "+test=reset_all,bist_cleared",
       "+test=regs",
       "+test=mbist",
       "+test=mbist_fault +sram_fault=u_cap_a,u_prof_a,u_mag_b,u_acc,u_cal +sram_fault_word=42 +sram_fault_bit=13",

@@ -48,6 +48,12 @@ module rtt_engine_tb;
   localparam real BIST_WAIT_LIMIT = 400000.0;
   localparam real BIST_ABORT_FROM = 5000.0;
   localparam int BIST_ABORT_SPAN_NS = 50000;
+  localparam real BIST_CUT_FROM = 20000.0;
+  localparam int BIST_CUT_SPAN_NS = 30000;
+  localparam real BIST_RUN_NS = 64000.0;
+  localparam real CAPTURE_FROM = 60000.0;
+  localparam int CAPTURE_POINTS = 48;
+  localparam real TCK_PHASE = 4.0;
 
   // case storage
   localparam int STEP_LIMIT = 256;
@@ -58,6 +64,8 @@ module rtt_engine_tb;
   localparam int INTERP_BASE = 480;
   localparam int INTERP_WORDS = 6;
   localparam int SPARE_BASE = 474;
+  localparam int TABLE_STRIDE = 7;
+  localparam int RESET_WORD = 289;
 
   // clocks
   real core_period = 8.333;
@@ -77,11 +85,16 @@ module rtt_engine_tb;
     forever #(REG_PERIOD / 2.0) clk_reg = ~clk_reg;
   end
 
+  // A low phase is stretched when tck_resume lies beyond its normal end, so that the next rising
+  // edge falls exactly at tck_resume. This moves tck against clk_core while the TAP rests.
+  real tck_resume = 0.0;
+
   initial begin
     #11.7;
     forever begin
       #(TCK_PERIOD / 2.0);
       tck = tck_running ? ~tck : 1'b0;
+      if (!tck && tck_resume > $realtime + TCK_PERIOD / 2.0) #(tck_resume - $realtime - TCK_PERIOD / 2.0);
     end
   end
 
@@ -789,6 +802,28 @@ module rtt_engine_tb;
     end
   endtask
 
+  function automatic logic [63:0] table_pattern(input int word);
+    return {16'hC3A5 ^ 16'(word), 16'(word), 16'h5A3C, ~16'(word)};
+  endfunction
+
+  // Sampled words after a BIST run, every seventh and the last. Each holds a March C- background,
+  // the backgrounds change at most once along the addresses, and a finished run leaves 0.
+  task automatic check_bist_table(input bit finished, input string when);
+    logic [63:0] value;
+    logic [63:0] previous;
+    int changes = 0;
+    for (int word = 0; word < CAL_WORDS; word += TABLE_STRIDE) begin
+      calibration_read(word, value);
+      if (finished && value != 64'h0)
+        fail($sformatf("calibration word %0d reads %016h %s, expected 0 from the finished run", word, value, when));
+      else if (value != 64'h0 && value != ~64'h0)
+        fail($sformatf("calibration word %0d reads %016h %s, not a March C- background", word, value, when));
+      if (word > 0 && value != previous) changes++;
+      previous = value;
+    end
+    if (changes > 1) fail($sformatf("the sampled words change background %0d times along the addresses %s", changes, when));
+  endtask
+
   task automatic configure(input string name);
     write_register(SEARCH_ADDRESS, sequence_search[name]);
     write_register(CTRL_ADDRESS, sequence_ctrl[name]);
@@ -928,6 +963,92 @@ module rtt_engine_tb;
     logic [255:0] unused;
     tap_instruction(MBIST_START_INSTRUCTION);
     tap_shift_dr(1, {255'h0, value}, unused);
+  endtask
+
+  task automatic tap_reset();
+    bit unused;
+    for (int i = 0; i < 5; i++) tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+  endtask
+
+  // Test-Logic-Reset, then MBIST_START updated with 0 and 1; the request is the falling tck edge in
+  // the last Update-DR
+  task automatic tap_start_bist(output real requested);
+    tap_reset();
+    tap_request_bist(1'b0);
+    tap_request_bist(1'b1);
+    requested = $realtime - TCK_PERIOD / 2.0;
+  endtask
+
+  // tck rising edges `phase` ns after a clk_core rising edge, with the TAP at rest
+  task automatic tck_align(input real phase);
+    real first;
+    real period;
+    @(posedge clk_core);
+    first = $realtime;
+    @(posedge clk_core);
+    period = $realtime - first;
+    tck_resume = $realtime + 24.0 * period + phase;
+    #(24.0 * period + phase - 1.0);
+    if (tck) fail("bench error: tck is not held low ahead of its new phase");
+    @(posedge tck);
+    if ($realtime - tck_resume > 0.01 || tck_resume - $realtime > 0.01) fail("bench error: tck did not move to its new phase");
+  endtask
+
+  // one MBIST_STATUS scan from Run-Test/Idle whose Capture-DR edge falls at capture_time; tck is held
+  // low before the Select-DR-Scan edge, so the two synchronizer edges ahead of the capture are regular
+  task automatic tap_capture_status_at(input real capture_time, output logic [255:0] value);
+    bit out;
+    real select_time = capture_time - 2.0 * TCK_PERIOD;
+    value = '0;
+    if (select_time - $realtime < 3.0 * TCK_PERIOD) begin
+      fail($sformatf("bench error: a capture at %0.2f ns is too close to start", capture_time));
+      return;
+    end
+    #(select_time - 3.0 * TCK_PERIOD - $realtime);
+    tck_resume = select_time;
+    #(2.8 * TCK_PERIOD);
+    if (tck) fail("bench error: tck is not held low ahead of the capture");
+    tms = 1'b1;
+    tdi = 1'b0;
+    @(posedge tck);
+    tap_cycle(1'b0, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+    if ($realtime - capture_time > 0.01 || capture_time - $realtime > 0.01)
+      fail($sformatf("bench error: Capture-DR edge at %0.3f ns, planned at %0.3f ns", $realtime, capture_time));
+    for (int i = 0; i < MBIST_STATUS_BITS; i++) begin
+      tap_cycle(i == MBIST_STATUS_BITS - 1, 1'b0, out);
+      value[i] = out;
+    end
+    tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+  endtask
+
+  // DONE and BUSY captured every six tck periods until DONE shows without BUSY, with MBIST_STATUS
+  // already selected; gives the Capture-DR time of that capture
+  task automatic tap_poll_done(input string when, output real done_time);
+    bit out;
+    bit done;
+    bit busy;
+    real started = $realtime;
+    real capture_time;
+    done_time = 0.0;
+    tap_cycle(1'b1, 1'b0, out);
+    forever begin
+      tap_cycle(1'b0, 1'b0, out);
+      tap_cycle(1'b0, 1'b0, out);
+      capture_time = $realtime;
+      tap_cycle(1'b0, 1'b0, done);
+      tap_cycle(1'b1, 1'b0, busy);
+      tap_cycle(1'b1, 1'b0, out);
+      if (done && busy) fail($sformatf("MBIST_STATUS captured at %0.2f ns %s reads DONE 1 and BUSY 1", capture_time, when));
+      if (!done && !busy) fail($sformatf("MBIST_STATUS captured at %0.2f ns %s reads neither DONE nor BUSY", capture_time, when));
+      if ((done && !busy) || $realtime - started > BIST_WAIT_LIMIT) break;
+      tap_cycle(1'b1, 1'b0, out);
+    end
+    tap_cycle(1'b0, 1'b0, out);
+    if (!done || busy) fail($sformatf("no run ended within %0.0f us %s", BIST_WAIT_LIMIT / 1000.0, when));
+    done_time = capture_time;
   endtask
 
   // stuck bit of the SRAM models, read from the plusargs that the models read
@@ -1417,6 +1538,84 @@ module rtt_engine_tb;
     for (int word = SPARE_BASE; word <= SPARE_BASE + 3; word++) calibration_write(word, calibration[word]);
     verify_calibration(0, 5);
     verify_calibration(SPARE_BASE, SPARE_BASE + 3);
+  endtask
+
+  // Register reset in every clk_core cycle of calibration commands with the FIR idle. The word's
+  // address has three bits set, so every address that clearing some of them gives is checked
+  // afterwards, along with the word itself.
+  task automatic run_cal_reset();
+    int words [$];
+    logic [63:0] expected [int];
+    logic [63:0] attempted;
+    logic [63:0] value;
+    logic [31:0] unused;
+    bit completed;
+    bit write;
+    int span;
+    string command;
+    start_watchdog(2000000.0);
+    power_up(300.0, 300.0, 300.0);
+    for (int word = 0; word < CAL_WORDS; word++)
+      if ((word & ~RESET_WORD) == 0) words.push_back(word);
+    foreach (words[i]) begin
+      calibration_write(words[i], table_pattern(words[i]));
+      expected[words[i]] = table_pattern(words[i]);
+    end
+
+    // length of an undisturbed write
+    cal_command_worst = 0.0;
+    calibration_write(RESET_WORD, ~expected[RESET_WORD]);
+    expected[RESET_WORD] = ~expected[RESET_WORD];
+    span = int'((cal_command_worst + REG_PERIOD) / core_period) + 4;
+    $display("%s: calibration write takes %0.1f ns, sweeping %0d clk_core cycles from one clk_reg cycle before the request",
+             test_name, cal_command_worst, span + 1);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      write = pass == 0;
+      command = "read";
+      if (write) command = "write";
+      for (int offset = 0; offset <= span; offset++) begin
+        attempted = write ? ~expected[RESET_WORD] : expected[RESET_WORD];
+        write_register(CAL_ADDR_ADDRESS, 32'(RESET_WORD));
+        if (write) begin
+          write_register(CAL_WDATA_LO_ADDRESS, attempted[31:0]);
+          write_register(CAL_WDATA_HI_ADDRESS, attempted[63:32]);
+        end
+
+        // the command raises reg_req one clk_reg cycle after this edge
+        @(posedge clk_reg);
+        fork
+          reg_transfer(1'b1, CAL_CMD_ADDRESS, write ? 32'h1 : 32'h2, unused, completed);
+          begin
+            @(posedge clk_core);
+            wait_cycles(longint'(offset));
+            #(core_period * 0.5);
+            $display("%s: register reset at %0.1f ns, %0d clk_core cycles into a calibration %s", test_name, $realtime, offset,
+                     command);
+            assert_reg_reset();
+            #(REG_RESET_MIN);
+            release_reg_reset();
+          end
+        join
+
+        foreach (words[i]) begin
+          calibration_read(words[i], value);
+          if (write && words[i] == RESET_WORD) begin
+            if (value != expected[RESET_WORD] && value != attempted)
+              fail($sformatf("calibration word %0d reads %016h after a register reset %0d cycles into its write (old %016h, new %016h)",
+                             RESET_WORD, value, offset, expected[RESET_WORD], attempted));
+            else if (completed && value != attempted)
+              fail($sformatf("a calibration write acknowledged before a register reset %0d cycles in was not performed", offset));
+            expected[RESET_WORD] = value;
+          end else if (value != expected[words[i]]) begin
+            fail($sformatf("calibration word %0d reads %016h after a register reset %0d cycles into a %s of word %0d, expected %016h",
+                           words[i], value, offset, command, RESET_WORD, expected[words[i]]));
+            expected[words[i]] = value;
+          end
+        end
+      end
+    end
+    foreach (words[i]) calibration_written[words[i]] = 1'b0;
   endtask
 
   // every reset together
@@ -2112,8 +2311,8 @@ module rtt_engine_tb;
     rst_core_n = 1'b1;
     #(CONFIG_LOOP_LIMIT);
     read_status(status);
-    if (status[4:2] != 3'b000)
-      fail($sformatf("STATUS %08h after a core reset in mid run, expected no CORE_RESET, BIST_CLEARED or BIST_ACTIVE", status));
+    if (status[4:2] != 3'b010)
+      fail($sformatf("STATUS %08h after a core reset in mid run, expected BIST_CLEARED without CORE_RESET or BIST_ACTIVE", status));
     tap_read_bist(value);
     if (value[MBIST_STATUS_BITS-1:0] != '0)
       fail($sformatf("MBIST_STATUS reads %h after a core reset in mid run, expected 0", value[MBIST_STATUS_BITS-1:0]));
@@ -2122,6 +2321,169 @@ module rtt_engine_tb;
     tap_run_bist(value, again);
     check_bist_status(value, "after a run that followed a core reset in mid run");
     if (value != again) fail("MBIST_STATUS changed between two reads after the run");
+  endtask
+
+  task automatic tap_wait_bist(output logic [255:0] value, input string when);
+    real done_time;
+    tap_instruction(MBIST_STATUS_INSTRUCTION);
+    tap_poll_done(when, done_time);
+    tap_read_bist(value);
+  endtask
+
+  // BIST_CLEARED across a core reset and a register reset, each after a run and in mid run
+  task automatic run_bist_cleared();
+    logic [255:0] value;
+    logic [31:0] status;
+    real requested;
+    real reset_at;
+    bit register_reset;
+    bit in_run;
+    string reset_name;
+    string when;
+    start_watchdog(3000000.0);
+    load_sequence("short");
+    power_up(300.0, 300.0, 300.0);
+    configure("short");
+    wait_descriptor_ready(5000.0, "after configuration");
+    tap_idle();
+
+    for (int variant = 0; variant < 4; variant++) begin
+      register_reset = variant >= 2;
+      in_run = variant % 2 == 1;
+      reset_name = "core reset";
+      if (register_reset) reset_name = "register reset";
+      when = {"after a ", reset_name, " after the run"};
+      if (in_run) when = {"after a ", reset_name, " in mid run"};
+
+      // known table, whose first write clears the flag
+      calibration_write(0, table_pattern(0));
+      #(CONFIG_LOOP_LIMIT);
+      read_status(status);
+      if (status[3]) fail($sformatf("STATUS %08h keeps BIST_CLEARED after a calibration write", status));
+      for (int word = 1; word < CAL_WORDS; word++) calibration_write(word, table_pattern(word));
+
+      // run on the idle engine
+      tap_start_bist(requested);
+      if (in_run) begin
+        reset_at = requested + BIST_CUT_FROM + real'($urandom_range(0, BIST_CUT_SPAN_NS)) + real'($urandom_range(0, 8332)) / 1000.0;
+        #(reset_at - CONFIG_LOOP_LIMIT - $realtime);
+        read_status(status);
+        if (status[3:2] != 2'b11)
+          fail($sformatf("STATUS %08h %0.1f us into a run, expected BIST_CLEARED and BIST_ACTIVE", status,
+                         ($realtime - requested) / 1000.0));
+        #(reset_at - $realtime);
+      end else begin
+        tap_wait_bist(value, "before the reset");
+        check_bist_status(value, "before the reset");
+        #(CONFIG_LOOP_LIMIT);
+        read_status(status);
+        if (status[3:2] != 2'b10) fail($sformatf("STATUS %08h after the run, expected BIST_CLEARED and no BIST_ACTIVE", status));
+        #(real'($urandom_range(0, 8332)) / 1000.0);
+      end
+      $display("%s: %s %0.1f us after the BIST request", test_name, reset_name, ($realtime - requested) / 1000.0);
+
+      if (register_reset) begin
+        assert_reg_reset();
+        #(REG_RESET_MIN);
+        release_reg_reset();
+        configure("short");
+      end else begin
+        assert_core_reset();
+        #(CORE_RESET_MIN);
+        rst_core_n = 1'b1;
+      end
+
+      // the run goes on through a register reset
+      if (register_reset && in_run) begin
+        #(CONFIG_LOOP_LIMIT);
+        read_status(status);
+        if ($realtime < requested + BIST_RUN_NS - 4000.0 && status[3:2] != 2'b11)
+          fail($sformatf("STATUS %08h %0.1f us into a run %s, expected BIST_CLEARED and BIST_ACTIVE", status,
+                         ($realtime - requested) / 1000.0, when));
+        tap_wait_bist(value, when);
+        check_bist_status(value, when);
+      end
+
+      wait_descriptor_ready(5000.0, when);
+      #(CONFIG_LOOP_LIMIT);
+      read_status(status);
+      if (status[4:2] != 3'b010) fail($sformatf("STATUS %08h %s, expected BIST_CLEARED without CORE_RESET or BIST_ACTIVE", status, when));
+      check_bist_table(register_reset || !in_run, when);
+    end
+
+    // both resets together clear the flag, as at power-up
+    assert_reg_reset();
+    assert_core_reset();
+    #(CORE_RESET_MIN);
+    release_reg_reset();
+    rst_core_n = 1'b1;
+    configure("short");
+    wait_descriptor_ready(5000.0, "after both resets together");
+    #(CONFIG_LOOP_LIMIT);
+    read_status(status);
+    if (status[3]) fail($sformatf("STATUS %08h keeps BIST_CLEARED after both resets together", status));
+    for (int word = 0; word < CAL_WORDS; word++) calibration_written[word] = 1'b0;
+  endtask
+
+  // MBIST_STATUS captured with its Capture-DR edge swept over the end of a run in eighths of a tck
+  // period. A first run captures every six periods to find the capture that first shows DONE. tck is
+  // moved to one phase against clk_core before every request, so every run ends at the same time
+  // after its request.
+  task automatic run_bist_capture();
+    logic [255:0] value;
+    real requested;
+    real first_done;
+    real offset;
+    real done_time;
+    int both = 0;
+    int done_from = -1;
+    start_watchdog(6000000.0);
+    load_sequence("short");
+    power_up(300.0, 300.0, 300.0);
+    configure("short");
+    wait_descriptor_ready(5000.0, "after configuration");
+    tap_idle();
+
+    // coarse run
+    tck_align(TCK_PHASE);
+    tap_start_bist(requested);
+    tap_instruction(MBIST_STATUS_INSTRUCTION);
+    #(requested + CAPTURE_FROM - $realtime);
+    tap_poll_done("in the first run", done_time);
+    first_done = done_time - requested;
+    tap_read_bist(value);
+    check_bist_status(value, "after the first run");
+    $display("%s: first capture with DONE %0.2f ns after the request", test_name, first_done);
+
+    // sweep over the six periods up to that capture
+    for (int point = 1; point <= CAPTURE_POINTS; point++) begin
+      offset = first_done - 6.0 * TCK_PERIOD + real'(point) * TCK_PERIOD / 8.0;
+      tck_align(TCK_PHASE);
+      tap_start_bist(requested);
+      tap_instruction(MBIST_STATUS_INSTRUCTION);
+      tap_capture_status_at(requested + offset, value);
+      if (value[0] && value[1]) begin
+        both++;
+        fail($sformatf("MBIST_STATUS captured %0.2f ns after the request (point %0d) reads DONE 1 and BUSY 1 (%h)", offset, point,
+                       value[MBIST_STATUS_BITS-1:0]));
+      end else if (value[0]) begin
+        check_bist_status(value, $sformatf("captured %0.2f ns after the request", offset));
+        if (done_from < 0) done_from = point;
+      end else begin
+        if (!value[1])
+          fail($sformatf("MBIST_STATUS captured %0.2f ns after the request reads neither DONE nor BUSY", offset));
+        if (value[MBIST_STATUS_BITS-1:2] != '0)
+          fail($sformatf("MBIST_STATUS captured %0.2f ns after the request has bits 172:2 %h without DONE", offset,
+                         value[MBIST_STATUS_BITS-1:2]));
+        if (done_from >= 0)
+          fail($sformatf("MBIST_STATUS captured %0.2f ns after the request lacks the DONE of point %0d", offset, done_from));
+        tap_poll_done($sformatf("after point %0d", point), done_time);
+      end
+    end
+    if (done_from < 0) fail("no capture of the sweep shows DONE");
+    if (done_from == 1) fail("every capture of the sweep shows DONE, so the sweep missed the end of the run");
+    $display("%s: %0d captures from %0.2f to %0.2f ns after the request, DONE from point %0d, %0d with DONE and BUSY", test_name,
+             CAPTURE_POINTS, first_done - 6.0 * TCK_PERIOD + TCK_PERIOD / 8.0, first_done, done_from, both);
   endtask
 
   // streams
@@ -2219,6 +2581,9 @@ module rtt_engine_tb;
       "illegal": run_illegal();
       "mbist": run_mbist();
       "mbist_fault": run_mbist_fault();
+      "bist_cleared": run_bist_cleared();
+      "bist_capture": run_bist_capture();
+      "cal_reset": run_cal_reset();
       "stream": run_stream();
       "edge": run_edge();
       default: fail($sformatf("unknown test %s", name));
