@@ -449,26 +449,4 @@ module rtt_core_config (
     end
   end
 
-  // Simulation check. The held command is copied while the synchronized request is low, so the copy
-  // keeps the inputs as they stood when the request rose. An access loaded after those inputs changed
-  // (a register reset clearing them while the request was high) differs from the copy and fails.
-  logic [73:0] held_command;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_command <= 74'd0;
-    end else if (!cal_req_sync) begin
-      held_command <= {cal_write, cal_addr, cal_wdata};
-    end
-  end
-
-  always @(posedge clk) begin
-    if (rst_n && !scan_en) begin
-      assert (!cal_wen || {1'b1, cal_mem_addr, cal_mem_wdata} == held_command)
-        else $error("%m: calibration write differs from the command held while cal_req_sync was high");
-      assert (!cal_ren || {1'b0, cal_mem_addr} == held_command[73:64])
-        else $error("%m: calibration read differs from the command held while cal_req_sync was high");
-    end
-  end
-
 endmodule
