@@ -29,7 +29,9 @@ made on its plan text and script and on trial q1 (that ECO from release 1.2's ro
 beside trial p1. The rows S1 to S5 are faults that a review of the plan for spare cells and ECO 1
 found before its work began, and the rows S6 to S14 come from a review of the spare-cell plan and
 the ECO's method, made on the plan text and scripts of ``e1c4ce1`` and on trial S1 (the base with
-spare cells) up to its final database, before ECO 1's trial was routed.
+spare cells) up to its final database, before ECO 1's trial was routed. The rows D1 to D3 are defects of
+the delivered design (ECO 1 on the base with spare cells, ``89a098f``), each found as a case at the
+ports with its cause in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -692,3 +694,35 @@ spare cells) up to its final database, before ECO 1's trial was routed.
        count for routing.
      - reading
      - closed
+   * - D1
+     - ``STATUS.BIST_CLEARED`` was reset by a core reset and set only at the end of a run, so a core
+       reset after a run, or one that cut a run short, left it at 0 over a cleared or partly
+       overwritten table, and every later step ran on wrong taps with no error.
+     - high
+     - The flag is set by every BIST memory write and cleared by a performed calibration write. Its
+       clear is asserted only while both resets are asserted, so neither reset alone loses it.
+     - bench ``test=bist_cleared`` (in the run ``reset_all,bist_cleared``): a core reset and a
+       register reset, each after a run and 20 to 50 us into one, with ``STATUS`` and read-back
+       after each; ``test=mbist_fault`` expects the flag after its core reset in mid run
+     - RESULT_D1
+   * - D2
+     - A register reset that falls as the core takes a calibration command clears the held
+       command, address and data inside the core's load edge, so the macro can write a word that
+       the host never addressed.
+     - high
+     - The core performs the access only after its synchronized register-alive level has stayed
+       high for four ``clk_core`` cycles after it took the command, and drops a command that saw
+       it low. The reason of the ``rst_reg_n`` reset crossing says so.
+     - bench ``test=cal_reset`` (in the run ``reset_reg,cal_reset``): ``rst_reg_n`` in every
+       ``clk_core`` cycle across write and read commands, with read-back of the word and its
+       neighbours, under the core's calibration access assertion
+     - RESULT_D2
+   * - D3
+     - An ``MBIST_STATUS`` capture about 93 ns after a run's end showed ``DONE`` and ``BUSY`` both
+       at 1, because the two bits are synchronized apart and ``BUSY`` falls a cycle after ``DONE``
+       rises.
+     - low
+     - The TAP captures ``BUSY`` only while its synchronized ``DONE`` is low.
+     - bench ``test=bist_capture`` (in the run ``idle,bist_capture``): 48 runs, each capturing
+       once with the Capture-DR edge stepped by an eighth of a ``tck`` period over six periods
+     - RESULT_D3

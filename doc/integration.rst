@@ -453,7 +453,8 @@ spares by kind, with what ECO 1 took and what is left, and every group by place.
 A later metal-only ECO is run as ECO 1 is:
 
 #. Put its RTL, model, testbench and test-input changes as patches in ``eco/NAME/`` and have
-   ``scripts/eco.mk`` apply them to a copy (``make eco1-sources`` is the model).
+   make apply them to a copy. ECO 1's rules in ``eco/eco1/eco1.mk``, as run at ``89a098f``, are
+   the model.
 #. List the gates of the change in ``eco/NAME/patch.tcl`` by cell and by the names of the nets
    of the base that they join. The script takes the nearest free spare of each cell and stops if
    none is left.

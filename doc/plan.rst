@@ -853,6 +853,7 @@ base's, and the ECO has its own sign-off configuration with the base's limits an
 table that holds the base layers, pins, outline, clock tree and top metal to the base's final
 database.
 
-``make signoff`` builds the base, then ECO 1 (``make eco1``) from the base's final database, and
-runs the sign-off command and every own check on both, ECO 1's with ``signoff/rtt_engine_eco1.toml``
-and its patched bench and workloads. The base's sign-off and own checks run beside ECO 1's flow.
+ECO 1 (version 2 of the interface) was made this way, and its patches, scripts and sign-off
+configuration are kept in ``eco/eco1/``, which run at ``89a098f``. The block is now laid out with
+version 2 in its RTL, so ``make signoff`` builds one layout and runs the sign-off command and every
+own check on it, side by side.
