@@ -38,7 +38,6 @@ power_spef := $(if $(MEASURE_SPEF),$(MEASURE_SPEF),$(power_dir)/layout_estimate.
 endif
 power_parasitics := $(if $(MEASURE_SPEF),extracted,$(if $(MEASURE_ODB),placement,none))
 power_tables := $(foreach run,$(measure_runs),$(power_dir)/$(run).tsv)
-power_saifs := $(foreach run,$(measure_runs),$(power_dir)/$(run).saif)
 power_windows := $(foreach run,$(measure_runs),$(power_dir)/$(run).window.saif)
 
 $(power_dir)/cells.v: $(measure_typ_lib)
@@ -63,9 +62,24 @@ $(power_dir)/obj/sim: $(power_netlist) $(power_dir)/cells.v scripts/sg13g2_slgcp
 	  $(measure_bench) scripts/power/power_top.sv > $(power_dir)/build.log 2>&1 \
 	  || { tail -20 $(power_dir)/build.log; exit 1; }
 
-$(power_saifs): $(power_dir)/%.saif: $(power_dir)/obj/sim $(measure_cases)
+$(power_dir)/workload.saif $(power_dir)/idle.saif: $(power_dir)/%.saif: $(power_dir)/obj/sim $(measure_cases)
 	rm -f $@
 	$(power_dir)/obj/sim +test=$* +saif=$@ > $(power_dir)/$*.sim.log 2>&1 || { tail -20 $(power_dir)/$*.sim.log; exit 1; }
+
+# The workload's power run stops where its window closes, before the bench prints step_cycles, so
+# the workload runs once more to its end without SAIF. The partial run starts its steps at that
+# interval, and the report fails unless the partial run states the same one.
+$(power_dir)/workload.steps.log: $(power_dir)/obj/sim $(measure_cases)
+	$(power_dir)/obj/sim +test=workload > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(power_dir)/partial.saif: $(power_dir)/obj/sim $(measure_cases) $(power_dir)/workload.steps.log
+	rm -f $@
+	interval=$$(sed -n 's/^FIGURE step_cycles \([0-9][0-9]*\)$$/\1/p' $(power_dir)/workload.steps.log); \
+	[ $$(echo $$interval | wc -w) -eq 1 ] \
+	  || { echo "POWER FAIL: $(power_dir)/workload.steps.log holds no single step_cycles figure"; exit 1; }; \
+	$(power_dir)/obj/sim +test=partial +step_interval=$$interval +saif=$@ > $(power_dir)/partial.sim.log 2>&1 \
+	  || { tail -20 $(power_dir)/partial.sim.log; exit 1; }
 
 $(power_windows): $(power_dir)/%.window.saif: $(power_dir)/%.saif scripts/power/saif_window.py
 	python3 scripts/power/saif_window.py --log $(power_dir)/$*.sim.log --saif $< --out $@
@@ -75,7 +89,7 @@ $(power_tables): $(power_dir)/%.tsv: $(power_dir)/%.window.saif $(power_spef) sc
 	  sta -no_init -no_splash -exit scripts/power/power.tcl > $(power_dir)/$*.sta.log 2>&1 \
 	  || { tail -20 $(power_dir)/$*.sta.log; exit 1; }
 
-power: $(power_tables) scripts/power/power_report.py
+power: $(power_tables) $(power_dir)/workload.steps.log scripts/power/power_report.py
 	python3 scripts/power/power_report.py --netlist $(power_netlist) --spef "$(power_spef)" \
 	  --parasitics $(power_parasitics) --runs $(power_dir) --report $(MEASURE_DIR)/$(power_name).rpt
 

@@ -1089,7 +1089,17 @@ module rtt_engine_tb;
   // partial load
   task automatic run_partial();
     longint start;
+    int interval;
     start_watchdog(1500000.0);
+
+    // the power check sets the interval to the workload's step_cycles
+    if (!$value$plusargs("step_interval=%d", interval)) interval = FULL_LOAD_INTERVAL;
+    if (interval < 1) begin
+      fail($sformatf("step interval %0d is not a positive cycle count", interval));
+      return;
+    end
+    $display("partial steps every %0d core cycles", interval);
+
     idle_noise = 1'b0;
     load_sequence("partial32");
     power_up(300.0, 300.0, 300.0);
@@ -1098,7 +1108,7 @@ module rtt_engine_tb;
     wait_descriptor_ready(5000.0, "after configuration");
     start = core_cycle + 16;
     for (int i = 0; i < sequence_steps["partial32"]; i++)
-      issue_at(step_of("partial32", i), start + longint'(i) * FULL_LOAD_INTERVAL);
+      issue_at(step_of("partial32", i), start + longint'(i) * interval);
     wait_drained();
   endtask
 

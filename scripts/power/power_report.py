@@ -84,6 +84,28 @@ def read_window(path):
     return found[0]
 
 
+def read_figure(path, pattern, name, bench_verdict):
+    found = []
+    passed = False
+    with open(path) as log:
+        for line in log:
+            line = line.rstrip("\n")
+            match = pattern.match(line)
+            if match:
+                found.append(int(match.group(1)))
+            elif line.startswith(name):
+                fail(f"{path}: unparsed line {line}")
+            elif line.startswith("BENCH PASS"):
+                passed = True
+            elif line.startswith("BENCH FAIL"):
+                fail(f"{path}: {line}")
+    if len(found) != 1:
+        fail(f"{path} holds {len(found)} '{name}' lines, not 1")
+    if bench_verdict and not passed:
+        fail(f"{path} has no BENCH PASS line")
+    return found[0]
+
+
 def read_gates(path):
     gates = {}
     with open(path) as source:
@@ -108,6 +130,26 @@ for run in RUNS:
         gates[run] = read_gates(f"{args.runs}/{run}.tsv.gates")
     except OSError as error:
         fail(str(error))
+
+# one step rate
+# The workload's step_cycles comes from its run to the end, since its power run stops with the window.
+steps_log = f"{args.runs}/workload.steps.log"
+partial_log = f"{args.runs}/partial.sim.log"
+try:
+    step_cycles = read_figure(steps_log, re.compile(r"FIGURE step_cycles ([0-9]+)$"), "FIGURE step_cycles", True)
+    step_interval = read_figure(partial_log, re.compile(r"partial steps every ([0-9]+) core cycles$"),
+                                "partial steps every", False)
+except OSError as error:
+    fail(str(error))
+if step_cycles < 1:
+    fail(f"{steps_log}: step_cycles {step_cycles}")
+if step_interval != step_cycles:
+    fail(f"the partial run starts its steps every {step_interval} core cycles ({partial_log}), "
+         f"the workload run measures {step_cycles} ({steps_log}), so the two loads are not at one step rate")
+window_steps = round(windows["workload"][2] / step_cycles)
+if window_steps < 1 or windows["partial"][2] != window_steps * step_interval:
+    fail(f"the partial window holds {windows['partial'][2]} core cycles, not the workload window's "
+         f"{window_steps} steps of {step_interval} cycles")
 
 # totals in mW
 cells_mw = {}
@@ -165,13 +207,16 @@ else:
     lines.append("included, net capacitance is pin capacitance alone, and the zero-delay activity counts")
     lines.append("no glitches.")
 lines.append("Activity comes from a gate-level simulation of each testbench run over its steady window.")
+lines.append(f"The workload run measures {step_cycles} core cycles a step on this netlist (step_cycles), and the")
+lines.append(f"partial run starts its 32-bit steps at that interval. Both windows hold {window_steps} steps.")
 lines.append("Macro power is given apart and is not part of the standard-cell figures.")
 lines.append("")
-lines.append(f"{'run':<10} {'window start (ns)':>18} {'window end (ns)':>16} {'core cycles':>12} {'pins with activity':>19}")
+lines.append(f"{'run':<10} {'window start (ns)':>18} {'window end (ns)':>16} {'core cycles':>12} {'cycles a step':>14} {'pins with activity':>19}")
 for run in RUNS:
     start, end, cycles = windows[run]
     annotated, pins = tables[run]["annotated"]
-    lines.append(f"{run:<10} {start:>18.3f} {end:>16.3f} {cycles:>12d} {100.0 * annotated / pins:>18.1f}%")
+    per_step = f"{cycles / window_steps:.1f}" if run != "idle" else "-"
+    lines.append(f"{run:<10} {start:>18.3f} {end:>16.3f} {cycles:>12d} {per_step:>14} {100.0 * annotated / pins:>18.1f}%")
 lines.append("")
 lines.append("Power (mW)")
 lines.append("")
@@ -228,6 +273,7 @@ for macro in sorted(tables["workload"]["macro"]):
 lines.append("")
 lines.append("Figures")
 lines.append("")
+lines.append(f"step_cycles {step_cycles}")
 lines.append(f"std_cell_power_full_mw {cells_mw['workload']:.3f}")
 lines.append(f"std_cell_power_partial_mw {cells_mw['partial']:.3f}")
 lines.append(f"std_cell_power_idle_mw {cells_mw['idle']:.3f}")

@@ -4,7 +4,7 @@ module power_top;
 
   logic window_open;
   logic window_closed;
-  string saif_file;
+  string saif_file = "";
 
   bench_run run (
     .window_open   (window_open),
@@ -12,19 +12,24 @@ module power_top;
   );
 
   initial begin
-    if (!$value$plusargs("saif=%s", saif_file)) saif_file = "activity.saif";
+    void'($value$plusargs("saif=%s", saif_file));
   end
 
+  // Without +saif the bench runs to its own end, which the workload needs to print step_cycles.
   always @(posedge window_open) begin
-    $dumpfile(saif_file);
-    $dumpvars(0, run.bench.dut);
+    if (saif_file != "") begin
+      $dumpfile(saif_file);
+      $dumpvars(0, run.bench.dut);
+    end
   end
 
   // $dumpoff is ignored by Verilator, so the run ends with the window and the bench's checks are read here.
   always @(posedge window_closed) begin
-    if (run.bench.error_count != 0) $display("POWER FAIL: the bench counted %0d errors", run.bench.error_count);
-    else $display("POWER PASS: %0d results checked", run.bench.checked_results);
-    $finish;
+    if (saif_file != "") begin
+      if (run.bench.error_count != 0) $display("POWER FAIL: the bench counted %0d errors", run.bench.error_count);
+      else $display("POWER PASS: %0d results checked", run.bench.checked_results);
+      $finish;
+    end
   end
 
 endmodule
