@@ -275,8 +275,9 @@ overhead the step interval is at most 3,200 cycles. The FIR takes 64 x 13 cycles
 (twelve reads and one write of the profile per lag) and 64 x 24 cycles for interpolation, about
 2,400 cycles with its pipeline, so it stays below the correlator for every ``LANES`` up to 10.
 Full load is back-to-back 96-bit steps with the streams delivering as fast as their ready allows and
-``res_ready`` high. Partial load is 32-bit steps started at the full-load step interval. Idle is the
-engine enabled with no descriptor pending.
+``res_ready`` high. Partial load is 32-bit steps started at the full-load step interval. The power
+check takes that interval from the workload run of the measured netlist (``step_cycles``) and fails
+when the partial run reports another one. Idle is the engine enabled with no descriptor pending.
 
 .. list-table:: Step bounds by ``LANES``
    :header-rows: 1
