@@ -704,7 +704,8 @@ ports with its cause in the RTL.
      - bench ``test=bist_cleared`` (in the run ``reset_all,bist_cleared``): a core reset and a
        register reset, each after a run and 20 to 50 us into one, with ``STATUS`` and read-back
        after each; ``test=mbist_fault`` expects the flag after its core reset in mid run
-     - RESULT_D1
+     - fails before the mend (5 ``STATUS`` errors, and ``mbist_fault``); pass on ``d2761d2``, bench
+       17 of 17
    * - D2
      - A register reset that falls as the core takes a calibration command clears the held
        command, address and data inside the core's load edge, so the macro can write a word that
@@ -716,7 +717,8 @@ ports with its cause in the RTL.
      - bench ``test=cal_reset`` (in the run ``reset_reg,cal_reset``): ``rst_reg_n`` in every
        ``clk_core`` cycle across write and read commands, with read-back of the word and its
        neighbours, under the core's calibration access assertion
-     - RESULT_D2
+     - fails before the mend (the assertion, with the reset 6 ``clk_core`` cycles into a write);
+       pass on ``d2761d2``
    * - D3
      - An ``MBIST_STATUS`` capture about 93 ns after a run's end showed ``DONE`` and ``BUSY`` both
        at 1, because the two bits are synchronized apart and ``BUSY`` falls a cycle after ``DONE``
@@ -725,4 +727,5 @@ ports with its cause in the RTL.
      - The TAP captures ``BUSY`` only while its synchronized ``DONE`` is low.
      - bench ``test=bist_capture`` (in the run ``idle,bist_capture``): 48 runs, each capturing
        once with the Capture-DR edge stepped by an eighth of a ``tck`` period over six periods
-     - RESULT_D3
+     - fails before the mend (one capture with both bits, 64,231 ns after the request); pass on
+       ``d2761d2``

@@ -8,8 +8,10 @@ the modem on the west, the controller on the east and the test logic on the sout
 
 The figures below come from release 1.2, the ``make signoff`` of commit ``a1a4e2f`` from an empty
 build folder, and from its final database. Its sign-off verdict was ``SIGNOFF PASS``, timed on the
-kit's standard-cell Liberty, and its own checks pass, partial-load power among them at 49.5% of
-full load against 50%. Power figures are estimates at the typical corner.
+kit's standard-cell Liberty, and its own checks passed, partial-load power among them at 49.5% of
+full load against 50%. That check started the partial-load steps every 3,200 cycles, while the
+full-load run steps every 3,145, so the figure is not at one step rate. Power figures are
+estimates at the typical corner.
 
 Views
 -----
@@ -442,11 +444,12 @@ the group's own ``sg13g2_tielo`` cells, and every output is open. The spare flop
 clock trees and the scan chains. A chip-level ECO on the block is made by the block's own flow, so
 the chip sees a new GDS, netlist and timing views with the same outline, pins and clock tree.
 
-ECO 1 makes the channel indices 0, 1, 23 to 25, 77 and 78 illegal and changes ``ID`` to
-0x52545402 (doc/interface.rst). On trial S2, which is not a release, it takes 31 spares, 15 for
-the legality rule beside the descriptor buffer and 16 for the ID beside the register port, and
-rewires 75 nets, with 10 neighbouring nets rerouted. The tables below are generated from trial S2's ECO 1 final database and give the
-spares by kind, with what ECO 1 took and what is left, and every group by place.
+ECO 1 made version 2 of the interface (doc/interface.rst, Versions) on trial S2 as a metal-only
+change: it took 31 spares, 15 for the legality rule beside the descriptor buffer and 16 for the
+ID beside the register port, and rewired 75 nets, with 10 neighbouring nets rerouted. The layout
+of version 2 carries that change in its RTL, so all of its spares are free. The tables below are
+generated from the final database of run 26a and give the spares by kind and every group by
+place.
 
 .. include:: integration/spares.rst
 
@@ -466,8 +469,9 @@ A later metal-only ECO is run as ECO 1 is:
 What was not checked
 --------------------
 
-* The views and their read-back are those of release 1.2. Its partial-load power meets its
-  target by half a point (49.5% against 50%), an estimate, and misses the release goal of 49.0%.
+* The views and their read-back are those of release 1.2. Its partial-load power (49.5%, an
+  estimate) was measured at 3,200 cycles a step and has not been measured at one step rate. The
+  layout of version 2 (run 26a) reads 50.1% at one step rate, over the limit of 50%.
 * In sign-off's equivalence check, 369 of the 15,466 compare points between the RTL and the
   netlist (the product bits of the correlator lanes) rest on 20,000 random cycles. The check
   compares the two with ``scan_en`` and ``test_mode`` low only.
