@@ -626,3 +626,24 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - 0 router violations, 0 deck markers, LVS clean
      - 725,687 um2 of cells (sign-off)
      - 25_spare_cells_and_eco1.rst
+   * - 26a
+     - version 2 with the mends of D1 to D3, ``make signoff`` on a clean clone (``4bbcce2`` to
+       ``40105e9``); partial load at one step rate 50.1% (power check FAIL), clock check 2.962 and
+       0.553 ns with OCV; sign-off not ended at the record
+     - -0.371 (flow, ``scan_en`` budget paths)
+     - --
+     - -0.018 (flow)
+     - 0
+     - 0 router violations after the ECO
+     - 590,348 um2 of cells at the floorplan
+     - 26_defects_and_one_step_rate.rst
+   * - 26b
+     - 26a with gates for the root gate's registers and the macro clocks; stopped in its ECO
+       stage; latest sink 3.243 ns on global routes against 3.0 ns, control mutants 11 of 20
+     - -0.289 (global route, ``scan_en`` budget paths)
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - 26_defects_and_one_step_rate.rst

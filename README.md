@@ -25,6 +25,10 @@ func constraints' 5% derates, as the targets are stated, release 1.1 reads 2.943
 | 1.1 | `0343ae2` | `SIGNOFF PASS` (29 checks) and all eight own checks passed as then measured; with OCV its skew misses 0.6 ns | +0.068 ns | +0.045 ns | 34.56 mW | 49.8% | 2.803 ns, 0.436 ns without derates; 2.943 ns, **0.635 ns** with OCV |
 | 1.2 | `a1a4e2f` | `SIGNOFF PASS` (29 checks) and all eight own checks pass; the release goals of 49.0% and 37.2 mW are missed | +0.108 ns | +0.038 ns | 33.61 mW | 49.5% | 2.921 ns, 0.584 ns with OCV; 2.782 ns, 0.338 ns without derates |
 
+The partial-load figures of releases 1.0 to 1.2 were measured with the 32-bit steps started every
+3,200 cycles, while their full-load runs step every 3,145 cycles, so they are not at one step rate
+and read low.
+
 Release 1.0 was timed on the flow platform's copy of the standard-cell Liberty (revision 0.1.3),
 and on the kit's it misses setup by about 0.16 ns (runs/21_power_closure_and_kit_liberty.rst).
 Releases 1.1 and 1.2 are timed on the kit's (revision 0.1.4). Release 1.2 is built from its
@@ -38,29 +42,43 @@ takes about four hours.
 
 ## Status
 
-**Main after release 1.2: spare cells and ECO 1** (trials S1 and S2, runs/25_spare_cells_and_eco1.rst;
-not a release). The base layout now carries 75 groups of spare cells (1,500 cells, 17,282 um2,
-2.4% of the cell area), and ECO 1 (reserved channel indices 0, 1, 23 to 25, 77 and 78 illegal,
-`ID` 0x52545402) is made on them as a metal-only change in its own sign-off configuration,
-`signoff/rtt_engine_eco1.toml`. Trial S2 ran the committed flow of `7ec371c` from release 1.2's
-grid database, and ran and judged both configurations with the flow, ECO and sign-off files of
-`7a7b3dd` (the figures below):
+**Main: version 2 with the mends of D1 to D3** (run 26a, runs/26_defects_and_one_step_rate.rst;
+not a release, and not signed off). The base now carries version 2 of the interface (reserved
+channels 0, 1, 23 to 25, 77 and 78 illegal, `ID` 0x52545402) in its RTL, model, testbench and
+cases, with the 75 groups of spare cells of runs/25_spare_cells_and_eco1.rst, and is laid out
+once with the mends of the design review's rows D1 to D3. ECO 1, which first made version 2 as a
+metal-only change, stays in `eco/eco1/` outside the build and CI; its scripts run at `89a098f`.
+The power check now starts the partial-load steps at the workload run's own step interval
+(3,145 cycles) and fails on any other.
 
-| Configuration | Verdict | Setup slack | Hold slack | Sign-off power | Partial over full load | `clk_core` insertion, skew with OCV | Own checks |
-|---|---|---|---|---|---|---|---|
-| base with spares, `rtt_engine` | `SIGNOFF PASS` (29 checks) | +0.041 ns | +0.033 ns | 33.48 mW | 49.7% (18.800 of 37.823 mW) | 2.926 ns, 0.524 ns | all eight pass |
-| ECO 1, `rtt_engine_eco1` | `SIGNOFF PASS` (30 checks, frozen among them) | +0.041 ns | +0.033 ns | 33.48 mW | 49.7% on its patched workloads | 2.926 ns, 0.524 ns | all eight pass |
+Run 26a is `make signoff SIGNOFF_ARGS=--record` on a clean clone with an empty build. It began at
+`4bbcce2` and was brought to `40105e9` during its ECO stage. The commits between change only the
+testbench, the power check's scripts and documents, so every stage ran once with the inputs of
+`40105e9`, whose RTL and flow files equal those of this commit.
 
-ECO 1's frozen check counts 0 cells added, removed, resized or moved and 84 nets rerouted. Its
-mutants read 26 of 30 and 15 of 20 on its own RTL, and its bench passes 17 of 17 items with the
-new test `reserved` in the run `illegal,edge,reserved`. The base's setup slack is 0.067 ns below
-release 1.2's, since placement, tree and repair ran again with the spares in the rows.
+| Check | Run 26a |
+|---|---|
+| sign-off command (`signoff run`) | not ended at this commit: lock, design, size, structure, equiv, crossings (22 items, the new entries among them), antenna and placement pass; slack, electrical, gate-level bench, mutants, coverage, DRC, LVS and the rest had not ended |
+| bench on RTL | 17 of 17 in twelve runs, on `d2761d2` (this commit adds only the partial run's step-interval plusarg to the bench) |
+| own checks | 7 of 8 pass (scan shift, four-state, clock, gating, memory duty, floorplan with its spare groups, IR); power **fails** |
+| static IR drop at 1.25 times full load | VDD 0.605%, VSS 0.880% (limit 2%) |
+| partial over full load, both at 3,145 cycles a step | **50.1%** (18.613 of 37.138 mW), limit 50% |
+| full load, idle over full load, fixed stages | 37.138 mW, 6.6%, 17.2% |
+| `clk_core` insertion, skew with OCV, slow corner | 2.962 ns, 0.553 ns (2.821 ns, 0.319 ns without derates) |
+| worst clock slew | 0.229 ns |
+| flops behind clock gates | 96.80% |
+| global route overflow, router violations after the ECO | 0, 0 |
 
-The ECO takes 31 spares and changes 75 nets. Its routing holds every other net, and frees the
-signal nets whose wires block a taken spare's pin: 10 on S2, none of them a clock net, so 85 nets
-are routed, of which the frozen check counts 84 as rerouted. `runs/signoff.csv` holds trial S2's
-figures for both configurations. Release 1.3, one `make signoff` from an empty build that builds
-both configurations at one commit, has not been run.
+**The block is not signed off.** Partial load, measured at one step rate, is 50.1% of full load
+on run 26a (18.613 of 37.138 mW, an estimate at the typical corner), over the statement's 50% by
+0.12 points, and the power check fails. It stands in `signoff/pending` as a miss. One attempt at
+one step rate has been made (trial 26b, gates for the root gate's registers and the macro clocks),
+which moved the tree's latest sink past the 3.0 ns target and lost three control mutants, and was
+stopped before its power was measured on a layout. Full-load standard-cell power, 37.138 mW, meets
+the release goal of 37.2 mW.
+
+The three defects of design review D1 to D3 are mended, and their tests failed on the RTL before
+the mends and pass after them (bench 17 of 17, in twelve runs).
 
 **Release 1.2** (`a1a4e2f`, run release-1.2, runs/23_release_1_2.rst) is signed off. Its `make
 signoff SIGNOFF_ARGS=--record` on a clean clone with an empty build gives `SIGNOFF PASS` at
@@ -101,23 +119,27 @@ Changed for release 1.2:
 
 Open:
 
-- Release 1.3 is not made: neither the base with spares nor ECO 1 has been built by a clean `make
-  signoff` at one commit, and `make signoff`'s driver for both (`scripts/signoff.sh`) has not
-  completed a run. Trial S2 copied the stages up to the grid from release 1.2's build, and its
-  parts were run one by one.
-- ECO 1 reroutes 10 signal nets that it does not change, because the base router lays Metal2 over
-  the spares' open output pins. Keeping Metal2 off those pins in the base's routing would avoid
-  it (design review S7).
+- Partial load at one step rate misses the statement's 50% (50.1% on run 26a), so the power check
+  fails and the block is not signed off. One attempt at one step rate (26b) has been made; the
+  statement asks for three well-founded attempts before the miss stands as final.
+- Run 26a's `make signoff` had not ended when this commit was made: its timing, electrical,
+  gate-level bench, mutants, coverage, DRC and LVS checks are not known here. Its stages are built, so a `make signoff` of this commit in the
+  same clone runs only the checks.
+- Not checked by a tool: the four-cycle settle of a calibration command rests on the reset
+  tree's skew between the register side's held command and the core's synchronizer, which no
+  tool checks. A core reset whose `rst_core_n` falls less than about 50 ns after `rst_reg_n`
+  rises counts as both resets together and clears `BIST_CLEARED` (interface specification).
+- Sign-off's mutants check, run on the mended RTL before the three new tests were added, passes
+  at exactly its 70% for control mutants (14 of 20, as on release 1.2). One mutant's equivalence
+  proof ended near its CPU limit on release 1.1 and gave no result on release 1.2, which counts it
+  as a survivor (runs/19_mutant_survivors.rst).
 - A spare flop can be taken only with a reroute of a leaf clock net, listed as an exception of the
-  frozen clock tree (S10). ECO 1 takes none.
-- CI now also builds ECO 1's patched copy and runs its model tests, cases check and
-  `--only lock,design,bench` (about 20 more minutes, most of it the bench's build). ECO 1's
-  mutants and coverage run in `make signoff`, not in CI. The ECO has no placement stage of its
-  own, so the base's early check in CI stands for both.
-- The release goals for partial load (49.0%, release 1.2 reads 49.5%) and full-load
-  standard-cell power (37.2 mW, release 1.2 reads 37.995 mW) are missed after the attempts in
-  runs/22_clock_ocv_and_transition_limits.rst and runs/23_release_1_2.rst, and stand in
-  `signoff/pending`. The idle (7.2%) and fixed-stage (17.4%) goals are met.
+  frozen clock tree (S10). A metal-only ECO on the base would also reroute neighbours whose Metal2
+  covers a spare's open output pin, as ECO 1 did on trial S2 (S7).
+- The release goal for partial load (49.0%) is missed: run 26a reads 50.1% at one step rate, and
+  releases 1.0 to 1.2 were measured at 3,200 cycles a step. It stands in `signoff/pending`. The
+  goals for full load (37.2 mW), idle (14%) and the fixed stages (19%) are met on run 26a
+  (37.138 mW, 6.6% and 17.2%).
 - In release 1.2 the ECO's size-down step runs again in its second round and can take a buffer
   two sizes down (P27), and its two stops are found by name with no check that they were reached
   (P31). Main fixes both after the release (`30cd08f`): on trial q1 from release 1.2's routed
@@ -130,10 +152,6 @@ Open:
 - The ECO's clock step times its new cells and the repeater's branch without wires (P21 to P23),
   and the ECO's electrical round does not see clock slews, since OpenSTA's `report_check_types`
   there holds clock pins to the data limit.
-- Sign-off's mutants check passes at exactly its 70% for control mutants (14 of 20, as on rel-1.2a,
-  against 15 of 20 on release 1.1, with the RTL and the bench unchanged). One mutant's equivalence
-  proof ended at 9.74 s under its 15 s CPU limit on release 1.1 and gave no result on release 1.2, which
-  counts it as a survivor (runs/19_mutant_survivors.rst).
 - The older weaknesses P5, P6, P7, P10, P14, P18 and P19 of doc/design_review.rst. P16, P17 and
   P20 are closed by the clock check and the transition limits.
 
@@ -183,7 +201,7 @@ Liberty and zero-delay activity.
 | clk_core insertion delay, slow corner | at most 3.0 ns with OCV | 2.921 ns (2.782 ns without derates) | 2.943 ns (2.803 ns without derates) | `make clock-check` |
 | clk_core skew, slow corner | at most 0.6 ns with OCV | 0.584 ns (0.338 ns without derates) | **0.635 ns** (0.436 ns without derates) | `make clock-check` |
 | idle power over full load | at most 15% | 7.2% (2.747 of 37.995 mW) | 6.9% | `make power` |
-| partial power over full load | at most 50% | 49.5% (18.800 of 37.995 mW) | 49.8% (19.516 of 39.188 mW) | `make power` |
+| partial power over full load | at most 50% | 49.5% (18.800 of 37.995 mW), partial steps every 3,200 cycles | 49.8% (19.516 of 39.188 mW), the same | `make power` |
 | fixed per-step stages in full load | at most 20% | 17.4% | 18.0% | `make power` |
 | flops behind clock gates, final netlist | at least 95% | 98.41% | 98.41% | `make gating` on `final.v` |
 | SRAM enabled without an access | 0 cycles | 0 in all three workloads, final netlist | 0 | `make memduty` |
@@ -213,11 +231,11 @@ stimulus of every pin, and CI runs it.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
-| `tests/cases/` | generated test inputs and expected results |
+| `tests/cases/` | generated test inputs and expected results (the `*_v2` files and `reserved` are version 2's; the version 1 files of the sequences that moved stay beside them) |
 | `flow/` | synthesis, floorplan, grid, scan, placement, clock tree, routing, ECO, final, GDS and hand-off view scripts; constraints by mode |
-| `scripts/` | the project's own checks: power ratios, gated flops, memory-enable duty, clock tree, scan shift and four-state simulations, static IR drop at 1.25 times full load, the floorplan with its spare groups, the abstract's antenna data and the read-back of the hand-off views; the spare tables, ECO 1's changed-metal picture and `make signoff`'s driver (`signoff.sh`) |
-| `eco/` | ECO 1: patches of the RTL, model, testbench and test inputs, applied by make to a copy, and the ECO's scripts |
-| `signoff/` | sign-off configurations of the base and of ECO 1, and the locked limits |
+| `scripts/` | the project's own checks: power ratios, gated flops, memory-enable duty, clock tree, scan shift and four-state simulations, static IR drop at 1.25 times full load, the floorplan with its spare groups, the abstract's antenna data and the read-back of the hand-off views; the spare tables and `make signoff`'s driver (`signoff.sh`) |
+| `eco/` | ECO 1 as the metal-only change that it was first made as: patches, scripts, make rules and sign-off configuration, outside the build and CI, which run at `89a098f` |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | run table and records |
 
 ## Tools
@@ -236,11 +254,8 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`, and Python 3 with pytest
     make eco         # repair on the routed database at the sign-off corners (FINAL_SOURCE=routed skips it)
     make final       # final.odb, DEF, netlist, LEF, SPEFs from the ECO's database
     make gds views   # final.gds and the hand-off views in build/rtt_engine/views, read back by make views-check
-    make eco1        # ECO 1 from the final database: patch, routing, final, GDS and views in build/rtt_engine_eco1
-    make signoff     # every stage as needed, ECO 1, the signoff command and the own checks on both
-    make eco1-sources eco1-model-test eco1-cases-check   # ECO 1's patched copy and its checks
-    make spare-tables INTEGRATION_RUN=NAME   # doc/integration/spares.rst from ECO 1's final database
-    make eco1-picture   # the metal that ECO 1 changed against the base, from both GDS files
+    make signoff     # every stage as needed, then the signoff command and the own checks side by side
+    make spare-tables INTEGRATION_RUN=NAME   # doc/integration/spares.rst from the final database
     make power gating memduty clock-check scan-check fourstate-check ir   # the own checks alone
     make flow-check floorplan-check cases-check sram-model-check
     make wire-rc     # refit flow/wire_rc.tcl to the final database and its SPEF
