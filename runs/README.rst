@@ -647,3 +647,34 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - --
      - --
      - 26_defects_and_one_step_rate.rst
+   * - 27-2
+     - run 26a's final database, power recovery in the FIR, magnitude, search, control and
+       configuration units (61 cells one size down, not routed); partial load 50.11% as
+       estimated on 26a's activity and parasitics
+     - -0.368 (func, slow, sign-off SPEF, FIR multiply-accumulate)
+     - --
+     - +0.130 (func, slow)
+     - --
+     - --
+     - --
+     - 27_partial_load_attempts.rst
+   * - 27-3a
+     - run 26a's final database, 302 leaf buffers of the trees that run alike at every load from
+       ``sg13g2_buf_2`` to ``sg13g2_buf_1`` (not routed); partial load 50.05% as estimated
+     - +0.004 (func, slow, sign-off SPEF)
+     - --
+     - -0.023 (func, fast)
+     - --
+     - --
+     - --
+     - 27_partial_load_attempts.rst
+   * - 27-3b
+     - as 27-3a at every height and a slew bound of 0.23 ns (430 buffers); partial load 50.02% as
+       estimated
+     - +0.004 (func, slow, sign-off SPEF)
+     - --
+     - -0.023 (func, fast)
+     - --
+     - --
+     - --
+     - 27_partial_load_attempts.rst

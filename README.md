@@ -71,10 +71,13 @@ testbench, the power check's scripts and documents, so every stage ran once with
 
 **The block is not signed off.** Partial load, measured at one step rate, is 50.1% of full load
 on run 26a (18.613 of 37.138 mW, an estimate at the typical corner), over the statement's 50% by
-0.12 points, and the power check fails. It stands in `signoff/pending` as a miss. One attempt at
-one step rate has been made (trial 26b, gates for the root gate's registers and the macro clocks),
-which moved the tree's latest sink past the 3.0 ns target and lost three control mutants, and was
-stopped before its power was measured on a layout. Full-load standard-cell power, 37.138 mW, meets
+0.12 points, and the power check fails. It stands in `signoff/pending` as a miss. Three attempts at
+one step rate miss it: trial 26b (gates for the root gate's registers and the macro clocks) moved
+the tree's latest sink past the 3.0 ns target and lost three control mutants, and was stopped
+before its power was measured on a layout; power recovery in the units that do the same work on
+every step, and the smallest buffer at the leaves of the clock trees that run alike at every load,
+were estimated on run 26a's final database with its activity and parasitics at 50.11% and 50.02%
+(runs/27_partial_load_attempts.rst; not routed). Full-load standard-cell power, 37.138 mW, meets
 the release goal of 37.2 mW.
 
 The three defects of design review D1 to D3 are mended, and their tests failed on the RTL before
@@ -120,8 +123,12 @@ Changed for release 1.2:
 Open:
 
 - Partial load at one step rate misses the statement's 50% (50.1% on run 26a), so the power check
-  fails and the block is not signed off. One attempt at one step rate (26b) has been made; the
-  statement asks for three well-founded attempts before the miss stands as final.
+  fails and the block is not signed off. Three attempts miss it (runs/26 and runs/27); two of them
+  are estimates on run 26a's final database that were not routed. Sizing on the final database
+  did not reach the limit (50.02% at best, before routing): the cells of the fixed stages are at
+  or near the smallest size and their trees' buffers are already sized down. What is left lies in the RTL, for example fewer
+  registers on clocks that run in every cycle, as trial 26b began, with its gated branches'
+  insertion delay recovered in the tree.
 - Run 26a's `make signoff` had not ended when this commit was made: its timing, electrical,
   gate-level bench, mutants, coverage, DRC and LVS checks are not known here. Its stages are built, so a `make signoff` of this commit in the
   same clone runs only the checks.
