@@ -114,3 +114,31 @@ and the trees' wires. The remaining route is the RTL's: fewer registers on clock
 every cycle, as attempt 1 began, with the gated branches' insertion delay recovered in the tree.
 Partial load stands in ``signoff/pending`` as a miss of 50%, with run 26a's 50.1% as its figure
 (the estimates here are not a layout's).
+
+Run 26a's sign-off
+------------------
+
+The sign-off command of run 26a was run again in the same clone and build at this record's
+parent commit, whose flow and RTL files equal ``40105e9``'s, so ``make signoff`` ran only the
+checks. It fails on hold at the fast corner, at one endpoint in the func and mbist modes::
+
+    FAIL  slack        76 of 78 items passed, 7331 s
+      fail hold/func/fast_1p32V_m40C: -0.017937 ns (at least 0), u_correlator.word_q[12]$_DFFE_PN0P_/Q
+      to u_memories.u_prof_a.u_macro/A_DIN[12]; 1 of 9712 endpoints miss, by 0.01794 ns in all
+
+This is the -0.018 ns that the flow's own check printed after the ECO's second round. That round
+gave PROFILE A's write data net a strong driver (``eco_drive_1001``, ``sg13g2_buf_8`` on a long
+net over its slew limit), found 172 hold endpoints and inserted 169 hold buffers at 0.05 ns of
+margin; on its routed result this one endpoint still misses. Why the repair left it was not
+traced. The ECO loop stops after two rounds, so the miss was left to sign-off. The loop
+also takes every round as a miss while the flow's constraints leave ``scan_en`` free (-0.37 ns on
+its budget paths, which sign-off holds at 0), so its round count, not its result, ends it.
+
+A timing session at the fast corner with the flow's final fast SPEF and 5% derates
+(``runs/27_trials/hold_trial.tcl``, the new net without a wire) reads sign-off's -0.018 ns before
+the change. One
+``sg13g2_dlygate4sd1_1`` ahead of ``macro_in_406`` (the macro input buffer, whose output net is
+don't-touch) gives +0.038 ns of hold at the fast corner, +0.287 ns at the slow corner, and leaves
+6.53 ns of setup on that path. A scripted hold round on the ECO's database, with its own route and
+extraction, is the fix. It has not been written or run, so run 26a stays without ``SIGNOFF
+PASS``.

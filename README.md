@@ -58,7 +58,7 @@ testbench, the power check's scripts and documents, so every stage ran once with
 
 | Check | Run 26a |
 |---|---|
-| sign-off command (`signoff run`) | not ended at this commit: lock, design, size, structure, equiv, crossings (22 items, the new entries among them), antenna and placement pass; slack, electrical, gate-level bench, mutants, coverage, DRC, LVS and the rest had not ended |
+| sign-off command (`signoff run`) | **FAIL** on `slack`: hold -0.018 ns at the fast corner at one endpoint (PROFILE A's `A_DIN[12]`, func and mbist modes), runs/27_partial_load_attempts.rst; lock, design, size, structure, equiv, crossings (22), antenna, placement, LVS, grid, parasitics, electrical, corners, bench (17 of 17) and DRC pass; gate-level bench, mutants, coverage and the rest had not ended at this commit |
 | bench on RTL | 17 of 17 in twelve runs, on `d2761d2` (this commit adds only the partial run's step-interval plusarg to the bench) |
 | own checks | 7 of 8 pass (scan shift, four-state, clock, gating, memory duty, floorplan with its spare groups, IR); power **fails** |
 | static IR drop at 1.25 times full load | VDD 0.605%, VSS 0.880% (limit 2%) |
@@ -79,6 +79,8 @@ every step, and the smallest buffer at the leaves of the clock trees that run al
 were estimated on run 26a's final database with its activity and parasitics at 50.11% and 50.02%
 (runs/27_partial_load_attempts.rst; not routed). Full-load standard-cell power, 37.138 mW, meets
 the release goal of 37.2 mW.
+The sign-off command also fails on run 26a, by 0.018 ns of hold at one PROFILE A data pin at
+the fast corner (below, under Open).
 
 The three defects of design review D1 to D3 are mended, and their tests failed on the RTL before
 the mends and pass after them (bench 17 of 17, in twelve runs).
@@ -126,12 +128,16 @@ Open:
   fails and the block is not signed off. Three attempts miss it (runs/26 and runs/27); two of them
   are estimates on run 26a's final database that were not routed. Sizing on the final database
   did not reach the limit (50.02% at best, before routing): the cells of the fixed stages are at
-  or near the smallest size and their trees' buffers are already sized down. What is left lies in the RTL, for example fewer
-  registers on clocks that run in every cycle, as trial 26b began, with its gated branches'
+  or near the smallest size and their trees' buffers are already sized down. What is left lies in
+  the RTL, for example fewer registers on clocks that run in every cycle, as trial 26b began, with its gated branches'
   insertion delay recovered in the tree.
-- Run 26a's `make signoff` had not ended when this commit was made: its timing, electrical,
-  gate-level bench, mutants, coverage, DRC and LVS checks are not known here. Its stages are built, so a `make signoff` of this commit in the
-  same clone runs only the checks.
+- Run 26a's sign-off command fails on hold at the fast corner by 0.018 ns at PROFILE A's
+  `A_DIN[12]`, which the ECO's second round left missing on its routed result (not traced). The
+  ECO loop ends after two rounds whatever its result, since the flow's constraints leave `scan_en`
+  free and every round reads -0.37 ns of setup there. One delay cell ahead of the macro input
+  buffer clears it in a timing session (+0.038 ns, no wire on the new net). A scripted hold round
+  on the ECO's database is not yet written. The gate-level bench, mutants and coverage checks of
+  that sign-off run had not ended at this commit.
 - Not checked by a tool: the four-cycle settle of a calibration command rests on the reset
   tree's skew between the register side's held command and the core's synchronizer, which no
   tool checks. A core reset whose `rst_core_n` falls less than about 50 ns after `rst_reg_n`
