@@ -629,10 +629,10 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
    * - 26a
      - version 2 with the mends of D1 to D3, ``make signoff`` on a clean clone (``4bbcce2`` to
        ``40105e9``); partial load at one step rate 50.1% (power check FAIL), clock check 2.962 and
-       0.553 ns with OCV; sign-off not ended at the record
+       0.553 ns with OCV; sign-off slack FAIL on one hold endpoint (runs/27)
      - -0.371 (flow, ``scan_en`` budget paths)
      - --
-     - -0.018 (flow)
+     - -0.018 (flow and sign-off, fast corner)
      - 0
      - 0 router violations after the ECO
      - 590,348 um2 of cells at the floorplan
