@@ -140,5 +140,10 @@ the change. One
 ``sg13g2_dlygate4sd1_1`` ahead of ``macro_in_406`` (the macro input buffer, whose output net is
 don't-touch) gives +0.038 ns of hold at the fast corner, +0.287 ns at the slow corner, and leaves
 6.53 ns of setup on that path. A scripted hold round on the ECO's database, with its own route and
-extraction, is the fix. It has not been written or run, so run 26a stays without ``SIGNOFF
-PASS``.
+extraction, is the fix. It has not been written or run. The sign-off command's verdict on run 26a::
+
+    SIGNOFF FAIL rtt_engine (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+    figures: ... power_mw=32.752 period_ns=8.333 setup_slack_ns=0.004881 hold_slack_ns=-0.017937 ...
+
+Bench (17 of 17), gate-level bench (24 of 24), mutants, coverage, LVS, DRC, electrical and
+crossings are among the 28 that pass.

@@ -58,7 +58,7 @@ testbench, the power check's scripts and documents, so every stage ran once with
 
 | Check | Run 26a |
 |---|---|
-| sign-off command (`signoff run`) | **FAIL** on `slack`: hold -0.018 ns at the fast corner at one endpoint (PROFILE A's `A_DIN[12]`, func and mbist modes), runs/27_partial_load_attempts.rst; lock, design, size, structure, equiv, crossings (22), antenna, placement, LVS, grid, parasitics, electrical, corners, bench (17 of 17) and DRC pass; gate-level bench, mutants, coverage and the rest had not ended at this commit |
+| sign-off command (`signoff run`) | **`SIGNOFF FAIL`**: 28 checks pass, `slack` fails on hold -0.018 ns at the fast corner at one endpoint (PROFILE A's `A_DIN[12]`, func and mbist modes); setup +0.005 ns, sign-off power 32.752 mW; bench 17 of 17, gate-level bench 24 of 24, mutants and coverage pass (runs/27_partial_load_attempts.rst) |
 | bench on RTL | 17 of 17 in twelve runs, on `d2761d2` (this commit adds only the partial run's step-interval plusarg to the bench) |
 | own checks | 7 of 8 pass (scan shift, four-state, clock, gating, memory duty, floorplan with its spare groups, IR); power **fails** |
 | static IR drop at 1.25 times full load | VDD 0.605%, VSS 0.880% (limit 2%) |
@@ -136,8 +136,7 @@ Open:
   ECO loop ends after two rounds whatever its result, since the flow's constraints leave `scan_en`
   free and every round reads -0.37 ns of setup there. One delay cell ahead of the macro input
   buffer clears it in a timing session (+0.038 ns, no wire on the new net). A scripted hold round
-  on the ECO's database is not yet written. The gate-level bench, mutants and coverage checks of
-  that sign-off run had not ended at this commit.
+  on the ECO's database is not yet written. Every other check of that run passes (28 checks).
 - Not checked by a tool: the four-cycle settle of a calibration command rests on the reset
   tree's skew between the register side's held command and the core's synchronizer, which no
   tool checks. A core reset whose `rst_core_n` falls less than about 50 ns after `rst_reg_n`
