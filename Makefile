@@ -14,7 +14,7 @@ export QT_QPA_PLATFORM := offscreen
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC_ALL := $(sort $(wildcard flow/constraints/*.sdc))
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds views signoff clean FORCE
+.PHONY: synth floorplan pdn place cts groute route eco hold final gds views signoff clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -25,11 +25,12 @@ cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
+hold: $(BUILD)/hold.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-# the final database is the ECO's, or the routed one with FINAL_SOURCE=routed
-FINAL_SOURCE ?= eco
+# the final database is the hold stage's, or the ECO's or the routed one with FINAL_SOURCE=eco or routed
+FINAL_SOURCE ?= hold
 SRAM_MACROS := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
   RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 PYTHON_EXE ?= python3
@@ -110,6 +111,12 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sig
 	  env ECO_INPUT=eco $(OPENROAD) -no_init -exit flow/eco.tcl > $(BUILD)/eco_$$round.log 2>&1 || { tail -n 20 $(BUILD)/eco_$$round.log; exit 1; }; \
 	  $(OPENROAD) -no_init -exit flow/eco_fix.tcl > $(BUILD)/eco_fix_$$round.log 2>&1 || { tail -n 20 $(BUILD)/eco_fix_$$round.log; exit 1; }; \
 	done
+
+$(BUILD)/hold.sig: $(BUILD)/eco.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/corners.tcl flow/routing.tcl flow/extract_corner.tcl flow/eco_ripup.tcl flow/eco_check.tcl flow/eco_hold.tcl flow/eco_hold_check.tcl FORCE
+	$(signature)
+
+$(BUILD)/hold.odb: $(BUILD)/hold.sig
+	$(call run_stage,hold,$(OPENROAD) -no_init -exit flow/eco_hold.tcl)
 
 $(BUILD)/final.sig: $(BUILD)/$(FINAL_SOURCE).odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/corners.tcl flow/final.tcl flow/extract_corner.tcl FORCE
 	$(signature)

@@ -264,7 +264,8 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`, and Python 3 with pytest
     make groute      # global route, setup and hold repair on its parasitics, antenna diodes, fill
     make route       # detailed route, antenna repair, extraction
     make eco         # repair on the routed database at the sign-off corners (FINAL_SOURCE=routed skips it)
-    make final       # final.odb, DEF, netlist, LEF, SPEFs from the ECO's database
+    make hold        # delay cells for hold, timed a corner and a mode a session (FINAL_SOURCE=eco skips it)
+    make final       # final.odb, DEF, netlist, LEF, SPEFs from the hold stage's database
     make gds views   # final.gds and the hand-off views in build/rtt_engine/views, read back by make views-check
     make signoff     # every stage as needed, then the signoff command and the own checks side by side
     make spare-tables INTEGRATION_RUN=NAME   # doc/integration/spares.rst from the final database
