@@ -1,4 +1,7 @@
-patience = 4
+# Patience multiplies every tool's time-out. At 4, two power-enable mutants of the memory wrappers
+# were proved equivalent in 11.4 s of a 15 s CPU limit here, and on CI they ran out and counted
+# as control survivors (13 of 20 caught, against 14).
+patience = 8
 
 # corners
 # The standard cells are timed with the kit's Liberty (revision 0.1.4), the one that the flow reads.
