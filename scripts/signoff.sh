@@ -2,10 +2,14 @@
 # make signoff, once the GDS and views are built
 set -u
 
-# The layout is built by the time this runs. Its files are held (make -o), so that the own checks
-# never restart a stage while the command reads it.
-hold="-o $BUILD/final.odb -o $BUILD/floorplan.odb -o $BUILD/final.v -o $BUILD/final.spef \
--o $BUILD/final_slow.spef -o $BUILD/final_fast.spef -o $BUILD/final.gds"
+# The layout is built by the time this runs. The stages' signatures and the GDS are held (make -o),
+# so that the own checks never restart a stage while the command reads it. Holding the layout
+# files themselves would also keep what the checks derive from them: on a build whose hold stage
+# had changed the final database, the power check read the earlier layout's tables.
+hold="-o $BUILD/final.gds"
+for stage in synth floorplan grid placed cts groute routed eco hold final; do
+  hold="$hold -o $BUILD/$stage.sig"
+done
 
 own_checks() {
   local failed=0
