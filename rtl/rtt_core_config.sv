@@ -188,12 +188,10 @@ module rtt_core_config (
     .gclk        (gclk_status)
   );
 
-  always_ff @(posedge gclk_status or negedge rst_n) begin
-    if (!rst_n) begin
-      status_hold <= 12'd0;
-    end else begin
-      status_hold <= {step_count, bist_cleared, bist_active | bist_pending, steps_busy, cfg_loaded};
-    end
+  // no reset: the register side may copy the snapshot while its synchronized request is still high
+  // after a core reset has cleared cfg_req, so the snapshot holds still through the reset
+  always_ff @(posedge gclk_status) begin
+    status_hold <= {step_count, bist_cleared, bist_active | bist_pending, steps_busy, cfg_loaded};
   end
 
   // staging and shadow
@@ -254,6 +252,17 @@ module rtt_core_config (
     .gclk        (gclk_handshake)
   );
 
+  // The refusal flag has no reset: the register side may sample it while its synchronized
+  // acknowledge is still high after a core reset has cleared cal_ack, so it holds still through
+  // the reset.
+  always_ff @(posedge gclk_handshake) begin
+    if (cal_refuse) begin
+      cal_refused <= 1'b1;
+    end else if (cal_accept) begin
+      cal_refused <= 1'b0;
+    end
+  end
+
   // the enable follows a cycle in which the fir was idle and not starting, and the fir reads the
   // table only after its start cycle, so the access cycle always belongs to this unit
   always_ff @(posedge gclk_handshake or negedge rst_n) begin
@@ -262,7 +271,6 @@ module rtt_core_config (
       cal_ren <= 1'b0;
       cal_wen <= 1'b0;
       cal_ack <= 1'b0;
-      cal_refused <= 1'b0;
     end else begin
       cal_ren <= 1'b0;
       cal_wen <= 1'b0;
@@ -271,10 +279,8 @@ module rtt_core_config (
           if (cal_refuse) begin
             cal_state <= CAL_ACK;
             cal_ack <= 1'b1;
-            cal_refused <= 1'b1;
           end else if (cal_accept) begin
             cal_state <= CAL_WAIT;
-            cal_refused <= 1'b0;
           end
         end
         CAL_WAIT: begin
@@ -283,7 +289,6 @@ module rtt_core_config (
           end else if (cal_refuse) begin
             cal_state <= CAL_ACK;
             cal_ack <= 1'b1;
-            cal_refused <= 1'b1;
           end else if (cal_issue) begin
             cal_state <= CAL_ACCESS;
             cal_ren <= !command_write;
@@ -412,12 +417,10 @@ module rtt_core_config (
     .gclk        (gclk_rdata)
   );
 
-  always_ff @(posedge gclk_rdata or negedge rst_n) begin
-    if (!rst_n) begin
-      cal_rdata_hold <= 64'd0;
-    end else begin
-      cal_rdata_hold <= cal_mem_rdata;
-    end
+  // no reset: the register side may sample the read data while its synchronized acknowledge is
+  // still high after a core reset has cleared cal_ack, so the data holds still through the reset
+  always_ff @(posedge gclk_rdata) begin
+    cal_rdata_hold <= cal_mem_rdata;
   end
 
   // calibration command check

@@ -191,12 +191,11 @@ module rtt_mbist (
   assign mem_addr = address;
   assign mem_misr_clear = state == ENTRY;
 
-  // result snapshot, loaded only at the end so that a tap read behind a stale done stays coherent
-  always_ff @(posedge engine_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      signature_hold <= '0;
-      fail_hold <= '0;
-    end else if (state == EXIT) begin
+  // result snapshot, loaded only at the end of a run so that a tap read behind a stale done stays
+  // coherent. It has no reset: the tap still sees done for two tck edges after a core reset clears
+  // bist_done, and it captures these bits in that time, so they hold still through the reset.
+  always_ff @(posedge engine_clock) begin
+    if (state == EXIT) begin
       signature_hold <= mem_signatures;
       fail_hold <= mem_fail;
     end
