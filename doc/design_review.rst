@@ -569,6 +569,20 @@ ports with its cause in the RTL.
      - the harness's runs with a misspelt stop, a stop off the tree and the input ``final``
      - each stopped with its own message; the input guard and the two log lines ran after trial q1
        and in no full ECO
+   * - P34
+     - The ECO's hold repair times both corners in one session on the implementation constraints,
+       read before the parasitics, so its port budgets and its fast corner differ from
+       sign-off's. On run 26a it left PROFILE A's ``A_DIN[12]`` at -0.018 ns at the fast corner
+       (func and mbist) behind a macro input buffer whose output net is kept, and the ECO loop
+       stops after two rounds whatever they leave.
+     - high
+     - A hold stage after the ECO times each sign-off corner and mode in a session of its own,
+       with the parasitics read ahead of the constraints as sign-off reads them, and puts delay
+       cells ahead of every endpoint under 0.03 ns, ahead of the input buffer where the net is
+       kept. It routes them, checks route, antennas and open pins, times every session again and
+       stops on a miss (``flow/eco_hold.tcl``).
+     - sign-off hold in every mode and corner
+     - run 28: sign-off ``slack`` passes (78 of 78 items), worst hold +0.035 ns at the fast corner
    * - S1
      - A reserved descriptor with ``FIRST`` or ``LAST`` must close the sum as any illegal descriptor
        does, and one with neither flag must leave it as it is. A rule that only drops the step
@@ -700,7 +714,8 @@ ports with its cause in the RTL.
        overwritten table, and every later step ran on wrong taps with no error.
      - high
      - The flag is set by every BIST memory write and cleared by a performed calibration write. Its
-       clear is asserted only while both resets are asserted, so neither reset alone loses it.
+       clear is asserted only while both resets are asserted inside the block (interface
+       specification, ``STATUS``).
      - bench ``test=bist_cleared`` (in the run ``reset_all,bist_cleared``): a core reset and a
        register reset, each after a run and 20 to 50 us into one, with ``STATUS`` and read-back
        after each; ``test=mbist_fault`` expects the flag after its core reset in mid run

@@ -224,8 +224,8 @@ Bits outside the fields read 0 and ignore writes, and ``CAL_CMD`` reads 0.
        memories undefined. Cleared by the next calibration write that is performed, and while
        ``rst_core_n`` and ``rst_reg_n`` are both asserted (as at power-up), but by neither reset
        alone. Inside the block a register reset lasts up to two ``clk_reg`` cycles past
-       ``rst_reg_n`` rising, so ``rst_core_n`` falling less than about 50 ns after that also
-       clears it.
+       ``rst_reg_n`` rising and a core reset up to three ``clk_core`` cycles past ``rst_core_n``
+       rising, and the other reset falling in that time may also clear it.
    * - 4
      - ``CORE_RESET``
      - the core is in reset; the other core fields then read 0

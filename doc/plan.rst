@@ -346,7 +346,12 @@ released reset, goes through a two-stage ``rtt_sync`` whose first stage is drive
 register of the sending domain, with no logic between them, and feeds only the second stage. Held
 data is loaded no later than the edge that raises the level qualifying it, stays still while that
 level is high, and is taken only by registers whose enable, clock gate or select comes from the
-synchronized level. A reset crosses as described under Resets.
+synchronized level. A reset of the sending side clears the level at once, while the other side
+still sees it high for up to two of its own edges. Held data from the core (the status snapshot,
+the calibration read data and refusal flag, and the BIST result) therefore has no reset and keeps
+its value through a core reset. Held data from the register side is cleared by the register reset,
+and the core guards against that clear with its settle cycles (configuration copy and calibration
+access above). A reset crosses as described under Resets.
 
 .. list-table:: Crossings
    :header-rows: 1

@@ -678,3 +678,14 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - --
      - --
      - 27_partial_load_attempts.rst
+   * - 28
+     - run 26a's ECO database with the hold stage, final database and ``make signoff`` at
+       ``364cbdc``: ``SIGNOFF FAIL`` on control mutants (13 of 20, two proofs out of CPU time);
+       own checks 7 of 8, partial load 50.1%
+     - +0.005 (sign-off, every mode)
+     - 0
+     - +0.035 (sign-off, fast)
+     - 0
+     - 0
+     - 723,314 um2 cells
+     - 28_hold_stage.rst

@@ -1,7 +1,7 @@
-# Patience multiplies every tool's time-out. At 4, two power-enable mutants of the memory wrappers
-# were proved equivalent in 11.4 s of a 15 s CPU limit here, and on CI they ran out and counted
-# as control survivors (13 of 20 caught, against 14).
-patience = 8
+# Patience multiplies every tool's time-out. Two power-enable mutants of the memory wrappers are
+# proved equivalent in about 11 s of CPU on an idle machine, and ran out of the proof's CPU limit
+# at 4 (15 s, on CI) and at 8 (20 s, on a loaded sign-off run), so each counted as a survivor.
+patience = 16
 
 # corners
 # The standard cells are timed with the kit's Liberty (revision 0.1.4), the one that the flow reads.
@@ -145,12 +145,12 @@ reason = "The configuration request, the calibration acknowledge and the core's 
 scheme = "qualified"
 from = ["u_core_config.status_hold"]
 to = ["u_regs.status_copy"]
-reason = "The status snapshot is loaded in the cycle that raises cfg_req and held until the next loop starts. The register side copies it only when the synchronized request rises, and clears the copy while the synchronized core-alive level is low."
+reason = "The status snapshot is loaded in the cycle that raises cfg_req and held until the next loop starts. It has no reset, so a core reset that clears cfg_req leaves it still for the two clk_reg edges in which the synchronized request can still be high. The register side copies it only when the synchronized request rises, and clears the copy while the synchronized core-alive level is low."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_config.cal_rdata_hold", "u_core_config.cal_refused"]
-reason = "The read data and the refusal flag are loaded no later than the clk_core edge that raises cal_ack and stay still until the next command. The register side samples them only while the synchronized acknowledge is high."
+reason = "The read data and the refusal flag are loaded no later than the clk_core edge that raises cal_ack and stay still until the next command. They have no reset, so a core reset that clears cal_ack leaves them still while the synchronized acknowledge can still be high. The register side samples them only while the synchronized acknowledge is high."
 
 # crossings with the test access port
 [[crossing]]
@@ -178,7 +178,7 @@ reason = "The run's busy level (bist_status[1]) comes straight from the flop u_m
 scheme = "qualified"
 from = ["u_mbist.signature_hold", "u_mbist.fail_hold"]
 to = ["u_tap.data_shift"]
-reason = "The signatures and fail flags are loaded in the last cycle of a run, in the same edge that sets bist_done, and held until the next run ends. The TAP captures them only while the synchronized done bit is high."
+reason = "The signatures and fail flags are loaded in the last cycle of a run, in the same edge that sets bist_done, and held until the next run ends. They have no reset, so a core reset that clears bist_done leaves them still while the synchronized done bit can still be high. The TAP captures them only while the synchronized done bit is high."
 
 # resets
 [[crossing]]

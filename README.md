@@ -139,8 +139,8 @@ Open:
   on the ECO's database is not yet written. Every other check of that run passes (28 checks).
 - Not checked by a tool: the four-cycle settle of a calibration command rests on the reset
   tree's skew between the register side's held command and the core's synchronizer, which no
-  tool checks. A core reset whose `rst_core_n` falls less than about 50 ns after `rst_reg_n`
-  rises counts as both resets together and clears `BIST_CLEARED` (interface specification).
+  tool checks. When the two resets overlap inside the block, `BIST_CLEARED` may be cleared as
+  by both resets together (interface specification, `STATUS`).
 - Sign-off's mutants check, run on the mended RTL before the three new tests were added, passes
   at exactly its 70% for control mutants (14 of 20, as on release 1.2). One mutant's equivalence
   proof ended near its CPU limit on release 1.1 and gave no result on release 1.2, which counts it
