@@ -583,6 +583,34 @@ foreach entry $early_trunk {
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# A slower trunk can make its branch the latest. On the tree of a618b53 the sizing took the latest
+# sink from 2.806 to 2.945 ns, on the BIST engine's branch, and the balancing then delayed every
+# other branch to it. A buffer whose branch now ends within 0.1 ns of the tree's latest goes back
+# to its size, in rounds, since a restored buffer changes the loads above it.
+for {set round 0} {$round < 4} {incr round} {
+  set arrivals [dict create]
+  set late {}
+  foreach entry $early_trunk {
+    lassign $entry inst master
+    if {[[$inst getMaster] getName] ne $master && [lindex [sink_range [[$inst findITerm X] getNet]] 1] > $tree_latest - 0.1} {
+      lappend late $entry
+    }
+  }
+  if {![llength $late]} {
+    break
+  }
+  global_route -start_incremental
+  foreach entry $late {
+    lassign $entry inst master
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "cts: [llength $late] trunk buffers restored on branches that ended late"
+}
 set arrivals [dict create]
 puts "cts: [expr {[llength $early_trunk] - $restored}] trunk buffers of early branches to sg13g2_buf_4, latest sink [format %.3f $tree_latest] ns before, [format %.3f [lindex [sink_range $root_net] 1]] ns after, on global routes"
 set arrivals [dict create]
