@@ -53,6 +53,8 @@ module rtt_engine_tb;
   localparam real BIST_RUN_NS = 64000.0;
   localparam real CAPTURE_FROM = 60000.0;
   localparam int CAPTURE_POINTS = 48;
+  localparam real RESET_LEAD_FROM = -25.0;
+  localparam int RESET_LEAD_POINTS = 29;
   localparam real TCK_PHASE = 4.0;
 
   // case storage
@@ -1040,6 +1042,23 @@ module rtt_engine_tb;
     end
     tap_cycle(1'b1, 1'b0, out);
     tap_cycle(1'b0, 1'b0, out);
+  endtask
+
+  // one MBIST_STATUS scan with rst_core_n falling `lead` ns ahead of its Capture-DR edge, or after
+  // it when `lead` is negative, and held low for the minimum length
+  task automatic tap_capture_across_reset(input real lead, output logic [255:0] value);
+    logic [255:0] captured;
+    real capture_time = $realtime + 6.0 * TCK_PERIOD;
+    fork
+      tap_capture_status_at(capture_time, captured);
+      begin
+        #(capture_time - lead - $realtime);
+        assert_core_reset();
+        #(CORE_RESET_MIN);
+        rst_core_n = 1'b1;
+      end
+    join
+    value = captured;
   endtask
 
   // DONE and BUSY captured every six tck periods until DONE shows without BUSY, with MBIST_STATUS
@@ -2456,15 +2475,21 @@ module rtt_engine_tb;
   // MBIST_STATUS captured with its Capture-DR edge swept over the end of a run in eighths of a tck
   // period. A first run captures every six periods to find the capture that first shows DONE. tck is
   // moved to one phase against clk_core before every request, so every run ends at the same time
-  // after its request.
+  // after its request. After each of the first runs, rst_core_n falls at a time stepped in the same
+  // eighths across one more capture, which must read the whole result or 0.
   task automatic run_bist_capture();
     logic [255:0] value;
+    logic [255:0] result;
     real requested;
     real first_done;
     real offset;
     real done_time;
+    real lead;
     int both = 0;
     int done_from = -1;
+    int kept = 0;
+    int cleared = 0;
+    int mixed = 0;
     start_watchdog(6000000.0);
     load_sequence("short");
     power_up(300.0, 300.0, 300.0);
@@ -2479,8 +2504,8 @@ module rtt_engine_tb;
     #(requested + CAPTURE_FROM - $realtime);
     tap_poll_done("in the first run", done_time);
     first_done = done_time - requested;
-    tap_read_bist(value);
-    check_bist_status(value, "after the first run");
+    tap_read_bist(result);
+    check_bist_status(result, "after the first run");
     $display("%s: first capture with DONE %0.2f ns after the request", test_name, first_done);
 
     // sweep over the six periods up to that capture
@@ -2507,11 +2532,31 @@ module rtt_engine_tb;
           fail($sformatf("MBIST_STATUS captured %0.2f ns after the request lacks the DONE of point %0d", offset, done_from));
         tap_poll_done($sformatf("after point %0d", point), done_time);
       end
+
+      // core reset across a capture of the result
+      if (point <= RESET_LEAD_POINTS) begin
+        lead = RESET_LEAD_FROM + real'(point - 1) * TCK_PERIOD / 8.0;
+        tap_capture_across_reset(lead, value);
+        if (value[MBIST_STATUS_BITS-1:0] == result[MBIST_STATUS_BITS-1:0]) begin
+          kept++;
+        end else if (value[MBIST_STATUS_BITS-1:0] == '0 && lead > 0.0) begin
+          cleared++;
+        end else begin
+          mixed++;
+          fail($sformatf("MBIST_STATUS captured %0.2f ns after rst_core_n fell after a run reads %h, expected %h%s", lead,
+                         value[MBIST_STATUS_BITS-1:0], result[MBIST_STATUS_BITS-1:0], lead > 0.0 ? " or 0" : ""));
+        end
+        wait_descriptor_ready(5000.0, "after a core reset across a capture");
+      end
     end
     if (done_from < 0) fail("no capture of the sweep shows DONE");
     if (done_from == 1) fail("every capture of the sweep shows DONE, so the sweep missed the end of the run");
+    if (cleared == 0) fail("no capture across a core reset reads 0, so the reset sweep missed the clearing");
     $display("%s: %0d captures from %0.2f to %0.2f ns after the request, DONE from point %0d, %0d with DONE and BUSY", test_name,
              CAPTURE_POINTS, first_done - 6.0 * TCK_PERIOD + TCK_PERIOD / 8.0, first_done, done_from, both);
+    $display("%s: %0d captures from %0.2f to %0.2f ns after rst_core_n fell, %0d read the result, %0d read 0, %0d neither", test_name,
+             RESET_LEAD_POINTS, RESET_LEAD_FROM, RESET_LEAD_FROM + real'(RESET_LEAD_POINTS - 1) * TCK_PERIOD / 8.0, kept, cleared,
+             mixed);
   endtask
 
   // streams
