@@ -121,6 +121,12 @@ set_case_analysis 0 [get_ports test_mode]
 # repair's last figure: with 0.03 ns (trial t8) the repair ended at +0.032 ns and sign-off read
 # -0.022 ns, with 0.12 ns (trial t9) +0.123 ns and +0.068 ns. The repair times the nets that it
 # adds or changes without wires (EST-0027), and the ECO's route and hold buffers follow it.
+# The scan enable is held at 0 for the setup repair. Sign-off's modes hold it by case analysis, so
+# it starts no timed path there, while the implementation constraints leave it free and read about
+# -0.4 ns from it to the scan multiplexers. With it free, the repair of a618b53's layout spent its
+# passes on those paths and stopped with u_fir.u_mac.product_qq[11] at -0.066 ns. Hold repair below
+# sees it free again, for the shift paths.
+set_case_analysis 0 [get_ports scan_en]
 set setup_margin 0.12
 set wns [sta::worst_slack -max]
 for {set pass 1} {$pass <= 4} {incr pass} {
@@ -135,6 +141,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 if {$wns < 0} {
   puts [format "eco: WARNING setup repair ends at %.3f ns, below zero" $wns]
 }
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 # A resized cell keeps its place and its lock and grows over its neighbours, so it is released for
 # legalization with the added cells. Locked, the make signoff of 52ab131 left 13 overlaps, which

@@ -31,8 +31,11 @@ foreach test_mode {0 1} {
 # The ECO's clock step pads and speeds up branches whose new wires its repair cannot time, so a
 # round that leaves a miss gets a further one on its own extraction. On the first candidate of
 # release 1.2 one round left hold at -0.138 ns at REF A's address pins and setup at -0.003 ns.
+# Setup is read with the scan enable at 0, as in the ECO's setup repair.
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 set setup [sta::worst_slack -max]
+unset_case_analysis [get_ports scan_en]
 set hold [sta::worst_slack -min]
 puts [format "eco electrical: [dict size $violators] pins over a limit, worst setup %.3f ns, worst hold %.3f ns" $setup $hold]
 if {[dict size $violators] > 0 || $setup < 0 || $hold < 0} {
