@@ -30,8 +30,8 @@ beside trial p1. The rows S1 to S5 are faults that a review of the plan for spar
 found before its work began, and the rows S6 to S14 come from a review of the spare-cell plan and
 the ECO's method, made on the plan text and scripts of ``e1c4ce1`` and on trial S1 (the base with
 spare cells) up to its final database, before ECO 1's trial was routed. The rows D1 to D3 are defects of
-the delivered design (ECO 1 on the base with spare cells, ``89a098f``), each found as a case at the
-ports with its cause in the RTL.
+the delivered design (ECO 1 on the base with spare cells, ``89a098f``), and D4 one of ``364cbdc``,
+each found as a case at the ports with its cause in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -744,3 +744,18 @@ ports with its cause in the RTL.
        once with the Capture-DR edge stepped by an eighth of a ``tck`` period over six periods
      - fails before the mend (one capture with both bits, 64,231 ns after the request); pass on
        ``d2761d2``
+   * - D4
+     - An ``MBIST_STATUS`` capture 25 to 119 ns after ``rst_core_n`` fell, after a passing run,
+       read ``DONE`` 1 with ``FAIL``, fail bits and signatures at 0, which reads as a passed run
+       whatever the memories did. The core reset cleared the result snapshot while the TAP's
+       synchronized ``DONE`` stayed high for two more ``tck`` edges. The status snapshot, the
+       calibration read data and the refusal flag crossed to ``clk_reg`` with the same fault.
+     - high
+     - Held data from the core (the BIST result, the status snapshot, the calibration read data
+       and the refusal flag) has no reset and keeps its value through a core reset, and the
+       crossing reasons say so.
+     - bench ``test=bist_capture`` (in the run ``idle,bist_capture``): after each of 29 runs,
+       ``rst_core_n`` falls 25 ns before to 150 ns after an ``MBIST_STATUS`` capture in steps of
+       6.25 ns, and every capture must read the whole result or 0
+     - fails before the mend (16 of 29 captures, ``364cbdc``); pass on ``a618b53``. No test covers
+       the calibration read data and the status snapshot yet
