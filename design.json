@@ -78,7 +78,7 @@
       "+test=partial",
       "+test=idle,bist_capture",
       "+test=boundary",
-      "+test=reset_core",
+      "+test=reset_core,held_data +seed=821098320",
       "+test=reset_reg,cal_reset",
       "+test=reset_all,bist_cleared",
       "+test=regs",

@@ -44,6 +44,8 @@ module rtt_engine_tb;
   localparam real SWEEP_STEP = 2.5;
   localparam int SWEEP_POINTS = 61;
   localparam real REG_SETTLE = 4 * REG_PERIOD;
+  localparam real COPY_FROM = 165.0;
+  localparam int COPY_EDGES = 5;
   localparam real WAIT_PROBE = 600.0;
   localparam real BIST_WAIT_LIMIT = 400000.0;
   localparam real BIST_ABORT_FROM = 5000.0;
@@ -1423,6 +1425,151 @@ module rtt_engine_tb;
     verify_calibration(0, CAL_WORDS - 1);
   endtask
 
+  // STATUS until CORE_RESET shows, where a copy holding CFG_LOADED before rst_core_n fell must
+  // hold it until then
+  task automatic poll_status_across_reset(ref real reset_time, ref int snapshots, input bit loaded, input string when);
+    logic [31:0] status;
+    real accepted;
+    do begin
+      read_register(STATUS_ADDRESS, status, 1'b1);
+      accepted = $realtime - REG_DRIVE - REG_PERIOD;
+      if (status[4]) begin
+        if ((status & 32'h0000FF0F) != 32'h0)
+          fail($sformatf("STATUS reads %08h with CORE_RESET %s", status, when));
+      end else if (accepted < reset_time) begin
+        loaded |= status[0];
+      end else if (loaded) begin
+        snapshots++;
+        if (!status[0])
+          fail($sformatf("STATUS taken %0.1f ns after rst_core_n fell reads %08h, CFG_LOADED 0 without CORE_RESET, %s",
+                         accepted - reset_time, status, when));
+      end
+    end while (!status[4]);
+    read_register(STATUS_ADDRESS, status);
+  endtask
+
+  // core reset across the end of a calibration read, and across the copy of a status snapshot
+  task automatic run_held_data();
+    logic [63:0] pattern [2] = '{64'h0F1E2D3C4B5A6978, 64'hC3A55A3C96E1781E};
+    logic [63:0] value;
+    logic [31:0] status;
+    logic [31:0] unused;
+    int word;
+    int points;
+    int count_before;
+    int kept = 0;
+    int flagged = 0;
+    int read_snapshots = 0;
+    int copy_snapshots = 0;
+    real offset;
+    real command_end;
+    real reset_time;
+    real ready_time;
+    real part_start;
+    real edge_time;
+    real gap;
+    bit completed;
+    start_watchdog(1000000.0);
+    power_up(300.0, 300.0, 300.0);
+    write_register(CTRL_ADDRESS, 32'h1);
+    calibration_write(SPARE_BASE, pattern[0]);
+    calibration_write(SPARE_BASE + 1, pattern[1]);
+    wait_descriptor_ready(5000.0, "after configuration");
+
+    // length of an undisturbed read
+    cal_command_worst = 0.0;
+    calibration_read(SPARE_BASE, value);
+    if (value != pattern[0]) fail($sformatf("calibration word %0d reads %016h, expected %016h", SPARE_BASE, value, pattern[0]));
+    points = int'((cal_command_worst + REG_PERIOD) / (1.25 * core_period)) + 1;
+    $display("%s: calibration read takes %0.1f ns, sweeping %0d core resets %0.2f ns apart from its request", test_name,
+             cal_command_worst, points, 1.25 * core_period);
+
+    // one reset in each clk_core cycle of a read, a quarter cycle later each time
+    part_start = $realtime;
+    for (int point = 0; point < points; point++) begin
+      offset = 1.25 * core_period * real'(point);
+      word = SPARE_BASE + point % 2;
+      write_register(CAL_ADDR_ADDRESS, 32'(word), 1'b1);
+      count_before = cal_command_count;
+      reset_time = $realtime + 1.0e6;
+      fork
+        begin
+          reg_transfer(1'b1, CAL_CMD_ADDRESS, 32'h2, unused, completed, 1'b1);
+          command_end = $realtime - REG_DRIVE;
+          poll_status_across_reset(reset_time, read_snapshots, 1'b1,
+                                   $sformatf("after a calibration read met by a core reset %0.1f ns in", offset));
+        end
+        begin
+          wait (cal_command_count != count_before);
+          #(offset);
+          reset_time = $realtime;
+          assert_core_reset();
+          #(CORE_RESET_MIN);
+          rst_core_n = 1'b1;
+        end
+      join
+      wait_descriptor_ready(5000.0, "after a core reset in a calibration read");
+
+      // the read ends with its word or with CAL_ERROR
+      read_status(status);
+      read_register(CAL_RDATA_LO_ADDRESS, value[31:0], 1'b1);
+      read_register(CAL_RDATA_HI_ADDRESS, value[63:32]);
+      if (status[5]) begin
+        flagged++;
+        if (command_end < reset_time)
+          fail($sformatf("a calibration read that ended %0.1f ns before a core reset reports CAL_ERROR", reset_time - command_end));
+      end else if (value != pattern[point % 2]) begin
+        fail($sformatf("calibration read of word %0d completed without CAL_ERROR and reads %016h, expected %016h, core reset %0.1f ns after the request and %0.1f ns before its end",
+                       word, value, pattern[point % 2], offset, command_end - reset_time));
+      end else begin
+        kept++;
+      end
+    end
+    if (flagged == 0) fail("no calibration read of the sweep reports CAL_ERROR, so the sweep missed the reset");
+    if (kept == 0) fail("every calibration read of the sweep reports CAL_ERROR, so the sweep missed the end of the read");
+    $display("%s: %0d calibration reads, %0d read the word, %0d with CAL_ERROR, %0d STATUS reads between rst_core_n falling and CORE_RESET, %0.1f us",
+             test_name, points, kept, flagged, read_snapshots, ($realtime - part_start) / 1000.0);
+
+    // The reset falls across the copy of the status snapshot that follows the first one holding
+    // CFG_LOADED. The loop runs at a fixed rate from the rise of desc_ready. The hazard lies between
+    // a clk_reg edge and the next clk_core edge, so the reset falls inside that gap, and STATUS is
+    // polled in both clk_reg phases because a read takes two cycles.
+    part_start = $realtime;
+    assert_core_reset();
+    #(CORE_RESET_MIN);
+    rst_core_n = 1'b1;
+    wait_descriptor_ready(5000.0, "after a core reset");
+    for (int point = 0; point < 4 * COPY_EDGES; point++) begin
+      ready_time = $realtime;
+      offset = COPY_FROM + REG_PERIOD * real'(point / 4);
+      reset_time = $realtime + 1.0e6;
+      fork
+        begin
+          if (point % 2 == 1) @(posedge clk_reg);
+          poll_status_across_reset(reset_time, copy_snapshots, 1'b0,
+                                   $sformatf("at point %0d of the status sweep", point));
+        end
+        begin
+          #(ready_time + offset - $realtime);
+          @(posedge clk_reg);
+          edge_time = $realtime;
+          @(posedge clk_core);
+          gap = $realtime - edge_time;
+          #(edge_time + REG_PERIOD + gap * (point % 4 < 2 ? 0.25 : 0.75) - $realtime);
+          reset_time = $realtime;
+          assert_core_reset();
+          #(CORE_RESET_MIN);
+          rst_core_n = 1'b1;
+        end
+      join
+      wait_descriptor_ready(5000.0, "after a core reset across a status copy");
+    end
+    $display("%s: %0d core resets in the clk_reg cycles from %0.1f ns after desc_ready rose, %0d STATUS reads between rst_core_n falling and CORE_RESET, %0.1f us",
+             test_name, 4 * COPY_EDGES, COPY_FROM + REG_PERIOD, copy_snapshots, ($realtime - part_start) / 1000.0);
+    if (read_snapshots + copy_snapshots == 0)
+      fail("no STATUS read of the sweeps was taken between rst_core_n falling and CORE_RESET");
+  endtask
+
   // register reset alone, and both release orders
   task automatic sweep_command_reg_reset(input bit write);
     logic [63:0] prior;
@@ -2731,6 +2878,7 @@ module rtt_engine_tb;
       "idle": run_idle();
       "boundary": run_boundary();
       "reset_core": run_reset_core();
+      "held_data": run_held_data();
       "reset_reg": run_reset_reg();
       "reset_all": run_reset_all();
       "regs": run_regs();
