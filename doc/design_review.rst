@@ -748,14 +748,20 @@ each found as a case at the ports with its cause in the RTL.
      - An ``MBIST_STATUS`` capture 25 to 119 ns after ``rst_core_n`` fell, after a passing run,
        read ``DONE`` 1 with ``FAIL``, fail bits and signatures at 0, which reads as a passed run
        whatever the memories did. The core reset cleared the result snapshot while the TAP's
-       synchronized ``DONE`` stayed high for two more ``tck`` edges. The status snapshot, the
-       calibration read data and the refusal flag crossed to ``clk_reg`` with the same fault.
+       synchronized ``DONE`` stayed high for two more ``tck`` edges. The status snapshot crossed to
+       ``clk_reg`` with the same fault, so ``STATUS`` could read 0 without ``CORE_RESET`` for one
+       ``clk_reg`` cycle. The calibration read data and refusal flag are guarded by the core-alive
+       level, which the register side sees fall first.
      - high
      - Held data from the core (the BIST result, the status snapshot, the calibration read data
        and the refusal flag) has no reset and keeps its value through a core reset, and the
        crossing reasons say so.
      - bench ``test=bist_capture`` (in the run ``idle,bist_capture``): after each of 29 runs,
        ``rst_core_n`` falls 25 ns before to 150 ns after an ``MBIST_STATUS`` capture in steps of
-       6.25 ns, and every capture must read the whole result or 0
-     - fails before the mend (16 of 29 captures, ``364cbdc``); pass on ``a618b53``. No test covers
-       the calibration read data and the status snapshot yet
+       6.25 ns, and every capture must read the whole result or 0. Bench ``test=held_data`` (in the
+       run ``reset_core,held_data``): 20 core resets across the status copy, with ``STATUS`` read
+       until ``CORE_RESET`` shows, and 30 across calibration reads, each ending with its word or
+       with ``CAL_ERROR``
+     - ``bist_capture`` fails before the mend (16 of 29 captures, ``364cbdc``) and ``held_data``
+       fails on two ``STATUS`` reads; both pass on ``99522bc``. The calibration read sweep passes
+       on both RTLs
