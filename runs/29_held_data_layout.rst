@@ -44,9 +44,57 @@ read the functional worst path::
 The implementation constraints leave ``scan_en`` free, so that repair buffers its net and the
 shift paths get hold repair. Its paths to the scan multiplexers then read about -0.4 ns against
 the port budget, while sign-off holds ``scan_en`` by case analysis in every mode and times none
-of them. The repair spent its passes there and stopped with the FIR's multiply-accumulate path
-at -0.066 ns. On run 26a the same repair happened to leave that path at +0.005 ns. The ECO now
-holds ``scan_en`` at 0 for its setup repair and for the round's setup figure, and frees it again
-for hold repair (``83ba85c``).
+of them. The first reading was that the repair spent its passes there and stopped with the FIR's
+multiply-accumulate path at -0.066 ns, where on run 26a it had left that path at +0.005 ns. The
+ECO now holds ``scan_en`` at 0 for its setup repair and for the round's setup figure, and frees
+it again for hold repair (``83ba85c``). Trial 29e below shows that this was not the cause.
 
-RESULTS29
+Trial 29e
+---------
+
+Trial 29e is that ECO, the hold stage and nothing else, run from run 29's routed database in a
+clone at ``83ba85c``. The repair reached its margin in one pass in the first round and in two in
+the second, yet the routed and extracted result reads no better::
+
+    eco: setup repair pass 1, worst slack 0.123 ns                      (first round)
+    eco electrical: 4 pins over a limit, worst setup -0.076 ns, worst hold -0.244 ns
+    eco: setup repair pass 2, worst slack 0.121 ns                      (second round)
+    eco electrical: 2 pins over a limit, worst setup -0.076 ns, worst hold 0.019 ns
+    eco hold: slow func worst setup -0.0755 ns, worst hold 0.1537 ns, 0 endpoints under 0.03 ns
+
+So ``scan_en`` was not what left the miss. The repair times the nets that it adds or changes
+without wires (EST-0027), and the gap between its figure and the extracted one is about 0.2 ns
+here, against 0.05 to 0.1 ns on earlier layouts. The path was not traced further in this
+session. A setup round in the hold stage's sessions, which read the extracted wires as sign-off
+does, is the next step.
+
+Sign-off and own checks
+-----------------------
+
+The sign-off command and the own checks were started again on run 29's final database at
+``99522bc`` (the bench with the tests of D4; RTL and flow files as at ``11eed61``), after a first
+start at ``11eed61`` had been stopped so that the bench would be read at one commit. When this
+record was written, lock, design, size and structure had passed, and ``slack`` must fail on the
+setup miss. Four own checks had ended::
+
+    -- scan-check: pass
+    -- fourstate-check: pass
+    -- clock-check: pass
+    -- power: FAIL
+    -- gating: pass          (96.80% of flops behind gates)
+
+    clk_core, func, slow, ocv    insertion 2.928 ns   skew 0.540 ns   (2.789 / 0.292 ns without derates)
+    worst clock slew             0.220 ns
+
+    run         standard cells   internal  switching    leakage     macros
+    workload            37.804     22.227     15.567     0.0100      4.797
+    partial             19.163     11.240      7.913     0.0101      2.271
+    idle                 2.828      1.605      1.213     0.0099      0.002
+    partial over full load                  50.7%      50%  FAIL
+
+Against run 26a the root gate's tree grew from 181 to 198 cells and from 1.482 to 1.784 mW, and
+the ``clk_core`` trunk from 0.335 to 0.405 mW, at every load: the tree is balanced about 0.07 ns
+later, and the eight trunk buffers put back to size on the BIST engine's branch add to it. That
+takes partial load from 50.1% to 50.7%.
+
+The layout is in runs/img/run29_final.png.

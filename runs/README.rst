@@ -689,3 +689,23 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - 0
      - 723,314 um2 cells
      - 28_hold_stage.rst
+   * - 29
+     - ``make signoff`` at ``a618b53`` to ``99522bc``: the D4 mend laid out, tree stage with late
+       branches restored; partial load 50.7%, sign-off still running when recorded
+     - -0.066 (sign-off sessions, slow)
+     - --
+     - +0.032 (sign-off sessions, fast)
+     - 0
+     - 0
+     - --
+     - 29_held_data_layout.rst
+   * - 29e
+     - run 29's routed database, the ECO with ``scan_en`` held for setup repair (``83ba85c``)
+       and the hold stage
+     - -0.076 (sign-off sessions, slow)
+     - --
+     - +0.032 (sign-off sessions, fast)
+     - --
+     - 0
+     - --
+     - 29_held_data_layout.rst

@@ -42,49 +42,45 @@ takes about four hours.
 
 ## Status
 
-**Main: version 2 with the mends of D1 to D3** (run 26a, runs/26_defects_and_one_step_rate.rst;
-not a release, and not signed off). The base now carries version 2 of the interface (reserved
-channels 0, 1, 23 to 25, 77 and 78 illegal, `ID` 0x52545402) in its RTL, model, testbench and
-cases, with the 75 groups of spare cells of runs/25_spare_cells_and_eco1.rst, and is laid out
-once with the mends of the design review's rows D1 to D3. ECO 1, which first made version 2 as a
-metal-only change, stays in `eco/eco1/` outside the build and CI; its scripts run at `89a098f`.
-The power check now starts the partial-load steps at the workload run's own step interval
-(3,145 cycles) and fails on any other.
+**Main: version 2 with the mends of D1 to D4** (run 29, runs/29_held_data_layout.rst; not a
+release, and not signed off). The base carries version 2 of the interface (reserved channels 0,
+1, 23 to 25, 77 and 78 illegal, `ID` 0x52545402) in its RTL, model, testbench and cases, with the
+75 groups of spare cells of runs/25_spare_cells_and_eco1.rst, and is laid out once with the
+mends of the design review's rows D1 to D4. ECO 1, which first made version 2 as a metal-only
+change, stays in `eco/eco1/` outside the build and CI; its scripts run at `89a098f`. The power
+check starts the partial-load steps at the workload run's own step interval (3,145 cycles) and
+fails on any other.
 
-Run 26a is `make signoff SIGNOFF_ARGS=--record` on a clean clone with an empty build. It began at
-`4bbcce2` and was brought to `40105e9` during its ECO stage. The commits between change only the
-testbench, the power check's scripts and documents, so every stage ran once with the inputs of
-`40105e9`, whose RTL and flow files equal those of this commit.
+Run 29 is `make signoff SIGNOFF_ARGS=--record` on a clean clone with an empty build. It began at
+`a618b53`, and its tree stage and every later stage ran at `11eed61` (the tree stage's restore of
+late branches). The sign-off command and the own checks were started again on its final database
+at `99522bc`, whose RTL and flow files equal those of `11eed61`. Its layout misses setup by
+0.066 ns at the slow corner: the ECO's setup repair reads more than its margin in its own
+session, and the routed and extracted result reads less (not traced). `83ba85c` holds `scan_en`,
+which sign-off does not time, at 0 for that repair; tried as trial 29e from run 29's routed
+database, it did not close the miss. Figures below are run 29's unless a row says otherwise.
 
-| Check | Run 26a |
+| Check | Run 29 |
 |---|---|
-| sign-off command (`signoff run`) | **`SIGNOFF FAIL`**: 28 checks pass, `slack` fails on hold -0.018 ns at the fast corner at one endpoint (PROFILE A's `A_DIN[12]`, func and mbist modes); setup +0.005 ns, sign-off power 32.752 mW; bench 17 of 17, gate-level bench 24 of 24, mutants and coverage pass (runs/27_partial_load_attempts.rst) |
-| bench on RTL | 17 of 17 in twelve runs, on `d2761d2` (this commit adds only the partial run's step-interval plusarg to the bench) |
-| own checks | 7 of 8 pass (scan shift, four-state, clock, gating, memory duty, floorplan with its spare groups, IR); power **fails** |
-| static IR drop at 1.25 times full load | VDD 0.605%, VSS 0.880% (limit 2%) |
-| partial over full load, both at 3,145 cycles a step | **50.1%** (18.613 of 37.138 mW), limit 50% |
-| full load, idle over full load, fixed stages | 37.138 mW, 6.6%, 17.2% |
-| `clk_core` insertion, skew with OCV, slow corner | 2.962 ns, 0.553 ns (2.821 ns, 0.319 ns without derates) |
-| worst clock slew | 0.229 ns |
-| flops behind clock gates | 96.80% |
-| global route overflow, router violations after the ECO | 0, 0 |
+| sign-off command (`signoff run`) | running when this commit was made: lock, design, size and structure pass, `frozen` and `rebuilt` are N/A; `slack` must fail on the setup miss below |
+| setup, slow corner, sign-off corners and modes timed one a session by the hold stage | **-0.066 ns** at `u_fir.u_mac.product_qq[11]` (func, mbist, capture); shift +2.136 ns, fast corner +2.537 ns |
+| hold, the same sessions | +0.032 ns (fast), +0.162 ns (slow) |
+| trial 29e (`83ba85c`'s ECO from run 29's routed database, not a sign-off) | setup **-0.076 ns** at the slow corner (the repair read +0.121 ns before routing), hold +0.032 ns; no gain, not traced further |
+| own checks | 5 of 8 reported at this commit: scan shift, four-state, clock, gating (96.80%) pass; power **fails**; memory duty, floorplan and IR still running |
+| partial over full load, both at 3,145 cycles a step | **50.7%** (19.163 of 37.804 mW), limit 50%; idle 7.5%, fixed stages 18.0% |
+| `clk_core` insertion, skew with OCV, slow corner | 2.928 ns, 0.540 ns (2.789 ns, 0.292 ns without derates) |
+| worst clock slew | 0.220 ns |
+| global route overflow, router violations after route | 0, 0 |
 
-**The block is not signed off.** Partial load, measured at one step rate, is 50.1% of full load
-on run 26a (18.613 of 37.138 mW, an estimate at the typical corner), over the statement's 50% by
-0.12 points, and the power check fails. It stands in `signoff/pending` as a miss. Three attempts at
-one step rate miss it: trial 26b (gates for the root gate's registers and the macro clocks) moved
-the tree's latest sink past the 3.0 ns target and lost three control mutants, and was stopped
-before its power was measured on a layout; power recovery in the units that do the same work on
-every step, and the smallest buffer at the leaves of the clock trees that run alike at every load,
-were estimated on run 26a's final database with its activity and parasitics at 50.11% and 50.02%
-(runs/27_partial_load_attempts.rst; not routed). Full-load standard-cell power, 37.138 mW, meets
-the release goal of 37.2 mW.
-The sign-off command also fails on run 26a, by 0.018 ns of hold at one PROFILE A data pin at
-the fast corner (below, under Open).
+**The block is not signed off.** Run 29 misses setup by 0.066 ns, so sign-off's `slack` fails
+on it, and partial load misses the statement's 50% (below, under Open). Figures come from commit
+`99522bc`'s run 29. Run 28, the last layout
+before the D4 mend (run 26a's layout with the hold stage, runs/28_hold_stage.rst), ended
+`SIGNOFF FAIL` on control mutants alone (13 of 20, two equivalence proofs out of CPU time) with
+setup +0.005 ns and hold +0.035 ns, and partial load read 50.1%.
 
-The three defects of design review D1 to D3 are mended, and their tests failed on the RTL before
-the mends and pass after them (bench 17 of 17, in twelve runs).
-
+The four defects of design review D1 to D4 are mended, and their tests failed on the RTL before
+the mends and pass after them.
 **Release 1.2** (`a1a4e2f`, run release-1.2, runs/23_release_1_2.rst) is signed off. Its `make
 signoff SIGNOFF_ARGS=--record` on a clean clone with an empty build gives `SIGNOFF PASS` at
 `rtt_engine` (29 checks) and every own check passes on its final database. The clone began at
@@ -124,34 +120,38 @@ Changed for release 1.2:
 
 Open:
 
-- Partial load at one step rate misses the statement's 50% (50.1% on run 26a), so the power check
-  fails and the block is not signed off. Three attempts miss it (runs/26 and runs/27); two of them
-  are estimates on run 26a's final database that were not routed. Sizing on the final database
-  did not reach the limit (50.02% at best, before routing): the cells of the fixed stages are at
-  or near the smallest size and their trees' buffers are already sized down. What is left lies in
-  the RTL, for example fewer registers on clocks that run in every cycle, as trial 26b began, with its gated branches'
-  insertion delay recovered in the tree.
-- Run 26a's sign-off command fails on hold at the fast corner by 0.018 ns at PROFILE A's
-  `A_DIN[12]`, which the ECO's second round left missing on its routed result (not traced). The
-  ECO loop ends after two rounds whatever its result, since the flow's constraints leave `scan_en`
-  free and every round reads -0.37 ns of setup there. One delay cell ahead of the macro input
-  buffer clears it in a timing session (+0.038 ns, no wire on the new net). A scripted hold round
-  on the ECO's database is not yet written. Every other check of that run passes (28 checks).
+- Partial load at one step rate misses the statement's 50%: 50.7% on run 29 (19.163 of
+  37.804 mW) and 50.1% on runs 26a and 28, so the power check fails and the block is not signed
+  off. On run 29 the root gate's tree and the trunk of `clk_core` draw 0.37 mW more at every load
+  than on run 26a (2.189 against 1.817 mW), from a tree balanced about 0.07 ns later. Three
+  attempts miss it (runs/26 and runs/27); two of them are estimates on run 26a's final database
+  that were not routed. What is left lies in the RTL, for example fewer registers on clocks that
+  run in every cycle, with the gated branches' insertion delay recovered in the tree (branch
+  `pw4` reached 45.95% against 46.48% on synthesized netlists, and its tree reached 3.23 ns
+  before routing, so it was stopped; runs/28_hold_stage.rst).
+- Run 29 misses setup by 0.066 ns at the slow corner at `u_fir.u_mac.product_qq[11]`. The ECO's
+  setup repair reads +0.12 ns in its own session, and the routed and extracted result reads less.
+  Holding `scan_en` at 0 for the repair (`83ba85c`) did not close it on trial 29e (-0.076 ns).
+  The next step is a setup round in the hold stage's sign-off sessions, on extracted wires.
 - Not checked by a tool: the four-cycle settle of a calibration command rests on the reset
   tree's skew between the register side's held command and the core's synchronizer, which no
   tool checks. When the two resets overlap inside the block, `BIST_CLEARED` may be cleared as
   by both resets together (interface specification, `STATUS`).
-- Sign-off's mutants check, run on the mended RTL before the three new tests were added, passes
-  at exactly its 70% for control mutants (14 of 20, as on release 1.2). One mutant's equivalence
-  proof ended near its CPU limit on release 1.1 and gave no result on release 1.2, which counts it
-  as a survivor (runs/19_mutant_survivors.rst).
+- Sign-off's mutants check is at the edge of its bar for control mutants. Run 26a read 15 of 20
+  and run 28 13 of 20: two power-enable mutants of the memory wrappers (97 and 98) are proved
+  equivalent in about 11 s of CPU on an idle machine, and under load their proofs ran out of the
+  limit and counted as survivors. Patience is now 16 (not yet seen in a finished run). None of
+  the other five survivors changes an output port under any stimulus that the interface
+  allows; mutant 102 shows only when `test_mode` rises during a BIST run, which the modes table
+  does not allow, so no test for it was added (runs/28_hold_stage.rst).
+- The twelve bench runs take about 40 s together, the budget that sign-off sets for them
+  (41.2 s in run 28's sign-off on a loaded machine), and the tests of D4 add about 0.8 s.
 - A spare flop can be taken only with a reroute of a leaf clock net, listed as an exception of the
   frozen clock tree (S10). A metal-only ECO on the base would also reroute neighbours whose Metal2
   covers a spare's open output pin, as ECO 1 did on trial S2 (S7).
-- The release goal for partial load (49.0%) is missed: run 26a reads 50.1% at one step rate, and
-  releases 1.0 to 1.2 were measured at 3,200 cycles a step. It stands in `signoff/pending`. The
-  goals for full load (37.2 mW), idle (14%) and the fixed stages (19%) are met on run 26a
-  (37.138 mW, 6.6% and 17.2%).
+- The release goals for partial load (49.0%) and full load (37.2 mW) are missed on run 29
+  (50.7%, 37.804 mW); releases 1.0 to 1.2 were measured at 3,200 cycles a step. Both stand in
+  `signoff/pending`. The goals for idle (14%) and the fixed stages (19%) are met (7.5%, 18.0%).
 - In release 1.2 the ECO's size-down step runs again in its second round and can take a buffer
   two sizes down (P27), and its two stops are found by name with no check that they were reached
   (P31). Main fixes both after the release (`30cd08f`): on trial q1 from release 1.2's routed
