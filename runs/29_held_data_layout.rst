@@ -62,11 +62,23 @@ the second, yet the routed and extracted result reads no better::
     eco electrical: 2 pins over a limit, worst setup -0.076 ns, worst hold 0.019 ns
     eco hold: slow func worst setup -0.0755 ns, worst hold 0.1537 ns, 0 endpoints under 0.03 ns
 
-So ``scan_en`` was not what left the miss. The repair times the nets that it adds or changes
-without wires (EST-0027), and the gap between its figure and the extracted one is about 0.2 ns
-here, against 0.05 to 0.1 ns on earlier layouts. The path was not traced further in this
-session. A setup round in the hold stage's sessions, which read the extracted wires as sign-off
-does, is the next step.
+So ``scan_en`` was not what left the miss. The worst path, timed on trial 29e's hold database
+with its slow extraction and the func constraints, ends in a chain of 19 ``sg13g2_buf_2``
+repair buffers in series, each with one load, 2.1 ns of the path's delay::
+
+    2  0.008  0.157  0.233  8.067 v u_fir.u_mac.g1458/Y (sg13g2_nand3_1)
+    1  0.004  0.035  0.172  8.240 v rebuffer6586/X (sg13g2_buf_2)
+    1  0.005  0.034  0.114  8.353 v rebuffer5779/X (sg13g2_buf_2)
+       ... rebuffer5778 to rebuffer5762, 0.106 to 0.121 ns each ...
+    1  0.003  0.029  0.106 10.377 v rebuffer5761/X (sg13g2_buf_2)
+    1  0.007  0.059  0.121 10.497 v u_fir.u_mac.g4123/Y (sg13g2_nor2b_1)
+                                  -0.076   slack (VIOLATED)      launch 2.869 ns, capture 2.444 ns
+
+The chain is in the tree stage's database already (``rebuffer5761`` is in ``cts.odb``), so the
+timing repair after the tree built it. Counting repair buffers that are fed alone by another
+one, run 29 has 56 after the tree stage and 72 after global route, against 10 and 21 on run 26a.
+Taking such chains out after each repair and repairing again is the next step; it was not tried
+in this session.
 
 Sign-off and own checks
 -----------------------

@@ -55,8 +55,8 @@ Run 29 is `make signoff SIGNOFF_ARGS=--record` on a clean clone with an empty bu
 `a618b53`, and its tree stage and every later stage ran at `11eed61` (the tree stage's restore of
 late branches). The sign-off command and the own checks were started again on its final database
 at `99522bc`, whose RTL and flow files equal those of `11eed61`. Its layout misses setup by
-0.066 ns at the slow corner: the ECO's setup repair reads more than its margin in its own
-session, and the routed and extracted result reads less (not traced). `83ba85c` holds `scan_en`,
+0.066 ns at the slow corner, on a path that ends in a chain of 19 repair buffers (below,
+under Open). `83ba85c` holds `scan_en`,
 which sign-off does not time, at 0 for that repair; tried as trial 29e from run 29's routed
 database, it did not close the miss. Figures below are run 29's unless a row says otherwise.
 
@@ -129,10 +129,11 @@ Open:
   run in every cycle, with the gated branches' insertion delay recovered in the tree (branch
   `pw4` reached 45.95% against 46.48% on synthesized netlists, and its tree reached 3.23 ns
   before routing, so it was stopped; runs/28_hold_stage.rst).
-- Run 29 misses setup by 0.066 ns at the slow corner at `u_fir.u_mac.product_qq[11]`. The ECO's
-  setup repair reads +0.12 ns in its own session, and the routed and extracted result reads less.
-  Holding `scan_en` at 0 for the repair (`83ba85c`) did not close it on trial 29e (-0.076 ns).
-  The next step is a setup round in the hold stage's sign-off sessions, on extracted wires.
+- Run 29 misses setup by 0.066 ns at the slow corner at `u_fir.u_mac.product_qq[11]`. Holding
+  `scan_en` at 0 for the ECO's repair (`83ba85c`) did not close it on trial 29e (-0.076 ns). The
+  path ends in a chain of 19 repair buffers in series (2.1 ns), built by the repair after the
+  tree; run 29 has 56 such chained buffers after the tree stage against 10 on run 26a. Taking the
+  chains out after each repair is the next step, not yet tried (runs/29_held_data_layout.rst).
 - Not checked by a tool: the four-cycle settle of a calibration command rests on the reset
   tree's skew between the register side's held command and the core's synchronizer, which no
   tool checks. When the two resets overlap inside the block, `BIST_CLEARED` may be cleared as
