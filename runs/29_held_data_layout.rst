@@ -77,8 +77,12 @@ repair buffers in series, each with one load, 2.1 ns of the path's delay::
 The chain is in the tree stage's database already (``rebuffer5761`` is in ``cts.odb``), so the
 timing repair after the tree built it. Counting repair buffers that are fed alone by another
 one, run 29 has 56 after the tree stage and 72 after global route, against 10 and 21 on run 26a.
-Taking such chains out after each repair and repairing again is the next step; it was not tried
-in this session.
+Taking all 91 chained repair buffers out in a timing session on trial 29e's database, with the
+old parasitics on the joined nets, read +0.149 ns of setup and unchanged hold. Done in the hold
+stage and routed (branch ``chains``, 18 nets routed again with no violation), it read -0.255 ns
+at the slow corner: the chains carry long wires in short steps (0.003 to 0.008 pF a stage, a
+few hundred micrometres in all), so the drivers left alone are slow. The chains need replacing by
+fewer and stronger buffers, timed on extracted wires, which was not done in this session.
 
 Sign-off and own checks
 -----------------------

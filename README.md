@@ -132,8 +132,10 @@ Open:
 - Run 29 misses setup by 0.066 ns at the slow corner at `u_fir.u_mac.product_qq[11]`. Holding
   `scan_en` at 0 for the ECO's repair (`83ba85c`) did not close it on trial 29e (-0.076 ns). The
   path ends in a chain of 19 repair buffers in series (2.1 ns), built by the repair after the
-  tree; run 29 has 56 such chained buffers after the tree stage against 10 on run 26a. Taking the
-  chains out after each repair is the next step, not yet tried (runs/29_held_data_layout.rst).
+  tree; run 29 has 56 such chained buffers after the tree stage against 10 on run 26a. Taking them out
+  without new buffers routed clean but read -0.255 ns, since they carry long wires (branch
+  `chains`, not merged). Replacing them by fewer, stronger buffers on extracted wires is the next
+  step (runs/29_held_data_layout.rst).
 - Not checked by a tool: the four-cycle settle of a calibration command rests on the reset
   tree's skew between the register side's held command and the core's synchronizer, which no
   tool checks. When the two resets overlap inside the block, `BIST_CLEARED` may be cleared as
