@@ -81,8 +81,11 @@ Taking all 91 chained repair buffers out in a timing session on trial 29e's data
 old parasitics on the joined nets, read +0.149 ns of setup and unchanged hold. Done in the hold
 stage and routed (branch ``chains``, 18 nets routed again with no violation), it read -0.255 ns
 at the slow corner: the chains carry long wires in short steps (0.003 to 0.008 pF a stage, a
-few hundred micrometres in all), so the drivers left alone are slow. The chains need replacing by
-fewer and stronger buffers, timed on extracted wires, which was not done in this session.
+few hundred micrometres in all), so the drivers left alone are slow. Its worst endpoint is then
+``u_fir.u_mac.product_qq[25]`` (six endpoints under zero). The chains need replacing by fewer and
+stronger buffers, timed on extracted wires. A ``repair_timing -setup`` in a timing session on
+that database with its slow extraction ended in a segmentation fault inside the setup repair, so
+the replacement was not tried in this session.
 
 Sign-off and own checks
 -----------------------
