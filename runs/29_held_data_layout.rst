@@ -93,8 +93,10 @@ Sign-off and own checks
 The sign-off command and the own checks were started again on run 29's final database at
 ``99522bc`` (the bench with the tests of D4; RTL and flow files as at ``11eed61``), after a first
 start at ``11eed61`` had been stopped so that the bench would be read at one commit. When this
-record was written, lock, design, size and structure had passed, and ``slack`` must fail on the
-setup miss. Four own checks had ended::
+record was written, lock, design, size, structure, antenna and crossings (22 of 22) had passed,
+and ``slack`` must fail on the setup miss. Seven of the eight own checks pass (memory duty,
+floorplan and IR as well as those below; IR at 1.25 times full load reads VDD 0.600% and VSS
+0.739%), and power fails::
 
     -- scan-check: pass
     -- fourstate-check: pass

@@ -62,11 +62,11 @@ database, it did not close the miss. Figures below are run 29's unless a row say
 
 | Check | Run 29 |
 |---|---|
-| sign-off command (`signoff run`) | running when this commit was made: lock, design, size and structure pass, `frozen` and `rebuilt` are N/A; `slack` must fail on the setup miss below |
+| sign-off command (`signoff run`) | running when this commit was made: lock, design, size, structure, antenna and crossings (22 of 22) pass, `frozen` and `rebuilt` are N/A; `slack` must fail on the setup miss below |
 | setup, slow corner, sign-off corners and modes timed one a session by the hold stage | **-0.066 ns** at `u_fir.u_mac.product_qq[11]` (func, mbist, capture); shift +2.136 ns, fast corner +2.537 ns |
 | hold, the same sessions | +0.032 ns (fast), +0.162 ns (slow) |
 | trial 29e (`83ba85c`'s ECO from run 29's routed database, not a sign-off) | setup **-0.076 ns** at the slow corner (the repair read +0.121 ns before routing), hold +0.032 ns; no gain, not traced further |
-| own checks | 5 of 8 reported at this commit: scan shift, four-state, clock, gating (96.80%) pass; power **fails**; memory duty, floorplan and IR still running |
+| own checks | 7 of 8 pass (scan shift, four-state, clock, gating 96.80%, memory duty, floorplan with its spare groups, IR at 1.25 times full load: VDD 0.600%, VSS 0.739%); power **fails** |
 | partial over full load, both at 3,145 cycles a step | **50.7%** (19.163 of 37.804 mW), limit 50%; idle 7.5%, fixed stages 18.0% |
 | `clk_core` insertion, skew with OCV, slow corner | 2.928 ns, 0.540 ns (2.789 ns, 0.292 ns without derates) |
 | worst clock slew | 0.220 ns |
