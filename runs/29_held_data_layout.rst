@@ -92,9 +92,16 @@ Sign-off and own checks
 
 The sign-off command and the own checks were started again on run 29's final database at
 ``99522bc`` (the bench with the tests of D4; RTL and flow files as at ``11eed61``), after a first
-start at ``11eed61`` had been stopped so that the bench would be read at one commit. When this
-record was written, lock, design, size, structure, antenna and crossings (22 of 22) had passed,
-and ``slack`` must fail on the setup miss. Seven of the eight own checks pass (memory duty,
+start at ``11eed61`` had been stopped so that the bench would be read at one commit. The command's
+``slack`` and ``electrical`` checks fail::
+
+    fail setup/func/slow_1p08V_125C: -0.066237 ns (at least 0), u_fir.u_mac.operand_sample_q[7]$_DFF_PN0_/Q to u_fir.u_mac.product_qq[11]$_DFF_PN0_/D; 1 of 9882 endpoints miss
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst macro_in_408/A 1.619 ns (at most 1.6), u_memories.g689/Y 1.619 ns (at most 1.6)
+
+The slew miss is the one that the ECO's second round read and left (``eco electrical: 2 pins
+over a limit``). Bench (17 of 17), gate-level bench (24 of 24), coverage, equivalence, LVS,
+the DRC decks, crossings (22 of 22), clocks, power and IR pass; ``mutants`` was still running
+when this record was written. Seven of the eight own checks pass (memory duty,
 floorplan and IR as well as those below; IR at 1.25 times full load reads VDD 0.600% and VSS
 0.739%), and power fails::
 

@@ -62,7 +62,7 @@ database, it did not close the miss. Figures below are run 29's unless a row say
 
 | Check | Run 29 |
 |---|---|
-| sign-off command (`signoff run`) | running when this commit was made: lock, design, size, structure, antenna and crossings (22 of 22) pass, `frozen` and `rebuilt` are N/A; `slack` must fail on the setup miss below |
+| sign-off command (`signoff run`) | **fails**: `slack` (75 of 78, setup -0.066 ns at the slow corner in func, mbist and capture, one endpoint) and `electrical` (33 of 37, two pins at 1.619 ns against the 1.6 ns slew limit at the slow corner, `macro_in_408/A` and its driver `u_memories.g689/Y`, which the ECO's second round left); bench 17 of 17, gate-level bench 24 of 24, coverage, equivalence, LVS, DRC decks, crossings (22 of 22), clocks, power and IR among the 26 that pass; `mutants` was still running when this commit was made |
 | setup, slow corner, sign-off corners and modes timed one a session by the hold stage | **-0.066 ns** at `u_fir.u_mac.product_qq[11]` (func, mbist, capture); shift +2.136 ns, fast corner +2.537 ns |
 | hold, the same sessions | +0.032 ns (fast), +0.162 ns (slow) |
 | trial 29e (`83ba85c`'s ECO from run 29's routed database, not a sign-off) | setup **-0.076 ns** at the slow corner (the repair read +0.121 ns before routing), hold +0.032 ns; no gain, not traced further |
@@ -72,8 +72,8 @@ database, it did not close the miss. Figures below are run 29's unless a row say
 | worst clock slew | 0.220 ns |
 | global route overflow, router violations after route | 0, 0 |
 
-**The block is not signed off.** Run 29 misses setup by 0.066 ns, so sign-off's `slack` fails
-on it, and partial load misses the statement's 50% (below, under Open). Figures come from commit
+**The block is not signed off.** Run 29 misses setup by 0.066 ns and two pins miss the slew
+limit by 0.019 ns, so sign-off's `slack` and `electrical` fail on it, and partial load misses the statement's 50% (below, under Open). Figures come from commit
 `99522bc`'s run 29. Run 28, the last layout
 before the D4 mend (run 26a's layout with the hold stage, runs/28_hold_stage.rst), ended
 `SIGNOFF FAIL` on control mutants alone (13 of 20, two equivalence proofs out of CPU time) with
