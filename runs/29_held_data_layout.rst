@@ -99,9 +99,9 @@ start at ``11eed61`` had been stopped so that the bench would be read at one com
     fail slew/func/slow_1p08V_125C: 2 pins over; worst macro_in_408/A 1.619 ns (at most 1.6), u_memories.g689/Y 1.619 ns (at most 1.6)
 
 The slew miss is the one that the ECO's second round read and left (``eco electrical: 2 pins
-over a limit``). Bench (17 of 17), gate-level bench (24 of 24), coverage, equivalence, LVS,
-the DRC decks, crossings (22 of 22), clocks, power and IR pass; ``mutants`` was still running
-when this record was written. Seven of the eight own checks pass (memory duty,
+over a limit``). Twenty-three checks pass, among them bench (17 of 17), gate-level bench
+(24 of 24), coverage, equivalence, LVS, crossings (22 of 22), clocks, power and IR. ``drc``,
+``rtl``, ``goals`` and ``mutants`` were still running when this record was written. Seven of the eight own checks pass (memory duty,
 floorplan and IR as well as those below; IR at 1.25 times full load reads VDD 0.600% and VSS
 0.739%), and power fails::
 
