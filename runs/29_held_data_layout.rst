@@ -99,9 +99,12 @@ start at ``11eed61`` had been stopped so that the bench would be read at one com
     fail slew/func/slow_1p08V_125C: 2 pins over; worst macro_in_408/A 1.619 ns (at most 1.6), u_memories.g689/Y 1.619 ns (at most 1.6)
 
 The slew miss is the one that the ECO's second round read and left (``eco electrical: 2 pins
-over a limit``). Twenty-three checks pass, among them bench (17 of 17), gate-level bench
-(24 of 24), coverage, equivalence, LVS, crossings (22 of 22), clocks, power and IR. ``drc``,
-``rtl``, ``goals`` and ``mutants`` were still running when this record was written. Seven of the eight own checks pass (memory duty,
+over a limit``). The run ends ``SIGNOFF FAIL rtt_engine (not signed off): 27 passed; failed:
+slack, electrical``. Bench (17 of 17), gate-level bench (24 of 24), coverage, equivalence, DRC,
+LVS, crossings (22 of 22), clocks, power (33.335 mW) and IR pass. Mutants pass at 26 of 30 and
+15 of 20 control mutants: at patience 16 the proofs of 97 and 98 ended, four control mutants were
+proved equivalent and replaced, and the draws in their place were caught. The sign-off took
+187 minutes. Its ``--record`` figures (``runs/signoff.csv``) are not kept, since the run failed. Seven of the eight own checks pass (memory duty,
 floorplan and IR as well as those below; IR at 1.25 times full load reads VDD 0.600% and VSS
 0.739%), and power fails::
 

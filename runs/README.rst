@@ -691,7 +691,7 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - 28_hold_stage.rst
    * - 29
      - ``make signoff`` at ``a618b53`` to ``99522bc``: the D4 mend laid out, tree stage with late
-       branches restored; partial load 50.7%, sign-off still running when recorded
+       branches restored; ``SIGNOFF FAIL`` on slack and electrical (27 pass), partial load 50.7%
      - -0.066 (sign-off sessions, slow)
      - --
      - +0.032 (sign-off sessions, fast)

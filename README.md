@@ -62,7 +62,7 @@ database, it did not close the miss. Figures below are run 29's unless a row say
 
 | Check | Run 29 |
 |---|---|
-| sign-off command (`signoff run`) | **fails**: `slack` (75 of 78, setup -0.066 ns at the slow corner in func, mbist and capture, one endpoint) and `electrical` (33 of 37, two pins at 1.619 ns against the 1.6 ns slew limit at the slow corner, `macro_in_408/A` and its driver `u_memories.g689/Y`, which the ECO's second round left); 23 checks pass, among them bench 17 of 17, gate-level bench 24 of 24, coverage, equivalence, LVS, crossings (22 of 22), clocks, power and IR; `drc`, `rtl`, `goals` and `mutants` were still running when this commit was made |
+| sign-off command (`signoff run`) | **fails**: `slack` (75 of 78, setup -0.066 ns at the slow corner in func, mbist and capture, one endpoint) and `electrical` (33 of 37, two pins at 1.619 ns against the 1.6 ns slew limit at the slow corner, `macro_in_408/A` and its driver `u_memories.g689/Y`, which the ECO's second round left); `SIGNOFF FAIL`, 27 checks pass, among them bench 17 of 17, gate-level bench 24 of 24, coverage, mutants (26 of 30, and 15 of 20 control mutants with four proved equivalent at patience 16), equivalence, DRC, LVS, crossings (22 of 22), clocks, power (33.335 mW) and IR |
 | setup, slow corner, sign-off corners and modes timed one a session by the hold stage | **-0.066 ns** at `u_fir.u_mac.product_qq[11]` (func, mbist, capture); shift +2.136 ns, fast corner +2.537 ns |
 | hold, the same sessions | +0.032 ns (fast), +0.162 ns (slow) |
 | trial 29e (`83ba85c`'s ECO from run 29's routed database, not a sign-off) | setup **-0.076 ns** at the slow corner (the repair read +0.121 ns before routing), hold +0.032 ns; no gain, not traced further |
@@ -143,7 +143,8 @@ Open:
 - Sign-off's mutants check is at the edge of its bar for control mutants. Run 26a read 15 of 20
   and run 28 13 of 20: two power-enable mutants of the memory wrappers (97 and 98) are proved
   equivalent in about 11 s of CPU on an idle machine, and under load their proofs ran out of the
-  limit and counted as survivors. Patience is now 16 (not yet seen in a finished run). None of
+  limit and counted as survivors. At patience 16 run 29's sign-off proved four control mutants equivalent and read
+  15 of 20. None of
   the other five survivors changes an output port under any stimulus that the interface
   allows; mutant 102 shows only when `test_mode` rises during a BIST run, which the modes table
   does not allow, so no test for it was added (runs/28_hold_stage.rst).
