@@ -66,9 +66,16 @@ unset_case_analysis [get_ports test_mode]
 # it, which takes all its loads. The repair below reads no parasitics on the nets that it changes: on clean-10
 # an o21ai_1 drove PROFILE A's write data 577 um to its macro input driver at 2.56 ns against
 # 2.51 ns, and a second ECO round left it there.
+# Nets are chosen at nine tenths of the constraints' data slew limit of 1.6 ns
+# (flow/constraints/interfaces.sdc), since the ECO's own route moves wires again: on run 29 the first
+# round gave PROFILE A's write data bit 3 a driver at 1.74 ns, and bit 11, under the limit then, read
+# 1.62 ns after the second round.
+set data_slew_limit 1.6
+set_max_transition [expr {0.9 * $data_slew_limit}] [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set text [sta::redirect_string_end]
+set_max_transition $data_slew_limit [current_design]
 set slow_nets [dict create]
 foreach line [split $text "\n"] {
   if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
