@@ -81,7 +81,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.sig
 	$(call run_stage,cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
 	$(call run_stage,cts_repair,$(OPENROAD) -no_init -exit flow/cts_repair.tcl)
 
-$(BUILD)/groute.sig: $(BUILD)/cts.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/wire_rc.tcl flow/corners.tcl flow/routing.tcl flow/repair_chains.tcl flow/groute.tcl FORCE
+$(BUILD)/groute.sig: $(BUILD)/cts.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/wire_rc.tcl flow/corners.tcl flow/routing.tcl flow/groute.tcl FORCE
 	$(signature)
 
 $(BUILD)/groute.odb: $(BUILD)/groute.sig

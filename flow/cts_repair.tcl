@@ -17,12 +17,10 @@ estimate_parasitics -placement
 # timing repair at both corners
 set hold_margin 0.05
 repair_design_all
-# Chains that the setup repair strings go again (flow/repair_chains.tcl), and a pass without
-# buffering follows. On run 29's tree the 29 chained buffers went with no loss: the worst slack
-# stayed at -0.012 ns on estimated wires.
-set before [repair_buffer_names]
+# Chains of repair buffers, from this repair or the placement stage's, go (flow/repair_chains.tcl),
+# and a setup pass without buffering follows.
 repair_timing -setup -skip_last_gasp -repair_tns 100
-if {[remove_repair_chains $before]} {
+if {[remove_repair_chains]} {
   repair_timing -setup -skip_last_gasp -skip_buffering -repair_tns 100
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20

@@ -1,7 +1,6 @@
 source flow/load.tcl
 source flow/corners.tcl
 source flow/routing.tcl
-source flow/repair_chains.tcl
 set ::clock_tree_built 1
 load_corners cts
 
@@ -52,16 +51,13 @@ repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports test_mode]
 # Buffer removal is left out: on the rebuilt tree its first move ended the incremental route with
 # GRT-0228 (an edge usage of 65535, the removed buffer's route taken off an empty edge).
-# Chains that either setup pass strings go again (flow/repair_chains.tcl): on run 29 this stage
-# added a 20th buffer to the chain in front of u_fir.u_mac.product_qq[11].
-set before [repair_buffer_names]
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
-remove_repair_chains $before
+# Neither setup pass buffers: on run 29 this stage's buffering added a 20th buffer to the chain
+# in front of u_fir.u_mac.product_qq[11], and taking chains out here, inside the incremental route,
+# ended it with overflow (GRT-0116, trial of 9d33330).
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 # A second setup pass, with its last-gasp moves, follows the hold buffers.
-set before [repair_buffer_names]
-repair_timing -setup -skip_buffer_removal -repair_tns 100
-remove_repair_chains $before
+repair_timing -setup -skip_buffer_removal -skip_buffering -repair_tns 100
 legalize_around_clocks
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
 
