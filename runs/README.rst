@@ -709,3 +709,14 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - 0
      - --
      - 29_held_data_layout.rst
+   * - 30
+     - run 29's placement, tree stage and later at ``4243c8e``: every repair chain taken out
+       after the tree, no buffering in global route's setup repair, ECO strong drivers at nine
+       tenths of the slew limit
+     - +0.019 (hold stage sessions, slow)
+     - 0
+     - +0.044 (hold stage sessions, fast)
+     - 0
+     - 0
+     - --
+     - 30_repair_chains.rst

@@ -42,7 +42,7 @@ takes about four hours.
 
 ## Status
 
-**Main: version 2 with the mends of D1 to D4** (run 29, runs/29_held_data_layout.rst; not a
+**Main: version 2 with the mends of D1 to D4** (run 30, runs/30_repair_chains.rst; not a
 release, and not signed off). The base carries version 2 of the interface (reserved channels 0,
 1, 23 to 25, 77 and 78 illegal, `ID` 0x52545402) in its RTL, model, testbench and cases, with the
 75 groups of spare cells of runs/25_spare_cells_and_eco1.rst, and is laid out once with the
@@ -51,33 +51,29 @@ change, stays in `eco/eco1/` outside the build and CI; its scripts run at `89a09
 check starts the partial-load steps at the workload run's own step interval (3,145 cycles) and
 fails on any other.
 
-Run 29 is `make signoff SIGNOFF_ARGS=--record` on a clean clone with an empty build. It began at
-`a618b53`, and its tree stage and every later stage ran at `11eed61` (the tree stage's restore of
-late branches). The sign-off command and the own checks were started again on its final database
-at `99522bc`, whose RTL and flow files equal those of `11eed61`. Its layout misses setup by
-0.066 ns at the slow corner, on a path that ends in a chain of 19 repair buffers (below,
-under Open). `83ba85c` holds `scan_en`,
-which sign-off does not time, at 0 for that repair; tried as trial 29e from run 29's routed
-database, it did not close the miss. Figures below are run 29's unless a row says otherwise.
+Run 30 is `make signoff` at `4243c8e` in a clone whose build folder began as a copy of run 29's:
+synthesis, floorplan, grid and placement kept run 29's results (a clean clone at `a618b53`), since
+their inputs' content is unchanged, and the tree stage and every later stage ran at `4243c8e`.
+The tree stage's repair now takes out the chains of single-load repair buffers that held run 29
+at -0.066 ns (64 of them), global route's setup repair no longer buffers, and the ECO gives nets
+over nine tenths of the slew limit a strong driver. The sign-off command and the own checks on
+run 30's final database were still running when this was written; the figures below are the
+flow's own.
 
-| Check | Run 29 |
+| Check | Run 30 |
 |---|---|
-| sign-off command (`signoff run`) | **fails**: `slack` (75 of 78, setup -0.066 ns at the slow corner in func, mbist and capture, one endpoint) and `electrical` (33 of 37, two pins at 1.619 ns against the 1.6 ns slew limit at the slow corner, `macro_in_408/A` and its driver `u_memories.g689/Y`, which the ECO's second round left); `SIGNOFF FAIL`, 27 checks pass, among them bench 17 of 17, gate-level bench 24 of 24, coverage, mutants (26 of 30, and 15 of 20 control mutants with four proved equivalent at patience 16), equivalence, DRC, LVS, crossings (22 of 22), clocks, power (33.335 mW) and IR |
-| setup, slow corner, sign-off corners and modes timed one a session by the hold stage | **-0.066 ns** at `u_fir.u_mac.product_qq[11]` (func, mbist, capture); shift +2.136 ns, fast corner +2.537 ns |
-| hold, the same sessions | +0.032 ns (fast), +0.162 ns (slow) |
-| trial 29e (`83ba85c`'s ECO from run 29's routed database, not a sign-off) | setup **-0.076 ns** at the slow corner (the repair read +0.121 ns before routing), hold +0.032 ns; no gain, not traced further |
-| own checks | 7 of 8 pass (scan shift, four-state, clock, gating 96.80%, memory duty, floorplan with its spare groups, IR at 1.25 times full load: VDD 0.600%, VSS 0.739%); power **fails** |
-| partial over full load, both at 3,145 cycles a step | **50.7%** (19.163 of 37.804 mW), limit 50%; idle 7.5%, fixed stages 18.0% |
-| `clk_core` insertion, skew with OCV, slow corner | 2.928 ns, 0.540 ns (2.789 ns, 0.292 ns without derates) |
-| worst clock slew | 0.220 ns |
+| sign-off command (`signoff run`) | running |
+| setup, slow corner, sign-off corners and modes timed one a session by the hold stage | +0.019 ns (func, mbist, capture); shift +2.107 ns, fast corner +2.545 ns |
+| hold, the same sessions | +0.044 ns (fast), +0.170 ns (slow) |
+| ECO electrical round, pins over a slew or capacitance limit | 0 after each of its two rounds |
 | global route overflow, router violations after route | 0, 0 |
+| own checks | running |
 
-**The block is not signed off.** Run 29 misses setup by 0.066 ns and two pins miss the slew
-limit by 0.019 ns, so sign-off's `slack` and `electrical` fail on it, and partial load misses the statement's 50% (below, under Open). Figures come from commit
-`99522bc`'s run 29. Run 28, the last layout
-before the D4 mend (run 26a's layout with the hold stage, runs/28_hold_stage.rst), ended
-`SIGNOFF FAIL` on control mutants alone (13 of 20, two equivalence proofs out of CPU time) with
-setup +0.005 ns and hold +0.035 ns, and partial load read 50.1%.
+**The block is not signed off.** Run 29 (runs/29_held_data_layout.rst, commit `99522bc`) ended
+`SIGNOFF FAIL` on slack (setup -0.066 ns) and electrical (two pins at 1.619 ns), with partial
+load at 50.7% (19.163 of 37.804 mW); run 30's sign-off decides whether the layout closes, and
+partial load is still expected to miss the statement's 50% (below, under Open). Figures come
+from commit `4243c8e`'s run 30 unless a line names another run.
 
 The four defects of design review D1 to D4 are mended, and their tests failed on the RTL before
 the mends and pass after them.
@@ -129,13 +125,10 @@ Open:
   run in every cycle, with the gated branches' insertion delay recovered in the tree (branch
   `pw4` reached 45.95% against 46.48% on synthesized netlists, and its tree reached 3.23 ns
   before routing, so it was stopped; runs/28_hold_stage.rst).
-- Run 29 misses setup by 0.066 ns at the slow corner at `u_fir.u_mac.product_qq[11]`. Holding
-  `scan_en` at 0 for the ECO's repair (`83ba85c`) did not close it on trial 29e (-0.076 ns). The
-  path ends in a chain of 19 repair buffers in series (2.1 ns), built by the repair after the
-  tree; run 29 has 56 such chained buffers after the tree stage against 10 on run 26a. Taking them out
-  without new buffers routed clean but read -0.255 ns, since they carry long wires (branch
-  `chains`, not merged). Replacing them by fewer, stronger buffers on extracted wires is the next
-  step (runs/29_held_data_layout.rst).
+- Run 29 missed setup by 0.066 ns at `u_fir.u_mac.product_qq[11]`, on a chain of 19
+  single-load repair buffers built by the repair after the tree. Run 30 takes such chains out
+  after the tree's repair and closes setup at +0.019 ns in the flow's own sessions; the margin
+  is small, and sign-off's figure is pending.
 - Not checked by a tool: the four-cycle settle of a calibration command rests on the reset
   tree's skew between the register side's held command and the core's synchronizer, which no
   tool checks. When the two resets overlap inside the block, `BIST_CLEARED` may be cleared as
