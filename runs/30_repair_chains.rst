@@ -86,5 +86,30 @@ The layout is in runs/img/run30_final.png.
 Sign-off and own checks
 -----------------------
 
-The sign-off command and the own checks were started on run 30's final database, and were still
-running when this record was first written.
+The sign-off command and the own checks were started on run 30's final database at
+``4243c8e``. Seven of the eight own checks pass; power fails::
+
+    -- scan-check: pass          (8 chains, 5541 bits compared)
+    -- fourstate-check: pass
+    -- clock-check: pass
+    -- power: FAIL
+    -- gating: pass              (96.80% of flops behind gates)
+    -- memduty: pass
+    -- floorplan-check: pass
+    -- ir: pass                  (1.25 times full load: VDD 0.601%, VSS 0.778%, limit 2%)
+
+    clk_core, func, slow, ocv    insertion 2.937 ns   skew 0.528 ns   (2.797 / 0.278 ns without derates)
+    worst clock slew             0.239 ns
+
+    run         standard cells   internal  switching    leakage     macros
+    workload            37.662     22.102     15.550     0.0099      4.797
+    partial             19.028     11.126      7.892     0.0099      2.271
+    idle                 2.745      1.528      1.207     0.0098      0.002
+    partial over full load                  50.5%      50%  FAIL
+    idle over full load                      7.3%      15%  pass
+    fixed per-step stages in full load      17.8%      20%  pass
+
+The power figures rest on the typical corner's Liberty with the nominal extraction, and are
+estimates. The sign-off command was still running when this part was written; these of its
+checks had passed: design, size, structure, placement, grid, crossings (22 of 22), antenna,
+bench (17 of 17), routing, DRC, equivalence and LVS.

@@ -62,17 +62,21 @@ flow's own.
 
 | Check | Run 30 |
 |---|---|
-| sign-off command (`signoff run`) | running |
+| sign-off command (`signoff run`) | running; passed so far: design, size, structure, placement, grid, crossings (22 of 22), antenna, bench (17 of 17), routing, DRC, equivalence, LVS |
 | setup, slow corner, sign-off corners and modes timed one a session by the hold stage | +0.019 ns (func, mbist, capture); shift +2.107 ns, fast corner +2.545 ns |
 | hold, the same sessions | +0.044 ns (fast), +0.170 ns (slow) |
 | ECO electrical round, pins over a slew or capacitance limit | 0 after each of its two rounds |
 | global route overflow, router violations after route | 0, 0 |
-| own checks | running |
+| own checks | 7 of 8 pass (scan shift, four-state, clock, gating 96.80%, memory duty, floorplan with its spare groups, IR at 1.25 times full load: VDD 0.601%, VSS 0.778%); power **fails** |
+| partial over full load, both at 3,145 cycles a step | **50.5%** (19.028 of 37.662 mW), limit 50%; idle 7.3%, fixed stages 17.8% |
+| `clk_core` insertion, skew with OCV, slow corner | 2.937 ns, 0.528 ns (2.797 ns, 0.278 ns without derates) |
+| worst clock slew | 0.239 ns |
 
 **The block is not signed off.** Run 29 (runs/29_held_data_layout.rst, commit `99522bc`) ended
 `SIGNOFF FAIL` on slack (setup -0.066 ns) and electrical (two pins at 1.619 ns), with partial
-load at 50.7% (19.163 of 37.804 mW); run 30's sign-off decides whether the layout closes, and
-partial load is still expected to miss the statement's 50% (below, under Open). Figures come
+load at 50.7% (19.163 of 37.804 mW). On run 30 partial load misses the statement's 50% at 50.5%,
+so the power own check fails and the block is not signed off whatever the sign-off command gives
+(below, under Open). Figures come
 from commit `4243c8e`'s run 30 unless a line names another run.
 
 The four defects of design review D1 to D4 are mended, and their tests failed on the RTL before
@@ -116,8 +120,8 @@ Changed for release 1.2:
 
 Open:
 
-- Partial load at one step rate misses the statement's 50%: 50.7% on run 29 (19.163 of
-  37.804 mW) and 50.1% on runs 26a and 28, so the power check fails and the block is not signed
+- Partial load at one step rate misses the statement's 50%: 50.5% on run 30 (19.028 of
+  37.662 mW), 50.7% on run 29 and 50.1% on runs 26a and 28, so the power check fails and the block is not signed
   off. On run 29 the root gate's tree and the trunk of `clk_core` draw 0.37 mW more at every load
   than on run 26a (2.189 against 1.817 mW), from a tree balanced about 0.07 ns later. Three
   attempts miss it (runs/26 and runs/27); two of them are estimates on run 26a's final database
