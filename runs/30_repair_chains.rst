@@ -110,6 +110,26 @@ The sign-off command and the own checks were started on run 30's final database 
     fixed per-step stages in full load      17.8%      20%  pass
 
 The power figures rest on the typical corner's Liberty with the nominal extraction, and are
-estimates. The sign-off command was still running when this part was written; these of its
-checks had passed: design, size, structure, placement, grid, crossings (22 of 22), antenna,
-bench (17 of 17), routing, DRC, equivalence and LVS.
+estimates.
+
+The sign-off command took 193 minutes and ends::
+
+    FAIL  record       16 of 17 items passed, 0 s
+            fail excepted_endpoints: 20772, recorded as 21752 (within 0.02)
+    figures: ... power_mw=33.212 period_ns=8.333 setup_slack_ns=0.019228 hold_slack_ns=0.043943
+             timed_endpoints=55070 exceptions=19 excepted_endpoints=20772 ...
+    SIGNOFF FAIL rtt_engine (not signed off): 28 passed; failed: record; not applicable: lock,
+    frozen, rebuilt, levels, faults
+
+Every check of function, layout and timing passes: slack 78 of 78 (setup +0.019 ns, hold
++0.044 ns), electrical 37 of 37, bench 17 of 17, gate-level bench 24 of 24, coverage,
+equivalence, DRC, LVS, crossings 22 of 22, clocks, power (33.212 mW) and IR. Mutants pass at 26
+of 30 and 15 of 20 control mutants, with the same survivors as run 29. ``lock`` is not
+applicable in the clone, which has no locked copies beside it; ``signoff run --only lock`` in the
+project's own checkout at ``b03b4e9`` passes (2 of 2).
+
+``record`` compares the run's figures with runs/signoff.csv, which still held the figures of an
+earlier layout, since run 30 was started without ``SIGNOFF_ARGS=--record``. The count of
+endpoints under a timing exception moved from 21,752 to 20,772 (4.5%); every other recorded
+figure lies within 2%. The block is therefore not signed off on run 30 even apart from the power
+own check.

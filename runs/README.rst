@@ -710,13 +710,13 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - --
      - 29_held_data_layout.rst
    * - 30
-     - run 29's placement, tree stage and later at ``4243c8e``: every repair chain taken out
+     - ``make signoff`` at ``4243c8e`` from run 29's placement: every repair chain taken out
        after the tree, no buffering in global route's setup repair, ECO strong drivers at nine
-       tenths of the slew limit
-     - +0.019 (hold stage sessions, slow)
+       tenths of the slew limit; ``SIGNOFF FAIL`` on record alone (28 pass), partial load 50.5%
+     - +0.019 (sign-off, slow)
      - 0
-     - +0.044 (hold stage sessions, fast)
+     - +0.044 (sign-off, fast)
      - 0
      - 0
-     - --
+     - 726,250 um2 cells
      - 30_repair_chains.rst

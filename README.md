@@ -56,13 +56,12 @@ synthesis, floorplan, grid and placement kept run 29's results (a clean clone at
 their inputs' content is unchanged, and the tree stage and every later stage ran at `4243c8e`.
 The tree stage's repair now takes out the chains of single-load repair buffers that held run 29
 at -0.066 ns (64 of them), global route's setup repair no longer buffers, and the ECO gives nets
-over nine tenths of the slew limit a strong driver. The sign-off command and the own checks on
-run 30's final database were still running when this was written; the figures below are the
-flow's own.
+over nine tenths of the slew limit a strong driver. The sign-off command and the own checks ran on run 30's final
+database.
 
 | Check | Run 30 |
 |---|---|
-| sign-off command (`signoff run`) | running; passed so far: design, size, structure, placement, grid, crossings (22 of 22), antenna, bench (17 of 17), routing, DRC, equivalence, LVS |
+| sign-off command (`signoff run`) | **fails** on `record` alone (16 of 17: `excepted_endpoints` 20,772 against 21,752 in runs/signoff.csv, over 2%, since the run was started without `--record`); `SIGNOFF FAIL`, 28 checks pass, among them slack (78 of 78, setup +0.019 ns, hold +0.044 ns), electrical (37 of 37), bench 17 of 17, gate-level bench 24 of 24, coverage, mutants (26 of 30, control 15 of 20), equivalence, DRC, LVS, crossings (22 of 22), clocks, power (33.212 mW) and IR |
 | setup, slow corner, sign-off corners and modes timed one a session by the hold stage | +0.019 ns (func, mbist, capture); shift +2.107 ns, fast corner +2.545 ns |
 | hold, the same sessions | +0.044 ns (fast), +0.170 ns (slow) |
 | ECO electrical round, pins over a slew or capacitance limit | 0 after each of its two rounds |
@@ -72,12 +71,14 @@ flow's own.
 | `clk_core` insertion, skew with OCV, slow corner | 2.937 ns, 0.528 ns (2.797 ns, 0.278 ns without derates) |
 | worst clock slew | 0.239 ns |
 
-**The block is not signed off.** Run 29 (runs/29_held_data_layout.rst, commit `99522bc`) ended
-`SIGNOFF FAIL` on slack (setup -0.066 ns) and electrical (two pins at 1.619 ns), with partial
-load at 50.7% (19.163 of 37.804 mW). On run 30 partial load misses the statement's 50% at 50.5%,
-so the power own check fails and the block is not signed off whatever the sign-off command gives
-(below, under Open). Figures come
-from commit `4243c8e`'s run 30 unless a line names another run.
+**The block is not signed off.** On run 30 the sign-off command passes every check of the
+layout, timing and function, and fails only `record`: runs/signoff.csv held the figures of an
+earlier layout, and the run was not started with `--record`, so its count of excepted endpoints
+(20,772) lay more than 2% from the recorded 21,752. The power own check fails as well: partial
+load is 50.5% of full load (19.028 of 37.662 mW) against the statement's 50% (below, under
+Open). Run 29 (runs/29_held_data_layout.rst, commit `99522bc`) had ended `SIGNOFF FAIL` on
+slack (setup -0.066 ns) and electrical (two pins at 1.619 ns), with partial load at 50.7%.
+Figures come from commit `4243c8e`'s run 30 unless a line names another run.
 
 The four defects of design review D1 to D4 are mended, and their tests failed on the RTL before
 the mends and pass after them.
@@ -129,10 +130,12 @@ Open:
   run in every cycle, with the gated branches' insertion delay recovered in the tree (branch
   `pw4` reached 45.95% against 46.48% on synthesized netlists, and its tree reached 3.23 ns
   before routing, so it was stopped; runs/28_hold_stage.rst).
-- Run 29 missed setup by 0.066 ns at `u_fir.u_mac.product_qq[11]`, on a chain of 19
-  single-load repair buffers built by the repair after the tree. Run 30 takes such chains out
-  after the tree's repair and closes setup at +0.019 ns in the flow's own sessions; the margin
-  is small, and sign-off's figure is pending.
+- Run 30's sign-off fails `record`, because runs/signoff.csv was not renewed from this layout
+  before the run. Its one differing figure (excepted endpoints) was renewed afterwards with
+  `--only exceptions --record` on run 30's build where that finished (runs/30_repair_chains.rst);
+  a whole `make signoff` with the renewed file has not been run, so no `SIGNOFF PASS` stands.
+- Setup closes with a small margin: +0.019 ns at the slow corner on run 30, after the chains of
+  single-load repair buffers that held run 29 at -0.066 ns were taken out.
 - Not checked by a tool: the four-cycle settle of a calibration command rests on the reset
   tree's skew between the register side's held command and the core's synchronizer, which no
   tool checks. When the two resets overlap inside the block, `BIST_CLEARED` may be cleared as
