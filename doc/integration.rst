@@ -471,8 +471,9 @@ What was not checked
 
 * The views and their read-back are those of release 1.2. Its partial-load power (49.5%, an
   estimate) was measured at 3,200 cycles a step and has not been measured at one step rate. The
-  layout of version 2 with the mends of D1 to D4 (run 29) reads 50.7% at one step rate, over the
-  limit of 50%, and misses setup by 0.066 ns at the slow corner.
+  layout of version 2 with the mends of D1 to D4 (run 30) reads 50.5% at one step rate (an
+  estimate), over the limit of 50%; its timing closes (setup +0.019 ns, hold +0.044 ns), but it
+  is not signed off, and its views are not handed off.
 * In sign-off's equivalence check, 369 of the 15,466 compare points between the RTL and the
   netlist (the product bits of the correlator lanes) rest on 20,000 random cycles. The check
   compares the two with ``scan_en`` and ``test_mode`` low only.

@@ -112,7 +112,7 @@ The sign-off command and the own checks were started on run 30's final database 
 The power figures rest on the typical corner's Liberty with the nominal extraction, and are
 estimates.
 
-The sign-off command took 193 minutes and ends::
+The sign-off command took about 194 minutes and ends::
 
     FAIL  record       16 of 17 items passed, 0 s
             fail excepted_endpoints: 20772, recorded as 21752 (within 0.02)
