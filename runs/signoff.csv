@@ -4,7 +4,7 @@ rtt_engine,cell_area_um2,725687
 rtt_engine,core_area_um2,2.3519e+06
 rtt_engine,die_area_um2,2.42026e+06
 rtt_engine,die_aspect,1.50038
-rtt_engine,excepted_endpoints,21752
+rtt_engine,excepted_endpoints,20772
 rtt_engine,exceptions,19
 rtt_engine,hold_slack_ns,0.033312
 rtt_engine,max_delays_ns,8

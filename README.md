@@ -132,8 +132,7 @@ Open:
   before routing, so it was stopped; runs/28_hold_stage.rst).
 - Run 30's sign-off fails `record`, because runs/signoff.csv was not renewed from this layout
   before the run. Its one differing figure (excepted endpoints) was renewed afterwards with
-  `--only exceptions --record` on run 30's build where that finished (runs/30_repair_chains.rst);
-  a whole `make signoff` with the renewed file has not been run, so no `SIGNOFF PASS` stands.
+  `--only exceptions --record` on run 30's build (runs/30_repair_chains.rst); a whole `make signoff` with the renewed file has not been run, so no `SIGNOFF PASS` stands.
 - Setup closes with a small margin: +0.019 ns at the slow corner on run 30, after the chains of
   single-load repair buffers that held run 29 at -0.066 ns were taken out.
 - Not checked by a tool: the four-cycle settle of a calibration command rests on the reset
