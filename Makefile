@@ -151,7 +151,7 @@ $(VIEW_DIR)/rtt_engine.lef $(VIEW_DIR)/rtt_engine.v $(VIEW_DIR)/rtt_engine_physi
 	$(call run_stage,views_abstract,$(OPENROAD) -no_init -exit flow/views_abstract.tcl)
 	$(call run_stage,views_antenna,$(OPENROAD) -python -no_init -exit scripts/views/abstract_antenna.py $(BUILD)/final.odb $(VIEW_DIR)/rtt_engine.lef)
 
-# one session a mode and corner for the clock arrivals; the func sessions also write the Liberty
+# one session a mode and corner for the clock arrivals, and one a corner for the Liberty
 VIEW_SESSIONS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/sessions/$(mode)_$(corner).arrival))
 .SECONDARY: $(VIEW_SESSIONS)
 
@@ -160,8 +160,12 @@ $(VIEW_DIR)/sessions/%.arrival: $(BUILD)/final.odb $(SDC_ALL) flow/config.tcl fl
 	$(call run_stage,views_$*,env VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(OPENROAD) -no_init -exit flow/views.tcl)
 
-$(VIEW_DIR)/rtt_engine_slow.lib $(VIEW_DIR)/rtt_engine_fast.lib: $(VIEW_DIR)/rtt_engine_%.lib: $(VIEW_DIR)/sessions/func_%.arrival
-	@test -s $@ || { rm -f $<; echo "$@ was not written by its session"; exit 1; }
+# The model's session reads the input slews that the func session of its corner wrote.
+$(VIEW_DIR)/rtt_engine_slow.lib $(VIEW_DIR)/rtt_engine_fast.lib: $(VIEW_DIR)/rtt_engine_%.lib: $(VIEW_DIR)/sessions/func_%.arrival \
+  $(BUILD)/final.odb $(SDC_ALL) flow/config.tcl flow/corners.tcl flow/views.tcl
+	$(call run_stage,views_model_$*,env VIEW_MODE=func VIEW_CORNER=$* VIEW_LIBERTY=1 \
+	  $(OPENROAD) -no_init -exit flow/views.tcl)
+	@test -s $@ || { echo "$@ was not written by its session"; exit 1; }
 
 $(VIEW_DIR)/rtt_engine_%.sdc: $(VIEW_DIR)/sessions/%_slow.arrival $(VIEW_DIR)/sessions/%_typ.arrival \
   $(VIEW_DIR)/sessions/%_fast.arrival $(SDC_ALL) flow/views_sdc.tcl

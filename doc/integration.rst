@@ -85,7 +85,13 @@ The abstract of release 1.2 carries this data on 262 signal pins:
 Each timing model was written in a session that loaded only its own corner, with the
 corner's SPEF, and the supplies are ``pg_pin`` entries (``VDD``, ``VSS``). The models contain
 the boundary arcs and the clock insertion of each clock (``min_clock_tree_path`` and
-``max_clock_tree_path``), not the paths between registers.
+``max_clock_tree_path``), not the paths between registers. The models were written from the
+func constraints without their ``set_driving_cell`` lines, each input held at the slew that its
+driving cell gave it in the block's own timing, so that an arc holds no delay of a cell outside
+the block: a top times its own drivers once. The hand-off constraints keep the driving cells, and
+the model timed with them at the fast corner reads the same worst output slack as the block's
+netlist with its SPEF (``res_data[27]``, +2.544 against +2.545 ns on run 30's layout; written
+with the driving cells the model read +2.511 ns).
 
 The hand-off constraints need no other file. They set ``set_propagated_clock`` and count each port
 budget from a clock arrival written in as numbers for the slow, typical and fast corners. The
