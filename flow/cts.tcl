@@ -226,21 +226,40 @@ proc split_group {members} {
 }
 
 set split_leaves 0
+set split_levels 0
 foreach leaf [leaf_drivers $root_net] {
   set net [[$leaf findITerm X] getNet]
   set groups [split_group [net_loads $net]]
   if {[llength $groups] < 2} {
     continue
   }
-  set index 0
-  foreach members $groups {
-    set buffer [new_buffer "[$leaf getName]_local$index" sg13g2_buf_4 $net {*}[centre $members]]
-    move_loads $members [[$buffer findITerm X] getNet]
-    incr index
+  # The parts hang from the leaf's own input net where its fanout stays within 8, so that a split
+  # leaf is no level deeper than the others: the leaf keeps the first part and each other part gets
+  # a driver beside it. On the tree of d2b6130 a part driven by a buffer below the leaf made the
+  # FIR's sum registers the latest sinks, 0.06 ns later than on the tree of 4bbcce2, and the
+  # balancing delayed every other branch to them.
+  set input_net [[tree_input $leaf] getNet]
+  if {[llength [net_loads $input_net]] + [llength $groups] - 1 <= 8} {
+    set master [[$leaf getMaster] getName]
+    lassign [centre [lindex $groups 0]] x y
+    place_at $leaf $x $y
+    set index 0
+    foreach members [lrange $groups 1 end] {
+      set buffer [new_buffer "[$leaf getName]_part[incr index]" $master $input_net {*}[centre $members]]
+      move_loads $members [[$buffer findITerm X] getNet]
+    }
+  } else {
+    set index 0
+    foreach members $groups {
+      set buffer [new_buffer "[$leaf getName]_local$index" sg13g2_buf_4 $net {*}[centre $members]]
+      move_loads $members [[$buffer findITerm X] getNet]
+      incr index
+    }
+    incr split_levels
   }
   incr split_leaves
 }
-puts "cts: $split_leaves leaf nets split into clusters"
+puts "cts: $split_leaves leaf nets split into clusters, $split_levels of them by a level of buffers below the leaf"
 
 # leaf drivers
 # A leaf of eight sinks within 60 um loads a driver with about 40 fF, which sg13g2_buf_4 drives at
