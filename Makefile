@@ -112,7 +112,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sig
 	  $(OPENROAD) -no_init -exit flow/eco_fix.tcl > $(BUILD)/eco_fix_$$round.log 2>&1 || { tail -n 20 $(BUILD)/eco_fix_$$round.log; exit 1; }; \
 	done
 
-$(BUILD)/hold.sig: $(BUILD)/eco.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/corners.tcl flow/routing.tcl flow/extract_corner.tcl flow/eco_ripup.tcl flow/eco_check.tcl flow/eco_hold.tcl flow/eco_hold_check.tcl FORCE
+$(BUILD)/hold.sig: $(BUILD)/eco.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/corners.tcl flow/routing.tcl flow/extract_corner.tcl flow/eco_ripup.tcl flow/eco_check.tcl flow/eco_hold.tcl flow/eco_hold_check.tcl flow/eco_reroute.tcl FORCE
 	$(signature)
 
 $(BUILD)/hold.odb: $(BUILD)/hold.sig

@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/corners.tcl
 source flow/routing.tcl
+source flow/eco_reroute.tcl
 set ::clock_tree_built 1
 
 # The ECO's hold repair times both corners in one session against the implementation constraints,
@@ -173,24 +174,7 @@ dict for {name net} $touched {
 }
 source flow/eco_ripup.tcl
 global_route -end_incremental
-set_thread_count 8
-set report $build_dir/hold_drc.rpt
-detailed_route -output_drc $report -droute_end_iter 12 -verbose 1
-set_thread_count $threads
-filler_placement $fill_cells
-global_connect
-
-# route, antennas and open pins
-set stream [open $report]
-set violations [regexp -all {bbox = } [read $stream]]
-close $stream
-if {$violations > 0} {
-  error "eco hold: $violations router violations, $report"
-}
-set antennas [check_antennas -report_file $build_dir/hold_antenna.rpt]
-if {![string is integer -strict $antennas] || $antennas > 0} {
-  error "eco hold: antenna violations: $antennas"
-}
+eco_reroute eco_hold
 write_db $build_dir/eco_check.odb
 set failed [catch {exec openroad -no_init -exit flow/eco_check.tcl 2>@1} message]
 file delete $build_dir/eco_check.odb
