@@ -14,7 +14,7 @@ export QT_QPA_PLATFORM := offscreen
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC_ALL := $(sort $(wildcard flow/constraints/*.sdc))
 
-.PHONY: synth floorplan pdn place cts groute route eco hold final gds views signoff clean FORCE
+.PHONY: synth floorplan pdn place cts groute route eco hold setup final gds views signoff clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -26,11 +26,13 @@ groute: $(BUILD)/groute.odb
 route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
 hold: $(BUILD)/hold.odb
+setup: $(BUILD)/setup.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-# the final database is the hold stage's, or the ECO's or the routed one with FINAL_SOURCE=eco or routed
-FINAL_SOURCE ?= hold
+# the final database is the setup stage's, or the hold stage's, the ECO's or the routed one with
+# FINAL_SOURCE=hold, eco or routed
+FINAL_SOURCE ?= setup
 SRAM_MACROS := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
   RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 PYTHON_EXE ?= python3
@@ -117,6 +119,14 @@ $(BUILD)/hold.sig: $(BUILD)/eco.odb $(SDC_ALL) flow/implementation.sdc flow/conf
 
 $(BUILD)/hold.odb: $(BUILD)/hold.sig
 	$(call run_stage,hold,$(OPENROAD) -no_init -exit flow/eco_hold.tcl)
+
+# Setup repair by sizing on the hold stage's database, timed in every sign-off corner and mode
+# (flow/eco_setup.tcl).
+$(BUILD)/setup.sig: $(BUILD)/hold.odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/corners.tcl flow/routing.tcl flow/extract_corner.tcl flow/eco_ripup.tcl flow/eco_check.tcl flow/eco_reroute.tcl flow/eco_setup.tcl flow/eco_setup_check.tcl FORCE
+	$(signature)
+
+$(BUILD)/setup.odb: $(BUILD)/setup.sig
+	$(call run_stage,setup,$(OPENROAD) -no_init -exit flow/eco_setup.tcl)
 
 $(BUILD)/final.sig: $(BUILD)/$(FINAL_SOURCE).odb $(SDC_ALL) flow/implementation.sdc flow/config.tcl flow/load.tcl flow/corners.tcl flow/final.tcl flow/extract_corner.tcl FORCE
 	$(signature)
