@@ -166,11 +166,13 @@ while {$changes < $max_changes} {
   set pin_object [$target pin]
   set pin [get_full_name $pin_object]
   set slack [expr {[$target slack] * 1e9}]
+  # A path end is gone once the timer searches again, so its pins are read first.
+  set path_pins [[$target path] pins]
   set worst [expr {[sta::worst_slack -max] * 1e9}]
   set seen [dict create]
   set best ""
   set best_slack $slack
-  foreach path_pin [[$target path] pins] {
+  foreach path_pin $path_pins {
     if {[catch {[sta::sta_to_db_pin $path_pin] getInst} inst]} {
       continue
     }
