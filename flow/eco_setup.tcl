@@ -145,6 +145,7 @@ proc sizable {inst} {
   return 1
 }
 
+# A path end gives its slack in seconds and sta::worst_slack in ns.
 proc endpoint_slack {pin} {
   set paths [find_timing_paths -path_delay max -to $pin]
   expr {[llength $paths] ? [[lindex $paths 0] slack] * 1e9 : 1e9}
@@ -168,7 +169,7 @@ while {$changes < $max_changes} {
   set slack [expr {[$target slack] * 1e9}]
   # A path end is gone once the timer searches again, so its pins are read first.
   set path_pins [[$target path] pins]
-  set worst [expr {[sta::worst_slack -max] * 1e9}]
+  set worst [sta::worst_slack -max]
   set seen [dict create]
   set best ""
   set best_slack $slack
@@ -187,7 +188,7 @@ while {$changes < $max_changes} {
     set original [$inst getMaster]
     $inst swapMaster $larger
     set trial [endpoint_slack $pin_object]
-    set trial_worst [expr {[sta::worst_slack -max] * 1e9}]
+    set trial_worst [sta::worst_slack -max]
     $inst swapMaster $original
     if {$trial > $best_slack + 0.001 && $trial_worst >= min($worst, $setup_margin) - 0.0005} {
       set best [list $inst $larger]
@@ -204,7 +205,7 @@ while {$changes < $max_changes} {
   $inst swapMaster $larger
   incr changes
 }
-puts [format "eco setup: %d cells one size up, worst slack %.4f ns in this session" $changes [expr {[sta::worst_slack -max] * 1e9}]]
+puts [format "eco setup: %d cells one size up, worst slack %.4f ns in this session" $changes [sta::worst_slack -max]]
 if {!$changes} {
   error "eco setup: no cell sized, endpoints left under $setup_margin ns"
 }
