@@ -42,43 +42,44 @@ takes about four hours.
 
 ## Status
 
-**Main: version 2 with the mends of D1 to D4** (run 30, runs/30_repair_chains.rst; not a
-release, and not signed off). The base carries version 2 of the interface (reserved channels 0,
-1, 23 to 25, 77 and 78 illegal, `ID` 0x52545402) in its RTL, model, testbench and cases, with the
-75 groups of spare cells of runs/25_spare_cells_and_eco1.rst, and is laid out once with the
-mends of the design review's rows D1 to D4. ECO 1, which first made version 2 as a metal-only
-change, stays in `eco/eco1/` outside the build and CI; its scripts run at `89a098f`. The power
-check starts the partial-load steps at the workload run's own step interval (3,145 cycles) and
-fails on any other.
+**Main: version 2 with the mends of D1 to D4** (runs 31 and 32; not a release, and not signed
+off). The base carries version 2 of the interface (reserved channels 0, 1, 23 to 25, 77 and 78
+illegal, `ID` 0x52545402) in its RTL, model, testbench and cases, with the 75 groups of spare
+cells of runs/25_spare_cells_and_eco1.rst, and is laid out with the mends of the design review's
+rows D1 to D4. ECO 1, which first made version 2 as a metal-only change, stays in `eco/eco1/`
+outside the build and CI; its scripts run at `89a098f`. The power check starts the partial-load
+steps at the workload run's own step interval (3,145 cycles) and fails on any other.
 
-Run 30 is `make signoff` at `4243c8e` in a clone whose build folder began as a copy of run 29's:
-synthesis, floorplan, grid and placement kept run 29's results (a clean clone at `a618b53`), since
-their inputs' content is unchanged, and the tree stage and every later stage ran at `4243c8e`.
-The tree stage's repair now takes out the chains of single-load repair buffers that held run 29
-at -0.066 ns (64 of them), global route's setup repair no longer buffers, and the ECO gives nets
-over nine tenths of the slew limit a strong driver. The sign-off command and the own checks ran on run 30's final
-database.
+Run 31 (runs/31_empty_build_of_d2b6130.rst) is `make signoff SIGNOFF_ARGS=--record` of `d2b6130`
+on a clean clone with an empty build folder. Its final database is run 30's byte for byte (sha256
+`da86fb555cd8...`, runs/30_repair_chains.rst), so its flow figures are run 30's. Run 32
+(runs/32_leaf_parts_and_setup_stage.rst) is `make signoff SIGNOFF_ARGS=--record` begun at
+`86026a6` from run 31's placement and brought to `f971557` before its hold stage ran again. It
+changes three things: a split leaf of the tree hangs its parts beside the leaf instead of a level
+below it, which on run 30's placement had made the FIR's sum registers the latest sinks and the
+whole tree 0.07 ns later; the hold stage repairs antenna violations of its own route; and a setup
+stage after the hold stage sizes cells on paths that the extraction reads under 0.02 ns.
 
-| Check | Run 30 |
-|---|---|
-| sign-off command (`signoff run`) | **fails** on `record` alone (16 of 17: `excepted_endpoints` 20,772 against 21,752 in runs/signoff.csv, over 2%, since the run was started without `--record`); `SIGNOFF FAIL`, 28 checks pass, among them slack (78 of 78, setup +0.019 ns, hold +0.044 ns), electrical (37 of 37), bench 17 of 17, gate-level bench 24 of 24, coverage, mutants (26 of 30, control 15 of 20), equivalence, DRC, LVS, crossings (22 of 22), clocks, power (33.212 mW) and IR |
-| setup, slow corner, sign-off corners and modes timed one a session by the hold stage | +0.019 ns (func, mbist, capture); shift +2.107 ns, fast corner +2.545 ns |
-| hold, the same sessions | +0.044 ns (fast), +0.170 ns (slow) |
-| ECO electrical round, pins over a slew or capacitance limit | 0 after each of its two rounds |
-| global route overflow, router violations after route | 0, 0 |
-| own checks | 7 of 8 pass (scan shift, four-state, clock, gating 96.80%, memory duty, floorplan with its spare groups, IR at 1.25 times full load: VDD 0.601%, VSS 0.778%); power **fails** |
-| partial over full load, both at 3,145 cycles a step | **50.5%** (19.028 of 37.662 mW), limit 50%; idle 7.3%, fixed stages 17.8% |
-| `clk_core` insertion, skew with OCV, slow corner | 2.937 ns, 0.528 ns (2.797 ns, 0.278 ns without derates) |
-| worst clock slew | 0.239 ns |
+| Check | Run 31 (layout of run 30) | Run 32 |
+|---|---|---|
+| sign-off command (`signoff run`) | running when this was written: lock, design, size, structure, equivalence, crossings (22 of 22), antenna and placement pass | started after run 32's final stage; not ended when this was written |
+| setup, slow corner, sign-off corners and modes timed one a session | +0.019 ns (func, mbist, capture), from the hold stage | +0.0345 ns (func, mbist, capture), from the setup stage; -0.0315 ns before it |
+| hold, the same sessions | +0.044 ns (fast) | +0.0317 ns (fast) |
+| ECO electrical round, pins over a slew or capacitance limit | 0 after each of its two rounds | 8 after its first round, 0 after its second |
+| global route overflow, router violations after route | 0, 0 | 0, 0 |
+| `clk_core` sinks on global routes after the tree stage | 2.571 to 2.731 ns | 2.489 to 2.664 ns |
+| own checks | scan shift, four-state, clock and gating (96.80%) pass, power **fails**; memory duty, floorplan and IR had not ended when this was written (all three passed on run 30's sign-off) | running when this was written |
+| partial over full load, both at 3,145 cycles a step | **50.5%** (19.028 of 37.662 mW), limit 50%; idle 7.3%, fixed stages 17.8% | not measured when this was written |
+| `clk_core` insertion, skew with OCV, slow corner | 2.937 ns, 0.528 ns (2.797 ns, 0.278 ns without derates) | not measured when this was written |
+| worst clock slew | 0.239 ns | -- |
 
-**The block is not signed off.** On run 30 the sign-off command passes every check of the
-layout, timing and function, and fails only `record`: runs/signoff.csv held the figures of an
-earlier layout, and the run was not started with `--record`, so its count of excepted endpoints
-(20,772) lay more than 2% from the recorded 21,752. The power own check fails as well: partial
-load is 50.5% of full load (19.028 of 37.662 mW) against the statement's 50% (below, under
-Open). Run 29 (runs/29_held_data_layout.rst, commit `99522bc`) had ended `SIGNOFF FAIL` on
-slack (setup -0.066 ns) and electrical (two pins at 1.619 ns), with partial load at 50.7%.
-Figures come from commit `4243c8e`'s run 30 unless a line names another run.
+**The block is not signed off.** On run 30's layout the sign-off command had passed every check
+of the layout, timing and function and failed `record` alone, since runs/signoff.csv then held an
+earlier layout's count of excepted endpoints (runs/30_repair_chains.rst); run 31 repeats that
+layout with the renewed file. Its power own check fails: partial load is 50.5% of full load
+against the statement's 50%, and above the 50.1% that the miss was listed with before (runs 26a
+and 28). Run 32 is the layout meant to bring it back. Figures come from commit
+`d2b6130`'s run 31 and from run 32 at `f971557`, each as its column says.
 
 The four defects of design review D1 to D4 are mended, and their tests failed on the RTL before
 the mends and pass after them.
@@ -121,20 +122,24 @@ Changed for release 1.2:
 
 Open:
 
-- Partial load at one step rate misses the statement's 50%: 50.5% on run 30 (19.028 of
-  37.662 mW), 50.7% on run 29 and 50.1% on runs 26a and 28, so the power check fails and the block is not signed
-  off. On run 29 the root gate's tree and the trunk of `clk_core` draw 0.37 mW more at every load
-  than on run 26a (2.189 against 1.817 mW), from a tree balanced about 0.07 ns later. Three
-  attempts miss it (runs/26 and runs/27); two of them are estimates on run 26a's final database
-  that were not routed. What is left lies in the RTL, for example fewer registers on clocks that
-  run in every cycle, with the gated branches' insertion delay recovered in the tree (branch
-  `pw4` reached 45.95% against 46.48% on synthesized netlists, and its tree reached 3.23 ns
-  before routing, so it was stopped; runs/28_hold_stage.rst).
-- Run 30's sign-off fails `record`, because runs/signoff.csv was not renewed from this layout
-  before the run. Its one differing figure (excepted endpoints) was renewed afterwards with
-  `--only exceptions --record` on run 30's build (runs/30_repair_chains.rst); a whole `make signoff` with the renewed file has not been run, so no `SIGNOFF PASS` stands.
-- Setup closes with a small margin: +0.019 ns at the slow corner on run 30, after the chains of
-  single-load repair buffers that held run 29 at -0.066 ns were taken out.
+- Partial load at one step rate misses the statement's 50%: 50.5% on runs 30 and 31 (19.028 of
+  37.662 mW), 50.7% on run 29 and 50.1% on runs 26a and 28, so the power check fails and the
+  block is not signed off. The tree of runs 29 to 31 is balanced about 0.07 ns later than run
+  26a's because a split leaf put the FIR's sum registers a level deeper (runs/32); run 32 hangs
+  split leaves beside their leaf, and its power figure was not measured when this was written.
+  Three attempts before it miss the target (runs/26 and runs/27); two of them are estimates on run
+  26a's final database that were not routed. What is left beyond the tree lies in the RTL, for
+  example fewer registers on clocks that run in every cycle, with the gated branches' insertion
+  delay recovered in the tree (branch `pw4` reached 45.95% against 46.48% on synthesized
+  netlists, and its tree reached 3.23 ns before routing, so it was stopped;
+  runs/28_hold_stage.rst).
+- No `SIGNOFF PASS` stands for version 2 when this was written: run 30's sign-off failed
+  `record`, and the sign-off runs of runs 31 and 32 had not ended.
+- Setup margin: +0.019 ns at the slow corner on runs 30 and 31. On run 32 the ECO's extraction
+  read -0.032 ns on the FIR's multiply-accumulate path, between operand registers at the late
+  end of the tree and product registers at its early end, and the new setup stage brought it to
+  +0.0345 ns with one cell one size up. The stage's failure branches (a hold miss or a lower
+  worst setup after its route) were not reached, so they have not been seen to fail.
 - Not checked by a tool: the four-cycle settle of a calibration command rests on the reset
   tree's skew between the register side's held command and the core's synchronizer, which no
   tool checks. When the two resets overlap inside the block, `BIST_CLEARED` may be cleared as
@@ -152,9 +157,9 @@ Open:
 - A spare flop can be taken only with a reroute of a leaf clock net, listed as an exception of the
   frozen clock tree (S10). A metal-only ECO on the base would also reroute neighbours whose Metal2
   covers a spare's open output pin, as ECO 1 did on trial S2 (S7).
-- The release goals for partial load (49.0%) and full load (37.2 mW) are missed on run 29
-  (50.7%, 37.804 mW); releases 1.0 to 1.2 were measured at 3,200 cycles a step. Both stand in
-  `signoff/pending`. The goals for idle (14%) and the fixed stages (19%) are met (7.5%, 18.0%).
+- The release goals for partial load (49.0%) and full load (37.2 mW) are missed on runs 30 and 31
+  (50.5%, 37.662 mW); releases 1.0 to 1.2 were measured at 3,200 cycles a step. Both stand in
+  `signoff/pending`. The goals for idle (14%) and the fixed stages (19%) are met (7.3%, 17.8%).
 - In release 1.2 the ECO's size-down step runs again in its second round and can take a buffer
   two sizes down (P27), and its two stops are found by name with no check that they were reached
   (P31). Main fixes both after the release (`30cd08f`): on trial q1 from release 1.2's routed
@@ -268,7 +273,8 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`, and Python 3 with pytest
     make route       # detailed route, antenna repair, extraction
     make eco         # repair on the routed database at the sign-off corners (FINAL_SOURCE=routed skips it)
     make hold        # delay cells for hold, timed a corner and a mode a session (FINAL_SOURCE=eco skips it)
-    make final       # final.odb, DEF, netlist, LEF, SPEFs from the hold stage's database
+    make setup       # cells on paths under 0.02 ns one size up, timed the same way (FINAL_SOURCE=hold skips it)
+    make final       # final.odb, DEF, netlist, LEF, SPEFs from the setup stage's database
     make gds views   # final.gds and the hand-off views in build/rtt_engine/views, read back by make views-check
     make signoff     # every stage as needed, then the signoff command and the own checks side by side
     make spare-tables INTEGRATION_RUN=NAME   # doc/integration/spares.rst from the final database
