@@ -6,12 +6,13 @@ inside. It routes signals on Metal1 to Metal5 and carries its own power grid on 
 TopMetal1. TopMetal2 belongs to the chip. The block is placed unrotated (R0), so that its pins face
 the modem on the west, the controller on the east and the test logic on the south.
 
-The figures below come from release 1.2, the ``make signoff`` of commit ``a1a4e2f`` from an empty
-build folder, and from its final database. Its sign-off verdict was ``SIGNOFF PASS``, timed on the
-kit's standard-cell Liberty, and its own checks passed, partial-load power among them at 49.5% of
-full load against 50%. That check started the partial-load steps every 3,200 cycles, while the
-full-load run steps every 3,145, so the figure is not at one step rate. Power figures are
-estimates at the typical corner.
+The figures below come from run 31, the ``make signoff`` of commit ``d2b6130`` on the final
+database of run 30 (sha256 ``da86fb555cd8...``), which carries version 2 of the interface and the
+mends of design review D1 to D4, and from the views that run built. **The block is not signed
+off**: the sign-off verdict and the own checks are in the README, and partial-load power misses
+the statement's 50% of full load (see Power). The hand-off goes on from this database, the best
+routed one, with that miss listed. Timing is on the kit's standard-cell Liberty; power figures
+are estimates at the typical corner.
 
 Views
 -----
@@ -60,7 +61,7 @@ only through a higher metal, and that the block's own metal on the net is not gi
 fails if a cell pin on one of these nets has no antenna model in its LEF, and the read-back
 compares the areas that OpenROAD reads from the abstract with the final database to 0.00001 um2.
 
-The abstract of release 1.2 carries this data on 262 signal pins:
+The abstract of run 31 carries this data on 262 signal pins:
 
 .. list-table::
    :header-rows: 1
@@ -69,18 +70,19 @@ The abstract of release 1.2 carries this data on 262 signal pins:
      - Count
      - Antenna data (um2)
    * - inputs
-     - 131
-     - gate 0.1092 to 1.4508 (``clk_core``, ``clk_reg``, ``tck``, ``scan_in[6]``)
-   * - inputs with an antenna diode (``reg_wdata[2]``, ``reg_wdata[4]``, ``res_ready``,
-       ``rst_core_n``, ``scan_in[0]``, ``tdi``)
-     - 6
+     - 128
+     - gate 0.1092 to 3.627 (``scan_en``; 1.4508 on ``clk_core``, ``clk_reg``, ``tck``,
+       ``scan_in[6]`` and ``test_mode``)
+   * - inputs with an antenna diode (``reg_wdata`` bits 2, 3, 6, 8 and 9, ``rst_core_n``,
+       ``smp_data[6]``, ``smp_data[8]``, ``tms``)
+     - 9
      - gate 0.1092 to 0.2132, diffusion 2.0154
    * - inputs that no cell reads (``desc_data`` bits 7, 10, 11 and 14 to 23, ``reg_addr[1:0]``)
      - 15
      - none
    * - outputs
      - 110
-     - diffusion 0.7068 to 5.6544 (``scan_out`` bits 2, 3, 4, 6 and 7)
+     - diffusion 0.7068 to 5.6544 (``scan_out`` bits 2, 3, 5, 6 and 7)
 
 Each timing model was written in a session that loaded only its own corner, with the
 corner's SPEF, and the supplies are ``pg_pin`` entries (``VDD``, ``VSS``). The models contain
@@ -90,7 +92,7 @@ func constraints without their ``set_driving_cell`` lines, each input held at th
 driving cell gave it in the block's own timing, so that an arc holds no delay of a cell outside
 the block: a top times its own drivers once. The hand-off constraints keep the driving cells, and
 the model timed with them at the fast corner reads the same worst output slack as the block's
-netlist with its SPEF (``res_data[27]``, +2.544 against +2.545 ns on run 30's layout; written
+netlist with its SPEF (``res_data[27]``, +2.544 against +2.545 ns on run 30's database; written
 with the driving cells the model read +2.511 ns).
 
 The hand-off constraints need no other file. They set ``set_propagated_clock`` and count each port
@@ -98,9 +100,9 @@ budget from a clock arrival written in as numbers for the slow, typical and fast
 corner is chosen by setting ``rtt_engine_corner`` to ``slow``, ``typ`` or ``fast`` before the file
 is read, and it is ``slow`` if the variable is not set. An input delay is the budget plus the
 arrival and an output delay is the budget minus the arrival, with the late arrival for ``-max``
-and the early one for ``-min``. With these numbers the port slacks of the final database at the
-slow corner agree with those of the mode constraints that sign-off reads within 0.5 ps, in 481
-setup and hold checks on 242 ports.
+and the early one for ``-min``. With these numbers the port slacks of release 1.2's final database
+at the slow corner agreed with those of the mode constraints that sign-off reads within 0.5 ps, in
+481 setup and hold checks on 242 ports; that comparison was not repeated on run 31.
 
 Outline and pins
 ----------------
@@ -197,10 +199,9 @@ relation between them. The ``clk_core`` tree is built to balance with the trees 
 and the controller, and its limits are an insertion delay of at most 3.0 ns and a skew of at most
 0.6 ns at the slow corner, with the 5% derates, the insertion on the latest late arrival and the
 skew between the latest late and the earliest early arrival less the pessimism of their common
-clock path. Release 1.2 reads 2.921 ns and 0.584 ns with the derates, and 2.782 ns and 0.338 ns
-without them. Release 1.1, judged without derates when it was signed off, reads 2.943 ns and
-0.635 ns with them, 0.035 ns over the skew limit (runs/22_clock_ocv_and_transition_limits.rst).
-The figures below are generated from release 1.2's clock check and views' sessions. A sink's
+clock path. Run 31 reads 2.937 ns and 0.528 ns with the derates, and 2.797 ns and 0.278 ns
+without them; the worst slew on any clock pin is 0.239 ns against 0.25 ns. The figures below are
+generated from run 31's clock check and views' sessions. A sink's
 arrival counts from the clock edge at the driver of the port, and the sinks are the flop and macro
 clock pins. Earliest is the earliest early arrival and latest the latest late one, with the func
 constraints' 5% derates, and the skew is their difference less the pessimism of the two sinks'
@@ -322,8 +323,8 @@ domain directly, and holds every macro enable and BIST enable low. ``scan_en`` o
 gate and holds every memory enable low. The tester keeps all three resets high while it shifts and
 captures. Shift runs at 20 MHz on every clock pin. Every flop except the TAP's own state is on one
 of eight chains, and no chain crosses a clock. The chains below are those of the final netlist of
-release 1.2, whose shift simulation passed on all eight, 5,528 bits (the chains are the same as
-those of clean-7, clean-11, release 1.0 and release 1.1).
+run 31, whose shift simulation passed on all eight, with 5,541 bits compared (``make
+scan-check``); 75 spare flops with their scan enable and clock tied are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +338,7 @@ those of clean-7, clean-11, release 1.0 and release 1.1).
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk_core``
-     - 582
+     - 583
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
@@ -352,7 +353,7 @@ those of clean-7, clean-11, release 1.0 and release 1.1).
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk_core``
-     - 582
+     - 583
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
@@ -367,14 +368,14 @@ those of clean-7, clean-11, release 1.0 and release 1.1).
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``clk_core``
-     - 583
+     - 584
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``clk_reg``
      - 233
 
-No chain is inverted, and a full load takes 583 shift cycles (29.15 us at 50 ns).
+No chain is inverted, and a full load takes 584 shift cycles (29.20 us at 50 ns).
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0b0001. The chip's
 boundary scan is outside the block.
@@ -475,11 +476,10 @@ A later metal-only ECO is run as ECO 1 is:
 What was not checked
 --------------------
 
-* The views and their read-back are those of release 1.2. Its partial-load power (49.5%, an
-  estimate) was measured at 3,200 cycles a step and has not been measured at one step rate. The
-  layout of version 2 with the mends of D1 to D4 (run 30) reads 50.5% at one step rate (an
-  estimate), over the limit of 50%; its timing closes (setup +0.019 ns, hold +0.044 ns), but it
-  is not signed off, and its views are not handed off.
+* The block is not signed off: partial-load power reads 50.5% of full load at one step rate (an
+  estimate), over the statement's 50%, so the power check fails. Three attempts to meet it are
+  recorded under runs/. Release 1.2, which was signed off, has version 1 of the interface and
+  measured its partial load at 3,200 cycles a step.
 * In sign-off's equivalence check, 369 of the 15,466 compare points between the RTL and the
   netlist (the product bits of the correlator lanes) rest on 20,000 random cycles. The check
   compares the two with ``scan_en`` and ``test_mode`` low only.
@@ -490,8 +490,8 @@ What was not checked
 * Glitch power is left out of the power figures.
 * The Liberty views, the SPEF views' read-back and sign-off all time the standard cells with the
   kit's Liberty (revision 0.1.4). Timed on ``rtt_engine_slow.spef`` with the func constraints in
-  the views' read-back session, the final database of release 1.2 has a worst setup slack of
-  +0.108 ns, and on ``rtt_engine_fast.spef`` a worst hold slack of +0.038 ns, as in sign-off.
+  the views' read-back session, run 31's final database has a worst setup slack of +0.019 ns,
+  and on ``rtt_engine_fast.spef`` a worst hold slack of +0.044 ns, as in sign-off.
   Release 1.0 was signed off on the flow platform's copy of the Liberty (revision 0.1.3), which
   gives input pins no capacitance range, and its views' read-back read -0.156 ns where its
   sign-off read +0.016 ns (runs/21_power_closure_and_kit_liberty.rst).
@@ -499,9 +499,8 @@ What was not checked
   0.88, because the final stage extracted both corners in one session. From ``9e2dfd0`` each corner
   is extracted in a session of its own (0.880 on the database of clean-7).
 * The timing models have no power data.
-* Release 1.1's abstract has no antenna data. Release 1.2's has, and the views' read-back
-  (``make views-check``) compared it with the final database (262 signal pins, 137 with gate
-  area and 116 with diffusion area).
+* The views' read-back (``make views-check``) compared the abstract's antenna data with the final
+  database (262 signal pins, 137 with gate area and 119 with diffusion area).
 * DRC does not check density. DRC and LVS take the SRAM macros as black boxes, so the macros'
   own layouts are checked by neither.
 * The sign-off command leaves the kit's extra DRC rules out of a release run for a block of this
