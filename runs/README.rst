@@ -720,3 +720,23 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - 0
      - 726,250 um2 cells
      - 30_repair_chains.rst
+   * - 31
+     - ``make signoff SIGNOFF_ARGS=--record`` of ``d2b6130`` from an empty build on a clean
+       clone; final database equal to run 30's; own checks as run 30's, partial load 50.5%
+     - +0.019 (hold stage's sessions, slow)
+     - --
+     - +0.044 (hold stage's sessions, fast)
+     - 0
+     - 0
+     - 726,250 um2 cells (run 30's)
+     - 31_empty_build_of_d2b6130.rst
+   * - 32
+     - ``make signoff SIGNOFF_ARGS=--record`` from run 31's placement, ``86026a6`` to
+       ``f971557``: split leaves beside their leaf, antenna repair in the hold stage, setup stage
+     - +0.0345 (setup stage's sessions, slow)
+     - --
+     - +0.0317 (setup stage's sessions, fast)
+     - 0
+     - 0
+     - --
+     - 32_leaf_parts_and_setup_stage.rst
