@@ -6,9 +6,10 @@ inside. It routes signals on Metal1 to Metal5 and carries its own power grid on 
 TopMetal1. TopMetal2 belongs to the chip. The block is placed unrotated (R0), so that its pins face
 the modem on the west, the controller on the east and the test logic on the south.
 
-The figures below come from run 31, the ``make signoff`` of commit ``d2b6130`` on the final
-database of run 30 (sha256 ``da86fb555cd8...``), which carries version 2 of the interface and the
-mends of design review D1 to D4, and from the views that run built. **The block is not signed
+The figures below come from run 31, the ``make signoff SIGNOFF_ARGS=--record`` of commit
+``d2b6130`` from an empty build folder, whose final database is run 30's byte for byte (sha256
+``da86fb555cd8...``) and carries version 2 of the interface and the mends of design review D1 to
+D4, and from the views that run built. **The block is not signed
 off**: the sign-off verdict and the own checks are in the README, and partial-load power misses
 the statement's 50% of full load (see Power). The hand-off goes on from this database, the best
 routed one, with that miss listed. Timing is on the kit's standard-cell Liberty; power figures
@@ -141,14 +142,14 @@ the block carries the block's grid, so the abstract obstructs TopMetal1 everywhe
 of one TopMetal1 spacing (1.64 um) around each tap, and the chip must route nothing on TopMetal1 or
 below inside the outline.
 
-Static IR drop in release 1.2, with ideal sources at the taps, was 5.82 mV (0.49%) on ``VDD`` and
-9.01 mV (0.75%) on ``VSS`` at full load (42.8 mW with the macros), and 7.27 mV (0.61%) and
-11.26 mV (0.94%) at 1.25 times that. The statement's limit is 2% at 1.25 times full load. Since drops
+Static IR drop on run 30's final database, which run 31 repeats, with ideal sources at the taps,
+was 0.601% on ``VDD`` and 0.778% on ``VSS`` at 1.25 times full load (release 1.2: 0.61% and
+0.94%). The statement's limit is 2% at 1.25 times full load. Since drops
 add across the hierarchy, the chip's own drop to the taps must be budgeted against the rest of the
 chip's supply limit.
 
-Power by load, standard cells and macros, from the final netlist of release 1.2 with its
-extracted SPEF at the typical corner (1.20 V, 25 C). These are estimates, because the activity
+Power by load, standard cells and macros, from the final netlist of run 31 with its
+extracted SPEF, both loads at the full-load run's 3,145 cycles a step, at the typical corner (1.20 V, 25 C). These are estimates, because the activity
 comes from a zero-delay gate-level simulation.
 
 .. list-table::
@@ -159,17 +160,17 @@ comes from a zero-delay gate-level simulation.
      - Macros (mW)
      - Standard cells against full load
    * - full load (back-to-back 96-bit steps)
-     - 37.995
+     - 37.662
      - 4.797
      - 100%
    * - partial load (32-bit steps at the full-load step rate)
-     - 18.800
-     - 2.196
-     - 49.5% (limit 50%)
+     - 19.028
+     - 2.271
+     - **50.5%** (limit 50%, missed)
    * - idle (enabled, no step)
-     - 2.747
+     - 2.745
      - 0.002
-     - 7.2% (limit 15%)
+     - 7.3% (limit 15%)
 
 Clocks
 ------
@@ -423,7 +424,9 @@ before the next step.
 
 The expected status of a passing run, read in the gate-level bench of the final netlist in run
 clean-7 (``test=mbist``), is 0x18c7f8c7f8c7f8c7e001 (bits 172:0, upper bits 0). The same bench
-passed on the final netlist of clean-11 and of releases 1.0, 1.1 and 1.2.
+passed on the final netlist of clean-11 and of releases 1.0, 1.1 and 1.2, and ``test=mbist`` was
+among the 24 runs of sign-off's gate-level bench that passed on run 30's final netlist, the
+netlist of run 31.
 
 .. list-table::
    :header-rows: 1
@@ -480,6 +483,8 @@ What was not checked
   estimate), over the statement's 50%, so the power check fails. Three attempts to meet it are
   recorded under runs/. Release 1.2, which was signed off, has version 1 of the interface and
   measured its partial load at 3,200 cycles a step.
+  Run 32, a layout whose tree is balanced earlier and whose final database has a setup stage,
+  had not ended its sign-off when these notes were written, and its views are not handed off.
 * In sign-off's equivalence check, 369 of the 15,466 compare points between the RTL and the
   netlist (the product bits of the correlator lanes) rest on 20,000 random cycles. The check
   compares the two with ``scan_en`` and ``test_mode`` low only.
@@ -506,7 +511,8 @@ What was not checked
 * The sign-off command leaves the kit's extra DRC rules out of a release run for a block of this
   size. Run apart, latch-up included, they gave no marker on the layouts of clean-7, release 1.0,
   release 1.1 (xdrc-6, after the first run's log was lost) and release 1.2 (xdrc-5)
-  (runs/18_extra_drc.rst).
+  (runs/18_extra_drc.rst). They have not been run on the layout of runs 30 and 31: a run of them
+  on it was stopped with its session before it ended.
 * No netlist with supply connections is among the views. LVS of the chip must take the block's
   supply connections from ``build/rtt_engine/final_pg.v`` or from the layout.
 * The constraints have not been read by any timer other than OpenSTA.
