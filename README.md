@@ -172,6 +172,10 @@ Open:
 - The ECO's clock step times its new cells and the repeater's branch without wires (P21 to P23),
   and the ECO's electrical round does not see clock slews, since OpenSTA's `report_check_types`
   there holds clock pins to the data limit.
+- The setup stage repeats code of the hold stage and the ECO (its timing sessions, the nets
+  routed again after legalization) rather than sharing it; `duplicates` lists six such pairs.
+  Moving that code into one file changes the inputs of the ECO and hold stages of every layout
+  built since, so it was left for a change that rebuilds them anyway.
 - The older weaknesses P5, P6, P7, P10, P14, P18 and P19 of doc/design_review.rst. P16, P17 and
   P20 are closed by the clock check and the transition limits.
 
