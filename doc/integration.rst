@@ -142,9 +142,9 @@ the block carries the block's grid, so the abstract obstructs TopMetal1 everywhe
 of one TopMetal1 spacing (1.64 um) around each tap, and the chip must route nothing on TopMetal1 or
 below inside the outline.
 
-Static IR drop on run 30's final database, which run 31 repeats, with ideal sources at the taps,
-was 0.601% on ``VDD`` and 0.778% on ``VSS`` at 1.25 times full load (release 1.2: 0.61% and
-0.94%). The statement's limit is 2% at 1.25 times full load. Since drops
+Static IR drop on run 31's final database, with ideal sources at the taps, was 5.765 mV (0.480%)
+on ``VDD`` and 7.468 mV (0.622%) on ``VSS`` at full load, and 7.206 mV (0.601%) and 9.335 mV
+(0.778%) at 1.25 times that. The statement's limit is 2% at 1.25 times full load. Since drops
 add across the hierarchy, the chip's own drop to the taps must be budgeted against the rest of the
 chip's supply limit.
 

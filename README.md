@@ -62,16 +62,16 @@ stage after the hold stage sizes cells on paths that the extraction reads under 
 
 | Check | Run 31 (layout of run 30) | Run 32 |
 |---|---|---|
-| sign-off command (`signoff run`) | running when this was written: lock, design, size, structure, equivalence, crossings (22 of 22), antenna and placement pass | started after run 32's final stage; not ended when this was written |
+| sign-off command (`signoff run`) | running when this was written: lock, design, size, structure, equivalence, crossings (22 of 22), antenna, placement, bench (17 of 17), grid, power and routing pass | started after run 32's final stage; not ended when this was written |
 | setup, slow corner, sign-off corners and modes timed one a session | +0.019 ns (func, mbist, capture), from the hold stage | +0.0345 ns (func, mbist, capture), from the setup stage; -0.0315 ns before it |
 | hold, the same sessions | +0.044 ns (fast) | +0.0317 ns (fast) |
 | ECO electrical round, pins over a slew or capacitance limit | 0 after each of its two rounds | 8 after its first round, 0 after its second |
 | global route overflow, router violations after route | 0, 0 | 0, 0 |
 | `clk_core` sinks on global routes after the tree stage | 2.571 to 2.731 ns | 2.489 to 2.664 ns |
-| own checks | scan shift, four-state, clock and gating (96.80%) pass, power **fails**; memory duty, floorplan and IR had not ended when this was written (all three passed on run 30's sign-off) | running when this was written |
+| own checks | 7 of 8 pass (scan shift, four-state, clock, gating 96.80%, memory duty, floorplan, IR at 1.25 times full load: VDD 0.601%, VSS 0.778%); power **fails** | scan shift, four-state and clock pass; the rest running when this was written |
 | partial over full load, both at 3,145 cycles a step | **50.5%** (19.028 of 37.662 mW), limit 50%; idle 7.3%, fixed stages 17.8% | not measured when this was written |
-| `clk_core` insertion, skew with OCV, slow corner | 2.937 ns, 0.528 ns (2.797 ns, 0.278 ns without derates) | not measured when this was written |
-| worst clock slew | 0.239 ns | -- |
+| `clk_core` insertion, skew with OCV, slow corner | 2.937 ns, 0.528 ns (2.797 ns, 0.278 ns without derates) | 2.925 ns, 0.508 ns (2.785 ns, 0.265 ns without derates) |
+| worst clock slew | 0.239 ns | 0.226 ns |
 
 **The block is not signed off.** On run 30's layout the sign-off command had passed every check
 of the layout, timing and function and failed `record` alone, since runs/signoff.csv then held an
