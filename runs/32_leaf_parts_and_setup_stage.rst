@@ -123,3 +123,31 @@ power check's figures.
 
 The layout is in runs/img/run32_final.png, and global route's congestion map in
 runs/img/run32_groute_congestion.png.
+
+Own checks
+----------
+
+The own checks ran beside the sign-off command on run 32's final database. When this record was
+written scan shift, four-state, clock and gating (96.80%) passed and power failed::
+
+    clk_core, func, slow, ocv    insertion 2.925 ns   skew 0.508 ns   (2.785 / 0.265 ns without derates)
+    worst clock slew             0.226 ns                                   (run 31: 2.937 / 0.528, 0.239)
+
+    run         standard cells   internal  switching    leakage     macros
+    workload            37.488     21.997     15.481     0.0099      4.797
+    partial             18.846     11.015      7.821     0.0099      2.271
+    idle                 2.657      1.482      1.165     0.0098      0.002
+    partial over full load                  50.3%      50%  FAIL      (50.272%; run 31: 50.522%)
+    idle over full load                      7.1%      15%  pass
+    fixed per-step stages in full load      17.6%      20%  pass
+
+                          run 26a     run 31     run 32      (mW at every load)
+    u_gate_root           1.482       1.688      1.621
+    clock_tree_clk_core   0.335       0.416      0.396
+
+The split leaves take 0.087 mW of power that runs alike at every load out of the root gate's
+tree and the trunk, and partial load from 50.522% to 50.272%, short of the 50.1% listed before.
+The two trees still draw 0.200 mW more than on run 26a, so the later branch was not the whole of
+the difference; where the rest comes from was not traced in this session. The power figures are
+estimates at the typical corner with the nominal extraction. Memory duty, floorplan and IR, and
+the sign-off command, had not ended when this record was written.

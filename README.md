@@ -68,8 +68,8 @@ stage after the hold stage sizes cells on paths that the extraction reads under 
 | ECO electrical round, pins over a slew or capacitance limit | 0 after each of its two rounds | 8 after its first round, 0 after its second |
 | global route overflow, router violations after route | 0, 0 | 0, 0 |
 | `clk_core` sinks on global routes after the tree stage | 2.571 to 2.731 ns | 2.489 to 2.664 ns |
-| own checks | 7 of 8 pass (scan shift, four-state, clock, gating 96.80%, memory duty, floorplan, IR at 1.25 times full load: VDD 0.601%, VSS 0.778%); power **fails** | scan shift, four-state and clock pass; the rest running when this was written |
-| partial over full load, both at 3,145 cycles a step | **50.5%** (19.028 of 37.662 mW), limit 50%; idle 7.3%, fixed stages 17.8% | not measured when this was written |
+| own checks | 7 of 8 pass (scan shift, four-state, clock, gating 96.80%, memory duty, floorplan, IR at 1.25 times full load: VDD 0.601%, VSS 0.778%); power **fails** | scan shift, four-state, clock and gating (96.80%) pass, power **fails**; memory duty, floorplan and IR running when this was written |
+| partial over full load, both at 3,145 cycles a step | **50.5%** (19.028 of 37.662 mW), limit 50%; idle 7.3%, fixed stages 17.8% | **50.3%** (50.272%, 18.846 of 37.488 mW), limit 50%; idle 7.1%, fixed stages 17.6% |
 | `clk_core` insertion, skew with OCV, slow corner | 2.937 ns, 0.528 ns (2.797 ns, 0.278 ns without derates) | 2.925 ns, 0.508 ns (2.785 ns, 0.265 ns without derates) |
 | worst clock slew | 0.239 ns | 0.226 ns |
 
@@ -78,7 +78,7 @@ of the layout, timing and function and failed `record` alone, since runs/signoff
 earlier layout's count of excepted endpoints (runs/30_repair_chains.rst); run 31 repeats that
 layout with the renewed file. Its power own check fails: partial load is 50.5% of full load
 against the statement's 50%, and above the 50.1% that the miss was listed with before (runs 26a
-and 28). Run 32 is the layout meant to bring it back. Figures come from commit
+and 28). Run 32 brings it to 50.3% (50.272%), still over both. Figures come from commit
 `d2b6130`'s run 31 and from run 32 at `f971557`, each as its column says.
 
 The four defects of design review D1 to D4 are mended, and their tests failed on the RTL before
@@ -126,7 +126,9 @@ Open:
   37.662 mW), 50.7% on run 29 and 50.1% on runs 26a and 28, so the power check fails and the
   block is not signed off. The tree of runs 29 to 31 is balanced about 0.07 ns later than run
   26a's because a split leaf put the FIR's sum registers a level deeper (runs/32); run 32 hangs
-  split leaves beside their leaf, and its power figure was not measured when this was written.
+  split leaves beside their leaf and reads 50.272% (18.846 of 37.488 mW). Its root gate's tree and
+  trunk still draw 0.200 mW more at every load than run 26a's (2.017 against 1.817 mW), which was
+  not traced further.
   Three attempts before it miss the target (runs/26 and runs/27); two of them are estimates on run
   26a's final database that were not routed. What is left beyond the tree lies in the RTL, for
   example fewer registers on clocks that run in every cycle, with the gated branches' insertion
