@@ -732,7 +732,8 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - 31_empty_build_of_d2b6130.rst
    * - 32
      - ``make signoff SIGNOFF_ARGS=--record`` from run 31's placement, ``86026a6`` to
-       ``f971557``: split leaves beside their leaf, antenna repair in the hold stage, setup stage
+       ``f971557``: split leaves beside their leaf, antenna repair in the hold stage, setup stage;
+       partial load 50.3% (power check FAIL), clock 2.925 and 0.508 ns with OCV
      - +0.0345 (setup stage's sessions, slow)
      - --
      - +0.0317 (setup stage's sessions, fast)
