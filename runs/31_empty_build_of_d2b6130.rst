@@ -19,3 +19,28 @@ The flow repeats exactly at its pinned thread counts: the final database's sha25
 Stage times, with run 32 and its trials on the same cores: synthesis 51 s, floorplan 96 s, grid
 23 s, placement 556 s, tree 481 s, tree repair 127 s, global route 588 s, detailed route 3,358 s,
 ECO 1,134 s and its fix 1,157 s, then a second round, hold 730 s, final 133 s, GDS 14 s.
+
+Sign-off and own checks
+-----------------------
+
+The sign-off command ran on the final database beside the own checks (about 207 minutes, with
+run 32 on the same cores) and ends::
+
+    PASS  slack        78 of 78 items passed
+    PASS  electrical   37 of 37 items passed
+    PASS  mutants      2 of 2 items passed      (26 of 30 caught, control 15 of 20)
+    figures: ... power_mw=33.212 period_ns=8.333 setup_slack_ns=0.019228 hold_slack_ns=0.043943
+             timed_endpoints=55070 exceptions=19 excepted_endpoints=20772 ...
+    SIGNOFF PASS rtt_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Lock, design, size, structure, equivalence, crossings (22 of 22), antenna, placement, bench
+(17 of 17), grid, power, routing, LVS, coverage, IR, parasitics, corners, macros, gate-level
+bench (24 of 24), constrained, clocks, exceptions, sdc, DRC, RTL and goals pass as well. Its
+``--record`` renewed runs/signoff.csv from this run's figures (cell area, hold and setup slack,
+power, synthesized cells, timed endpoints and wire length changed against the file's earlier
+layout; excepted endpoints stay at 20,772).
+
+Seven of the eight own checks pass and power fails, with run 30's figures: partial load 50.522%
+(19.028 of 37.662 mW) against 50%, clock 2.937 and 0.528 ns with OCV, IR at 1.25 times full load
+0.601% (VDD) and 0.778% (VSS). So the sign-off command passes on this layout, and the block is
+not signed off, because the power own check fails.

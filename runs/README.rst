@@ -722,7 +722,8 @@ tree is named. Records give the tool lines, the diagnosis and the fix.
      - 30_repair_chains.rst
    * - 31
      - ``make signoff SIGNOFF_ARGS=--record`` of ``d2b6130`` from an empty build on a clean
-       clone; final database equal to run 30's; own checks as run 30's, partial load 50.5%
+       clone; final database equal to run 30's; ``SIGNOFF PASS`` (29 checks), own checks 7 of 8,
+       partial load 50.5% (power check FAIL)
      - +0.019 (hold stage's sessions, slow)
      - --
      - +0.044 (hold stage's sessions, fast)

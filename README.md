@@ -62,7 +62,7 @@ stage after the hold stage sizes cells on paths that the extraction reads under 
 
 | Check | Run 31 (layout of run 30) | Run 32 |
 |---|---|---|
-| sign-off command (`signoff run`) | running when this was written: lock, design, size, structure, equivalence, crossings (22 of 22), antenna, placement, bench (17 of 17), grid, power and routing pass | started after run 32's final stage; not ended when this was written |
+| sign-off command (`signoff run`) | **`SIGNOFF PASS`** (29 checks, among them slack 78 of 78 with setup +0.019 ns and hold +0.044 ns, electrical 37 of 37, bench 17 of 17, gate-level bench 24 of 24, mutants 26 of 30 and control 15 of 20, DRC, LVS); `--record` renewed runs/signoff.csv | started after run 32's final stage; not ended when this was written |
 | setup, slow corner, sign-off corners and modes timed one a session | +0.019 ns (func, mbist, capture), from the hold stage | +0.0345 ns (func, mbist, capture), from the setup stage; -0.0315 ns before it |
 | hold, the same sessions | +0.044 ns (fast) | +0.0317 ns (fast) |
 | ECO electrical round, pins over a slew or capacitance limit | 0 after each of its two rounds | 8 after its first round, 0 after its second |
@@ -73,10 +73,8 @@ stage after the hold stage sizes cells on paths that the extraction reads under 
 | `clk_core` insertion, skew with OCV, slow corner | 2.937 ns, 0.528 ns (2.797 ns, 0.278 ns without derates) | 2.925 ns, 0.508 ns (2.785 ns, 0.265 ns without derates) |
 | worst clock slew | 0.239 ns | 0.226 ns |
 
-**The block is not signed off.** On run 30's layout the sign-off command had passed every check
-of the layout, timing and function and failed `record` alone, since runs/signoff.csv then held an
-earlier layout's count of excepted endpoints (runs/30_repair_chains.rst); run 31 repeats that
-layout with the renewed file. Its power own check fails: partial load is 50.5% of full load
+**The block is not signed off.** Run 31 gives `SIGNOFF PASS` on the layout of version 2 with
+the mends of D1 to D4, but its power own check fails: partial load is 50.5% of full load
 against the statement's 50%, and above the 50.1% that the miss was listed with before (runs 26a
 and 28). Run 32 brings it to 50.3% (50.272%), still over both. Figures come from commit
 `d2b6130`'s run 31 and from run 32 at `f971557`, each as its column says.
@@ -135,8 +133,8 @@ Open:
   delay recovered in the tree (branch `pw4` reached 45.95% against 46.48% on synthesized
   netlists, and its tree reached 3.23 ns before routing, so it was stopped;
   runs/28_hold_stage.rst).
-- No `SIGNOFF PASS` stands for version 2 when this was written: run 30's sign-off failed
-  `record`, and the sign-off runs of runs 31 and 32 had not ended.
+- Run 32's sign-off command, and its memory duty, floorplan and IR checks, had not ended when
+  this was written, so run 32 has no sign-off verdict; runs/signoff.csv holds run 31's figures.
 - Setup margin: +0.019 ns at the slow corner on runs 30 and 31. On run 32 the ECO's extraction
   read -0.032 ns on the FIR's multiply-accumulate path, between operand registers at the late
   end of the tree and product registers at its early end, and the new setup stage brought it to
